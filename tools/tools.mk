@@ -1,0 +1,21 @@
+TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+SYNTH_TOOL ?= gatesyn
+PNR_TOOL ?= laypnr
+SIM_TOOL ?= poppy
+EQUIV_TOOL ?= eqcheck
+TOOL_THREADS ?= 8
+
+# synthesis takes TOP, WINDOW_BITS, RTL_FILES, FUNC_SDC and SYNTH_NETLIST from the environment
+SYNTH_SCRIPT = $(TOOLS_DIR)/synth.tcl
+SYNTH_RUN = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+
+# a layout stage is one OpenROAD Tcl script
+PNR_RUN = $(PNR_TOOL) -exit -no_splash -threads $(TOOL_THREADS)
+
+# printed into every stage's hash, so that a new tool build redoes the stages
+TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) --version
+
+# simulation and equivalence, for the testbench and the netlist checks
+SIM_RUN = $(SIM_TOOL) sim
+EQUIV_RUN = $(EQUIV_TOOL) --config

@@ -1,0 +1,39 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_stage $::env(FLOW_DIR)/5_stitch.odb
+pad_cells
+
+# port buffers, and a buffer tree for the scan enable, which case analysis holds constant
+estimate_parasitics -placement
+buffer_ports -buffer_cell $port_buffer
+repair_design -case_ports
+
+detailed_placement
+global_connect
+check_placement
+check_supplies
+check_constraints
+check_power_grid -net VDD
+check_power_grid -net VSS
+estimate_parasitics -placement
+
+report_design_area
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -fields {fanout} -digits 1
+
+# ten worst setup paths with their logic depth
+foreach path_end [find_timing_paths -path_delay max -group_path_count 10 -sort_by_slack] {
+  set levels -1
+  foreach point [get_property $path_end points] {
+    if {[get_property [get_property $point pin] direction] eq "output"} {
+      incr levels
+    }
+  }
+  puts [format "path %8.1f ps %3d levels  %s -> %s" [get_property $path_end slack] $levels \
+    [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+}
+
+write_stage 6_detail_place
+write_def $::env(FLOW_DIR)/6_detail_place.def
+write_verilog $::env(FLOW_DIR)/6_detail_place.v

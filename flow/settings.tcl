@@ -1,0 +1,86 @@
+# kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeram_256x64 fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64}
+set macro_lefs [lmap name $macro_masters { string cat $platform_dir/lef/$name.lef }]
+set macro_libs [lmap name $macro_masters { string cat $platform_dir/lib/NLDM/$name.lib }]
+set rc_script $platform_dir/setRC.tcl
+set track_script $platform_dir/openRoad/make_tracks.tcl
+set site asap7sc7p5t
+
+# libraries by corner, LVT ahead of SLVT so that flops and clock buffers come out LVT
+proc corner_libs {corner} {
+  set dir $::platform_dir/lib/NLDM
+  set files {}
+  foreach vt {LVT SLVT} {
+    foreach group {INVBUF SIMPLE AO OA} {
+      lappend files {*}[glob $dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]
+    }
+    lappend files $dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  return $files
+}
+set slow_libs [corner_libs SS]
+
+# synthesis
+set threads 8
+# flops without a scan twin are barred, because the scan swap must find one for every register.
+# DFFHQx4 has Q where the scan flops have only QN, and the low-edge and reset flops have no twin
+# at all. The fractional-drive cells are left out for pin access, as in the kit's own flow.
+set place_dont_use {
+  *x1p*_ASAP7* *xp*_ASAP7*
+  DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHLx* DLLx* SDFL*
+  ICGx*DC_*
+}
+set synth_dont_use [concat $place_dont_use SDF*]
+
+# floorplan
+set utilization 0.48
+set aspect_ratio 2.0
+set core_margin 1.08
+set west_strip_min 12.0
+set east_strip_min 14.0
+set pin_channel 10.0
+set back_gap 1.08
+set macro_halo 1.0
+set centre_gap 8.0
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# reserved tracks: counting the tracks of each layer from the die origin as 1, 2, 3 and so on,
+# tracks 5, 10, 15 and every fifth after them are left to the chip's routing
+set reserved_layers {M6 M7}
+set reserved_every 5
+
+# pins
+set pin_layers_side {M4 M6}
+set pin_layer_north M5
+set pin_layer_clock M7
+set pin_step_north 0.192
+
+# power grid
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_pitch 5.76
+set mesh_width 1.6
+set mesh_spacing 1.0
+set m8_strap_pitch 20.48
+set m9_strap_pitch 20.48
+
+# placement
+set placed_utilization_max 0.62
+set port_buffer BUFx3_ASAP7_75t_L
+set padded_sites 1
+set padded_min_inputs 4
+set place_density 0.58
+set signal_layers M2-M7
+set clock_trunk_layers M6-M7
+
+# scan
+set scan_chains 16
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_port scan_en

@@ -15,7 +15,9 @@ read_rtl -top $::env(TOP) -parameter WINDOW_BITS=$::env(WINDOW_BITS) {*}$::env(R
 link_design $::env(TOP)
 read_sdc -read_dir /opt/signoff $::env(FUNC_SDC)
 
-synthesize
+# the stages guide the equivalence check and leave the netlist as it is
+file delete -force $::env(SYNTH_STAGES)
+synthesize -stages $::env(SYNTH_STAGES)
 report_results
 report_cell_usage
 write_netlist $::env(SYNTH_NETLIST)

@@ -6,9 +6,12 @@ SIM_TOOL ?= poppy
 EQUIV_TOOL ?= eqcheck
 TOOL_THREADS ?= 8
 
-# synthesis takes TOP, WINDOW_BITS, RTL_FILES, FUNC_SDC and SYNTH_NETLIST from the environment
+# synthesis takes TOP, WINDOW_BITS, RTL_FILES, FUNC_SDC, SYNTH_NETLIST and SYNTH_STAGES from the
+# environment
 SYNTH_SCRIPT = $(TOOLS_DIR)/synth.tcl
 SYNTH_RUN = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+SYNTH_STAGES = $(FLOW_DIR)/1_synth.stages
+export SYNTH_STAGES
 
 # a layout stage is one OpenROAD Tcl script
 PNR_RUN = $(PNR_TOOL) -exit -no_splash -threads $(TOOL_THREADS)
@@ -19,3 +22,5 @@ TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) --version
 # simulation and equivalence, for the testbench and the netlist checks
 SIM_RUN = $(SIM_TOOL) sim
 EQUIV_RUN = $(EQUIV_TOOL) --config
+
+include $(TOOLS_DIR)/equiv.mk

@@ -1,0 +1,32 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+DESIGN := chandalar_rxe
+CONFIG := signoff/$(DESIGN).toml
+BUILD := build
+SIGNOFF_JOBS ?= 8
+
+include tools/tools.mk
+include flow/flow.mk
+-include model/model.mk
+
+.PHONY: help ci bench mutants ci-early signoff
+
+help:
+	@echo "make ci        what CI runs: bench, flow through global placement, equivalence, early sign-off, floorplan check"
+	@echo "make bench     sign-off's lock, design and bench checks"
+	@echo "make place     the flow through detailed placement"
+	@echo "make model     the Murphi models (not in CI)"
+	@echo "make signoff   every level from a clean checkout to GDS, then the full sign-off run"
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench -j $(SIGNOFF_JOBS)
+
+mutants:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants -j $(SIGNOFF_JOBS)
+
+ci:
+	bash .ci/steps
+
+ci-early: $(FLOW_DIR)/5_stitch.odb
+	signoff run $(CONFIG) --early $(FLOW_DIR)/5_stitch.def --out $(BUILD)/signoff/early -j $(SIGNOFF_JOBS)

@@ -1,0 +1,36 @@
+Runs
+====
+
+Each row is a run that decided something, with its record beside this file. Slack is setup at
+SS in the functional mode; figures before the clock tree use ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - 01-first-synthesis
+     - 70a070a
+     - synthesis
+     - +4 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 14,081
+   * - 02-first-placement
+     - d564073
+     - detailed placement
+     - -74.6
+     - -270
+     - not timed
+     - 0.099 (placement)
+     - not routed
+     - 15,988

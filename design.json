@@ -45,7 +45,9 @@
       "+test=workload",
       "+test=latency",
       "+test=completions",
-      "+test=random",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
       "+test=faults",
       "+test=config",
       "+test=signals",

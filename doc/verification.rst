@@ -1,0 +1,286 @@
+Verification
+============
+
+The block is verified at its ports by one self-checking testbench, ``chandalar_rxe_tb``, which
+holds the design once as ``dut`` and reaches nothing inside it. The bench and its reference model
+are written from the specification, the interface description and the design review, not from the
+RTL. Every run starts with a reset, configures keys, pages and connections through the ingress
+stream, drives its traffic and then drains the block. It prints ``BENCH PASS`` as its last line
+only when no check has failed.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``tb/rxe_ref_model.sv``
+     - package ``rxe_ref_pkg``: formats, codes and the transaction-level reference model
+   * - ``tb/rxe_stimulus.sv``
+     - package ``rxe_stimulus_pkg``: address map, fragment and configuration builders, PSN
+       bookkeeping, the bench's random numbers
+   * - ``tb/chandalar_rxe_tb.sv``
+     - top module: clock and reset, the ingress driver, the AXI write slave, the atomic and
+       event sinks, the port checks, the runs
+
+The files are compiled in that order, after the RTL and the macro models in ``tb/macros``, with
+the kit's cell model for the clock-gate cell. The bench uses no DPI, writes no file and overrides
+no parameter. Stimulus helpers are class methods because Verilator otherwise inlines every call
+site of a module task, which made the generated C++ too large to compile in reasonable time.
+
+Inputs are driven at the falling edge and ports are sampled at the rising edge, so the gated
+clocks inside the block never race the bench. A run reads ``+test=NAME``, ``+seed=N`` and
+``+period_ns=P``. ``+trace_from=C +trace_to=C`` prints one line of port values per cycle between
+those cycles, for diagnosis.
+
+Reference model
+---------------
+
+The model takes every ingress beat at its handshake, every B response at its handshake and the
+value of ``ing_ready`` in every cycle. From them it predicts, in order, the AW bursts, the W beats
+with their data under the strobes, and per connection the atomic requests, and it keeps the set of
+events that must or may appear. The configuration packets update its key table and page cache in
+stream order. Tags are chosen by the block, so the model learns each tag from the AW that carries
+it and looks it up again at the B response.
+
+A header is decided at its first beat: format, connection error state, key and bounds, both
+payload pages, the flag check, and for a put-with-signal the arm or the ``OVERFLOW`` drop. Each W
+line is predicted as soon as its last byte has arrived. A response updates the window and head of
+its connection, releases signals whose PSN the head has passed (lowest PSN first, further signals
+of the same connection and PSN discarded with ``DUPLICATE``), discards a resend behind the head with
+``RESEND``, and turns a stale generation, an error response or a PSN outside the window into its
+event.
+
+Some outcomes depend on how far a request has travelled inside the block, which the
+specification leaves open. The model refuses to predict them and fails the run with an
+"undecidable case" message, so that a bench that drifts into such a race is seen at once. The
+bench keeps clear of them as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - race
+     - rule kept by the stimulus
+   * - response against a connection open
+     - a response from the previous generation is not returned between the open's handshake and
+       the first cycle with ``ing_ready`` high after it, which marks the open as applied
+   * - response against a translation fault
+     - no response of the connection is returned within 8 cycles before or 64 cycles after the
+       faulting fragment's first beat
+   * - fragment against an error response or window fault
+     - every write of the connection has had its AW before the faulting response, and its next
+       fragment enters at least 32 cycles after it
+   * - release against an open or a fault
+     - no atomic of the connection is still waiting at the port
+   * - overflow queue full or not
+     - a put-with-signal is sent only when the queue is certainly not full, or certainly full
+       because every response that could release a signal is held
+   * - release against the arm of a resend
+     - no response of a connection that could move its head is returned within 32 cycles after a
+       signal is armed on it
+   * - window
+     - a response that completes a fragment is returned only while its PSN is less than 32 ahead
+       of the head, so any accepted ``WINDOW_BITS`` gives the same result
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - check
+   * - AW
+     - address, length, size 7, INCR, cache 0011, prot 010, in predicted order; ID not already
+       outstanding; no change while waiting for ``axi_awready``
+   * - W
+     - data under the strobes, strobes and ``axi_wlast`` beat by beat; never presented before the
+       AW of its burst; no change while waiting for ``axi_wready``
+   * - atomic
+     - address, operand and opcode; released only after the responses of every PSN up to its own;
+       PSN order within a connection; no change while waiting
+   * - event
+     - code, connection and PSN of every event; no change while waiting; at the end, the missing
+       events equal the sum of ``LOST`` counts, allowing for optional events; no ``OVERFLOW`` event
+       missing
+   * - reset
+     - from the fourth cycle of ``rst_core_n`` low until 256 cycles with ``test_mode`` low after
+       its release, ``ing_ready`` and ``axi_bready`` low and every valid output low;
+       ``ing_ready`` high within 16 cycles after that
+   * - all outputs
+     - no unknown control output after reset, no unknown payload bit in a transfer
+   * - end of run
+     - every predicted AW, W beat and atomic seen, every write answered, no undecidable case
+   * - watchdog
+     - a cycle limit per run, and a limit on every wait for the block to drain
+
+The bench is the host bridge as well: its AXI slave and atomic sink are reset with the block, and
+it accepts W beats before their AW, answers out of order by ID, and injects SLVERR and DECERR
+responses.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - content
+     - design review
+     - cycles
+   * - ``workload``
+     - 160 put-with-signals of 4 KiB over 16 connections, back to back, responses 200 to 400
+       cycles after the last beat in random order; gives the activity for power
+     - DR-12
+     - 6,200
+   * - ``latency``
+     - no backpressure: a single-beat page-crossing put-with-signal with its flag in a third page
+       followed at once by a 4 KiB put; a 200-byte put at offset 0 followed by single beats; 4 KiB
+       puts at offsets 0, 31, 32, 33, 127 and across 4 KiB; 32 single-beat puts that must enter
+       one per cycle; single-beat put-with-signals with the flag inside and outside the payload's
+       page; 40 mixed fragments
+     - DR-7, DR-8, DR-15
+     - 2,000
+   * - ``completions``
+     - 33 responses of one connection back to back, alone and while eight other connections arm
+       signals; a table entry and a full overflow queue on one connection answered back to back
+     - DR-11
+     - 1,200
+   * - ``random`` (seeds 1, 2, 3)
+     - 220 mixed fragments over 12 connections (some with PSNs about to wrap), lengths 1 to
+       4,096, page and 4 KiB crossings, signals, flag faults, format faults, page reloads;
+       gaps in ``ing_valid``, random ``axi_awready``, ``axi_wready``, ``atom_ready`` and
+       ``evt_ready``, responses out of order; every tag held for 400 cycles; AW queue and W skid
+       held full
+     - DR-17
+     - 3,300 to 3,700
+   * - ``faults``
+     - key bounds fault with a signal pending, page miss, invalid key, missing write right, eight
+       faults while responses arrive every cycle, SLVERR with two signals pending, DECERR while
+       other fragments wait for ``axi_awready``, a PSN 200 ahead of the head, flag faults on a
+       page-crossing put-with-signal and out of the key, four format faults, seven events with
+       ``evt_ready`` low; good traffic on another connection throughout
+     - DR-3, DR-18
+     - 1,900
+   * - ``config``
+     - key and page loads between lookups, both ways hitting, an open with writes outstanding and
+       their responses after it, two opens within a round trip, an open followed at once by a
+       put-with-signal with a response from before the open, an open with a signal pending
+     - DR-4
+     - 1,400
+   * - ``signals``
+     - nine 9-beat put-with-signals back to back on one connection, the tenth overflowing, ten
+       more overflowing with ``evt_ready`` low, the release in PSN order and the resends; PSNs
+       9, 11, 8, 10; a resend behind the head; a resend of a signal not yet committed; a signal
+       and its resend both in the overflow queue; release of the lowest passed PSN from the
+       overflow queue before a higher one in the table
+     - DR-2, DR-16
+     - 2,100
+   * - ``splits``
+     - 4 KiB and 200-byte fragments split at 4 KiB, one also across 64 KiB pages, each piece
+       answered first in turn with the other held for 100 cycles; 24 random split fragments with
+       backpressure and responses in random order
+     - DR-1
+     - 2,000
+   * - ``reset``
+     - a 16-cycle reset alone with a configuration beat waiting for the end of the sweep; a reset
+       in mid-burst with writes, atomics and an event outstanding, asserted in a cycle with both an
+       ingress and an AW handshake, with ``axi_wready``, ``atom_ready`` and ``evt_ready`` low; a put
+       with a key loaded before that reset as the first access after it; a 16-cycle reset released
+       with ``test_mode`` high for 40 cycles; traffic checked after each
+     - DR-5, DR-6, DR-13, DR-14
+     - 2,200
+   * - ``window_reorder``
+     - 160 single-beat puts on one connection, one per cycle, each answered 60 cycles after its
+       last W beat except PSN 0, which is held for the first 250 cycles
+     - second review, case 4
+     - 6,000 (stops at the first mismatch)
+
+The eleven passing runs together take under a second of simulation in Verilator. The same runs
+pass in the four-state simulator, with the same results (see tools/).
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run
+     - definition
+     - target
+     - measured
+   * - ``ingress_gbps``
+     - ``workload``
+     - ingress bits accepted per ns from the first beat of the ninth fragment to the last beat
+     - at least 1,020
+     - 1024.0
+   * - ``latency_cycles``
+     - ``latency``
+     - for each W beat, its handshake cycle minus that of the earliest ingress beat with a byte
+       in it, the largest over the run
+     - at most 8
+     - 8
+   * - ``aw_lag_cycles``
+     - ``latency``
+     - AW handshake cycle minus that of the first W beat of its burst, the largest over the run
+     - at most 0
+     - -1
+   * - ``completion_interval_cycles``
+     - ``completions``
+     - the release of a signal waits for 33 responses of its connection given one per cycle;
+       the figure is its delay beyond the release after a single response, divided by 32
+     - at most 1
+     - 1.00
+
+The completion figure uses the release of one signal because the release comes only after the
+head has passed, which needs every completion before it to have been applied. Measured that way
+it does not depend on how fast atomics leave. The largest latency comes from the single-beat
+page-crossing put-with-signal of DR-8, which needs three lookups and two AW slots.
+
+Readings of the specification
+-----------------------------
+
+Where the specification leaves a behaviour open, the bench takes the following reading.
+
+- A missing signal right on a put-with-signal is a ``KEY`` fault, as the translation rules
+  state. The fault table lists it under ``FLAG`` as well. No run uses such a key.
+- ``FORMAT`` events carry the connection from header bits 15:8.
+- A fragment with a PSN outside the window is written, and the fault is raised at its response.
+- An open discards the pending signals of its connection without an atomic. A
+  ``SIGNAL_DISCARD`` event for them is accepted but not required.
+- The ``OVERFLOW`` queue depth is not given. The bench requires only that no ``OVERFLOW``
+  event is lost, and reports how many dropped fragments the ingress took while ``evt_ready`` was
+  low (6 of 10).
+- A resend armed behind the head is never released by later head movement. It is discarded with
+  ``RESEND`` at its own response.
+- Outputs are held low from the fourth cycle of reset, which allows for the two-register reset
+  synchronizer and the port registers.
+
+Not covered
+-----------
+
+- A connection fault raised while a fragment of the same connection is inside the translation
+  pipeline. Whether that fragment is written or dropped depends on internal timing, so the
+  model refuses the case.
+- An error response on one piece of a split fragment, and a stale response of a split fragment.
+  The specification does not say whether each piece reports its own event.
+- Scan shift, which is simulated by its own script.
+
+Listed misses
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - cause
+   * - ``window_reorder``
+     - fails: ``WINDOW`` event for PSN 64, then ``DROPPED`` for the later fragments
+     - With responses out of order by ID, PSN 64 completes while the head is still at 0. Nothing
+       at the ports tells the sender the head, and issue does not check the window, so a healthy
+       connection enters the error state. The run expects every PSN to commit and the last
+       signal to leave, and stays failing until the design is changed.

@@ -1,0 +1,838 @@
+package rxe_ref_pkg;
+
+  localparam logic [7:0] OP_PUT        = 8'h01;
+  localparam logic [7:0] OP_PUT_SIGNAL = 8'h02;
+  localparam logic [7:0] OP_CFG_KEY    = 8'h10;
+  localparam logic [7:0] OP_CFG_PAGE   = 8'h11;
+  localparam logic [7:0] OP_CFG_OPEN   = 8'h12;
+
+  localparam int EV_KEY            = 1;
+  localparam int EV_PAGE           = 2;
+  localparam int EV_AXI            = 3;
+  localparam int EV_WINDOW         = 4;
+  localparam int EV_DROPPED        = 5;
+  localparam int EV_SIGNAL_DISCARD = 6;
+  localparam int EV_OVERFLOW       = 7;
+  localparam int EV_FLAG           = 8;
+  localparam int EV_STALE          = 9;
+  localparam int EV_RESEND         = 10;
+  localparam int EV_FORMAT         = 11;
+  localparam int EV_DUPLICATE      = 12;
+  localparam int EV_LOST           = 15;
+
+  localparam int OVERFLOW_ENTRIES = 8;
+  localparam int TAGS = 64;
+
+  // A decision that depends on how far a request has travelled inside the
+  // block is left undecided by the specification. The model refuses to
+  // predict one closer than this many cycles to the request that races it.
+  localparam int RACE_CYCLES = 32;
+
+  typedef enum int {
+    SIG_HELD,
+    SIG_RELEASED,
+    SIG_DONE,
+    SIG_DISCARDED
+  } signal_state_t;
+
+  typedef struct {
+    int          fragment;
+    int          piece;
+    logic [63:0] addr;
+    logic [7:0]  len;
+  } aw_expect_t;
+
+  typedef struct {
+    logic [1023:0] data;
+    logic [127:0]  strb;
+    logic          last;
+    int            in_cycle;
+    int            fragment;
+  } w_expect_t;
+
+  typedef struct {
+    int code;
+    int conn;
+    int psn;
+    bit optional;
+    bit matched;
+    int cycle;
+  } event_expect_t;
+
+  typedef struct {
+    int conn;
+    int psn;
+    int generation;
+    int pieces;
+    int issued;
+    int done;
+    int signal;
+  } fragment_t;
+
+  typedef struct {
+    int            conn;
+    int            psn;
+    logic [63:0]   addr;
+    logic [63:0]   operand;
+    logic [7:0]    opcode;
+    signal_state_t state;
+    int            arm_cycle;
+    int            end_cycle;
+    int            fragment;
+    int            duplicate_of;
+    bit            behind;
+    bit            table_definite;
+    bit            queue_definite;
+    bit            queue_possible;
+  } signal_t;
+
+  typedef struct {
+    logic [7:0]  opcode;
+    logic [7:0]  conn;
+    logic [23:0] psn;
+    logic [7:0]  key;
+    logic [47:0] addr;
+    logic [12:0] length;
+    logic        kind;
+    logic [47:0] flag;
+    logic [63:0] operand;
+  } header_t;
+
+  function automatic header_t decode_header(logic [1023:0] data);
+    header_t header;
+    header.opcode  = data[7:0];
+    header.conn    = data[15:8];
+    header.psn     = data[39:16];
+    header.key     = data[47:40];
+    header.addr    = data[95:48];
+    header.length  = data[108:96];
+    header.kind    = data[112];
+    header.flag    = data[175:128];
+    header.operand = data[255:192];
+    return header;
+  endfunction
+
+  // serial distance from head to psn, modulo 2^24
+  function automatic int psn_distance(logic [23:0] psn, logic [23:0] head);
+    logic [23:0] difference;
+    difference = psn - head;
+    return int'(difference);
+  endfunction
+
+  class rxe_ref_model;
+
+    int window_bits;
+
+    // configuration state
+    bit          key_valid  [256];
+    bit          key_write  [256];
+    bit          key_signal [256];
+    logic [63:0] key_base   [256];
+    logic [63:0] key_end    [256];
+    bit          page_valid [2][256];
+    logic [23:0] page_tag   [2][256];
+    logic [35:0] page_phys  [2][256];
+
+    // connection state
+    logic [23:0] head              [256];
+    int          generation        [256];
+    bit          error             [256];
+    bit          error_scoreboard  [256];
+    int          error_cycle       [256];
+    int          fault_cycle       [256];
+    int          last_b_cycle      [256];
+    int          last_arm_cycle    [256];
+    int          last_head_cycle   [256];
+    bit          completed [bit [31:0]];
+    int          open_conn;
+    int          open_cycle;
+
+    // transactions
+    fragment_t     fragments [$];
+    signal_t       signals   [$];
+    int            live_signals [$];
+    int            tag_fragment [TAGS];
+    bit            tag_busy     [TAGS];
+    aw_expect_t    aw_queue  [$];
+    w_expect_t     w_queue   [$];
+    int            released  [$];
+    event_expect_t events    [$];
+    int            lost_total;
+    int            guard_errors;
+    int            signals_armed;
+
+    // fragment on the stream
+    bit          rx_active;
+    bit          rx_written;
+    int          rx_fragment;
+    int          rx_beat;
+    logic [63:0] rx_addr;
+    int          rx_length;
+    logic [63:0] rx_split_line;
+    logic [63:0] rx_final_line;
+    bit          rx_line_open;
+    logic [63:0] rx_line;
+    w_expect_t   rx_w;
+
+    function new();
+      window_bits = 64;
+      reset();
+    endfunction
+
+    function void reset();
+      for (int i = 0; i < 256; i++) begin
+        key_valid[i] = 0;
+        key_write[i] = 0;
+        key_signal[i] = 0;
+        key_base[i] = '0;
+        key_end[i] = '0;
+        for (int way = 0; way < 2; way++) begin
+          page_valid[way][i] = 0;
+          page_tag[way][i] = '0;
+          page_phys[way][i] = '0;
+        end
+        head[i] = '0;
+        generation[i] = 0;
+        error[i] = 0;
+        error_scoreboard[i] = 0;
+        error_cycle[i] = -1000000;
+        fault_cycle[i] = -1000000;
+        last_b_cycle[i] = -1000000;
+        last_arm_cycle[i] = -1000000;
+        last_head_cycle[i] = -1000000;
+      end
+      completed.delete();
+      open_conn = -1;
+      open_cycle = 0;
+      fragments.delete();
+      signals.delete();
+      live_signals.delete();
+      for (int tag = 0; tag < TAGS; tag++) begin
+        tag_fragment[tag] = -1;
+        tag_busy[tag] = 0;
+      end
+      aw_queue.delete();
+      w_queue.delete();
+      released.delete();
+      events.delete();
+      lost_total = 0;
+      rx_active = 0;
+      rx_written = 0;
+      rx_line_open = 0;
+    endfunction
+
+    function void guard(string message);
+      guard_errors++;
+      $error("model: undecidable case, %s", message);
+    endfunction
+
+    function void expect_event(int code, int conn, int psn, bit optional, int cycle);
+      event_expect_t entry;
+      entry.code = code;
+      entry.conn = conn;
+      entry.psn = psn & 24'hffffff;
+      entry.optional = optional;
+      entry.matched = 0;
+      entry.cycle = cycle;
+      events.push_back(entry);
+    endfunction
+
+    // translation
+
+    function bit page_lookup(logic [63:0] addr, output logic [35:0] phys);
+      logic [7:0]  set;
+      logic [23:0] tag;
+      set = addr[23:16];
+      tag = addr[47:24];
+      phys = '0;
+      for (int way = 0; way < 2; way++) begin
+        if (page_valid[way][set] && page_tag[way][set] == tag) begin
+          phys = page_phys[way][set];
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    function logic [63:0] physical(logic [63:0] addr);
+      logic [35:0] phys;
+      void'(page_lookup(addr, phys));
+      return {12'h000, phys, addr[15:0]};
+    endfunction
+
+    function bit key_allows(logic [7:0] key, logic [63:0] addr, int length);
+      logic [63:0] last;
+      last = addr + 64'(length);
+      return key_base[key] <= addr && last <= key_end[key];
+    endfunction
+
+    // connection faults
+
+    function void connection_error(int conn, bit scoreboard, int cycle);
+      error[conn] = 1;
+      error_scoreboard[conn] = scoreboard;
+      error_cycle[conn] = cycle;
+      foreach (live_signals[i]) begin
+        int id;
+        id = live_signals[i];
+        if (signals[id].conn == conn) begin
+          if (signals[id].state == SIG_HELD) begin
+            signals[id].state = SIG_DISCARDED;
+            signals[id].end_cycle = cycle;
+            expect_event(EV_SIGNAL_DISCARD, conn, signals[id].psn, 0, cycle);
+          end else if (signals[id].state == SIG_RELEASED) begin
+            guard($sformatf("fault on connection %0d while its signal psn %0d is being released", conn, signals[id].psn));
+          end
+        end
+      end
+      if (scoreboard) begin
+        foreach (fragments[f]) begin
+          if (fragments[f].conn == conn && fragments[f].issued < fragments[f].pieces)
+            guard($sformatf("scoreboard fault on connection %0d before the AW of psn %0d", conn, fragments[f].psn));
+        end
+      end
+    endfunction
+
+    // signal bookkeeping
+
+    function bit possibly_held(int id, int cycle);
+      case (signals[id].state)
+        SIG_HELD, SIG_RELEASED: return 1;
+        SIG_DISCARDED:          return cycle - signals[id].end_cycle < 2 * RACE_CYCLES;
+        default:                return 0;
+      endcase
+    endfunction
+
+    function void prune_signals(int cycle);
+      int keep [$];
+      foreach (live_signals[i])
+        if (possibly_held(live_signals[i], cycle))
+          keep.push_back(live_signals[i]);
+      live_signals = keep;
+    endfunction
+
+    function bit connection_holds_signal(int conn, int cycle);
+      foreach (live_signals[i])
+        if (signals[live_signals[i]].conn == conn && possibly_held(live_signals[i], cycle))
+          return 1;
+      return 0;
+    endfunction
+
+    function int queue_possible_count(int cycle);
+      int count;
+      count = 0;
+      foreach (live_signals[i])
+        if (signals[live_signals[i]].queue_possible && possibly_held(live_signals[i], cycle))
+          count++;
+      return count;
+    endfunction
+
+    // Returns 1 when a new signal on conn is armed, 0 when it overflows.
+    function bit arm_decision(int conn, int cycle, output bit table_definite, output bit queue_definite);
+      bit table_busy;
+      int queue_min;
+      int queue_max;
+      table_definite = 0;
+      queue_definite = 0;
+      prune_signals(cycle);
+      if (!connection_holds_signal(conn, cycle)) begin
+        table_definite = 1;
+        return 1;
+      end
+      table_busy = 0;
+      queue_min = 0;
+      foreach (live_signals[i]) begin
+        int id;
+        id = live_signals[i];
+        if (signals[id].state == SIG_HELD) begin
+          if (signals[id].conn == conn && signals[id].table_definite)
+            table_busy = 1;
+          if (signals[id].queue_definite)
+            queue_min++;
+        end
+      end
+      queue_max = queue_possible_count(cycle);
+      queue_definite = table_busy;
+      if (table_busy && queue_min >= OVERFLOW_ENTRIES)
+        return 0;
+      if (queue_max < OVERFLOW_ENTRIES)
+        return 1;
+      guard($sformatf("overflow queue may or may not be full for connection %0d", conn));
+      return 1;
+    endfunction
+
+    function void release_signals(int conn, logic [23:0] old_head, logic [23:0] new_head, int cycle);
+      int passed;
+      int candidates [$];
+      passed = psn_distance(new_head, old_head);
+      foreach (live_signals[i]) begin
+        int id;
+        id = live_signals[i];
+        if (signals[id].conn == conn && signals[id].state == SIG_HELD && !signals[id].behind &&
+            psn_distance(signals[id].psn, old_head) < passed)
+          candidates.push_back(id);
+      end
+      // lowest psn first, then arm order
+      for (int i = 1; i < candidates.size(); i++) begin
+        for (int j = i; j > 0; j--) begin
+          int left;
+          int right;
+          left = candidates[j - 1];
+          right = candidates[j];
+          if (psn_distance(signals[left].psn, old_head) > psn_distance(signals[right].psn, old_head)) begin
+            candidates[j - 1] = right;
+            candidates[j] = left;
+          end
+        end
+      end
+      for (int i = 0; i < candidates.size(); i++) begin
+        int id;
+        id = candidates[i];
+        if (cycle - signals[id].arm_cycle < RACE_CYCLES)
+          guard($sformatf("release of connection %0d psn %0d too close to its arm", conn, signals[id].psn));
+        if (i > 0 && signals[candidates[i - 1]].psn == signals[id].psn) begin
+          signals[id].state = SIG_DISCARDED;
+          signals[id].end_cycle = cycle;
+          signals[id].duplicate_of = signals[candidates[i - 1]].duplicate_of >= 0 ?
+                                     signals[candidates[i - 1]].duplicate_of : candidates[i - 1];
+          expect_event(EV_DUPLICATE, conn, signals[id].psn, 0, cycle);
+        end else begin
+          signals[id].state = SIG_RELEASED;
+          signals[id].end_cycle = cycle;
+          released.push_back(id);
+        end
+      end
+    endfunction
+
+    function void advance_head(int conn, int cycle);
+      logic [23:0] old_head;
+      old_head = head[conn];
+      while (completed.exists({conn[7:0], head[conn]})) begin
+        completed.delete({conn[7:0], head[conn]});
+        head[conn] = head[conn] + 24'd1;
+      end
+      if (head[conn] != old_head) begin
+        last_head_cycle[conn] = cycle;
+        release_signals(conn, old_head, head[conn], cycle);
+      end
+    endfunction
+
+    // stream
+
+    function void apply_config(header_t header, logic [1023:0] data, int cycle);
+      case (header.opcode)
+        OP_CFG_KEY: begin
+          key_valid[data[47:40]] = data[50];
+          key_write[data[47:40]] = data[48];
+          key_signal[data[47:40]] = data[49];
+          key_base[data[47:40]] = {16'h0000, data[111:64]};
+          key_end[data[47:40]] = {16'h0000, data[111:64]} + data[191:128];
+        end
+        OP_CFG_PAGE: begin
+          page_valid[data[40]][data[71:64]] = data[41];
+          page_tag[data[40]][data[71:64]] = data[95:72];
+          page_phys[data[40]][data[71:64]] = data[179:144];
+        end
+        OP_CFG_OPEN: begin
+          int conn;
+          conn = header.conn;
+          foreach (live_signals[i]) begin
+            int id;
+            id = live_signals[i];
+            if (signals[id].conn == conn) begin
+              if (signals[id].state == SIG_HELD) begin
+                signals[id].state = SIG_DISCARDED;
+                signals[id].end_cycle = cycle;
+                expect_event(EV_SIGNAL_DISCARD, conn, signals[id].psn, 1, cycle);
+              end else if (signals[id].state == SIG_RELEASED) begin
+                guard($sformatf("open of connection %0d while its signal psn %0d is being released", conn, signals[id].psn));
+              end
+            end
+          end
+          foreach (completed[key])
+            if (key[31:24] == conn[7:0])
+              completed.delete(key);
+          head[conn] = header.psn;
+          error[conn] = 0;
+          error_scoreboard[conn] = 0;
+          generation[conn]++;
+          open_conn = conn;
+          open_cycle = cycle;
+        end
+        default: ;
+      endcase
+    endfunction
+
+    function void start_fragment(logic [1023:0] data, logic last, int cycle);
+      header_t     header;
+      int          conn;
+      logic [63:0] addr;
+      logic [63:0] final_byte;
+      logic [63:0] boundary;
+      logic [35:0] phys;
+      bit          has_signal;
+      fragment_t   fragment;
+
+      header = decode_header(data);
+      rx_active = 1;
+      rx_written = 0;
+      rx_beat = 0;
+      rx_line_open = 0;
+
+      if (header.opcode == OP_CFG_KEY || header.opcode == OP_CFG_PAGE || header.opcode == OP_CFG_OPEN) begin
+        if (!last)
+          $error("bench: configuration packet longer than one beat");
+        apply_config(header, data, cycle);
+        return;
+      end
+
+      conn = header.conn;
+      if ((header.opcode != OP_PUT && header.opcode != OP_PUT_SIGNAL) ||
+          header.length == 0 || header.length > 4096) begin
+        expect_event(EV_FORMAT, conn, header.psn, 0, cycle);
+        return;
+      end
+
+      // connection in the error state
+      if (error[conn]) begin
+        if (error_scoreboard[conn] && cycle - error_cycle[conn] < RACE_CYCLES)
+          guard($sformatf("fragment of connection %0d too close to its scoreboard fault", conn));
+        expect_event(EV_DROPPED, conn, header.psn, 0, cycle);
+        return;
+      end
+
+      // payload translation
+      addr = {16'h0000, header.addr};
+      final_byte = addr + 64'(header.length) - 64'd1;
+      if (!key_valid[header.key] || !key_write[header.key] ||
+          (header.opcode == OP_PUT_SIGNAL && !key_signal[header.key]) ||
+          !key_allows(header.key, addr, int'(header.length))) begin
+        translation_fault(EV_KEY, conn, header.psn, cycle);
+        return;
+      end
+      if (!page_lookup(addr, phys) || !page_lookup(final_byte, phys)) begin
+        translation_fault(EV_PAGE, conn, header.psn, cycle);
+        return;
+      end
+
+      // flag translation and arm
+      has_signal = 0;
+      if (header.opcode == OP_PUT_SIGNAL) begin
+        logic [63:0] flag;
+        flag = {16'h0000, header.flag};
+        if (!key_allows(header.key, flag, 8) || !page_lookup(flag, phys)) begin
+          expect_event(EV_FLAG, conn, header.psn, 0, cycle);
+        end else begin
+          bit table_definite;
+          bit queue_definite;
+          if (!arm_decision(conn, cycle, table_definite, queue_definite)) begin
+            expect_event(EV_OVERFLOW, conn, header.psn, 0, cycle);
+            return;
+          end
+          has_signal = 1;
+          begin
+            signal_t signal;
+            signal.conn = conn;
+            signal.psn = header.psn;
+            signal.addr = physical(flag);
+            signal.operand = header.operand;
+            signal.opcode = header.kind ? 8'h02 : 8'h01;
+            signal.state = SIG_HELD;
+            signal.arm_cycle = cycle;
+            signal.end_cycle = 0;
+            signal.fragment = fragments.size();
+            signal.duplicate_of = -1;
+            signal.behind = psn_distance(header.psn, head[conn]) >= (1 << 23);
+            signal.table_definite = table_definite;
+            signal.queue_definite = queue_definite;
+            signal.queue_possible = !table_definite;
+            if (signal.behind && cycle - last_head_cycle[conn] < RACE_CYCLES)
+              guard($sformatf("resent signal of connection %0d psn %0d armed as the head passes it", conn, header.psn));
+            live_signals.push_back(signals.size());
+            signals.push_back(signal);
+            last_arm_cycle[conn] = cycle;
+            signals_armed++;
+          end
+        end
+      end
+
+      // write
+      fragment.conn = conn;
+      fragment.psn = header.psn;
+      fragment.generation = generation[conn];
+      fragment.issued = 0;
+      fragment.done = 0;
+      fragment.signal = has_signal ? signals.size() - 1 : -1;
+      boundary = {addr[63:12] + 52'd1, 12'h000};
+      rx_final_line = final_byte >> 7;
+      if (final_byte >= boundary) begin
+        fragment.pieces = 2;
+        rx_split_line = (boundary >> 7) - 64'd1;
+        push_aw(fragments.size(), 0, addr, boundary - 64'd1);
+        push_aw(fragments.size(), 1, boundary, final_byte);
+      end else begin
+        fragment.pieces = 1;
+        rx_split_line = rx_final_line;
+        push_aw(fragments.size(), 0, addr, final_byte);
+      end
+      rx_fragment = fragments.size();
+      fragments.push_back(fragment);
+      rx_written = 1;
+      rx_addr = addr;
+      rx_length = header.length;
+    endfunction
+
+    function void push_aw(int fragment, int piece, logic [63:0] first, logic [63:0] last);
+      aw_expect_t entry;
+      entry.fragment = fragment;
+      entry.piece = piece;
+      entry.addr = physical(first);
+      entry.len = 8'((last >> 7) - (first >> 7));
+      aw_queue.push_back(entry);
+    endfunction
+
+    function void translation_fault(int code, int conn, logic [23:0] psn, int cycle);
+      if (cycle - last_b_cycle[conn] < RACE_CYCLES / 4)
+        guard($sformatf("translation fault on connection %0d just after one of its responses", conn));
+      fault_cycle[conn] = cycle;
+      expect_event(code, conn, psn, 0, cycle);
+      connection_error(conn, 0, cycle);
+    endfunction
+
+    function void place_payload(logic [1023:0] data, int cycle);
+      int first_lane;
+      int base;
+      first_lane = rx_beat == 0 ? 32 : 0;
+      base = rx_beat == 0 ? -32 : 96 + 128 * (rx_beat - 1);
+      for (int lane = first_lane; lane < 128; lane++) begin
+        int index;
+        logic [63:0] byte_addr;
+        int dest;
+        index = base + lane;
+        if (index >= rx_length)
+          break;
+        byte_addr = rx_addr + 64'(index);
+        if (!rx_line_open) begin
+          rx_line_open = 1;
+          rx_line = byte_addr >> 7;
+          rx_w.data = '0;
+          rx_w.strb = '0;
+          rx_w.in_cycle = cycle;
+          rx_w.fragment = rx_fragment;
+        end
+        dest = int'(byte_addr[6:0]);
+        rx_w.data[8 * dest +: 8] = data[8 * lane +: 8];
+        rx_w.strb[dest] = 1'b1;
+        if (dest == 127 || index == rx_length - 1) begin
+          rx_w.last = rx_line == rx_split_line || rx_line == rx_final_line;
+          w_queue.push_back(rx_w);
+          rx_line_open = 0;
+        end
+      end
+    endfunction
+
+    function void ingress_beat(logic [1023:0] data, logic first, logic last, int cycle);
+      if (first) begin
+        if (rx_active)
+          $error("bench: fragment started before the previous one ended");
+        start_fragment(data, last, cycle);
+      end else if (!rx_active) begin
+        $error("bench: beat outside a fragment");
+      end
+      if (rx_written)
+        place_payload(data, cycle);
+      rx_beat++;
+      if (last) begin
+        if (rx_written && rx_line_open)
+          $error("model: fragment ended with an open line");
+        rx_active = 0;
+        rx_written = 0;
+      end
+    endfunction
+
+    // an open is applied once ing_ready has risen after it
+    function void ready_sample(logic ready, int cycle);
+      if (open_conn >= 0 && ready && cycle > open_cycle)
+        open_conn = -1;
+    endfunction
+
+    function int applied_generation(int conn);
+      return open_conn == conn ? generation[conn] - 1 : generation[conn];
+    endfunction
+
+    // write address and response side
+
+    function void aw_bind(int tag, int cycle);
+      aw_expect_t entry;
+      entry = aw_queue.pop_front();
+      if (tag_busy[tag])
+        $error("AW id %0d reused while its write is outstanding", tag);
+      tag_busy[tag] = 1;
+      tag_fragment[tag] = entry.fragment;
+      fragments[entry.fragment].issued++;
+    endfunction
+
+    // Whether the bench may return the response of tag now without
+    // creating a case whose outcome depends on the block's internal timing.
+    function bit response_allowed(int tag, logic [1:0] resp, bit window_guard, int cycle);
+      fragment_t fragment;
+      int conn;
+      int distance;
+      if (!tag_busy[tag])
+        return 0;
+      fragment = fragments[tag_fragment[tag]];
+      conn = fragment.conn;
+      if (open_conn == conn && fragment.generation == generation[conn] - 1)
+        return 0;
+      if (cycle - fault_cycle[conn] <= 2 * RACE_CYCLES)
+        return 0;
+      if (fragment.generation != applied_generation(conn) || error[conn])
+        return 1;
+      if (cycle - last_arm_cycle[conn] < RACE_CYCLES)
+        return 0;
+      if (fragment.signal >= 0 && signals[fragment.signal].duplicate_of >= 0 &&
+          signals[signals[fragment.signal].duplicate_of].state == SIG_RELEASED)
+        return 0;
+      if (resp[1]) begin
+        foreach (fragments[f])
+          if (fragments[f].conn == conn && fragments[f].issued < fragments[f].pieces)
+            return 0;
+        foreach (live_signals[i])
+          if (signals[live_signals[i]].conn == conn && signals[live_signals[i]].state == SIG_RELEASED)
+            return 0;
+      end
+      distance = psn_distance(fragment.psn, head[conn]);
+      return !window_guard || distance < 32 || distance >= (1 << 23);
+    endfunction
+
+    function void b_response(int tag, logic [1:0] resp, int cycle);
+      int f;
+      int conn;
+      int distance;
+      if (!tag_busy[tag]) begin
+        $error("bench: response for idle tag %0d", tag);
+        return;
+      end
+      f = tag_fragment[tag];
+      tag_busy[tag] = 0;
+      conn = fragments[f].conn;
+      if (cycle - fault_cycle[conn] <= 2 * RACE_CYCLES)
+        guard($sformatf("response on connection %0d too close to its translation fault", conn));
+      last_b_cycle[conn] = cycle;
+
+      if (open_conn == conn && fragments[f].generation == generation[conn] - 1)
+        guard($sformatf("response on connection %0d between an open and its application", conn));
+      if (fragments[f].generation != applied_generation(conn)) begin
+        expect_event(EV_STALE, conn, fragments[f].psn, 0, cycle);
+        return;
+      end
+      if (error[conn])
+        return;
+      if (resp[1]) begin
+        if (fragments[f].pieces > 1)
+          guard("error response on a fragment of two pieces");
+        expect_event(EV_AXI, conn, fragments[f].psn, 0, cycle);
+        connection_error(conn, 1, cycle);
+        return;
+      end
+      fragments[f].done++;
+      if (fragments[f].done < fragments[f].pieces)
+        return;
+
+      distance = psn_distance(fragments[f].psn, head[conn]);
+      if (distance >= (1 << 23)) begin
+        int id;
+        id = fragments[f].signal;
+        if (id >= 0 && signals[id].state == SIG_HELD) begin
+          signals[id].state = SIG_DISCARDED;
+          signals[id].end_cycle = cycle;
+          expect_event(EV_RESEND, conn, signals[id].psn, 0, cycle);
+        end else if (id >= 0 && signals[id].duplicate_of >= 0 &&
+                     signals[signals[id].duplicate_of].state == SIG_RELEASED) begin
+          guard($sformatf("duplicate of connection %0d psn %0d answered before the first one left", conn, signals[id].psn));
+        end
+      end else if (distance < window_bits) begin
+        completed[{conn[7:0], fragments[f].psn[23:0]}] = 1;
+        advance_head(conn, cycle);
+      end else begin
+        expect_event(EV_WINDOW, conn, fragments[f].psn, 0, cycle);
+        connection_error(conn, 1, cycle);
+      end
+    endfunction
+
+    // atomic and event side
+
+    // Returns an empty string on a match, else the reason for the mismatch.
+    function string atomic_seen(logic [63:0] addr, logic [63:0] operand, logic [7:0] opcode, int cycle);
+      for (int i = 0; i < released.size(); i++) begin
+        int id;
+        id = released[i];
+        if (signals[id].addr == addr && signals[id].operand == operand && signals[id].opcode == opcode) begin
+          for (int j = 0; j < i; j++)
+            if (signals[released[j]].conn == signals[id].conn)
+              return $sformatf("atomic of connection %0d psn %0d passed psn %0d of the same connection",
+                               signals[id].conn, signals[id].psn, signals[released[j]].psn);
+          signals[id].state = SIG_DONE;
+          signals[id].end_cycle = cycle;
+          released.delete(i);
+          return "";
+        end
+      end
+      foreach (live_signals[i]) begin
+        int id;
+        id = live_signals[i];
+        if (signals[id].addr == addr && signals[id].operand == operand)
+          return $sformatf("atomic of connection %0d psn %0d in state %s (head %0d)",
+                           signals[id].conn, signals[id].psn, signals[id].state.name(), head[signals[id].conn]);
+      end
+      return "atomic matches no signal";
+    endfunction
+
+    function bit event_seen(int code, int conn, int psn, int cycle);
+      if (code == EV_LOST) begin
+        lost_total += psn;
+        return 1;
+      end
+      foreach (events[i]) begin
+        if (!events[i].matched && events[i].code == code && events[i].conn == conn && events[i].psn == psn) begin
+          events[i].matched = 1;
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    function int events_outstanding();
+      int count;
+      count = 0;
+      foreach (events[i])
+        if (!events[i].matched && !events[i].optional)
+          count++;
+      return count;
+    endfunction
+
+    function int optional_outstanding();
+      int count;
+      count = 0;
+      foreach (events[i])
+        if (!events[i].matched && events[i].optional)
+          count++;
+      return count;
+    endfunction
+
+    function int overflow_outstanding();
+      int count;
+      count = 0;
+      foreach (events[i])
+        if (!events[i].matched && events[i].code == EV_OVERFLOW)
+          count++;
+      return count;
+    endfunction
+
+    function bit idle();
+      return aw_queue.size() == 0 && w_queue.size() == 0 && released.size() == 0 && !rx_active;
+    endfunction
+
+  endclass
+
+endpackage

@@ -91,6 +91,27 @@ module rxe_ingress (
   localparam D_LAST_BYTE   = 20;
   localparam DECODE_BITS   = 27;
 
+  // carry out of a + b by a parallel prefix, so that no ripple follows the pins
+  function prefix_carry;
+    input [15:0] a;
+    input [15:0] b;
+    reg   [15:0] carry_generate;
+    reg   [15:0] carry_propagate;
+    integer span;
+    integer position;
+    begin
+      carry_generate = a & b;
+      carry_propagate = a | b;
+      for (span = 1; span < 16; span = span * 2) begin
+        for (position = 15; position >= span; position = position - 1) begin
+          carry_generate[position] = carry_generate[position] | (carry_propagate[position] & carry_generate[position - span]);
+          carry_propagate[position] = carry_propagate[position] & carry_propagate[position - span];
+        end
+      end
+      prefix_carry = carry_generate[15];
+    end
+  endfunction
+
   // header decode at the pins
   wire [7:0]  pin_opcode = ing_data[7:0];
   wire [12:0] pin_length = ing_data[108:96];
@@ -98,7 +119,7 @@ module rxe_ingress (
   wire [31:0] pin_flag_page = ing_data[175:144];
 
   wire pin_is_put = (pin_opcode == OP_PUT) | (pin_opcode == OP_PUT_SIGNAL);
-  wire pin_length_ok = pin_length[12] ? (pin_length[11:0] == 12'd0) : (pin_length[11:0] != 12'd0);
+  wire pin_length_ok = pin_length[12] ^ (pin_length[11:0] != 12'd0);
   wire pin_put = pin_is_put & pin_length_ok;
   wire pin_signal = (pin_opcode == OP_PUT_SIGNAL) & pin_length_ok;
   wire pin_open = pin_opcode == OP_CFG_OPEN;
@@ -106,23 +127,36 @@ module rxe_ingress (
   wire pin_page = pin_opcode == OP_CFG_PAGE;
   wire pin_format = ~pin_put & ~pin_open & ~pin_key & ~pin_page;
 
+  // a put splits when address + length passes 4 KiB, that is when
+  // address + length + 4095 reaches 8192. The three terms are reduced to two
+  // bit by bit, so a single carry is left. Only a put reads the split, and
+  // its length is 1 to 4096, so the sum never wraps.
+  wire [12:0] split_sum = {pin_length[12], pin_address[11:0] ~^ pin_length[11:0]};
+  wire [12:0] split_carry = {pin_address[11:0] | pin_length[11:0], 1'b0};
+  wire        pin_split = prefix_carry({3'b111, split_sum}, {3'b000, split_carry});
+
   // a 4 KiB crossing that starts in the last 4 KiB of a page also crosses the page
-  wire [12:0] pin_split_sum = {1'b0, pin_address[11:0]} + pin_length;
-  wire        pin_split = pin_split_sum[12] & (pin_split_sum[11:0] != 12'd0);
-  wire        pin_cross_page = pin_split & (pin_address[15:12] == 4'hf);
-  wire        pin_flag_lookup = pin_signal & (pin_flag_page != pin_address[47:16]);
+  wire pin_cross_page = pin_split & (pin_address[15:12] == 4'hf);
+  wire pin_flag_lookup = pin_signal & (pin_flag_page != pin_address[47:16]);
+
+  // rotate amount (address - 32) and last byte (length + 31), modulo 128
+  wire [6:0] pin_amount = {pin_address[6] ~^ pin_address[5], ~pin_address[5], pin_address[4:0]};
+  wire       length_low_any = pin_length[4:0] != 5'd0;
+  wire [4:0] length_borrow = {pin_length[3:0] == 4'd0, pin_length[2:0] == 3'd0, pin_length[1:0] == 2'd0, ~pin_length[0], 1'b1};
+  wire [6:0] pin_last_byte = {pin_length[6] ^ (pin_length[5] & length_low_any), pin_length[5] ^ length_low_any, pin_length[4:0] ^ length_borrow};
 
   // the last line completes after the last beat when the last byte's beat
   // position plus the rotate amount carries out of the line
-  wire [6:0]  pin_amount = pin_address[6:0] + 7'd96;
-  wire [6:0]  pin_last_byte = pin_length[6:0] + 7'd31;
-  wire        pin_flush = pin_last_byte > ~pin_amount;
+  wire pin_flush = prefix_carry({9'h1ff, pin_last_byte}, {9'h000, pin_amount});
 
   wire pin_late = pin_put & (pin_cross_page | pin_flag_lookup);
+  wire pin_cross_flag = pin_put & pin_cross_page & pin_flag_lookup;
   // a key load also waits a cycle in I1, so that its end address is summed
   // into a register before the table write
-  wire pin_hold = (pin_put & pin_cross_page & pin_flag_lookup) | pin_key;
-  wire pin_gap = pin_put & (pin_flush | (ing_last & (pin_late | pin_split)));
+  wire pin_hold = pin_cross_flag | pin_key;
+  // a page crossing is also a split, so the gap of a last beat leaves it out
+  wire pin_gap_last = pin_put & (pin_flush | pin_split | pin_flag_lookup);
+  wire pin_gap = ing_last ? pin_gap_last : (pin_put & pin_flush);
 
   wire [DECODE_BITS-1:0] pin_decode;
 
@@ -436,29 +470,51 @@ module rxe_ingress (
   reg       open_busy;
   reg [3:0] exposure;
 
-  wire pin_gap_now = ing_first ? pin_gap : pin_frag_gap;
-  wire pin_counted = accept & ing_first & pin_decode[D_COUNTED];
+  wire pin_counted = ing_first & pin_decode[D_COUNTED];
 
+  // hold cycles after an accepted beat, by its first and last flags. A single
+  // beat that both holds and leaves a gap waits two cycles, and only a
+  // cross-page flag lookup does both.
   wire [1:0] ready_hold_quiet = ready_hold - {1'b0, ready_hold != 2'd0};
-  wire [1:0] ready_hold_next = accept ? ({1'b0, ing_first & pin_hold} + {1'b0, ing_last & pin_gap_now}) : ready_hold_quiet;
+  wire [1:0] hold_single = {pin_cross_flag, pin_key | (pin_gap_last & ~pin_cross_flag)};
+  wire [1:0] hold_accept = ing_first ? (ing_last ? hold_single : {1'b0, pin_hold}) : {1'b0, ing_last & pin_frag_gap};
+  wire [1:0] ready_hold_next = accept ? hold_accept : ready_hold_quiet;
   wire       in_fragment_next = accept ? ~ing_last : in_fragment;
   wire       frag_gap_next = (accept & ing_first) ? pin_gap : pin_frag_gap;
-  wire       open_busy_next = (accept & ing_first & pin_open) | (open_busy & ~open_done);
-  wire       skid_valid_next = i1_free ? (skid_valid & accept) : (skid_valid | accept);
+  wire       open_still = open_busy & ~open_done;
+  wire       open_busy_next = (accept & ing_first & pin_open) | open_still;
 
   // the overflow exposure falls when a counted fragment passes its decision
   // without a drop, and that release comes late in the cycle, so both
-  // outcomes are compared ahead and the release only chooses between them
-  wire [3:0] exposure_kept = exposure + {3'd0, pin_counted} - {3'd0, overflow_presented};
-  wire [3:0] exposure_next = exposure_kept - {3'd0, decision_release};
+  // outcomes are compared ahead and the release only chooses between them.
+  // The same is done for a counted first beat at the pins.
+  wire [3:0] exposure_quiet = exposure - {3'd0, overflow_presented};
+  wire [3:0] exposure_counted = exposure_quiet + 4'd1;
   wire [3:0] room = (overflow_presented & (overflow_event_room != 3'd0)) ? {1'b0, overflow_event_room - 3'd1} : {1'b0, overflow_event_room};
-  wire       room_kept = exposure_kept < room;
-  wire       room_released = exposure_kept <= room;
+  wire       room_kept_quiet = exposure_quiet < room;
+  wire       room_released_quiet = exposure_quiet <= room;
+  wire       room_kept_counted = exposure_counted < room;
+  wire       room_released_counted = exposure_counted <= room;
+  wire       room_quiet = decision_release ? room_released_quiet : room_kept_quiet;
+  wire       room_counted = decision_release ? room_released_counted : room_kept_counted;
+  wire [3:0] exposure_next_quiet = exposure_quiet - {3'd0, decision_release};
+  wire [3:0] exposure_next_counted = exposure_counted - {3'd0, decision_release};
+  wire [3:0] exposure_next = (accept & pin_counted) ? exposure_next_counted : exposure_next_quiet;
 
-  // a new fragment needs room for one more possible overflow drop
-  wire room_ok = in_fragment_next | (decision_release ? room_released : room_kept);
-  wire ready_base = ~sweep_active & ~skid_valid_next & (ready_hold_next == 2'd0) & ~open_busy_next;
-  wire ready_next = ready_base & room_ok;
+  // a new fragment needs room for one more possible overflow drop. Ready is
+  // worked out for an accepted beat and for none, and accept picks one.
+  wire ready_common = ~sweep_active & ~open_still;
+  wire ready_idle = ready_common & (i1_free | ~skid_valid) & (ready_hold_quiet == 2'd0) & (in_fragment | room_quiet);
+
+  // an accepted beat holds ready low by its own first and last flags, and
+  // the slow header decode is the last term of each case
+  wire accept_base = ready_common & i1_free & ~skid_valid;
+  wire accept_command = accept_base & ~pin_key & ~pin_open;
+  wire room_single = pin_decode[D_COUNTED] ? room_counted : room_quiet;
+  wire ready_single = accept & ing_first & ing_last & accept_command & room_single & ~pin_gap_last;
+  wire ready_head = accept & ing_first & ~ing_last & accept_command & ~pin_cross_flag;
+  wire ready_body = accept & ~ing_first & accept_base & (~ing_last | (~pin_frag_gap & room_quiet));
+  wire ready_next = ready_single | ready_head | ready_body | (~accept & ready_idle);
 
   // while ready is high and no beat is offered, only the counters can move
   wire port_reset = reset_port | reset_logic;

@@ -468,10 +468,43 @@ module rxe_write_issue (
   reg [AW_BITS-1:0] aw_slot [0:3];
   reg [2:0]         aw_count;
 
+  // every result of the pop is worked out from flops for both values of
+  // axi_awready, which arrives late and only chooses between them
   wire       aw_pop = axi_awvalid & axi_awready;
-  wire [2:0] aw_kept = aw_count - {2'd0, aw_pop};
-  wire [2:0] aw_count_next = aw_kept + {2'd0, aw_push} + {2'd0, aw_push_second};
-  wire       aw_new_head = (aw_pop | ~axi_awvalid) & (aw_count_next != 3'd0);
+  wire [2:0] aw_added = {1'b0, aw_push_second, aw_push & ~aw_push_second};
+  wire [2:0] aw_kept_ready = aw_count - {2'd0, axi_awvalid};
+  wire [2:0] aw_count_stay = aw_count + aw_added;
+  wire [2:0] aw_count_ready = aw_kept_ready + aw_added;
+  wire [2:0] aw_count_next = axi_awready ? aw_count_ready : aw_count_stay;
+  wire       aw_any_stay = aw_count_stay != 3'd0;
+  wire       aw_any_ready = aw_count_ready != 3'd0;
+  wire       aw_valid_next = axi_awready ? aw_any_ready : aw_any_stay;
+  wire       aw_head_stay = ~axi_awvalid & aw_any_stay;
+  wire       aw_new_head = axi_awready ? aw_any_ready : aw_head_stay;
+
+  // slot contents for each result
+  wire [2:0] aw_second_stay = aw_count + 3'd1;
+  wire [2:0] aw_second_ready = aw_kept_ready + 3'd1;
+  wire [4*AW_BITS-1:0] aw_slot_stay;
+  wire [4*AW_BITS-1:0] aw_slot_ready;
+
+  genvar slot;
+  generate
+    for (slot = 0; slot < 4; slot = slot + 1) begin : g_aw_slot
+      wire shift_ready = axi_awvalid & (slot < 3) & (slot < aw_kept_ready);
+      wire first_stay = aw_count == slot;
+      wire first_ready = aw_kept_ready == slot;
+      wire second_stay = ~(slot < aw_count) & (aw_second_stay == slot);
+      wire second_ready = ~(slot < aw_kept_ready) & (aw_second_ready == slot);
+      wire [AW_BITS-1:0] entered_stay = second_stay ? second_piece : aw_slot[slot];
+      wire [AW_BITS-1:0] entered_ready = second_ready ? second_piece : aw_slot[slot];
+
+      assign aw_slot_stay[slot * AW_BITS +: AW_BITS] = first_stay ? first_piece : entered_stay;
+      assign aw_slot_ready[slot * AW_BITS +: AW_BITS] = shift_ready ? aw_slot[(slot + 1) % 4] : (first_ready ? first_piece : entered_ready);
+    end
+  endgenerate
+
+  wire [4*AW_BITS-1:0] aw_slot_next = axi_awready ? aw_slot_ready : aw_slot_stay;
 
   wire aw_clk;
 
@@ -486,7 +519,7 @@ module rxe_write_issue (
     if (reset_port | reset_logic)
       axi_awvalid <= 1'b0;
     else
-      axi_awvalid <= aw_count_next != 3'd0;
+      axi_awvalid <= aw_valid_next;
   end
 
   always @(posedge aw_clk) begin
@@ -497,14 +530,8 @@ module rxe_write_issue (
       aw_count <= aw_count_next;
       issue_valid <= aw_new_head;
     end
-    for (slot_index = 0; slot_index < 4; slot_index = slot_index + 1) begin
-      if (slot_index[2:0] < aw_kept)
-        aw_slot[slot_index] <= (aw_pop && slot_index < 3) ? aw_slot[(slot_index + 1) % 4] : aw_slot[slot_index];
-      else if (slot_index[2:0] == aw_kept)
-        aw_slot[slot_index] <= first_piece;
-      else if (slot_index[2:0] == aw_kept + 3'd1)
-        aw_slot[slot_index] <= second_piece;
-    end
+    for (slot_index = 0; slot_index < 4; slot_index = slot_index + 1)
+      aw_slot[slot_index] <= aw_slot_next[slot_index * AW_BITS +: AW_BITS];
   end
 
   wire [AW_BITS-1:0] aw_head = aw_slot[0];
@@ -574,16 +601,44 @@ module rxe_write_issue (
   reg [2:0]   aw_credit;
 
   wire w_pop = axi_wvalid & axi_wready;
-  wire head_free = ~head_full | w_pop;
-  wire head_load = head_free & (skid_full | w_push);
-  wire head_full_next = head_free ? (skid_full | w_push) : 1'b1;
-  wire skid_full_next = head_free ? (skid_full & w_push) : (skid_full | w_push);
-  wire head_first_next = head_load ? (skid_full ? skid_first : push_first) : head_first;
+  wire w_fill = skid_full | w_push;
   wire credit_ready = aw_credit != 3'd0;
-  wire presented_before = ~head_free & axi_wvalid;
-  wire wvalid_next = head_full_next & (presented_before | ~head_first_next | credit_ready);
-  wire credit_used = wvalid_next & ~presented_before & head_first_next;
-  wire [2:0] credit_next = aw_credit + {2'd0, aw_new_head} - {2'd0, credit_used};
+
+  // W state for each value of axi_wready, which picks one at the end
+  wire head_free_stay = ~head_full;
+  wire head_load_stay = head_free_stay & w_fill;
+  wire head_full_stay = ~head_free_stay | w_fill;
+  wire skid_full_stay = head_free_stay ? (skid_full & w_push) : w_fill;
+  wire head_first_stay = head_load_stay ? (skid_full ? skid_first : push_first) : head_first;
+  wire presented_stay = ~head_free_stay & axi_wvalid;
+  wire wvalid_stay = head_full_stay & (presented_stay | ~head_first_stay | credit_ready);
+  wire used_stay = wvalid_stay & ~presented_stay & head_first_stay;
+
+  wire head_free_ready = ~head_full | axi_wvalid;
+  wire head_load_ready = head_free_ready & w_fill;
+  wire head_full_ready = ~head_free_ready | w_fill;
+  wire skid_full_ready = head_free_ready ? (skid_full & w_push) : w_fill;
+  wire head_first_ready = head_load_ready ? (skid_full ? skid_first : push_first) : head_first;
+  wire presented_ready = ~head_free_ready & axi_wvalid;
+  wire wvalid_ready = head_full_ready & (presented_ready | ~head_first_ready | credit_ready);
+  wire used_ready = wvalid_ready & ~presented_ready & head_first_ready;
+
+  wire head_load = axi_wready ? head_load_ready : head_load_stay;
+  wire head_full_next = axi_wready ? head_full_ready : head_full_stay;
+  wire skid_full_next = axi_wready ? skid_full_ready : skid_full_stay;
+  wire head_first_next = axi_wready ? head_first_ready : head_first_stay;
+  wire wvalid_next = axi_wready ? wvalid_ready : wvalid_stay;
+
+  // credit count for each pair of late inputs
+  wire [2:0] credit_more = aw_credit + 3'd1;
+  wire [2:0] credit_less = aw_credit - 3'd1;
+  wire [2:0] credit_neither = aw_head_stay ? (used_stay ? aw_credit : credit_more) : (used_stay ? credit_less : aw_credit);
+  wire [2:0] credit_w_only = aw_head_stay ? (used_ready ? aw_credit : credit_more) : (used_ready ? credit_less : aw_credit);
+  wire [2:0] credit_aw_only = aw_any_ready ? (used_stay ? aw_credit : credit_more) : (used_stay ? credit_less : aw_credit);
+  wire [2:0] credit_both = aw_any_ready ? (used_ready ? aw_credit : credit_more) : (used_ready ? credit_less : aw_credit);
+  wire [2:0] credit_aw_wait = axi_wready ? credit_w_only : credit_neither;
+  wire [2:0] credit_aw_ready = axi_wready ? credit_both : credit_aw_only;
+  wire [2:0] credit_next = axi_awready ? credit_aw_ready : credit_aw_wait;
 
   wire w_data_clk;
 
@@ -713,8 +768,12 @@ module rxe_write_issue (
 
   // one registered enable for every stage: room for one more W beat, two
   // more AW pieces and one more notice after this edge
-  wire w_room = ~(head_full_next & skid_full_next);
-  wire aw_room = aw_count_next <= 3'd2;
+  wire w_room_stay = ~(head_full_stay & skid_full_stay);
+  wire w_room_ready = ~(head_full_ready & skid_full_ready);
+  wire w_room = axi_wready ? w_room_ready : w_room_stay;
+  wire aw_room_stay = aw_count_stay <= 3'd2;
+  wire aw_room_ready = aw_count_ready <= 3'd2;
+  wire aw_room = axi_awready ? aw_room_ready : aw_room_stay;
   wire notice_room = notice_count_next <= 2'd1;
   wire advance_next = w_room & aw_room & notice_room;
 

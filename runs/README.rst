@@ -34,3 +34,12 @@ SS in the functional mode; figures before the clock tree use ideal clocks.
      - 0.099 (placement)
      - not routed
      - 15,988
+   * - 03-port-paths
+     - (this record's commit)
+     - detailed placement
+     - +46.3
+     - 0
+     - not timed
+     - not measured
+     - not routed
+     - 16,023

@@ -35,7 +35,7 @@ SS in the functional mode; figures before the clock tree use ideal clocks.
      - not routed
      - 15,988
    * - 03-port-paths
-     - (this record's commit)
+     - 4df2368
      - detailed placement
      - +46.3
      - 0

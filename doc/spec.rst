@@ -211,6 +211,22 @@ PSN ``p`` completes on a connection with head ``h`` and ``d = (p - h) mod 2^24``
 A response whose tag was issued under another generation of its connection is discarded with a
 ``STALE`` event. Completions of one connection can be applied one per cycle, back to back.
 
+Head reports
+------------
+
+The head of every connection is reported to the packet pipeline on the event channel as
+``HEAD`` events (code 13, ``evt_psn`` the new head). A connection whose head has advanced is
+marked, and a marked connection is reported when the scoreboard has a pipeline slot free of
+responses and the event queue is empty. A report carries the head as it is when the report is
+made, so several advances of one connection can be reported by one event, and every advance is
+reported in the end. A ``HEAD`` event is never lost or counted as ``LOST``. Under a response in
+every cycle a report takes a slot after waiting 16 cycles, as faults and opens do.
+
+The packet pipeline must offer a put only when its PSN lies below the last reported head of its
+connection plus ``WINDOW_BITS``, in serial arithmetic. After reset the head of every connection is
+0, and after an open it is the open's PSN, without a report. A PSN beyond the window is a
+``WINDOW`` fault at its response.
+
 Signals
 -------
 
@@ -314,6 +330,9 @@ Events
    * - 12
      - ``DUPLICATE``
      - PSN of the signal
+   * - 13
+     - ``HEAD``
+     - the connection's head
    * - 15
      - ``LOST``
      - number of events lost, saturating

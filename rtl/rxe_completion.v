@@ -86,6 +86,10 @@ module rxe_completion #(
   wire [3:0]              s6_event_code;
   wire                    s6_conn_error;
 
+  wire                    event_idle;
+  wire                    head_event_valid;
+  wire                    head_event_taken;
+
   wire                    signal_event_valid;
   wire [3:0]              signal_event_code;
   wire [7:0]              signal_event_conn;
@@ -139,6 +143,9 @@ module rxe_completion #(
     .release_grant       (release_grant),
     .pending_read_enable (pending_read_enable),
     .pending_read_conn   (pending_read_conn),
+    .event_idle          (event_idle),
+    .head_event_valid    (head_event_valid),
+    .head_event_taken    (head_event_taken),
     .s6_valid            (s6_valid),
     .s6_conn             (s6_conn),
     .s6_head             (s6_head),
@@ -214,6 +221,11 @@ module rxe_completion #(
     .signal_event_code   (signal_event_code),
     .signal_event_conn   (signal_event_conn),
     .signal_event_psn    (signal_event_psn),
+    .head_event_valid    (head_event_valid),
+    .head_event_conn     (s6_conn),
+    .head_event_psn      (s6_head),
+    .head_event_taken    (head_event_taken),
+    .event_idle          (event_idle),
     .evt_valid           (evt_valid),
     .evt_ready           (evt_ready),
     .evt_code            (evt_code),

@@ -19,6 +19,12 @@ module rxe_event (
   input  wire [7:0]  signal_event_conn,
   input  wire [23:0] signal_event_psn,
 
+  input  wire        head_event_valid,
+  input  wire [7:0]  head_event_conn,
+  input  wire [23:0] head_event_psn,
+  output wire        head_event_taken,
+  output wire        event_idle,
+
   output reg         evt_valid,
   input  wire        evt_ready,
   output reg  [3:0]  evt_code,
@@ -29,6 +35,7 @@ module rxe_event (
 );
 
   localparam [3:0] CODE_OVERFLOW = 4'd7;
+  localparam [3:0] CODE_HEAD = 4'd13;
   localparam [3:0] CODE_LOST = 4'd15;
 
   integer slot;
@@ -64,7 +71,6 @@ module rxe_event (
   reg [3:0]  candidate_valid;
   reg [35:0] candidate_data [0:3];
   reg [35:0] lossy_next [0:1];
-  reg [2:0]  lossy_fill;
   reg [1:0]  lost_now;
   reg        lost_reported;
   reg [8:0]  lost_sum;
@@ -85,8 +91,14 @@ module rxe_event (
   reg [2:0] position [0:3];
   reg [3:0] accepted;
 
+  wire [2:0] lossy_fill = lossy_count - {2'd0, take_lossy};
+
+  // a head report comes last and enters only a queue that is otherwise empty; one that is
+  // refused is not counted, because the scoreboard keeps its connection marked and reports it again
+  assign head_event_taken = head_event_valid & (lossy_fill == 3'd0) & ~|candidate_valid;
+  assign event_idle = (lossy_count == 3'd0) & (overflow_count == 3'd0) & (output_count == 2'd0) & (lost_count == 8'd0);
+
   always @* begin
-    lossy_fill = lossy_count - {2'd0, take_lossy};
     position[0] = lossy_fill;
     for (source = 1; source < 4; source = source + 1)
       position[source] = position[source - 1] + {2'd0, candidate_valid[source - 1]};
@@ -103,11 +115,13 @@ module rxe_event (
     lost_reported = accepted[0];
     lost_sum = {1'b0, lost_reported ? 8'd0 : lost_count} + {7'd0, lost_now};
     lost_next = lost_sum[8] ? 8'd255 : lost_sum[7:0];
+    if (head_event_taken)
+      lossy_next[0] = {CODE_HEAD, head_event_conn, head_event_psn};
   end
 
-  wire [2:0] lossy_after = lossy_fill + {2'd0, accepted[0]} + {2'd0, accepted[1]} + {2'd0, accepted[2]} + {2'd0, accepted[3]};
+  wire [2:0] lossy_after = lossy_fill + {2'd0, accepted[0]} + {2'd0, accepted[1]} + {2'd0, accepted[2]} + {2'd0, accepted[3]} + {2'd0, head_event_taken};
 
-  wire queue_enable = take_overflow | take_lossy | overflow_push | (|candidate_valid) | reset_logic;
+  wire queue_enable = take_overflow | take_lossy | overflow_push | (|candidate_valid) | head_event_valid | reset_logic;
   wire queue_clock;
 
   rxe_clock_gate u_queue_gate (

@@ -37,6 +37,10 @@ module rxe_scoreboard #(
   output wire                          pending_read_enable,
   output wire [7:0]                    pending_read_conn,
 
+  input  wire                          event_idle,
+  output wire                          head_event_valid,
+  input  wire                          head_event_taken,
+
   output reg                           s6_valid,
   output reg  [7:0]                    s6_conn,
   output reg  [23:0]                   s6_head,
@@ -117,11 +121,48 @@ module rxe_scoreboard #(
 
   assign notice_ready = (notice_count != 3'd4) & ~unit_reset & ~sweep_active;
 
-  // source arbiter: responses first, then notices, then signal releases
+  // head reports: a connection is marked at S6 when its head advances, and the marked
+  // connections are picked round robin, starting above the last one picked
+  reg [255:0] head_marked;
+  reg [7:0]   report_last;
+
+  function [8:0] first_marked;
+    input [255:0] bits;
+    reg [255:0] any;
+    reg [2047:0] index;
+    reg [7:0] weight;
+    integer level;
+    integer node;
+    begin
+      any = bits;
+      index = {2048{1'b0}};
+      weight = 8'd1;
+      for (level = 0; level < 8; level = level + 1) begin
+        for (node = 0; node < (128 >> level); node = node + 1) begin
+          if (any[2 * node])
+            index[8 * node +: 8] = index[16 * node +: 8];
+          else
+            index[8 * node +: 8] = index[16 * node + 8 +: 8] | weight;
+          any[node] = any[2 * node] | any[2 * node + 1];
+        end
+        weight = weight << 1;
+      end
+      first_marked = {any[0], index[7:0]};
+    end
+  endfunction
+
+  wire [255:0] pointer_mask = {{255{1'b1}}, 1'b0} << report_last;
+  wire [8:0]   pick_ahead = first_marked(head_marked & pointer_mask);
+  wire [8:0]   pick_any = first_marked(head_marked);
+  wire [7:0]   report_conn = pick_ahead[8] ? pick_ahead[7:0] : pick_any[7:0];
+  wire         report_request = pick_any[8] & event_idle & ~unit_reset & ~sweep_active;
+
+  // source arbiter: responses first, then notices, then signal releases, then head reports
   wire grant_response = b1_valid;
   wire grant_notice = ~b1_valid & notice_waiting;
   assign release_grant = ~b1_valid & ~notice_waiting & release_request;
-  wire s2_valid = grant_response | grant_notice | release_grant;
+  wire grant_report = ~b1_valid & ~notice_waiting & ~release_request & report_request;
+  wire s2_valid = grant_response | grant_notice | release_grant | grant_report;
 
   wire notice_push = notice_valid & notice_ready;
   wire [2:0] notice_base = notice_count - {2'd0, grant_notice};
@@ -155,12 +196,12 @@ module rxe_scoreboard #(
     end
   end
 
-  // a notice or release that has waited 16 cycles behind responses takes the next slot,
-  // so axi_bready is dropped for one cycle to leave B1 empty there
+  // a notice, release or report that has waited 16 cycles behind responses takes the next
+  // slot, so axi_bready is dropped for one cycle to leave B1 empty there
   reg [4:0] wait_count;
 
-  wire other_waiting = notice_waiting | release_request;
-  wire other_granted = grant_notice | release_grant;
+  wire other_waiting = notice_waiting | release_request | report_request;
+  wire other_granted = grant_notice | release_grant | grant_report;
   wire take_slot = (wait_count == 5'd15) & ~other_granted;
   wire bready_next = ~reset_port & ~sweep_active & ~take_slot;
   wire port_clock;
@@ -186,6 +227,7 @@ module rxe_scoreboard #(
   reg        s3_fault;
   reg        s3_open;
   reg        s3_release;
+  reg        s3_report;
   reg [5:0]  s3_tag;
   reg        s3_error;
   reg [7:0]  s3_conn;
@@ -210,9 +252,15 @@ module rxe_scoreboard #(
     s3_fault <= grant_notice & ~notice_open_entry[0];
     s3_open <= grant_notice & notice_open_entry[0];
     s3_release <= release_grant;
+    s3_report <= grant_report;
     s3_tag <= b1_id;
     s3_error <= b1_error;
-    s3_conn <= grant_notice ? notice_conn_entry[0] : release_conn;
+    if (grant_notice)
+      s3_conn <= notice_conn_entry[0];
+    else if (release_request)
+      s3_conn <= release_conn;
+    else
+      s3_conn <= report_conn;
     s3_psn <= notice_psn_entry[0];
     s3_code <= notice_code_entry[0];
   end
@@ -296,6 +344,8 @@ module rxe_scoreboard #(
   reg                     s6_write;
   reg                     s6_generation;
   reg                     s6_error;
+  reg                     s6_report;
+  reg                     s6_marked;
   reg [WINDOW_BITS-1:0]   s6_window;
 
   wire [23:0]             head_after;
@@ -356,6 +406,7 @@ module rxe_scoreboard #(
   reg        s4_fault;
   reg        s4_open;
   reg        s4_release;
+  reg        s4_report;
   reg [7:0]  s4_conn;
   reg [23:0] s4_psn;
   reg        s4_tag_generation;
@@ -385,6 +436,7 @@ module rxe_scoreboard #(
     s4_fault <= s3_fault;
     s4_open <= s3_open;
     s4_release <= s3_release;
+    s4_report <= s3_report;
     s4_conn <= s3_op_conn;
     s4_psn <= s3_op_psn;
     s4_tag_generation <= tag_generation;
@@ -467,6 +519,7 @@ module rxe_scoreboard #(
   reg                    s5_fault;
   reg                    s5_open;
   reg                    s5_release;
+  reg                    s5_report;
   reg [23:0]             s5_psn;
   reg                    s5_tag_generation;
   reg                    s5_signal;
@@ -502,6 +555,7 @@ module rxe_scoreboard #(
     s5_fault <= s4_fault;
     s5_open <= s4_open;
     s5_release <= s4_release;
+    s5_report <= s4_report;
     s5_conn <= s4_conn;
     s5_psn <= s4_psn;
     s5_tag_generation <= s4_tag_generation;
@@ -593,6 +647,51 @@ module rxe_scoreboard #(
       event_code_next = s5_code;
   end
 
+  // head marks, changed by the op in S6
+  // a report goes out only if its connection is still marked in S6, so a second pick of the
+  // same connection, or a report behind an open or a fault, ends without an event
+  wire mark_set = s6_valid & (s6_advance != {ADVANCE_BITS{1'b0}});
+  wire head_offer = s6_valid & s6_report & s6_marked & ~s6_error;
+  wire head_refused = head_offer & ~head_event_taken;
+  wire mark_clear = s6_valid & (s6_open | (s6_write & s6_error) | (s6_report & ~head_refused));
+  wire mark_after = mark_set | (s6_marked & ~mark_clear);
+  wire [255:0] mark_select = 256'd1 << s6_conn;
+  wire mark_clock;
+
+  assign head_event_valid = head_offer;
+
+  rxe_clock_gate u_mark_gate (
+    .clk         (clk_core),
+    .enable      (mark_set | mark_clear | unit_reset),
+    .test_enable (scan_en),
+    .gated_clk   (mark_clock)
+  );
+
+  always @(posedge mark_clock) begin
+    if (unit_reset)
+      head_marked <= 256'd0;
+    else if (mark_set)
+      head_marked <= head_marked | mark_select;
+    else
+      head_marked <= head_marked & ~mark_select;
+  end
+
+  wire pointer_clock;
+
+  rxe_clock_gate u_pointer_gate (
+    .clk         (clk_core),
+    .enable      (grant_report | unit_reset),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clock)
+  );
+
+  always @(posedge pointer_clock) begin
+    if (unit_reset)
+      report_last <= 8'd255;
+    else
+      report_last <= report_conn;
+  end
+
   wire s6_clock;
 
   rxe_clock_gate u_s6_gate (
@@ -610,6 +709,7 @@ module rxe_scoreboard #(
       s6_discard <= 1'b0;
       s6_open <= 1'b0;
       s6_release <= 1'b0;
+      s6_report <= 1'b0;
       s6_event_valid <= 1'b0;
       s6_conn_error <= 1'b0;
     end else begin
@@ -619,6 +719,7 @@ module rxe_scoreboard #(
       s6_discard <= fault | error_signal;
       s6_open <= open;
       s6_release <= s5_valid & s5_release;
+      s6_report <= s5_valid & s5_report;
       s6_event_valid <= stale | fault;
       s6_conn_error <= axi_fault | window_fault;
     end
@@ -631,6 +732,7 @@ module rxe_scoreboard #(
     s6_error <= ~open & (error_in | fault);
     s6_psn <= s5_psn;
     s6_event_code <= event_code_next;
+    s6_marked <= s5_same ? mark_after : head_marked[s5_conn];
   end
 
   // S6: head and window after the update, written back and bypassed

@@ -80,9 +80,30 @@ bench keeps clear of them as follows.
    * - release against the arm of a resend
      - no response of a connection that could move its head is returned within 32 cycles after a
        signal is armed on it
-   * - window
-     - a response that completes a fragment is returned only while its PSN is less than 32 ahead
-       of the head, so any accepted ``WINDOW_BITS`` gives the same result
+
+Head reports
+------------
+
+The model keeps every head that each connection has taken since its last open or reset, in the
+order taken. A ``HEAD`` event must name one of them, no earlier than the head of the previous
+report of the connection. A repeat of the previous report is accepted. A report is therefore never
+ahead of the responses already given, and never names a PSN that the head jumped over. ``HEAD``
+events are kept apart from the other events, so they take no part in the ``LOST`` accounting, and a
+``LOST`` count that includes them leaves more events counted than missing.
+
+A report recorded before an open or a connection fault can still be in the event queue when the
+model applies the open or the fault. A report of the previous generation is accepted until six
+events other than ``OVERFLOW`` have left after the open was applied. A report for a connection in
+the error state is accepted only before the fault's own event has left, and within 500 cycles of
+the fault. At the end of every run, once the traffic has drained, the last report of every
+connection that is not in the error state must equal its head.
+
+The bench is also the packet pipeline's sender. The ingress driver offers the first beat of a put
+of PSN ``p`` on connection ``c`` only while ``p`` lies below the last reported head of ``c`` plus 64,
+in serial arithmetic, and otherwise holds ``ing_valid`` low. A PSN behind the head (a resend) is
+always allowed. The last reported head is set to the open's PSN when the open is taken, and to 0
+at reset. Only ``window_reorder`` breaks the rule, for one marked put. A put that the rule holds for
+2,000 cycles fails the run with the connection's head and last report.
 
 Checks
 ------
@@ -104,7 +125,7 @@ Checks
    * - event
      - code, connection and PSN of every event; no change while waiting; at the end, the missing
        events equal the sum of ``LOST`` counts, allowing for optional events; no ``OVERFLOW`` event
-       missing
+       missing; every ``HEAD`` event a head of its connection as described above
    * - reset
      - from the fourth cycle of ``rst_core_n`` low until 256 cycles with ``test_mode`` low after
        its release, ``ing_ready`` and ``axi_bready`` low and every valid output low;
@@ -112,7 +133,8 @@ Checks
    * - all outputs
      - no unknown control output after reset, no unknown payload bit in a transfer
    * - end of run
-     - every predicted AW, W beat and atomic seen, every write answered, no undecidable case
+     - every predicted AW, W beat and atomic seen, every write answered, no undecidable case, the
+       last ``HEAD`` of every healthy connection equal to its head
    * - watchdog
      - a cycle limit per run, and a limit on every wait for the block to drain
 
@@ -159,11 +181,11 @@ Runs
    * - ``faults``
      - key bounds fault with a signal pending, page miss, invalid key, missing write right, eight
        faults while responses arrive every cycle, SLVERR with two signals pending, DECERR while
-       other fragments wait for ``axi_awready``, a PSN 200 ahead of the head, flag faults on a
-       page-crossing put-with-signal and out of the key, four format faults, seven events with
-       ``evt_ready`` low; good traffic on another connection throughout
+       other fragments wait for ``axi_awready``, flag faults on a page-crossing put-with-signal and
+       out of the key, four format faults, seven events with ``evt_ready`` low; good traffic on
+       another connection throughout
      - DR-3, DR-18
-     - 1,900
+     - 1,850
    * - ``config``
      - key and page loads between lookups, both ways hitting, an open with writes outstanding and
        their responses after it, two opens within a round trip, an open followed at once by a
@@ -194,12 +216,18 @@ Runs
      - 2,200
    * - ``window_reorder``
      - 160 single-beat puts on one connection, one per cycle, each answered 60 cycles after its
-       last W beat except PSN 0, which is held for the first 250 cycles
+       last W beat except PSN 0, answered after 200; the sender waits for the head reports, no
+       ``WINDOW`` fault occurs, every PSN commits, and the signal on PSN 159 leaves after the last
+       response. Then a put at the last reported head plus 64 on another connection, answered
+       while its head is held behind by an unanswered PSN, with a signal pending on the next PSN;
+       the ``WINDOW`` event, the ``SIGNAL_DISCARD`` and the ``DROPPED`` event of the next put are
+       required, and the connection works again after an open
      - second review, case 4
-     - 6,000 (stops at the first mismatch)
+     - 1,150
 
-The eleven passing runs together take under a second of simulation in Verilator. The same runs
-pass in the four-state simulator, with the same results (see tools/).
+The twelve runs together take under a second of simulation in Verilator. The same runs pass in
+the four-state simulator (see tools/), where the ``random``, ``faults`` and ``splits`` runs end a
+few dozen cycles earlier or later.
 
 Figures
 -------
@@ -233,11 +261,13 @@ Figures
      - the release of a signal waits for 33 responses of its connection given one per cycle;
        the figure is its delay beyond the release after a single response, divided by 32
      - at most 1
-     - 1.00
+     - 1.06
 
 The completion figure uses the release of one signal because the release comes only after the
 head has passed, which needs every completion before it to have been applied. Measured that way
-it does not depend on how fast atomics leave. The largest latency comes from the single-beat
+it does not depend on how fast atomics leave. Under a response in every cycle a head report takes
+a scoreboard slot after waiting 16 cycles, so the 33 responses take 34 cycles (one cycle with
+``axi_bready`` low) and the figure misses its target. The largest latency comes from the single-beat
 page-crossing put-with-signal of DR-8, which needs three lookups and two AW slots.
 
 Readings of the specification
@@ -249,6 +279,9 @@ Where the specification leaves a behaviour open, the bench takes the following r
   state. The fault table lists it under ``FLAG`` as well. No run uses such a key.
 - ``FORMAT`` events carry the connection from header bits 15:8.
 - A fragment with a PSN outside the window is written, and the fault is raised at its response.
+- ``WINDOW_BITS`` is taken as 64, the parameter's default, because the bench overrides no parameter.
+- A put with a bad length is held by the sender's rule like any other put, so the random runs give
+  it the connection's next PSN. Fragments with another opcode are not held.
 - An open discards the pending signals of its connection without an atomic. A
   ``SIGNAL_DISCARD`` event for them is accepted but not required.
 - The ``OVERFLOW`` queue depth is not given. The bench requires only that no ``OVERFLOW``
@@ -272,15 +305,4 @@ Not covered
 Listed misses
 -------------
 
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - result
-     - cause
-   * - ``window_reorder``
-     - fails: ``WINDOW`` event for PSN 64, then ``DROPPED`` for the later fragments
-     - With responses out of order by ID, PSN 64 completes while the head is still at 0. Nothing
-       at the ports tells the sender the head, and issue does not check the window, so a healthy
-       connection enters the error state. The run expects every PSN to commit and the last
-       signal to leave, and stays failing until the design is changed.
+No run fails. The completion figure misses its target, as described under Figures.

@@ -14,7 +14,6 @@ module chandalar_rxe_tb;
     int          generation;
     logic [1:0]  resp;
     bit          held;
-    bit          unguarded;
     bit          aw_done;
     bit          w_done;
     int          aw_cycle;
@@ -163,7 +162,7 @@ module chandalar_rxe_tb;
   bit  b_hold_conn [256];
   bit  b_hold_fragment [bit [31:0]];
   logic [1:0] b_error_fragment [bit [31:0]];
-  bit  b_unguarded_fragment [bit [31:0]];
+  int  b_delay_fragment [bit [31:0]];
 
   initial
     for (int i = 0; i < 256; i++)
@@ -188,6 +187,8 @@ module chandalar_rxe_tb;
   int    first_beat_cycle [bit [31:0]];
   int    last_beat_cycle = 0;
   int    stall_cycles = 0;
+  int    window_wait = 0;
+  int    window_wait_cycles = 0;
 
   // write side
 
@@ -212,6 +213,7 @@ module chandalar_rxe_tb;
   int     atomics_total = 0;
   int     events_total = 0;
   int     event_count [16];
+  int     event_cycle [bit [35:0]];
 
   initial
     for (int i = 0; i < 16; i++)
@@ -244,6 +246,7 @@ module chandalar_rxe_tb;
     w_last_seen.delete();
     b_presenting = 0;
     b_burst = -1;
+    window_wait = 0;
   endfunction
 
   // sampling at the rising edge
@@ -395,8 +398,16 @@ module chandalar_rxe_tb;
     if (evt_valid === 1'b1 && evt_ready) begin
       if ($isunknown({evt_code, evt_conn, evt_psn}))
         fail("event with unknown bits");
-      if (!model.event_seen(evt_code, evt_conn, evt_psn, cycle))
+      if (evt_code == EV_HEAD) begin
+        string reason;
+        reason = model.head_seen(evt_conn, evt_psn, cycle);
+        if (reason != "")
+          fail($sformatf("HEAD conn %0d psn %0d %s", evt_conn, evt_psn, reason));
+      end else if (!model.event_seen(evt_code, evt_conn, evt_psn, cycle)) begin
         fail($sformatf("unexpected event code %0d conn %0d psn %0d", evt_code, evt_conn, evt_psn));
+      end
+      model.event_taken(evt_code, cycle);
+      event_cycle[{evt_code, evt_conn, evt_psn}] = cycle;
       events_total++;
       event_count[evt_code]++;
     end
@@ -428,12 +439,11 @@ module chandalar_rxe_tb;
     key = {burst.conn[7:0], burst.psn[23:0]};
     burst.resp = b_error_fragment.exists(key) ? b_error_fragment[key] : 2'b00;
     burst.held = b_hold_fragment.exists(key);
-    burst.unguarded = b_unguarded_fragment.exists(key);
     burst.aw_done = 1;
     burst.w_done = w_last_seen.exists(aw_count);
     burst.aw_cycle = cycle;
     burst.first_w_cycle = w_first_cycle.exists(aw_count) ? w_first_cycle[aw_count] : -1;
-    burst.release_cycle = cycle + stim.random_range(b_latency_min, b_latency_max);
+    burst.release_cycle = cycle + response_delay(key);
     if (burst.first_w_cycle >= 0 && cycle - burst.first_w_cycle > aw_lag_max)
       aw_lag_max = cycle - burst.first_w_cycle;
     bursts[aw_count] = burst;
@@ -478,10 +488,16 @@ module chandalar_rxe_tb;
       w_last_seen[w_burst] = 1;
       if (bursts.exists(w_burst)) begin
         bursts[w_burst].w_done = 1;
-        bursts[w_burst].release_cycle = cycle + stim.random_range(b_latency_min, b_latency_max);
+        bursts[w_burst].release_cycle = cycle + response_delay({bursts[w_burst].conn[7:0], bursts[w_burst].psn[23:0]});
       end
       w_burst++;
     end
+  endfunction
+
+  function automatic int response_delay(bit [31:0] key);
+    if (b_delay_fragment.exists(key))
+      return b_delay_fragment[key];
+    return stim.random_range(b_latency_min, b_latency_max);
   endfunction
 
   function automatic void accept_b();
@@ -507,7 +523,7 @@ module chandalar_rxe_tb;
       ing_taken = 0;
       ing_presenting = 0;
     end
-    if (!ing_presenting && stim.queue.size() > 0 && !stim.chance(ing_gap_percent))
+    if (!ing_presenting && stim.queue.size() > 0 && offer_allowed(stim.queue[0]) && !stim.chance(ing_gap_percent))
       ing_presenting = 1;
     ing_valid = ing_presenting;
     if (ing_presenting) begin
@@ -530,6 +546,26 @@ module chandalar_rxe_tb;
     end
   end
 
+  // A put is offered only below the last reported head of its connection
+  // plus the window, unless the stimulus breaks the rule on purpose.
+  function automatic bit offer_allowed(beat_t beat);
+    int conn;
+    logic [23:0] psn;
+    if (!beat.first || beat.beyond_window || (beat.data[7:0] != OP_PUT && beat.data[7:0] != OP_PUT_SIGNAL))
+      return 1;
+    conn = beat.data[15:8];
+    psn = beat.data[39:16];
+    if (model.window_allows(conn, psn)) begin
+      window_wait = 0;
+      return 1;
+    end
+    window_wait_cycles++;
+    if (++window_wait == 2000)
+      fail($sformatf("put of conn %0d psn %0d held 2000 cycles by the window: last report %0d, head %0d",
+                     conn, psn, model.reported_head[conn], model.head[conn]));
+    return 0;
+  endfunction
+
   function automatic void choose_response();
     int best;
     int candidates [$];
@@ -540,7 +576,7 @@ module chandalar_rxe_tb;
       burst = bursts[outstanding[i]];
       if (burst.aw_done && burst.w_done && !burst.held && !b_hold_conn[burst.conn] &&
           cycle >= burst.release_cycle &&
-          model.response_allowed(burst.tag, burst.resp, !burst.unguarded, cycle))
+          model.response_allowed(burst.tag, burst.resp, cycle))
         candidates.push_back(outstanding[i]);
     end
     if (candidates.size() == 0)
@@ -586,7 +622,7 @@ module chandalar_rxe_tb;
     wait_ingress();
     start = cycle;
     while (!model.idle() || (!b_hold_all && responses_due() > 0) ||
-           (model.events_outstanding() > model.lost_total && cycle - start < 300)) begin
+           ((model.events_outstanding() > model.lost_total || model.heads_unreported() > 0) && cycle - start < 300)) begin
       if (cycle - start > limit) begin
         fail($sformatf("not quiet after %0d cycles: %0d AW, %0d W, %0d atomics, %0d responses, %0d events outstanding",
                        limit, model.aw_queue.size(), model.w_queue.size(), model.released.size(),
@@ -651,6 +687,7 @@ module chandalar_rxe_tb;
     atom_ready_percent = 100;
     evt_ready_percent = 100;
     wait_quiet(50);
+    wait_reports(500);
     if (model.aw_queue.size() != 0 || model.w_queue.size() != 0)
       fail($sformatf("%0d AW and %0d W beats predicted but not seen", model.aw_queue.size(), model.w_queue.size()));
     if (model.released.size() != 0)
@@ -670,8 +707,21 @@ module chandalar_rxe_tb;
     end
     if (model.guard_errors != 0)
       fail("the stimulus raced the block");
-    $display("run %s: %0d cycles, %0d beats in, %0d W beats, %0d atomics, %0d events (%0d lost)",
-             test_name, cycle, beats_accepted, w_beats_seen, atomics_total, events_total, model.lost_total);
+    $display("run %s: %0d cycles, %0d beats in, %0d W beats, %0d atomics, %0d events (%0d lost, %0d HEAD), %0d cycles held by the window",
+             test_name, cycle, beats_accepted, w_beats_seen, atomics_total, events_total, model.lost_total,
+             model.head_events, window_wait_cycles);
+  endtask
+
+  // every healthy connection's last report equals its head
+  task automatic wait_reports(int limit);
+    int start;
+    start = cycle;
+    while (model.heads_unreported() > 0 && cycle - start < limit)
+      @(negedge clk_core);
+    for (int conn = 0; conn < 256; conn++)
+      if (!model.error[conn] && model.reported_head[conn] != model.head[conn])
+        fail($sformatf("conn %0d has head %0d but its last HEAD reports %0d", conn, model.head[conn],
+                       model.reported_head[conn]));
   endtask
 
   function automatic void hold_fragment(int conn, int psn);
@@ -682,6 +732,12 @@ module chandalar_rxe_tb;
     bit [31:0] key;
     key = {conn[7:0], psn[23:0]};
     return first_beat_cycle.exists(key) ? first_beat_cycle[key] : -1;
+  endfunction
+
+  function automatic int event_at(int code, int conn, logic [23:0] psn);
+    bit [35:0] key;
+    key = {4'(code), 8'(conn), psn};
+    return event_cycle.exists(key) ? event_cycle[key] : -1;
   endfunction
 
   task automatic wait_open_applied();
@@ -957,15 +1013,16 @@ module chandalar_rxe_tb;
       end
 
       choice = stim.random_range(0, 99);
+      // bad lengths carry the next psn, so the window holds them like any put
       if (choice < 3) begin
+        conn = stim.random_range(0, 11);
         case (stim.random_range(0, 2))
-          0: stim.send_fragment(8'(stim.random_range(3, 15)), stim.random_range(0, 11), 24'(stim.random32()), 1,
+          0: stim.send_fragment(8'(stim.random_range(3, 15)), conn, 24'(stim.random32()), 1,
                            page_addr(1), 64, stim.random_range(1, 3), 0, '0, '0);
-          1: stim.send_fragment(OP_PUT, stim.random_range(0, 11), 24'(stim.random32()), 1, page_addr(1), 0, 1, 0, '0, '0);
+          1: stim.send_fragment(OP_PUT, conn, stim.next_psn[conn], 1, page_addr(1), 0, 1, 0, '0, '0);
           default: begin
-            int length;
             length = stim.random_range(4097, 4200);
-            stim.send_fragment(OP_PUT_SIGNAL, stim.random_range(0, 11), 24'(stim.random32()), 1, page_addr(1),
+            stim.send_fragment(OP_PUT_SIGNAL, conn, stim.next_psn[conn], 1, page_addr(1),
                           length, beats_for(length), 0, '0, '0);
           end
         endcase
@@ -1091,18 +1148,6 @@ module chandalar_rxe_tb;
     awready_percent = 100;
     wait_cycles(40);
     void'(stim.put(5, page_addr(25, 4096), 64));
-    wait_quiet();
-
-    // a psn beyond the window
-    stim.send_open(6, 0);
-    hold_fragment(6, 0);
-    b_unguarded_fragment[{8'd6, 24'd200}] = 1;
-    void'(stim.put_at(6, 0, page_addr(26, 0), 64, 1));
-    void'(stim.put_at(6, 200, page_addr(26, 4096), 64));
-    good_traffic(1);
-    wait_response(6, 200);
-    wait_cycles(80);
-    release_fragment(6, 0);
     wait_quiet();
 
     // flag faults leave the write alone
@@ -1505,28 +1550,87 @@ module chandalar_rxe_tb;
     wait_quiet();
   endtask
 
-  // out-of-order responses on one connection beyond the window
+  // out-of-order responses on one connection, kept inside the window by the head reports
   task automatic test_window_reorder();
     logic [63:0] operand;
+    logic [63:0] discarded;
+    logic [23:0] head;
     int start;
+    int reports;
+    int last_response;
+    int fault;
     watchdog_cycles = 6000;
     b_latency_min = 60;
     b_latency_max = 60;
     apply_reset(16);
     configure(4);
-    model.window_bits = 1 << 23;
+
+    // one put a cycle, psn 0 answered after 200 cycles and the others after 60
     stim.send_open(3, 0);
-    hold_fragment(3, 0);
-    for (int psn = 0; psn < 160; psn++)
-      b_unguarded_fragment[{8'd3, 24'(psn)}] = 1;
+    wait_ingress();
+    b_delay_fragment[{8'd3, 24'd0}] = 200;
     start = cycle;
+    reports = model.head_events;
     for (int psn = 0; psn < 159; psn++)
       void'(stim.put(3, page_addr(5, 32 + 128 * psn), 96));
     operand = stim.put(3, page_addr(6, 32), 96, 1);
-    while (cycle - start < 250)
-      @(negedge clk_core);
-    release_fragment(3, 0);
     wait_atomic(operand, 3000);
+    last_response = -1;
+    for (int psn = 0; psn < 160; psn++) begin
+      bit [31:0] key;
+      key = {8'd3, 24'(psn)};
+      if (!b_cycle.exists(key))
+        fail($sformatf("conn 3 psn %0d has no response", psn));
+      else if (b_cycle[key] > last_response)
+        last_response = b_cycle[key];
+    end
+    if (event_count[EV_WINDOW] != 0)
+      fail("WINDOW fault with every put inside the reported window");
+    if (model.error[3] || model.head[3] != 24'd160)
+      fail($sformatf("conn 3 head %0d after 160 puts, error %b", model.head[3], model.error[3]));
+    if (atom_cycle.exists(operand) && atom_cycle[operand] <= last_response)
+      fail($sformatf("signal of psn 159 left at cycle %0d, not after the last response at %0d",
+                     atom_cycle[operand], last_response));
+    while (model.reported_head[3] != 24'd160 && cycle - last_response < 300)
+      @(negedge clk_core);
+    if (model.reported_head[3] != 24'd160)
+      fail($sformatf("last HEAD of conn 3 reports %0d, head 160", model.reported_head[3]));
+    $display("160 puts on one connection committed in %0d cycles, %0d cycles held by the window, %0d HEAD events",
+             last_response - start, window_wait_cycles, model.head_events - reports);
+
+    // a put at the reported head plus 64, against the rule, answered while the head is behind
+    head = stim.next_psn[2];
+    hold_fragment(2, head);
+    void'(stim.put(2, page_addr(7, 0), 64));
+    discarded = stim.put(2, page_addr(7, 4096), 64, 1);
+    stim.beyond_window = 1;
+    void'(stim.put_at(2, head + 24'd64, page_addr(7, 8192), 64));
+    stim.beyond_window = 0;
+    wait_response(2, head + 64);
+    start = cycle;
+    while (event_at(EV_WINDOW, 2, head + 64) < 0 && cycle - start < 200)
+      @(negedge clk_core);
+    wait_cycles(40);
+    void'(stim.put(2, page_addr(7, 12288), 64));
+    wait_quiet();
+    release_fragment(2, head);
+    wait_quiet();
+    fault = event_at(EV_WINDOW, 2, head + 64);
+    if (fault < 0)
+      fail($sformatf("no WINDOW event for conn 2 psn %0d", head + 64));
+    if (event_at(EV_SIGNAL_DISCARD, 2, head + 1) < 0)
+      fail("no SIGNAL_DISCARD for the signal pending at the WINDOW fault");
+    if (event_at(EV_DROPPED, 2, head + 2) < fault)
+      fail("no DROPPED event for the put behind the WINDOW fault");
+    if (atom_cycle.exists(discarded))
+      fail("signal of a connection in the error state was released");
+    if (!model.error[2] || model.head[2] != head)
+      fail($sformatf("conn 2 head %0d error %b after the WINDOW fault", model.head[2], model.error[2]));
+
+    // reopened, the connection works again
+    stim.send_open(2, 0);
+    operand = stim.put(2, page_addr(7, 16384), 64, 1);
+    wait_atomic(operand);
   endtask
 
   initial begin

@@ -18,6 +18,7 @@ package rxe_ref_pkg;
   localparam int EV_RESEND         = 10;
   localparam int EV_FORMAT         = 11;
   localparam int EV_DUPLICATE      = 12;
+  localparam int EV_HEAD           = 13;
   localparam int EV_LOST           = 15;
 
   localparam int OVERFLOW_ENTRIES = 8;
@@ -27,6 +28,14 @@ package rxe_ref_pkg;
   // block is left undecided by the specification. The model refuses to
   // predict one closer than this many cycles to the request that races it.
   localparam int RACE_CYCLES = 32;
+
+  // A head report recorded before an open or a connection fault can still
+  // leave the event queue after it. After an open it is accepted among the
+  // first few events, which covers the queue and its output register. In
+  // the error state it is accepted until the fault's own event has left,
+  // within a cycle bound in case that event was lost.
+  localparam int HEAD_GRACE_EVENTS = 6;
+  localparam int HEAD_GRACE_CYCLES = 500;
 
   typedef enum int {
     SIG_HELD,
@@ -144,6 +153,16 @@ package rxe_ref_pkg;
     int          last_arm_cycle    [256];
     int          last_head_cycle   [256];
     bit          completed [bit [31:0]];
+
+    // head reports
+    logic [23:0] reported_head     [256];
+    int          grace_start       [256];
+    int          grace_events      [256];
+    bit          fault_reported    [256];
+    int          head_serial;
+    int          head_order      [bit [31:0]];
+    int          head_generation [bit [31:0]];
+    int          head_events;
     int          open_conn;
     int          open_cycle;
 
@@ -200,8 +219,18 @@ package rxe_ref_pkg;
         last_b_cycle[i] = -1000000;
         last_arm_cycle[i] = -1000000;
         last_head_cycle[i] = -1000000;
+        reported_head[i] = '0;
+        grace_start[i] = -1000000;
+        grace_events[i] = HEAD_GRACE_EVENTS;
+        fault_reported[i] = 0;
       end
       completed.delete();
+      head_order.delete();
+      head_generation.delete();
+      head_serial = 0;
+      head_events = 0;
+      for (int i = 0; i < 256; i++)
+        record_head(i);
       open_conn = -1;
       open_cycle = 0;
       fragments.delete();
@@ -272,6 +301,7 @@ package rxe_ref_pkg;
       error[conn] = 1;
       error_scoreboard[conn] = scoreboard;
       error_cycle[conn] = cycle;
+      fault_reported[conn] = 0;
       foreach (live_signals[i]) begin
         int id;
         id = live_signals[i];
@@ -412,6 +442,7 @@ package rxe_ref_pkg;
         head[conn] = head[conn] + 24'd1;
       end
       if (head[conn] != old_head) begin
+        record_head(conn);
         last_head_cycle[conn] = cycle;
         release_signals(conn, old_head, head[conn], cycle);
       end
@@ -456,6 +487,10 @@ package rxe_ref_pkg;
           error[conn] = 0;
           error_scoreboard[conn] = 0;
           generation[conn]++;
+          record_head(conn);
+          reported_head[conn] = header.psn;
+          grace_start[conn] = 1 << 30;
+          grace_events[conn] = 0;
           open_conn = conn;
           open_cycle = cycle;
         end
@@ -652,8 +687,10 @@ package rxe_ref_pkg;
 
     // an open is applied once ing_ready has risen after it
     function void ready_sample(logic ready, int cycle);
-      if (open_conn >= 0 && ready && cycle > open_cycle)
+      if (open_conn >= 0 && ready && cycle > open_cycle) begin
+        grace_start[open_conn] = cycle;
         open_conn = -1;
+      end
     endfunction
 
     function int applied_generation(int conn);
@@ -674,10 +711,9 @@ package rxe_ref_pkg;
 
     // Whether the bench may return the response of tag now without
     // creating a case whose outcome depends on the block's internal timing.
-    function bit response_allowed(int tag, logic [1:0] resp, bit window_guard, int cycle);
+    function bit response_allowed(int tag, logic [1:0] resp, int cycle);
       fragment_t fragment;
       int conn;
-      int distance;
       if (!tag_busy[tag])
         return 0;
       fragment = fragments[tag_fragment[tag]];
@@ -701,8 +737,7 @@ package rxe_ref_pkg;
           if (signals[live_signals[i]].conn == conn && signals[live_signals[i]].state == SIG_RELEASED)
             return 0;
       end
-      distance = psn_distance(fragment.psn, head[conn]);
-      return !window_guard || distance < 32 || distance >= (1 << 23);
+      return 1;
     endfunction
 
     function void b_response(int tag, logic [1:0] resp, int cycle);
@@ -788,6 +823,60 @@ package rxe_ref_pkg;
       return "atomic matches no signal";
     endfunction
 
+    function void record_head(int conn);
+      bit [31:0] key;
+      key = {conn[7:0], head[conn]};
+      head_serial++;
+      head_order[key] = head_serial;
+      head_generation[key] = generation[conn];
+    endfunction
+
+    // puts below the last reported head plus the window may be offered
+    function bit window_allows(int conn, logic [23:0] psn);
+      int distance;
+      distance = psn_distance(psn, reported_head[conn]);
+      return distance < window_bits || distance >= (1 << 23);
+    endfunction
+
+    // counts every event but OVERFLOW against the grace of each connection
+    function void event_taken(int code, int cycle);
+      if (code == EV_OVERFLOW)
+        return;
+      for (int conn = 0; conn < 256; conn++)
+        if (cycle >= grace_start[conn] && grace_events[conn] < HEAD_GRACE_EVENTS)
+          grace_events[conn]++;
+    endfunction
+
+    // Returns an empty string when the report is a head that the connection
+    // had at or after its last report, else the reason.
+    function string head_seen(int conn, logic [23:0] psn, int cycle);
+      bit [31:0] key;
+      bit        grace;
+      key = {conn[7:0], psn};
+      grace = cycle < grace_start[conn] || grace_events[conn] < HEAD_GRACE_EVENTS;
+      head_events++;
+      if (!head_order.exists(key))
+        return $sformatf("was never the head (head %0d, last report %0d)", head[conn], reported_head[conn]);
+      if (head_generation[key] != generation[conn])
+        return grace ? "" : $sformatf("is a head from before the last open (head %0d)", head[conn]);
+      if (error[conn] && (fault_reported[conn] || cycle - error_cycle[conn] > HEAD_GRACE_CYCLES))
+        return $sformatf("reports a connection in the error state (fault at cycle %0d)", error_cycle[conn]);
+      if (head_order[key] < head_order[{conn[7:0], reported_head[conn]}])
+        return $sformatf("goes back from the last report %0d (head %0d)", reported_head[conn], head[conn]);
+      reported_head[conn] = psn;
+      return "";
+    endfunction
+
+    // healthy connections whose last report is not their head
+    function int heads_unreported();
+      int count;
+      count = 0;
+      for (int conn = 0; conn < 256; conn++)
+        if (!error[conn] && reported_head[conn] != head[conn])
+          count++;
+      return count;
+    endfunction
+
     function bit event_seen(int code, int conn, int psn, int cycle);
       if (code == EV_LOST) begin
         lost_total += psn;
@@ -796,6 +885,8 @@ package rxe_ref_pkg;
       foreach (events[i]) begin
         if (!events[i].matched && events[i].code == code && events[i].conn == conn && events[i].psn == psn) begin
           events[i].matched = 1;
+          if (code == EV_KEY || code == EV_PAGE || code == EV_AXI || code == EV_WINDOW)
+            fault_reported[conn] = 1;
           return 1;
         end
       end

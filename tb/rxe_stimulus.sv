@@ -12,6 +12,7 @@ package rxe_stimulus_pkg;
     logic [1023:0] data;
     logic          first;
     logic          last;
+    logic          beyond_window;
   } beat_t;
 
   function automatic logic [47:0] page_addr(int page, int offset = 0);
@@ -42,6 +43,7 @@ package rxe_stimulus_pkg;
     logic [23:0]  next_psn [256];
     int           operand_serial;
     beat_t        queue [$];
+    bit           beyond_window;
 
     // put-with-signals queued but not yet taken, which the model cannot see
     int           pending_conns [$];
@@ -58,6 +60,7 @@ package rxe_stimulus_pkg;
         next_psn[i] = '0;
       operand_serial = 0;
       pending_queued_count = 0;
+      beyond_window = 0;
     endfunction
 
     function logic [31:0] random32();
@@ -96,6 +99,7 @@ package rxe_stimulus_pkg;
       beat.data = data;
       beat.first = first;
       beat.last = last;
+      beat.beyond_window = beyond_window;
       queue.push_back(beat);
     endfunction
 

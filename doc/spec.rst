@@ -215,12 +215,20 @@ Head reports
 ------------
 
 The head of every connection is reported to the packet pipeline on the event channel as
-``HEAD`` events (code 13, ``evt_psn`` the new head). A connection whose head has advanced is
-marked, and a marked connection is reported when the scoreboard has a pipeline slot free of
-responses and the event queue is empty. A report carries the head as it is when the report is
-made, so several advances of one connection can be reported by one event, and every advance is
-reported in the end. A ``HEAD`` event is never lost or counted as ``LOST``. Under a response in
-every cycle a report takes a slot after waiting 16 cycles, as faults and opens do.
+``HEAD`` events (code 13, ``evt_psn`` the new head). When a completion advances a head, its
+``HEAD`` event is recorded in the cycle of the advance, provided that no other event is recorded
+in that cycle and the event queue holds no events besides the two in its output registers.
+Otherwise the connection is marked. A marked connection is reported in a scoreboard pipeline
+slot that no response, fault, open or signal release uses, and only when the event queue is
+empty. A report carries the head as it is when the report is made, so several advances of one
+connection can be reported by one event, and every advance is reported in the end. A ``HEAD``
+event is never lost or counted as ``LOST``, and it is never reported for a connection in the
+error state.
+
+Reports use only free slots, so back-to-back responses of one connection complete one per cycle.
+Once marked connections have waited 256 cycles without a report, the next report no longer
+waits for an empty event queue and is recorded under the same rule as the report of an advance.
+If no slot is free for it, it takes one with ``axi_bready`` low for one cycle.
 
 The packet pipeline must offer a put only when its PSN lies below the last reported head of its
 connection plus ``WINDOW_BITS``, in serial arithmetic. After reset the head of every connection is

@@ -88,6 +88,7 @@ module rxe_completion #(
 
   wire                    event_idle;
   wire                    head_event_valid;
+  wire [23:0]             head_event_psn;
   wire                    head_event_taken;
 
   wire                    signal_event_valid;
@@ -145,6 +146,7 @@ module rxe_completion #(
     .pending_read_conn   (pending_read_conn),
     .event_idle          (event_idle),
     .head_event_valid    (head_event_valid),
+    .head_event_psn      (head_event_psn),
     .head_event_taken    (head_event_taken),
     .s6_valid            (s6_valid),
     .s6_conn             (s6_conn),
@@ -223,7 +225,7 @@ module rxe_completion #(
     .signal_event_psn    (signal_event_psn),
     .head_event_valid    (head_event_valid),
     .head_event_conn     (s6_conn),
-    .head_event_psn      (s6_head),
+    .head_event_psn      (head_event_psn),
     .head_event_taken    (head_event_taken),
     .event_idle          (event_idle),
     .evt_valid           (evt_valid),

@@ -39,6 +39,7 @@ module rxe_scoreboard #(
 
   input  wire                          event_idle,
   output wire                          head_event_valid,
+  output wire [23:0]                   head_event_psn,
   input  wire                          head_event_taken,
 
   output reg                           s6_valid,
@@ -121,8 +122,8 @@ module rxe_scoreboard #(
 
   assign notice_ready = (notice_count != 3'd4) & ~unit_reset & ~sweep_active;
 
-  // head reports: a connection is marked at S6 when its head advances, and the marked
-  // connections are picked round robin, starting above the last one picked
+  // head reports: a connection whose advance at S6 could not be reported directly is
+  // marked, and the marked connections are picked round robin, starting above the last one
   reg [255:0] head_marked;
   reg [7:0]   report_last;
 
@@ -155,9 +156,11 @@ module rxe_scoreboard #(
   wire [8:0]   pick_ahead = first_marked(head_marked & pointer_mask);
   wire [8:0]   pick_any = first_marked(head_marked);
   wire [7:0]   report_conn = pick_ahead[8] ? pick_ahead[7:0] : pick_any[7:0];
-  wire         report_request = pick_any[8] & event_idle & ~unit_reset & ~sweep_active;
+  wire         report_due;
+  wire         report_request = pick_any[8] & (event_idle | report_due) & ~unit_reset & ~sweep_active;
 
   // source arbiter: responses first, then notices, then signal releases, then head reports
+  // in free slots only
   wire grant_response = b1_valid;
   wire grant_notice = ~b1_valid & notice_waiting;
   assign release_grant = ~b1_valid & ~notice_waiting & release_request;
@@ -196,14 +199,41 @@ module rxe_scoreboard #(
     end
   end
 
-  // a notice, release or report that has waited 16 cycles behind responses takes the next
-  // slot, so axi_bready is dropped for one cycle to leave B1 empty there
+  // a notice or release that has waited 16 cycles behind responses takes the next slot,
+  // so axi_bready is dropped for one cycle to leave B1 empty there
   reg [4:0] wait_count;
 
-  wire other_waiting = notice_waiting | release_request | report_request;
-  wire other_granted = grant_notice | release_grant | grant_report;
+  wire other_waiting = notice_waiting | release_request;
+  wire other_granted = grant_notice | release_grant;
   wire take_slot = (wait_count == 5'd15) & ~other_granted;
-  wire bready_next = ~reset_port & ~sweep_active & ~take_slot;
+
+  // reports force a slot only after marks have waited 256 cycles
+  // a due report skips the idle check, because direct reports keep the event queue busy
+  // through a burst. It is offered at S6 like a direct report. The axi_bready term keeps
+  // the forced gap to one cycle while the slot is on its way to B1.
+  reg [7:0] report_wait;
+
+  wire report_waiting = pick_any[8] & ~unit_reset & ~sweep_active;
+  wire report_take = report_due & report_waiting & axi_bready & ~grant_report;
+
+  assign report_due = (report_wait == 8'd255);
+  wire report_wait_clock;
+
+  rxe_clock_gate u_report_wait_gate (
+    .clk         (clk_core),
+    .enable      (report_waiting | (report_wait != 8'd0) | unit_reset),
+    .test_enable (scan_en),
+    .gated_clk   (report_wait_clock)
+  );
+
+  always @(posedge report_wait_clock) begin
+    if (unit_reset | grant_report | ~report_waiting)
+      report_wait <= 8'd0;
+    else if (report_wait != 8'd255)
+      report_wait <= report_wait + 8'd1;
+  end
+
+  wire bready_next = ~reset_port & ~sweep_active & ~take_slot & ~report_take;
   wire port_clock;
 
   rxe_clock_gate u_port_gate (
@@ -648,17 +678,21 @@ module rxe_scoreboard #(
   end
 
   // head marks, changed by the op in S6
-  // a report goes out only if its connection is still marked in S6, so a second pick of the
-  // same connection, or a report behind an open or a fault, ends without an event
-  wire mark_set = s6_valid & (s6_advance != {ADVANCE_BITS{1'b0}});
-  wire head_offer = s6_valid & s6_report & s6_marked & ~s6_error;
+  // an advance is offered to the event unit at once and marked only if refused there
+  // a report op goes out only if its connection is still marked in S6, so a second pick of
+  // the same connection, or a report behind an open or a fault, ends without an event
+  wire head_advanced = s6_valid & (s6_advance != {ADVANCE_BITS{1'b0}});
+  wire report_offer = s6_valid & s6_report & s6_marked & ~s6_error;
+  wire head_offer = head_advanced | report_offer;
   wire head_refused = head_offer & ~head_event_taken;
-  wire mark_clear = s6_valid & (s6_open | (s6_write & s6_error) | (s6_report & ~head_refused));
+  wire mark_set = head_advanced & ~head_event_taken;
+  wire mark_clear = s6_valid & (s6_open | (s6_write & s6_error) | ((s6_report | head_advanced) & ~head_refused));
   wire mark_after = mark_set | (s6_marked & ~mark_clear);
   wire [255:0] mark_select = 256'd1 << s6_conn;
   wire mark_clock;
 
   assign head_event_valid = head_offer;
+  assign head_event_psn = head_after;
 
   rxe_clock_gate u_mark_gate (
     .clk         (clk_core),

@@ -98,6 +98,14 @@ the error state is accepted only before the fault's own event has left, and with
 the fault. At the end of every run, once the traffic has drained, the last report of every
 connection that is not in the error state must equal its head.
 
+The ``completions`` run also holds ``evt_ready`` low while puts on many connections complete, so
+that their heads are marked, and then requires every marked head to be reported within 400
+cycles of ``evt_ready`` rising. The connections are spread over the whole slot range and
+complete out of slot order, and one pass leaves only connections 0 and 2 marked below the last
+reported one. Under a response in every cycle a marked head is reported about 256 cycles after
+``evt_ready`` rises, with ``axi_bready`` low for one cycle, and the rest follow once the responses
+stop.
+
 The bench is also the packet pipeline's sender. The ingress driver offers the first beat of a put
 of PSN ``p`` on connection ``c`` only while ``p`` lies below the last reported head of ``c`` plus 64,
 in serial arithmetic, and otherwise holds ``ing_valid`` low. A PSN behind the head (a resend) is
@@ -167,9 +175,11 @@ Runs
      - 2,000
    * - ``completions``
      - 33 responses of one connection back to back, alone and while eight other connections arm
-       signals; a table entry and a full overflow queue on one connection answered back to back
+       signals; a table entry and a full overflow queue on one connection answered back to back;
+       heads marked while ``evt_ready`` is low, on connections spread over slots 0 to 255, and a
+       marked head while another connection answers 350 responses one per cycle
      - DR-11
-     - 1,200
+     - 2,600
    * - ``random`` (seeds 1, 2, 3)
      - 220 mixed fragments over 12 connections (some with PSNs about to wrap), lengths 1 to
        4,096, page and 4 KiB crossings, signals, flag faults, format faults, page reloads;
@@ -182,24 +192,33 @@ Runs
      - key bounds fault with a signal pending, page miss, invalid key, missing write right, eight
        faults while responses arrive every cycle, SLVERR with two signals pending, DECERR while
        other fragments wait for ``axi_awready``, flag faults on a page-crossing put-with-signal and
-       out of the key, four format faults, seven events with ``evt_ready`` low; good traffic on
-       another connection throughout
+       out of the key, four format faults, seven events with ``evt_ready`` low; a fault behind a
+       put-with-signal that waits for ``axi_awready``; SLVERR on a resend behind the head; an
+       invalid-key fault on each of connections 20 to 255, followed by a put that must be dropped,
+       either at once or some 200 fragments later; good traffic on another connection throughout
      - DR-3, DR-18
-     - 1,850
+     - 3,300
    * - ``config``
      - key and page loads between lookups, both ways hitting, an open with writes outstanding and
        their responses after it, two opens within a round trip, an open followed at once by a
-       put-with-signal with a response from before the open, an open with a signal pending
+       put-with-signal with a response from before the open, an open with a signal pending; 240
+       puts against keys whose base or end has its lowest set bit at each of the 48 positions,
+       placed at the base minus one or minus a power of two, at the base, at the end minus the
+       length and one byte beyond it; flag addresses below the key base by each of bits 19 to 46,
+       with payload and flag pages mapped
      - DR-4
-     - 1,400
+     - 2,850
    * - ``signals``
      - nine 9-beat put-with-signals back to back on one connection, the tenth overflowing, ten
        more overflowing with ``evt_ready`` low, the release in PSN order and the resends; PSNs
        9, 11, 8, 10; a resend behind the head; a resend of a signal not yet committed; a signal
        and its resend both in the overflow queue; release of the lowest passed PSN from the
-       overflow queue before a higher one in the table
+       overflow queue before a higher one in the table; four times a table entry and a full
+       overflow queue on one connection armed out of PSN order with one duplicate, then all passed
+       at once; eight connections each with one signal in the table and one in the queue, faulted
+       one at a time, after which the queue must hold eight signals again
      - DR-2, DR-16
-     - 2,100
+     - 3,400
    * - ``splits``
      - 4 KiB and 200-byte fragments split at 4 KiB, one also across 64 KiB pages, each piece
        answered first in turn with the other held for 100 cycles; 24 random split fragments with
@@ -261,13 +280,12 @@ Figures
      - the release of a signal waits for 33 responses of its connection given one per cycle;
        the figure is its delay beyond the release after a single response, divided by 32
      - at most 1
-     - 1.06
+     - 1.00
 
 The completion figure uses the release of one signal because the release comes only after the
 head has passed, which needs every completion before it to have been applied. Measured that way
-it does not depend on how fast atomics leave. Under a response in every cycle a head report takes
-a scoreboard slot after waiting 16 cycles, so the 33 responses take 34 cycles (one cycle with
-``axi_bready`` low) and the figure misses its target. The largest latency comes from the single-beat
+it does not depend on how fast atomics leave. The 33 responses are taken in 33 cycles without a
+stall. A run whose figure misses its target fails. The largest latency comes from the single-beat
 page-crossing put-with-signal of DR-8, which needs three lookups and two AW slots.
 
 Readings of the specification
@@ -288,7 +306,10 @@ Where the specification leaves a behaviour open, the bench takes the following r
   event is lost, and reports how many dropped fragments the ingress took while ``evt_ready`` was
   low (6 of 10).
 - A resend armed behind the head is never released by later head movement. It is discarded with
-  ``RESEND`` at its own response.
+  ``RESEND`` at its own response. An error response on such a resend is an ``AXI`` fault, and its
+  signal is discarded with ``SIGNAL_DISCARD`` like every other pending signal.
+- A put-with-signal ahead of a faulting fragment is written, and its signal is discarded with one
+  ``SIGNAL_DISCARD`` event, also when its AW is still waiting for ``axi_awready`` at the fault.
 - Outputs are held low from the fourth cycle of reset, which allows for the two-register reset
   synchronizer and the port registers.
 
@@ -300,9 +321,13 @@ Not covered
   model refuses the case.
 - An error response on one piece of a split fragment, and a stale response of a split fragment.
   The specification does not say whether each piece reports its own event.
+- The exact cycles in which ``ing_ready`` is low for missing slots. The specification does not
+  say how the slots that one put misses combine, so the bench checks rates instead: aligned
+  single beats one per cycle, single-beat put-with-signals at half rate or better, and the
+  ingress rate of the ``workload`` run.
 - Scan shift, which is simulated by its own script.
 
 Listed misses
 -------------
 
-No run fails. The completion figure misses its target, as described under Figures.
+No run fails, and every figure meets its target.

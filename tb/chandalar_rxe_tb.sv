@@ -794,6 +794,8 @@ module chandalar_rxe_tb;
     if (atomics_total != model.signals_armed)
       fail($sformatf("%0d signals armed but %0d atomics", model.signals_armed, atomics_total));
     $display("FIGURE ingress_gbps %0.1f", gbps);
+    if (gbps < 1020.0)
+      fail($sformatf("ingress rate %0.1f Gb/s below its target of 1020", gbps));
   endtask
 
   // west pins to east pins without backpressure
@@ -869,6 +871,10 @@ module chandalar_rxe_tb;
                model.fragments[latency_worst].psn);
     $display("FIGURE latency_cycles %0d", latency_max);
     $display("FIGURE aw_lag_cycles %0d", aw_lag_max);
+    if (latency_max > 8)
+      fail($sformatf("latency of %0d cycles above its target of 8", latency_max));
+    if (aw_lag_max > 0)
+      fail($sformatf("AW %0d cycles after the first W beat of its burst", aw_lag_max));
   endtask
 
   // completions of one connection, one per cycle
@@ -953,6 +959,84 @@ module chandalar_rxe_tb;
     $display("nine signals of one connection left at most %0d cycles apart", gap);
 
     $display("FIGURE completion_interval_cycles %0.2f", interval);
+    if (interval > 1.0)
+      fail($sformatf("completion interval %0.2f cycles above its target of 1", interval));
+
+    marked_reports();
+  endtask
+
+  // Heads that advance while the event queue is full are marked and reported
+  // later. Each pass completes puts on connections spread over the slot range,
+  // in an order that is not the slot order, so the report pointer wraps.
+  task automatic marked_reports();
+    int start;
+    logic [23:0] psn;
+    for (int pass = 0; pass < 3; pass++) begin
+      evt_ready_percent = 0;
+      for (int k = 0; k < 60; k++) begin
+        int conn;
+        conn = 16 + (k * 83 + pass * 37) % 240;
+        void'(stim.put(conn, page_addr(6 + pass, 32 + 128 * k), 96));
+        if (k % 4 == 3)
+          void'(stim.put(conn, page_addr(6 + pass, 16'h8000 + 32 + 128 * k), 96));
+      end
+      wait_ingress();
+      start = cycle;
+      while (responses_due() > 0 && cycle - start < 1000)
+        @(negedge clk_core);
+      wait_cycles(20);
+      evt_ready_percent = 100;
+      start = cycle;
+      while (model.heads_unreported() > 0 && cycle - start < 400)
+        @(negedge clk_core);
+      if (model.heads_unreported() > 0)
+        fail($sformatf("%0d marked heads not reported 400 cycles after the event queue drained",
+                       model.heads_unreported()));
+      wait_quiet();
+    end
+
+    // the only marked heads below the report pointer
+    evt_ready_percent = 0;
+    for (int conn = 200; conn < 208; conn++)
+      void'(stim.put(conn, page_addr(9, 16'h8000 + 128 * conn), 96));
+    void'(stim.put(0, page_addr(9, 16'h4000), 96));
+    void'(stim.put(2, page_addr(9, 16'h4080), 96));
+    wait_ingress();
+    while (responses_due() > 0)
+      @(negedge clk_core);
+    wait_cycles(20);
+    evt_ready_percent = 100;
+    start = cycle;
+    while (model.heads_unreported() > 0 && cycle - start < 400)
+      @(negedge clk_core);
+    if (model.heads_unreported() > 0)
+      fail("marked heads of connections 0 and 2 not reported");
+    wait_quiet();
+
+    // a marked head while responses of another connection arrive in every cycle
+    psn = stim.next_psn[255];
+    for (int k = 0; k < 500; k++) begin
+      void'(stim.put(1, page_addr(10, 32 + 128 * (k % 500)), 96));
+      if (k == 150)
+        for (int conn = 246; conn < 256; conn++)
+          void'(stim.put(conn, page_addr(9, 32 + 128 * conn), 96));
+    end
+    while (fragment_start(255, psn) < 0)
+      @(negedge clk_core);
+    evt_ready_percent = 0;
+    start = cycle;
+    while (!b_cycle.exists({8'd255, psn}) && cycle - start < 200)
+      @(negedge clk_core);
+    wait_cycles(4);
+    evt_ready_percent = 100;
+    start = cycle;
+    while (model.heads_unreported() > 0 && cycle - start < 700)
+      @(negedge clk_core);
+    if (model.heads_unreported() > 0)
+      fail("a marked head was not reported during a long run of responses");
+    $display("marked heads reported %0d cycles after the event queue drained, %0d puts still to enter",
+             cycle - start, stim.queue.size());
+    wait_quiet();
   endtask
 
   // mixed traffic with backpressure on every channel
@@ -1178,6 +1262,46 @@ module chandalar_rxe_tb;
     if (model.lost_total == 0)
       fail("no LOST event after seven events with evt_ready low");
     good_traffic(4);
+    wait_quiet();
+
+    // a fault behind a put-with-signal that still waits for its AW
+    awready_percent = 0;
+    operand = stim.put(6, page_addr(26, 0), 300, 1);
+    void'(stim.put(6, page_addr(26, 4096), 64, 0, 0, '0, 9));
+    wait_ingress();
+    wait_cycles(30);
+    awready_percent = 100;
+    wait_quiet();
+    if (atom_cycle.exists(operand))
+      fail("signal armed ahead of a fault was released");
+    if (event_at(EV_SIGNAL_DISCARD, 6, stim.next_psn[6] - 2) < 0)
+      fail("no SIGNAL_DISCARD for the signal armed ahead of the fault");
+
+    // slave error on a resend behind the head
+    operand = stim.put(0, page_addr(27, 0), 64, 1);
+    wait_atomic(operand);
+    wait_quiet(60);
+    b_error_fragment[{8'd0, stim.next_psn[0] - 24'd1}] = 2'b10;
+    void'(stim.put_at(0, stim.next_psn[0] - 24'd1, page_addr(27, 0), 64, 1, 0, '0, operand));
+    wait_quiet(40);
+    void'(stim.put(0, page_addr(27, 4096), 64));
+
+    // a fault on every other connection, then a dropped put on each, once
+    // straight after its fault and once long after
+    for (int conn = 20; conn < 256; conn++) begin
+      void'(stim.put(conn, page_addr(28, 128 * (conn % 64)), 64, 0, 0, '0, 9));
+      if (conn % 2 == 0)
+        void'(stim.put(conn, page_addr(28, 16'h8000 + 128 * (conn % 64)), 64));
+      if (conn % 4 == 0)
+        void'(stim.put(1, page_addr(29, 16 * conn), 100));
+    end
+    for (int conn = 20; conn < 256; conn++)
+      if (conn % 2 == 1)
+        void'(stim.put(conn, page_addr(28, 16'h8000 + 128 * (conn % 64)), 64));
+    wait_quiet();
+    for (int conn = 20; conn < 256; conn++)
+      if (event_at(EV_DROPPED, conn, 24'd1) < 0 && event_at(EV_KEY, conn, 24'd0) >= 0)
+        fail($sformatf("conn %0d took a put after its fault", conn));
   endtask
 
   // configuration against traffic in flight
@@ -1286,6 +1410,69 @@ module chandalar_rxe_tb;
       fail("a signal pending at an open was released");
     operand = stim.put(10, page_addr(32, 8192), 64, 1);
     wait_atomic(operand);
+    wait_quiet();
+
+    bounds_sweep();
+    flag_sweep();
+  endtask
+
+  function automatic logic [47:0] random48();
+    return {stim.random32(), stim.random32()}[47:0];
+  endfunction
+
+  // lowest set bit at position, random above it
+  function automatic logic [47:0] random_edge(int position);
+    return (random48() & ~((48'd2 << position) - 48'd1)) | (48'd1 << position);
+  endfunction
+
+  // Key bounds with their lowest set bit at every position, each probed just
+  // inside and just outside, so every block of the compare sees a long carry.
+  // The probes miss the page cache, so a fragment in bounds is a PAGE fault.
+  task automatic bounds_sweep();
+    for (int k = 0; k < 240; k++) begin
+      int conn;
+      int position;
+      int length;
+      logic [47:0] base;
+      logic [47:0] limit;
+      logic [63:0] size;
+      logic [47:0] addr;
+      conn = 16 + k;
+      position = k % 48;
+      length = k % 16 == 5 ? stim.random_range(97, 4096) : stim.random_range(1, 96);
+      if (k < 144) begin
+        base = random_edge(position);
+        size = 64'h1000 + ({stim.random32(), stim.random32()} >> stim.random_range(4, 60));
+        case (k / 48)
+          0: addr = base - 48'd1;
+          1: addr = base - (48'd1 << stim.random_range(0, position));
+          default: addr = base;
+        endcase
+      end else begin
+        limit = random_edge(position);
+        if (limit < 48'h4000)
+          limit = limit | 48'h8000_0000_0000;
+        base = 48'(({stim.random32(), stim.random32()} % 64'(limit - 48'h2000)));
+        size = 64'(limit - base);
+        addr = k < 192 ? limit - 48'(length) : limit - 48'(length) + 48'd1;
+      end
+      stim.send_key(150, base, size, 1, 1, 1);
+      void'(stim.put_at(conn, 24'd0, addr, length, 0, 0, '0, '0, 150));
+    end
+    wait_quiet();
+  endtask
+
+  // flag addresses below the key's base by a different high bit each time,
+  // with both the payload and the flag in mapped pages
+  task automatic flag_sweep();
+    for (int position = 19; position < 47; position++) begin
+      logic [47:0] base;
+      base = page_addr(41) + (48'd1 << position) + 48'(8 * stim.random_range(0, 16'h0e00));
+      stim.send_page(0, base, phys_page(position), 1);
+      stim.send_key(151, base, 64'h1_0000, 1, 1, 1);
+      void'(stim.put(11, base + 48'd64, 64, 1, 0, page_addr(41, 8 * stim.random_range(0, 8191)), 151));
+    end
+    wait_quiet();
   endtask
 
   // signal release, overflow queue, resends
@@ -1402,6 +1589,66 @@ module chandalar_rxe_tb;
     wait_atomic(later);
     if (!atom_cycle.exists(operand) || atom_cycle[operand] > atom_cycle[later])
       fail("psn 6 left before the resent psn 5");
+    wait_quiet();
+
+    queue_order();
+    queue_discard();
+  endtask
+
+  // A full overflow queue of one connection, armed out of psn order with a
+  // duplicate, all passed by the head at once. The model checks that the
+  // atomics leave in psn order.
+  task automatic queue_order();
+    int orders [4][9] = '{'{4, 7, 2, 8, 2, 5, 1, 6, 3},
+                          '{8, 1, 7, 2, 6, 3, 5, 3, 4},
+                          '{1, 8, 3, 6, 5, 4, 7, 2, 6},
+                          '{5, 3, 8, 1, 1, 7, 2, 6, 4}};
+    for (int round = 0; round < 4; round++) begin
+      logic [23:0] base;
+      base = 24'(200 * round + 100);
+      stim.send_open(28, base);
+      hold_fragment(28, base);
+      void'(stim.put_at(28, base, page_addr(14, 0), 64));
+      for (int k = 0; k < 9; k++)
+        void'(stim.put_at(28, base + 24'(orders[round][k]), page_addr(14, 16'h1000 * (round + 1) + 128 * k), 64, 1));
+      wait_quiet();
+      release_fragment(28, base);
+      wait_quiet();
+    end
+  endtask
+
+  // Each of eight connections holds one signal in the table and one in the
+  // overflow queue. A fault on each in turn discards its own queue entry alone.
+  task automatic queue_discard();
+    for (int conn = 40; conn < 48; conn++) begin
+      b_hold_conn[conn] = 1;
+      void'(stim.put(conn, page_addr(15, 128 * conn), 64, 1));
+      wait_cycles(4);
+    end
+    for (int conn = 40; conn < 48; conn++)
+      void'(stim.put(conn, page_addr(15, 16'h2000 + 128 * conn), 64, 1));
+    wait_quiet();
+    for (int step = 0; step < 8; step++) begin
+      int conn;
+      conn = 40 + (step * 3) % 8;
+      void'(stim.put(conn, page_addr(15, 16'h4000 + 128 * conn), 64, 0, 0, '0, 9));
+      wait_ingress();
+      wait_cycles(20);
+      if (event_at(EV_SIGNAL_DISCARD, conn, 24'd1) < 0 || event_at(EV_SIGNAL_DISCARD, conn, 24'd0) < 0)
+        fail($sformatf("conn %0d fault left a signal without its SIGNAL_DISCARD", conn));
+    end
+    wait_cycles(80);
+    for (int conn = 40; conn < 48; conn++)
+      b_hold_conn[conn] = 0;
+    wait_quiet();
+
+    // the queue is empty again
+    b_hold_conn[48] = 1;
+    for (int k = 0; k < 9; k++)
+      void'(stim.put(48, page_addr(15, 16'h6000 + 128 * k), 64, 1));
+    wait_quiet();
+    b_hold_conn[48] = 0;
+    wait_quiet();
   endtask
 
   // fragments split at 4 KiB, answered in both orders

@@ -10,11 +10,11 @@ include tools/tools.mk
 include flow/flow.mk
 -include model/model.mk
 
-.PHONY: help ci bench mutants ci-early signoff
+.PHONY: help ci bench ci-bench ci-early signoff
 
 help:
 	@echo "make ci        what CI runs: bench, flow through global placement, equivalence, early sign-off, floorplan check"
-	@echo "make bench     sign-off's lock, design and bench checks"
+	@echo "make bench     sign-off's lock, design and bench checks (ci-bench adds coverage and mutants)"
 	@echo "make place     the flow through detailed placement"
 	@echo "make model     the Murphi models (not in CI)"
 	@echo "make signoff   every level from a clean checkout to GDS, then the full sign-off run"
@@ -22,8 +22,8 @@ help:
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench -j $(SIGNOFF_JOBS)
 
-mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants -j $(SIGNOFF_JOBS)
+ci-bench:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-bench -j $(SIGNOFF_JOBS)
 
 ci:
 	bash .ci/steps

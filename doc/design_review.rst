@@ -1,0 +1,184 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it: area and pin
+counts against the floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards. A second review of the plan and the requirements added six
+cases. Each row gives the failing case, its severity, the fix now in the specification or the
+reason for none, and the bench run or layout run that covers it. Bench runs are named as in the
+verification plan, and layout runs as in runs/.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A 4,096-byte put-with-signal split at 4 KiB into two pieces commits on the first piece's
+       response, and its atomic leaves while the second piece is still being written.
+     - serious
+     - Each tag entry names its partner, and a 64-bit vector of open pieces lets only the last
+       response of a fragment update the window.
+     - bench ``splits`` (responses in both orders, atomic checked against completion)
+   * - DR-2
+     - Holding a second put-with-signal at the ingress until the first signal leaves runs one
+       connection below 40% of the link, and signals 9 and 11 with fragment 8 behind them
+       deadlock.
+     - serious
+     - Pending valid bits in flops and a shared eight-entry overflow queue; when it is full the
+       fragment is dropped unwritten with an ``OVERFLOW`` event, so the stream is never held for
+       one connection.
+     - bench ``signals`` (back-to-back put-with-signal on one connection, full queue and resend)
+   * - DR-3
+     - A fragment that gets no response (a bounds fault, an error response, a PSN beyond the
+       window) holds its connection's head for ever.
+     - serious
+     - One fault outcome: the event, the connection's error state, its signals discarded, later
+       fragments dropped until an open.
+     - bench ``faults``
+   * - DR-4
+     - A connection reopened with writes outstanding takes their stale responses into the new
+       window and releases a signal before its data is written.
+     - serious
+     - The open passes through the scoreboard pipe like an update, and a generation bit in each
+       tag entry and head word discards stale responses with a ``STALE`` event.
+     - bench ``config``
+   * - DR-5
+     - A reset in mid-burst leaves the host bridge with a partial burst and late responses that
+       join new traffic.
+     - serious
+     - The host bridge's AXI write port and atomic port are reset with this block, as the
+       integration notes require; all outstanding work is discarded.
+     - bench ``reset`` (mid-burst, models reset with the block)
+   * - DR-6
+     - A synchronous reset misses registers whose clock gate is closed, so a stalled W skid
+       presents stale data after reset.
+     - serious
+     - The internal reset is ORed into every clock-gate enable, and the 16-cycle minimum covers
+       one gated edge.
+     - bench ``reset`` (readies held low at reset, no valid output in reset or sweep)
+   * - DR-7
+     - A line whose offset is below 32 completes one beat late and meets the next single-beat
+       fragment's first line at W6, so a line is lost.
+     - serious
+     - The slot rule counts that fragment's last W beat one cycle after its last ingress beat,
+       and ``ing_ready`` falls for it.
+     - bench ``latency`` and ``random``
+   * - DR-8
+     - A late drop of ``ing_ready`` after a three-lookup fragment makes the next put's latency 9
+       cycles.
+     - serious
+     - The shortfall is decoded from the beat at the pins into the ready register.
+     - bench ``latency`` (the case itself; 8 cycles measured)
+   * - DR-9
+     - The payload band does not fit under the 84 um signal table.
+     - serious
+     - About 500 band wires cross over the table on M6, above its obstruction.
+     - runs 02 and the routed runs (congestion map at the table)
+   * - DR-10
+     - The granule rotator's vertical wiring overflows in natural bit order.
+     - serious
+     - The bus is laid across the band in an interleaved granule order, and P2 moves west if the
+       first global route is still short.
+     - routed runs (congestion over the rotator)
+   * - DR-11
+     - The pending-signal memory needs more ports than its one read and one write.
+     - serious
+     - The valid bits are flops, and the macro holds PSN and kind, written at arm.
+     - bench ``completions`` and ``signals``
+   * - DR-12
+     - Arms and releases saturate the signal table's single port.
+     - minor
+     - Arms have the port first, and releases read it in free cycles from a 256-bit due vector.
+     - bench ``workload`` (atomics counted against signals)
+   * - DR-13
+     - A handshake completes on the reset edge into logic being reset.
+     - minor
+     - Port ready and valid registers take the first reset stage, one cycle ahead of the logic.
+     - bench ``reset`` (reset during an ingress and an AW handshake)
+   * - DR-14
+     - The table sweep clears nothing while ``test_mode`` is high.
+     - minor
+     - The sweep holds at its start while ``test_mode`` is high.
+     - bench ``reset``
+   * - DR-15
+     - Single-beat put-with-signal fragments whose flag lies in another page enter at half rate.
+     - minor
+     - The flag lookup is skipped when the flag lies in the payload's first page; the remaining
+       case is a stated limit.
+     - bench ``latency`` and ``random``
+   * - DR-16
+     - A resent put-with-signal behind the head is armed again and its add applied twice.
+     - minor
+     - It is disarmed at its own response with a ``RESEND`` event.
+     - bench ``signals``
+   * - DR-17
+     - With no AW skid, ``axi_awready`` low for one cycle overwrites an address.
+     - minor
+     - A four-entry AW queue, and no W beat is presented before its burst's AW.
+     - bench ``random`` (random ``axi_awready``, AW-before-W assertion)
+   * - DR-18
+     - A flag-address fault on a page-crossing put-with-signal is known only when the AW leaves.
+     - minor
+     - A flag fault discards only the signal, never the write.
+     - bench ``faults``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - A one-bit generation repeats after two opens within a response round trip, so a stale
+       response commits new data.
+     - serious
+     - A later open waits at the ingress until every tag that was in use at the previous open
+       has had its response.
+     - bench ``config``
+   * - R2-2
+     - An open followed at once by a put-with-signal races between issue and S5, either erasing
+       the new signal or releasing it on a stale response.
+     - serious
+     - The ingress holds ``ing_ready`` low after an open until the scoreboard has applied it.
+     - bench ``config``
+   * - R2-3
+     - A resent signal that has not yet committed is queued again and both atomics leave.
+     - serious
+     - When a signal is released, every other held signal of the same connection and PSN is
+       discarded with a ``DUPLICATE`` event.
+     - bench ``signals``
+   * - R2-4
+     - One slow response lets later PSNs' responses land beyond the window, and a healthy
+       connection is faulted, because nothing tells the sender the head.
+     - serious
+     - The head of each connection is reported on the event channel (``HEAD``), and the packet
+       pipeline keeps its PSNs below the reported head plus ``WINDOW_BITS``.
+     - bench ``window_reorder`` (rule kept, and broken on purpose)
+   * - R2-5
+     - A dropped and resent signal is released after a newer one, so the flag ends at the older
+       value.
+     - serious
+     - Among a connection's held signals that the head has passed, the lowest PSN leaves first,
+       wherever it is held.
+     - bench ``signals``
+   * - R2-6
+     - A drop event lost in a full event queue leaves its fragment unresent and the connection
+       stuck.
+     - serious
+     - ``OVERFLOW`` events have a lossless queue of their own, and the ingress holds
+       ``ing_ready`` low while that queue could not take every drop still possible.
+     - bench ``signals`` (``evt_ready`` held low)

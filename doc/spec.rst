@@ -9,7 +9,7 @@ its B response and advances the head PSN of its connection. A signal waits until
 passed its PSN and then leaves as a set or add atomic request.
 
 The block is one flat level, ``chandalar_rxe``, clocked by ``clk_core`` at 1.0 GHz. It holds ten
-SRAM macros and about 50,000 placed cells.
+SRAM macros and about 63,000 placed cells (taps and fill not counted).
 
 Sizes
 -----
@@ -155,11 +155,11 @@ the entry is valid and its tag equals the address's. When both ways hit, way 0 i
      - first PSN (the new head)
 
 An open sets the head, clears the window and the error state, discards the connection's pending
-signals (in the table and in the overflow queue) without an atomic, and toggles the connection's
+signals (in the table and in the overflow queue) without an atomic or an event, and toggles the connection's
 generation. A response that returns after the open for a write issued before it is discarded
 with a ``STALE`` event. The ingress holds ``ing_ready`` low after accepting an open until the open
 has been applied by the scoreboard, so no later fragment can be armed or retired against the old
-state. A second open is held at the ingress until every write that was outstanding when the
+state. A later open, of any connection, is held at the ingress until every write that was outstanding when the
 previous open was applied has had its response, so a one-bit generation always tells the two
 apart.
 
@@ -169,13 +169,14 @@ Translation
 Every put reads the key table and the page cache in parallel. The write is allowed when all of
 these hold:
 
-- the key is valid and has the write right (and the signal right, for a put-with-signal);
+- the key is valid and has the write right;
 - ``base <= address`` and ``address + length <= end``, compared in 64 bits;
 - every 64 KiB page that the payload touches hits in the page cache.
 
 The physical address of a byte is the page's physical address with bits 15:0 of the remote
 address. A put touches at most two pages. The flag address of a put-with-signal is checked the
-same way for 8 bytes, and translated by its own lookup unless it lies in the payload's first page.
+same way for 8 bytes, and the key must also have the signal right. The flag is translated by its
+own lookup unless it lies in the payload's first page.
 
 Writes
 ------
@@ -185,8 +186,8 @@ The payload is written with AXI4 INCR bursts of 128-byte beats (``axi_awsize`` 7
 crosses a 4 KiB boundary, two. ``axi_awaddr`` is the physical address of the piece's first byte,
 ``axi_awlen`` is its line count minus one, and the strobes of each beat mark exactly the payload's
 bytes. ``axi_awcache`` is 0011 and ``axi_awprot`` is 010. ``axi_awid`` is the tag that identifies
-the piece until its response. The W beats of the bursts follow the AW order, and no W beat is
-presented before its burst's AW has been presented.
+the piece until its response. The W beats of the bursts follow the AW order, and a burst's first
+W beat is presented only in a cycle after the one in which its AW was first presented.
 
 A put whose payload needs more slots than it has beats (a page-crossing lookup, a flag lookup, a
 second AW, or a final destination line that is completed after its last beat) lowers
@@ -253,7 +254,9 @@ overflow queue. When a signal is released, every other signal held for the same 
 PSN is discarded with a ``DUPLICATE`` event, so a resent signal is applied once.
 
 A put-with-signal whose PSN is already behind the head when its response arrives is a resend of
-a committed put. Its signal is discarded at that response with a ``RESEND`` event.
+a committed put. A signal armed behind the head is never released. It is discarded at its own
+response with a ``RESEND`` event, which removes one held signal of that connection and PSN (the
+table entry first), and no event is reported when none is held.
 
 The atomic request carries the flag physical address, the operand, and ``atom_opcode`` 0x01 for
 set or 0x02 for add. Atomics of one connection leave in PSN order. Atomics of different
@@ -274,7 +277,7 @@ Faults
    * - page-cache miss on the payload
      - translation
      - ``PAGE`` event, connection error
-   * - B response SLVERR or DECERR
+   * - B response SLVERR or DECERR (OKAY and EXOKAY are success)
      - scoreboard
      - ``AXI`` event, connection error
    * - PSN outside the window
@@ -348,7 +351,8 @@ Events
 Events leave in the order in which they are recorded, except that ``OVERFLOW`` events have a
 queue of their own and may pass other events. The event queue holds four events, and an event that
 finds it full is counted instead. The count is reported as one ``LOST`` event when there is room
-again. ``OVERFLOW`` events are never lost.
+again, with ``evt_conn`` 0 and the count in ``evt_psn`` (eight bits, saturating at 255). A
+``FORMAT`` event carries header bits 15:8 as its connection. ``OVERFLOW`` events are never lost.
 
 Reset
 -----
@@ -356,8 +360,9 @@ Reset
 ``rst_core_n`` is active low and synchronous to ``clk_core``. It must be held low for at least 16
 cycles. It discards every outstanding write, response and signal. Through reset, and through a
 sweep of 256 cycles after its release that clears every table's valid bits, ``ing_ready`` and
-``axi_bready`` are low and every valid output is low. The first fragment can be accepted in the
-first cycle after the sweep. The sweep does not advance while ``test_mode`` is high. The host
+``axi_bready`` are low and every valid output is low. ``ing_ready`` rises in the
+cycle after the sweep ends, 260 cycles after ``rst_core_n`` is first sampled high, and a fragment
+offered then is accepted. The sweep does not advance while ``test_mode`` is high. The host
 bridge's AXI write port and atomic port must be reset with this block.
 
 Clocking and test

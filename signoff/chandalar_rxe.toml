@@ -2,7 +2,7 @@ include = "signoff/chandalar_rxe.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/synth/chandalar_rxe.v"
+synth = "build/flow/1_synth.v"
 def = "build/flow/final/chandalar_rxe.def"
 gds = "build/flow/final/chandalar_rxe.gds"
 

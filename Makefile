@@ -8,7 +8,7 @@ SIGNOFF_JOBS ?= 8
 
 include tools/tools.mk
 include flow/flow.mk
--include model/model.mk
+include model/model.mk
 
 .PHONY: help ci bench ci-bench ci-early signoff
 

@@ -490,6 +490,9 @@ Requests that meet
    * - completions on one connection
      - Applied one per cycle, back to back, in any PSN order within the window. The head advances
        over every set bit in the cycle of the completion that fills the gap.
+   * - completions of different connections
+     - Applied one per cycle in the order taken. Connections ``2k`` and ``2k+1`` share a row of the
+       head, window and pending memories, and an update of one leaves the other's half as it is.
    * - configuration write against lookups in flight
      - Stream order. A ``CFG_KEY`` or ``CFG_PAGE`` applies to every fragment behind it in the
        stream and to none ahead of it. When both page-cache ways hit, way 0 is used. The key's end
@@ -505,6 +508,16 @@ Requests that meet
        before it still leaves. The writes outstanding when an open is applied are recorded, and
        any later open, on any connection, waits at the ingress until all of them have had their
        responses.
+   * - error response from before an open
+     - A response of a write issued before the open may be taken by the scoreboard ahead of the
+       open or after it, and either order is allowed. Ahead of it, the response is applied to the
+       connection as it was: an error response faults it with ``AXI`` and ``SIGNAL_DISCARD``
+       events, and the open then clears the error state, so the fragments after the open are
+       written. After it, the response is ``STALE``.
+   * - put-with-signal armed while responses of its connection are in flight
+     - The signal becomes due only when the head crosses its own PSN, wherever the responses
+       are in the scoreboard pipeline when it is armed, so its atomic never leaves before the
+       response of that PSN.
    * - put-with-signal against a full overflow queue
      - The put is dropped unwritten with ``OVERFLOW`` and its PSN is not retired, so the sender
        resends it. The ``OVERFLOW`` event is never lost, because the ingress waits while the

@@ -38,6 +38,107 @@ Sizes
    * - physical address
      - 52 bits, presented as 64 with the upper 12 bits zero
 
+Units and memories
+------------------
+
+The top level holds two groups. The datapath group takes the stream, translates each put and
+writes it. The completion group retires the writes, sends the atomics and reports the events.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - group
+     - function
+     - macros
+   * - ``rxe_ingress``
+     - datapath
+     - west register bank and one-beat skid, header and configuration decode, slot count and
+       ``ing_ready``
+     - none
+   * - ``rxe_translate``
+     - datapath
+     - key and page reads in parallel, bounds and rights checks, physical address
+     - key table, page cache
+   * - ``rxe_payload``
+     - datapath
+     - payload delay, copies of the rotate amount, byte rotator, carry-over merge, strobes
+     - none
+   * - ``rxe_write_issue``
+     - datapath
+     - fragment decision and arm, AW with the 4 KiB split, tag free list, AW queue, W skid and
+       port registers, connection error and generation flops
+     - none
+   * - ``rxe_scoreboard``
+     - completion
+     - B register, source arbiter, tag memory and open-piece vector, head and window
+       read-modify-write with its bypass, committed-run detect, generation check, head reports
+     - write tags, window, heads
+   * - ``rxe_signal``
+     - completion
+     - arm, valid and due flops, eight-entry overflow queue, release order, signal table reads,
+       atomic queue
+     - pending, signal table
+   * - ``rxe_event``
+     - completion
+     - four-entry event queue, the lossless ``OVERFLOW`` queue and the lost-event count
+     - none
+   * - ``rxe_reset``
+     - completion
+     - reset pipeline and the table-clearing sweep
+     - none
+
+Macros, clock gates and the adders sit behind wrappers: ``rxe_sram_1rw`` (one port),
+``rxe_sram_1r1w`` (one read port and one write port with a bit mask), ``rxe_clock_gate`` (the
+kit's integrated clock gate) and ``rxe_cia_adder`` (a carry-increment adder, used for the key's
+end address, the bounds compares and the burst address increment).
+
+.. list-table:: Memories
+   :header-rows: 1
+
+   * - table
+     - organisation
+     - macro
+     - ports
+   * - key base and rights
+     - 256 x 64
+     - ``fakeram_256x64``
+     - 1RW
+   * - key end address
+     - 256 x 64
+     - ``fakeram_256x64``
+     - 1RW
+   * - page cache, way 0 and way 1
+     - 256 sets x 64 each
+     - ``fakeram_256x64``, two
+     - 1RW
+   * - write tags
+     - 64 x 64
+     - ``fakeregfile_64x64``
+     - 1R1W
+   * - window bits
+     - 128 rows of two connections, ``WINDOW_BITS`` each
+     - ``fakeregfile_128x64``, ``WINDOW_BITS / 32`` of them
+     - 1R1W, written by mask
+   * - head PSN, generation and error state
+     - 128 rows of two connections
+     - ``fakeregfile_128x64``
+     - 1R1W, written by mask
+   * - pending signal PSN and kind
+     - 128 rows of two connections, written at arm
+     - ``fakeregfile_128x64``
+     - 1R1W, written by mask
+   * - signal flag address and operand
+     - 256 x 128
+     - ``fakeram_256x128``
+     - 1RW
+
+With ``WINDOW_BITS`` at 64 the block has ten macros. The valid and due bits of the signal table
+are flops, so that the pending macro is written only at arm and read only by the scoreboard. A
+macro read on the edge that writes the same row returns the old word, and its read data is used
+only in the cycle after the read. The kit gives the macros a typical timing view only, so every
+figure that rests on them is an estimate.
+
 Fragment format
 ---------------
 
@@ -255,12 +356,57 @@ PSN is discarded with a ``DUPLICATE`` event, so a resent signal is applied once.
 
 A put-with-signal whose PSN is already behind the head when its response arrives is a resend of
 a committed put. A signal armed behind the head is never released. It is discarded at its own
-response with a ``RESEND`` event, which removes one held signal of that connection and PSN (the
-table entry first), and no event is reported when none is held.
+response with a ``RESEND`` event, which removes one held signal of that connection and PSN that
+is not yet due (the table entry first), and no event is reported when none is held.
 
 The atomic request carries the flag physical address, the operand, and ``atom_opcode`` 0x01 for
 set or 0x02 for add. Atomics of one connection leave in PSN order. Atomics of different
 connections may leave in any order.
+
+Scoreboard pipeline
+-------------------
+
+Responses, notices (translation faults and opens), signal releases and head reports share one
+pipeline. Each cycle a source arbiter passes one of them into S2: a response first, then a
+notice, then a release, and a head report only in a slot that nothing else takes. A notice or a
+release that has waited 16 cycles behind responses takes the next slot, with ``axi_bready`` low
+for one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - B1
+     - B register at the east edge
+   * - S2
+     - tag memory read for a response; the tag is free again once its entry has been read
+   * - S3
+     - reads of the head row, the window row and the pending row of the connection
+   * - S4
+     - read data, with the updates now in S6 and S7 merged into it
+   * - S5
+     - update: the result of the previous update bypassed, bit set, committed-run detect and
+       head advance, in one cycle
+   * - S6
+     - head and window written back; due marks, resend and duplicate discards, signal discards,
+       events, and the open and error reports to the ingress
+
+Every write to a row that lands on or after the edge on which an operation reads that row, and
+before the operation uses the data, is merged into the operation's read data. The macros return
+the old word on the edge of a write, so that edge counts. The head and window rows therefore take
+the results of the three updates ahead (in S5, S6 and S7), and the pending row takes the arms
+written on the edge of the read and on the two edges after it. The valid and due flops of the
+signals are read where they are used. The head, window and pending rows hold two connections
+each and are written by mask, so an update never writes its neighbour's half from read data. An
+open passes through the pipeline like an update, and the operations behind it see its new
+generation through the merge.
+
+The two pieces of a split put each have a bit in the open-piece vector, set at issue, that says
+the other piece has no response yet. The first response of the pair clears the bit of its
+partner and changes nothing else. A response whose own bit is clear completes the fragment. The
+bit is kept with the piece that is still outstanding, because the first piece's tag is free
+again after its response and can be reused before the second response arrives.
 
 Faults
 ------
@@ -294,7 +440,10 @@ A connection error writes nothing of the faulting fragment, discards the connect
 signals with one ``SIGNAL_DISCARD`` event each, and puts the connection in the error state. In the
 error state, responses of the connection are retired without effect, and every later fragment of
 the connection is dropped unwritten with a ``DROPPED`` event, until a ``CFG_OPEN`` opens it again.
-A fragment counts as later when it reaches translation after the error has been recorded there.
+A fragment counts as later when it reaches translation after the error has been recorded there. An
+error that the scoreboard finds between the acceptance of an open of the connection and its
+application belongs to the connection as it was before the open, so the ingress clears its record
+of the error state when the open is applied, not when the open passes it.
 
 Events
 ------
@@ -354,6 +503,89 @@ finds it full is counted instead. The count is reported as one ``LOST`` event wh
 again, with ``evt_conn`` 0 and the count in ``evt_psn`` (eight bits, saturating at 255). A
 ``FORMAT`` event carries header bits 15:8 as its connection. ``OVERFLOW`` events are never lost.
 
+Latency and throughput
+----------------------
+
+The payload of a beat is registered at six edges on its way from the west pins to the east pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+     - place
+     - content
+   * - 1
+     - I1
+     - west edge
+     - ingress beat and header fields
+   * - 2
+     - P2
+     - west third
+     - beat, stream-order byte mask, 16 copies of the rotate amount
+   * - 3
+     - P3
+     - centre
+     - rotated by whole 16-byte granules
+   * - 4
+     - P4
+     - centre
+     - rotated by bytes, with the lanes that close the older line marked
+   * - 5
+     - P5
+     - east third
+     - merged with the carry-over register, strobes
+   * - 6
+     - W6
+     - east edge
+     - W port register and one skid entry
+
+Pages are 64 KiB, so translation leaves the low 16 address bits alone. The rotate amount, the
+strobes, the beat count and the 4 KiB split points are therefore decoded from the header in I1,
+and only the AW address waits for the lookups (T2 read data and compares, T3 hit, rights and
+fault, T4 physical address, split and tag, then the AW queue at the east edge). The AW is
+presented at least one cycle before the first W beat of its burst.
+
+The payload starts at byte 32 of the first beat, so a destination line whose offset is below 32
+is completed by the next ingress beat, and its bytes wait one more edge in the carry-over
+register. Without backpressure an aligned single-beat put reaches W in 6 cycles, a put whose
+destination offset is below 32 in 7, and a put of several beats that needs three lookups in 8,
+which is the limit.
+
+Each cycle offers one beat, one lookup, one AW and one W beat. A put lends the slots of its body
+beats to its own lookups and pieces, and the ingress lowers ``ing_ready`` for one cycle for each
+slot that it still lacks. This gives the following limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - traffic
+     - limit
+   * - puts of several beats
+     - one beat per cycle, 1,024 Gb/s at 1.0 GHz
+   * - aligned single-beat puts
+     - one per cycle
+   * - single-beat put-with-signal whose flag lies outside the payload's page
+     - one every two cycles (two lookups), one every three when the payload also crosses a page
+   * - completions of one connection
+     - one per cycle, back to back
+   * - ``CFG_OPEN``
+     - ``ing_ready`` low until the scoreboard has applied the open, which can wait 16 cycles
+       behind responses for its slot
+   * - a later ``CFG_OPEN``
+     - held until the writes outstanding at the previous open have had their responses, up to one
+       response round trip
+   * - all 64 tags in use
+     - held until a tag is free, so short puts run at no more than 64 pieces per response round
+       trip
+   * - puts of one connection
+     - no more than ``WINDOW_BITS`` PSNs beyond the last reported head
+   * - ``OVERFLOW`` queue without room for every drop still possible
+     - held before the first beat of each new fragment
+   * - atomics
+     - one release in the pipeline at a time, about one per 17 cycles while a response arrives in
+       every cycle
+
 Reset
 -----
 
@@ -365,6 +597,14 @@ cycle after the sweep ends, 260 cycles after ``rst_core_n`` is first sampled hig
 offered then is accepted. The sweep does not advance while ``test_mode`` is high. The host
 bridge's AXI write port and atomic port must be reset with this block.
 
+The reset is registered twice and then fanned out in stages. The port handshake registers take
+it at the third edge of assertion, one edge ahead of the logic behind them, so no handshake
+completes into logic in reset. The other registers take it at the fourth edge, and those behind
+the local copies in the scoreboard and the signal unit at the fifth. The reset is ORed into every
+clock-gate enable, so a stalled stage takes it at the same edge. Five edges therefore reach every
+register, and the 16-cycle minimum is that with margin. After release the sweep clears one row of
+every table per cycle, 256 rows, which sets its length.
+
 Clocking and test
 -----------------
 
@@ -373,3 +613,294 @@ enable is ``scan_en``. ``test_mode`` holds every macro's chip enable low. In the
 ``test_mode`` and ``scan_en`` are 0. In the ``shift`` mode both are 1 and the scan shift clock
 ``scan_clk`` (10 ns) runs on the ``clk_core`` port. ``scan_in[15:0]`` and ``scan_out[15:0]`` are the
 heads and tails of sixteen chains that are stitched after placement.
+
+The clock enters at the centre of the north edge on M7. A trunk of placed buffers runs down the
+gap between the two macro groups to the core centre, where one buffer for each half drives the
+spine on M6 to the west and to the east. Eight ribs on M7 leave the spine, each as two nets, one
+to the north and one to the south, so that no driver carries more than a quarter of the core
+height. Every memory has a clock driver of its own beside its pins, on a rib. The tree builder
+makes only the leaf nets below each clock gate, and delay cells ahead of the shorter branches
+balance them. Clock nets above the leaf level use M6 and M7 only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock budget at SS
+     - value
+   * - insertion delay
+     - at most 300 ps
+   * - skew over the block
+     - at most 50 ps
+   * - port registers
+     - within 30 ps of their mean arrival
+   * - setup and hold uncertainty
+     - 30 ps and 8 ps, with 5% OCV
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle with its long axis from west to east, the direction in which the
+data moves. The core is sized for a starting utilization of 48% of cells and macros, which leaves
+room for the padding, the reserved tracks and the payload bus (1,024 data bits and 128 strobes):
+
+.. math::
+
+   W = \sqrt{2A / 0.48}, \qquad H = W / 2
+
+where ``A`` is the area of the cells and macros, ``W`` is rounded to the site and ``H`` to the row.
+The plan's estimate (7,400 um2 of cells and 5,570 um2 of macros) gives a core of about 233 by
+116 um. The floorplan computes the outline again from the netlist that it reads. From the first
+synthesis (about 14,100 um2) it gives 243.2 by 121.5 um, and the outline is frozen at RTL freeze.
+The die adds a margin of 1.08 um on every side.
+
+The macros stand in one row along the north edge, as high as the pin grid allows. The four key
+and page macros form the translation group west of a centre gap of 8 um, which takes the clock
+trunk and the north pins. The tag memory, the four register files and the signal table form the
+completion group east of it, with the signal table, the tallest macro, at the east end nearest
+the atomic port. The macros stand in pairs. The west macro of each pair is mirrored, so that both
+face a 10 um channel between them, and neighbouring pairs stand back to back 1.08 um apart. Every
+macro has a halo of 1 um. The strips left at the west and east ends, at least 12 um and 14 um
+wide, take the port registers over the full height, and the control logic sits between the macro
+row and the payload band.
+
+The payload band runs along the south of the core from the west strip to the east strip, with P2
+to P5 from west to east. No region is fixed for it, because the pins and the macro row already
+place it. The signal table is 84 um tall, 69% of the core height, and leaves 37.5 um south of it,
+which holds about 780 M4 tracks and 470 free M6 tracks. After the kit's routing derate and the
+table's pin escapes that is less than the band's 1,152 lanes, so part of the band crosses over the
+table on M6, above the table's obstruction on M1 to M4. In natural bit order the granule rotate
+between P2 and P3 needs about 1,800 vertical crossings against about 1,780 derated M3, M5 and M7
+tracks, so the bus is laid across the band in an interleaved granule order, and P2 moves west if
+the global route is still short there. The global route reports the demand at both places.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layers
+     - order
+   * - west
+     - ``ing_`` (1,028 pins)
+     - M4 and M6 in turn
+     - ``ing_data`` from bit 0 at the south, then ``ing_first``, ``ing_last``, ``ing_valid`` and
+       ``ing_ready``, spread evenly over the core height
+   * - east
+     - ``axi_``, ``atom_``, ``evt_`` (1,433 pins)
+     - M4 and M6 in turn
+     - each ``axi_wdata`` byte beside its strobe from the south, then the W handshake, AW, B, the
+       atomic channel and the event channel, spread evenly over the core height
+   * - north
+     - clock, reset, test and scan (36 pins)
+     - M5, the clock on M7
+     - the clock at the centre, ``rst_core_n`` and ``test_mode`` to its west, ``scan_en`` to its
+       east, each chain's ``scan_in`` and ``scan_out`` side by side
+
+Signals route on M1 to M7, and M8 and M9 carry power. The manufacturability rules are applied by
+script when the floorplan is made:
+
+- Every fifth M6 and M7 track, counting the tracks of each layer from the die origin as 1, 2, 3
+  and so on (tracks 5, 10, 15 and every fifth after them), carries a routing obstruction across
+  the whole die, and no pin stands on one.
+- Flops, clock gates and cells with four or more signal inputs get one site of padding on each
+  side before every placement step.
+- Clock nets above the leaf level route on M6 and M7 only.
+
+A script on the routed database reports the violations of each rule.
+
+The power grid has M1 and M2 rails along the rows, M5 straps (0.12 um wide, every 5.76 um) that
+join them, and a mesh of M8 and M9 straps (1.6 um wide, every 20.48 um) whose M9 straps are the
+block's supply pins. The stacks from M5 to M8 pass M6 and M7 midway between two reserved tracks,
+and M6 and M7 carry no straps, so they are left to the clock and the long bus. The macros' supply
+pins on M4 join the M5 straps.
+
+Derived sizes and margins
+-------------------------
+
+**Window.** One connection fills the link when its window covers every PSN in flight over a
+response round trip. At 1,024 Gb/s and a round trip of 1 us, 128,000 bytes are in flight, which is
+31.25 puts of 4 KiB. 32 window bits therefore let one connection of 4 KiB puts fill the link, and
+64 bits do so for puts down to 2,000 bytes. The window is far inside the 2^23 PSNs ahead of the
+head that serial arithmetic allows.
+
+**Tags.** A piece holds its tag for one response round trip. A 4 KiB put is 33 beats, so at the
+full rate a put starts every 33 cycles, about 30 puts in a round trip of 1 us, which take at most
+62 tags when every put is split at 4 KiB. 64 tags keep such traffic at the full rate up to a round
+trip of about 1,050 cycles. Short puts run out of tags first: single-beat puts at one per cycle
+take one tag per cycle of round trip, so they are limited to 64 per round trip.
+
+**Port budgets.** The period is 1,000 ps and the setup uncertainty 30 ps. The ingress has 400 ps
+outside the block, which leaves 570 ps from the pins to I1. The east-edge ports have 500 ps
+outside, which leaves 470 ps. Both count from the mean clock arrival at the port registers, so
+every port register's clock must arrive within 30 ps of that mean. Every output comes from a
+register. The ready decode from the beat at the west pins and the late east-edge readies only
+select between values that registers have computed ahead, which keeps them inside these budgets.
+
+**Latency.** Six registered edges and one more for the carry-over give 7 cycles. The eighth
+cycle that the limit allows is taken only by a put of several beats that needs three lookups.
+
+**Clock.** OCV of 5% applies to the parts of the launch and capture branches that they do not
+share, so a long insertion delay costs setup and hold margin. Holding the insertion to 300 ps at
+SS keeps that cost near the size of the uncertainty. The skew budget is 50 ps over the block, and
+the tree builder aims at 20 ps, so that the port registers stay within 30 ps of their mean.
+
+**Power.** Static IR drop is held to 3% per rail at the power of the ``workload`` run, counting
+3 mW in each of the ten macros.
+
+Protocol models
+---------------
+
+The ordering rules of the completion protocol are checked by two Murphi models, run with
+``make model`` outside CI (the model checker is the Debian package ``rumur``, and its verifier is
+compiled with ``-O2 -mcx16``). Each model is cut to the smallest size at which requests still
+collide, and each run must finish within five minutes. With three tags or a window of four the
+message model does not finish in that time, so it has two tags and a window of two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - contents
+     - size
+   * - messages (``model/messages.m``)
+     - the packet pipeline as sender, the write issue with its error record and the second-open
+       hold, the tags with the open-piece vector, the host bridge answering in any order with
+       OKAY or an error, the head words and windows, the signal table, the overflow queue, the
+       release engine, the notice queue and the scoreboard's replies to the ingress; one rule is
+       one message taking effect
+     - 2 connections, 2 tags, window of 2, overflow queue of 1, notice queue of 2, resends one PSN
+       behind the head, at most one fault (translation or error response) in a run, any number
+       of opens
+   * - pipeline (``model/pipeline.m``)
+     - S3 to S5 cycle by cycle: the head, window and pending rows in macros that return the old
+       word, the valid and due flops, the bypass, arms, releases, opens, faults and stale
+       responses
+     - 2 connections sharing one head row and one pending row, window of 2, PSNs modulo 6; run
+       once for the head path (opens, stale responses, faults) and once for the signal path
+       (arms, releases, opens, resends), because together they take far longer than five minutes
+
+.. list-table:: Properties
+   :header-rows: 1
+
+   * - property
+     - messages
+     - pipeline
+   * - ownership
+     - a tag is issued only when free and freed once; the pieces of a pair point at each other;
+       no response from before an open enters the new window; no fragment is dropped on a
+       connection that the scoreboard holds healthy
+     - an update writes only its own connection's half of a row
+   * - data
+     - the head never passes a PSN whose pieces are not all in memory; once every response of a
+       healthy connection is in, its head has reached the written data; an atomic leaves only
+       after its data; a committed signal stays held until it leaves
+     - every update works on the head word that all earlier updates left; the macros hold every
+       update; due marks and resend discards are those that the current signal entry gives
+   * - order
+     - atomics of one connection leave in PSN order, each once
+     - updates take effect in pipeline order
+   * - deadlock
+     - no state without a move; from every state the system can drain to no write, notice or
+       reply outstanding and no committed signal unsent
+     - no state without a move (the pipeline has no stall)
+
+The drain check lets opens happen on the way, so a commit lost for good is caught by the check
+that the head reaches the written data, not by the drain check.
+
+The message model leaves out the lookups, the payload and the AW and W channels (a write is one
+message from its issue to its response), the events (``OVERFLOW`` is taken as lossless and the
+lost-event count is not kept), the head reports (the sender reads the head and keeps its PSNs in
+the window), format and flag faults, and reset. Every PSN is held as its distance from its
+connection's head, so PSN wrap is not exercised. An open keeps the head's PSN, which loses nothing
+because every PSN of the connection is discarded or made stale by the open. The kind of a fragment
+follows its PSN modulo 4 (put, put-with-signal, split put-with-signal, put-with-signal), so that a
+resend keeps its kind.
+
+The pipeline model leaves out B1, S2 and the arbiter (operations enter S3), the tag memory (a
+response carries its entry), split pieces and the overflow queue (both in flops that are read
+where they are used), the signal table's data and the atomics, and the head reports. Every arm is
+the first copy of its PSN, since resent signals are checked in the message model, and responses
+lie at most one PSN ahead of the head, so a window fault is represented by the fault operation.
+The model follows the stages of the plan, with the write at the end of S5 and a bypass two
+updates deep. The RTL writes back at S6, so it merges three updates and three edges of arms under
+the same rule. That arrangement itself is not modelled.
+
+Writing the models settled these rules, which the sections above state:
+
+- The open-piece bit of a split put is kept with the piece that is still outstanding. A check of
+  whether the partner's tag is still out fails once the first piece's tag is reused.
+- The ingress clears its record of a connection error when the open is applied, not when the
+  open passes the ingress.
+- A ``RESEND`` response removes only a held signal that is not yet due, so a release waiting for
+  the table port is never lost.
+- A signal becomes due only when the head crosses its PSN, so a signal armed behind the head is
+  never released.
+- The second-open hold covers the tags of every connection.
+- Reads of the head, window and pending rows take every write that lands from the edge of the read
+  to the use, and the rows are written by mask.
+- A pending signal's valid bit is taken at the use, together with the PSN from the merged read.
+
+.. list-table:: Results (two threads)
+   :header-rows: 1
+
+   * - run
+     - states
+     - time
+     - result
+   * - messages
+     - 2,857,494
+     - 121 s
+     - no error
+   * - pipeline, head path
+     - 10,230,960
+     - 34 s
+     - no error
+   * - pipeline, signal path
+     - 25,624,912
+     - 106 s
+     - no error
+
+``make model-planted`` turns off one rule at a time, and every such run must end in a
+counterexample. Each counterexample is a bench case.
+
+.. list-table:: Planted faults
+   :header-rows: 1
+
+   * - rule turned off
+     - counterexample
+     - bench run
+   * - second open held
+     - two opens of a connection with a write outstanding, whose response then enters the new
+       window
+     - ``config``
+   * - open-piece bit kept with the outstanding piece (the partner's tag checked instead)
+     - the first piece of a split put-with-signal answers, its tag is reused by the next put, and
+       the second piece's response then completes nothing, so the head stops short of the data
+     - ``splits``
+   * - error record cleared at the open's application (cleared as the open passes instead)
+     - an error response from before an open is applied ahead of it, and the first put after the
+       open is dropped on a healthy connection
+     - not yet in the bench
+   * - lowest passed PSN released first (the table entry first instead)
+     - PSN 2 holds the table entry and PSN 1, sent after it, waits in the overflow queue; both
+       are passed, and the atomics leave as 2, 1
+     - ``signals``
+   * - ``DUPLICATE`` discard
+     - a signal and its resend are both passed, and both atomics leave
+     - ``signals``
+   * - bypass two updates deep (one instead)
+     - a stale response two slots behind an open reads the head row on the edge of the open's
+       write and is taken into the new window
+     - not yet in the bench
+   * - head row written by mask
+     - the responses of the two connections of one head row in adjacent slots, and the second
+       write restores the first connection's old head
+     - not yet in the bench
+   * - pending row merged up to the use (taken as read instead)
+     - a resend behind the head decides its discard on a signal that was released after its read
+     - not yet in the bench
+   * - pending PSN merged, valid bit at the use (PSN as read instead)
+     - a signal armed between a response's read and its update is marked due from an old PSN
+       and released before its data
+     - not yet in the bench
+

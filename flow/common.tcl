@@ -1,13 +1,23 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
 
-proc read_kit {} {
+# the memories have one view, so each corner reads the same file for them
+proc read_kit {{corners slow}} {
   read_lef $::tech_lef
   foreach lef [concat $::cell_lefs $::macro_lefs] {
     read_lef $lef
   }
-  foreach lib [concat $::slow_libs $::macro_libs] {
-    read_liberty $lib
+  if {[llength $corners] == 1} {
+    foreach lib [concat [set ::${corners}_libs] $::macro_libs] {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat [set ::${corner}_libs] $::macro_libs] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -35,8 +45,8 @@ proc read_constraints {sdc} {
   }
 }
 
-proc read_stage {odb} {
-  read_kit
+proc read_stage {odb {corners slow}} {
+  read_kit $corners
   read_db $odb
   read_constraints $::env(FUNC_SDC)
   source $::rc_script
@@ -94,6 +104,99 @@ proc check_supplies {} {
   }
   if {[llength $open]} {
     error "[llength $open] supply pins unconnected, such as [lrange $open 0 4]"
+  }
+}
+
+# clock nets above the leaf level: from the clock port through buffers, inverters and clock gates,
+# every net that reaches no register or memory clock pin
+proc upper_clock_nets {} {
+  set block [ord::get_db_block]
+  set queue [list [[$block findBTerm $::clock_port] getNet]]
+  set upper {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set gate [string match $::clock_gate_pattern [$master getName]]
+      set output [$inst findITerm [expr {$gate ? "GCLK" : "Y"}]]
+      if {$gate || (![$master isBlock] && $output ne "NULL" && [[$iterm getMTerm] getSigType] ne "CLOCK")} {
+        if {[$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      } else {
+        set leaf 1
+      }
+    }
+    if {!$leaf} {
+      lappend upper $net
+    }
+  }
+  return $upper
+}
+
+# clock pins behind a net, through any buffers on it, and their mean arrival at the slow corner
+proc sinks_of {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match {[BI][UN][FV]*} [[$inst getMaster] getName]]} {
+      lappend found {*}[sinks_of [[$inst findITerm Y] getNet]]
+    } else {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+proc pin_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc arrival {pin} {
+  get_property [get_pins $pin] arrival_max_rise
+}
+
+proc mean_arrival {sinks} {
+  set sum 0.0
+  foreach sink $sinks {
+    set sum [expr {$sum + [arrival [pin_name $sink]]}]
+  }
+  return [expr {$sum / [llength $sinks]}]
+}
+
+proc measure_branches {gates} {
+  set ends [dict create]
+  foreach gate $gates {
+    dict set ends $gate [mean_arrival [sinks_of [[$gate findITerm GCLK] getNet]]]
+  }
+  return $ends
+}
+
+proc delay_ahead {iterm count} {
+  lassign [$iterm getAvgXY] found x y
+  for {set cell 0} {$cell < $count} {incr cell} {
+    insert_buffer -load_pins [get_pins [pin_name $iterm]] -buffer_cell $::clock_delay_cell \
+      -location [list [microns $x] [microns $y]] -buffer_name clock_delay -net_name clock_delay_output
+  }
+}
+
+# one extraction serves every corner, but each corner needs the file read for it, or the
+# corners after the first are timed without wires
+proc extract_corners {spef} {
+  extract_parasitics -ext_model_file $::rcx_rules
+  write_spef $spef
+  foreach corner [lmap scene [sta::scenes] { $scene name }] {
+    read_spef -corner $corner $spef
   }
 }
 

@@ -48,6 +48,14 @@ initialize_floorplan -die_area [list 0 0 $die_ux $die_uy] \
 source $track_script
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 
+proc track_positions {layer} {
+  set grid [$::block findTrackGrid $layer]
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    return [$grid getGridY]
+  }
+  return [$grid getGridX]
+}
+
 # macros by master, in name order
 proc macros_of {master_name} {
   set found {}
@@ -82,13 +90,43 @@ proc group_width {macros} {
 # the pins of every macro lie on its west edge. In each pair the west macro is mirrored, so
 # that both face the channel between them, and the backs of neighbouring pairs nearly touch.
 set pin_pitch [microns [[$tech findLayer M4] getPitch]]
+
+# the column of pins goes midway between two tracks of the layer above, so that every pin is
+# reached along its own layer from the channel. A via dropped onto a pin has a patch that comes
+# within spacing of the memory's supply pins, which end 24 nm behind the signal pins.
+proc pin_column {master} {
+  set sum 0.0
+  set count 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0}]
+        incr count
+      }
+    }
+  }
+  return [microns [expr {round($sum / $count)}]]
+}
+
+proc between_tracks {master orientation x} {
+  set column [pin_column $master]
+  if {$orientation eq "MY"} {
+    set column [expr {[microns [$master getWidth]] - $column}]
+  }
+  set positions [track_positions [$::tech findLayer $::macro_pin_access_layer]]
+  set first [microns [lindex $positions 0]]
+  set pitch [expr {[microns [lindex $positions 1]] - $first}]
+  return [expr {$first + (round(($x + $column - $first) / $pitch - 0.5) + 0.5) * $pitch - $column}]
+}
+
 proc place_pairs {macros x} {
   foreach {west east} $macros {
     foreach inst [list $west $east] orientation {MY R0} {
       set master [$inst getMaster]
       set height [microns [$master getHeight]]
       set y [expr {floor(($::core_uy - $height) / $::pin_pitch + 1e-6) * $::pin_pitch}]
-      set x [expr {$::core_lx + round(($x - $::core_lx) / $::site_width) * $::site_width}]
+      set x [between_tracks $master $orientation $x]
       place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
       $inst setPlacementStatus FIRM
       set x [expr {$x + [microns [$master getWidth]] + ($orientation eq "MY" ? $::pin_channel : $::back_gap)}]
@@ -119,13 +157,6 @@ foreach inst [concat $translation $completion] {
 }
 
 # reserved tracks
-proc track_positions {layer} {
-  set grid [$::block findTrackGrid $layer]
-  if {[$layer getDirection] eq "HORIZONTAL"} {
-    return [$grid getGridY]
-  }
-  return [$grid getGridX]
-}
 
 proc is_reserved {index} {
   expr {($index + 1) % $::reserved_every == 0}

@@ -11,12 +11,14 @@ FUNC_SDC ?= constraints/func.sdc
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 SYNTH_NETLIST := $(FLOW_DIR)/1_synth.v
-export FLOW_DIR TOP WINDOW_BITS RTL_FILES FUNC_SDC FLOW_HOME SYNTH_NETLIST
+ROUTE_HOOK ?=
+export FLOW_DIR TOP WINDOW_BITS RTL_FILES FUNC_SDC FLOW_HOME SYNTH_NETLIST ROUTE_HOOK
 
 FLOW_COMMON := $(FLOW_SOURCE)/settings.tcl $(FLOW_SOURCE)/common.tcl
 FLOW_OPENROAD = $(OPENROAD) -no_init -no_splash -exit
 
 .PHONY: synth floorplan place ci-place check-floorplan check-floorplan-fails ci-floorplan-check placed-picture flow-clean
+.PHONY: clock-tree route final rules-check rules-check-fails clock-check clock-check-fails design-report routed-picture
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -72,8 +74,73 @@ $(FLOW_DIR)/6_detail_place.hash: $(FLOW_DIR)/5_stitch.odb $(FLOW_SOURCE)/detail_
 $(FLOW_DIR)/6_detail_place.odb: $(FLOW_DIR)/6_detail_place.hash
 	$(call run_stage,6_detail_place,detail_place)
 
+$(FLOW_DIR)/7_clock_tree.hash: $(FLOW_DIR)/6_detail_place.odb $(FLOW_SOURCE)/clock_tree.tcl $(FLOW_COMMON) $(FUNC_SDC) FORCE
+	$(inputs_hash)
+
+$(FLOW_DIR)/7_clock_tree.odb: $(FLOW_DIR)/7_clock_tree.hash
+	$(call run_stage,7_clock_tree,clock_tree)
+
+$(FLOW_DIR)/8_global_route.hash: $(FLOW_DIR)/7_clock_tree.odb $(FLOW_SOURCE)/global_route.tcl $(FLOW_COMMON) $(FUNC_SDC) $(ROUTE_HOOK) FORCE
+	$(inputs_hash)
+
+$(FLOW_DIR)/8_global_route.odb: $(FLOW_DIR)/8_global_route.hash
+	$(call run_stage,8_global_route,global_route)
+
+$(FLOW_DIR)/9_route.hash: $(FLOW_DIR)/8_global_route.odb $(FLOW_SOURCE)/detail_route.tcl $(FLOW_COMMON) $(FUNC_SDC) $(ROUTE_HOOK) FORCE
+	$(inputs_hash)
+
+$(FLOW_DIR)/9_route.odb: $(FLOW_DIR)/9_route.hash
+	$(call run_stage,9_route,detail_route)
+
+$(FLOW_DIR)/10_eco.hash: $(FLOW_DIR)/9_route.odb $(FLOW_SOURCE)/eco.tcl $(FLOW_COMMON) $(FUNC_SDC) $(ROUTE_HOOK) FORCE
+	$(inputs_hash)
+
+$(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/10_eco.hash
+	$(call run_stage,10_eco,eco)
+
+$(FLOW_DIR)/11_fill.hash: $(FLOW_DIR)/10_eco.odb $(FLOW_SOURCE)/fill.tcl $(FLOW_COMMON) $(FUNC_SDC) FORCE
+	$(inputs_hash)
+
+$(FLOW_DIR)/11_fill.odb: $(FLOW_DIR)/11_fill.hash
+	$(call run_stage,11_fill,fill)
+
+# hand-off views: database, DEF, netlist, SPEF, SDC and LEF from one session, Liberty from one
+# session a corner, and the GDS from the DEF with the kit's cell layouts
+FINAL_DIR := $(FLOW_DIR)/final
+FINAL := $(FINAL_DIR)/$(TOP)
+VIEW_CORNERS := slow typical fast
+KLAYOUT ?= klayout
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_GDS ?= $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+LAYER_MAP ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
+# the kit's memories are abstracts without a layout, so their cells stay empty in the GDS
+GDS_ALLOW_EMPTY ?= fake.*
+
+$(FLOW_DIR)/12_final.hash: $(FLOW_DIR)/11_fill.odb $(FLOW_SOURCE)/final.tcl $(FLOW_COMMON) $(FUNC_SDC) FORCE
+	$(inputs_hash)
+
+$(FINAL).def: $(FLOW_DIR)/12_final.hash
+	@mkdir -p $(FINAL_DIR)
+	$(call run_stage,12_final,final)
+
+$(FINAL)_%.lib: $(FINAL).def $(FLOW_SOURCE)/timing_model.tcl
+	@echo "timing model $*: $(FLOW_DIR)/12_final_$*.log"
+	@MODEL_CORNER=$* MODEL_LIB=$@ $(PNR_RUN) $(FLOW_SOURCE)/timing_model.tcl > $(FLOW_DIR)/12_final_$*.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/12_final_$*.log; exit 1; }
+
+$(FINAL).gds: $(FINAL).def $(FLOW_SOURCE)/gds.py
+	@echo "gds: $(FLOW_DIR)/12_final_gds.log"
+	@$(KLAYOUT) -zz -r $(FLOW_SOURCE)/gds.py -rd design=$(FINAL).def -rd out=$@.partial \
+	  -rd lefs="$$(echo 'source $(FLOW_SOURCE)/settings.tcl; puts [concat $$tech_lef $$cell_lefs $$macro_lefs]' | tclsh)" \
+	  -rd gds="$(CELL_GDS)" -rd layer_map=$(LAYER_MAP) \
+	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(FLOW_DIR)/12_final_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/12_final_gds.log; exit 1; }
+	@mv $@.partial $@
+
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
+clock-tree: $(FLOW_DIR)/7_clock_tree.odb
+route: $(FLOW_DIR)/9_route.odb
+final: $(FINAL).gds $(addprefix $(FINAL)_,$(addsuffix .lib,$(VIEW_CORNERS)))
 
 # the placed design held to the floorplan and scan targets
 define check_layout
@@ -111,6 +178,69 @@ placed-picture: $(FLOW_DIR)/6_detail_place.odb
 	@PICTURE_DEF=$(FLOW_DIR)/6_detail_place.def PICTURE_PNG=doc/placed.png PICTURE_WIDTH=640 \
 	  QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) -gui $(FLOW_SOURCE)/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
 	  || { tail -5 $(FLOW_DIR)/picture.log; exit 1; }
+
+# the three manufacturability rules on the routed layout
+define check_rules
+	@CHECK_DEF=$(1) $(FLOW_OPENROAD) $(FLOW_SOURCE)/check_rules.tcl > $(2) 2>&1; \
+	  status=$$?; grep -E '^(pass|FAIL|rule check)' $(2); \
+	  if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(2); then grep -v '^\[INFO' $(2) | tail -5; fi; exit $$status
+endef
+
+rules-check: $(FINAL).def
+	$(call check_rules,$(FINAL).def,$(FLOW_DIR)/check_rules.log)
+
+# the check must fail on a layout with a planted violation of each rule
+RULE_FAULTS := tests/cases/rules_faults.tcl
+rules-check-fails: $(FINAL).def $(RULE_FAULTS)
+	@GOOD_DEF=$(FINAL).def BAD_DEF=$(FLOW_DIR)/rules_faults.def \
+	  $(FLOW_OPENROAD) $(RULE_FAULTS) > $(FLOW_DIR)/rules_faults.log 2>&1 || { tail -5 $(FLOW_DIR)/rules_faults.log; exit 1; }
+	@! $(MAKE) --no-print-directory rules-check-planted \
+	  || { echo "the rule check passed a layout with planted violations"; exit 1; }
+	@for rule in reserved_tracks padding clock_layers; do \
+	  grep -q "^FAIL $$rule:" $(FLOW_DIR)/check_rules_faults.log || { echo "no failure under $$rule"; exit 1; }; \
+	done; echo "the rule check failed on every planted violation, as it must"
+
+.PHONY: rules-check-planted
+rules-check-planted:
+	$(call check_rules,$(FLOW_DIR)/rules_faults.def,$(FLOW_DIR)/check_rules_faults.log)
+
+# clock budgets on the routed layout at each corner, with the extracted parasitics
+CHECK_CLOCK = CHECK_SPEF=$(FINAL).spef $(FLOW_OPENROAD) $(FLOW_SOURCE)/check_clock.tcl
+define check_clock
+	@failed=0; for corner in $(2); do \
+	  log=$(3)_$$corner.log; CHECK_DEF=$(1) CHECK_CORNER=$$corner $(CHECK_CLOCK) > $$log 2>&1; status=$$?; \
+	  grep -E '^(registers|pass|FAIL|clock check)' $$log; \
+	  if [ $$status -ne 0 ]; then failed=1; grep -q '^FAIL' $$log || grep -v '^\[INFO' $$log | tail -5; fi; \
+	done; exit $$failed
+endef
+
+clock-check: $(FINAL).def
+	$(call check_clock,$(FINAL).def,$(VIEW_CORNERS),$(FLOW_DIR)/check_clock)
+
+CLOCK_FAULTS := tests/cases/clock_faults.tcl
+clock-check-fails: $(FINAL).def $(CLOCK_FAULTS)
+	@GOOD_DEF=$(FINAL).def BAD_DEF=$(FLOW_DIR)/clock_faults.def \
+	  $(FLOW_OPENROAD) $(CLOCK_FAULTS) > $(FLOW_DIR)/clock_faults.log 2>&1 || { tail -5 $(FLOW_DIR)/clock_faults.log; exit 1; }
+	@! $(MAKE) --no-print-directory clock-check-planted \
+	  || { echo "the clock check passed a tree with a planted delay"; exit 1; }
+	@for budget in skew port_registers; do \
+	  grep -q "^FAIL $$budget:" $(FLOW_DIR)/check_clock_faults_slow.log || { echo "no failure under $$budget"; exit 1; }; \
+	done; echo "the clock check failed on the planted delay, as it must"
+
+.PHONY: clock-check-planted
+clock-check-planted:
+	$(call check_clock,$(FLOW_DIR)/clock_faults.def,slow,$(FLOW_DIR)/check_clock_faults)
+
+# utilization, the SLVT share and the clock figures of the routed layout
+design-report: $(FINAL).def
+	@CHECK_DEF=$(FINAL).def $(FLOW_OPENROAD) $(FLOW_SOURCE)/report_design.tcl > $(FLOW_DIR)/report_design.log 2>&1; \
+	  status=$$?; grep -E '^(utilization|pass|FAIL)' $(FLOW_DIR)/report_design.log; exit $$status
+	$(call check_clock,$(FINAL).def,slow,$(FLOW_DIR)/check_clock)
+
+routed-picture: $(FINAL).def
+	@PICTURE_DEF=$(FINAL).def PICTURE_PNG=doc/routed.png PICTURE_WIDTH=640 \
+	  QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) -gui $(FLOW_SOURCE)/routed_picture.tcl > $(FLOW_DIR)/routed_picture.log 2>&1 \
+	  || { tail -5 $(FLOW_DIR)/routed_picture.log; exit 1; }
 
 flow-clean:
 	rm -rf $(FLOW_DIR)

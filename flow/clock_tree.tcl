@@ -1,0 +1,299 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_stage $::env(FLOW_DIR)/6_detail_place.odb {slow fast}
+pad_cells
+set_wire_rc -clock -layer $clock_wire_layer
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set root [[$block findBTerm $clock_port] getNet]
+set core [$block getCoreArea]
+set core_lx [microns [$core xMin]]
+set core_ux [microns [$core xMax]]
+set core_uy [microns [$core yMax]]
+set spine_y [microns [expr {([$core yMin] + [$core yMax]) / 2}]]
+
+# what the port drives: clock gates and memories
+set gates {}
+set memory_pins {}
+foreach iterm [$root getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock]} {
+    lappend memory_pins $iterm
+  } elseif {[string match ICG* [$master getName]]} {
+    lappend gates [$iterm getInst]
+  } else {
+    error "clock tree: the clock port drives [[$iterm getInst] getName], a [$master getName]"
+  }
+}
+puts "clock tree: [llength $gates] clock gates and [llength $memory_pins] memory clock pins on $clock_port"
+
+# the memories stay off the tree until the registers' branches are built, or the tree builder
+# gives them a tree of their own with an earlier arrival
+foreach iterm $memory_pins {
+  $iterm disconnect
+}
+
+
+proc place_at {inst x y} {
+  set x [expr {$x - [microns [[$inst getMaster] getWidth]] / 2.0}]
+  set y [expr {$y - [microns [[$inst getMaster] getHeight]] / 2.0}]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+}
+
+
+
+proc span_of {sinks} {
+  set xs [lsort -real [lmap sink $sinks { lindex [centre_of [$sink getInst]] 0 }]]
+  set ys [lsort -real [lmap sink $sinks { lindex [centre_of [$sink getInst]] 1 }]]
+  list [expr {[lindex $xs end] - [lindex $xs 0]}] [expr {[lindex $ys end] - [lindex $ys 0]}]
+}
+
+# registers in groups of at most the gate span, halved across the longer side at the median
+proc split_sinks {sinks} {
+  lassign [span_of $sinks] width height
+  if {$width + $height <= $::clock_gate_span || [llength $sinks] < 2} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -real -index 0 [lmap sink $sinks { list [lindex [centre_of [$sink getInst]] $axis] $sink }]]
+  set half [expr {[llength $sorted] / 2}]
+  set first [lmap entry [lrange $sorted 0 [expr {$half - 1}]] { lindex $entry 1 }]
+  set second [lmap entry [lrange $sorted $half end] { lindex $entry 1 }]
+  concat [split_sinks $first] [split_sinks $second]
+}
+
+# a gate whose registers spread wide gets a copy for each group of them. One branch across the
+# core needs two or three levels more than the others, and every branch would wait for it.
+set copies 0
+foreach gate $gates {
+  set groups [split_sinks [sinks_of [[$gate findITerm GCLK] getNet]]]
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy$index]
+    foreach pin {ENA SE CLK} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set branch [odb::dbNet_create $block [$copy getName]_gated]
+    $branch setSigType CLOCK
+    [$copy findITerm GCLK] connect $branch
+    foreach sink $group {
+      $sink disconnect
+      $sink connect $branch
+    }
+    lappend gates $copy
+    incr copies
+  }
+}
+puts "clock tree: $copies copies of clock gates for registers spread wide"
+
+# each gate goes to the middle of its registers, so that its branch is as short as it can be.
+# Placement left the gates near the clock port, which pulled them all towards the centre.
+foreach gate $gates {
+  set sinks [sinks_of [[$gate findITerm GCLK] getNet]]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach sink $sinks {
+    lassign [centre_of [$sink getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  place_at $gate [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+}
+
+set trunk_cells {}
+# each buffer's output net takes its name with a suffix, since a net and an instance of one
+# name are taken for each other in SPEF
+proc clock_buffer {name cell x y input} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $cell] $name]
+  place_at $inst $x $y
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $::block ${name}_output]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  lappend ::trunk_cells $name
+  return $output
+}
+
+# trunk on M7 from the port down the gap between the macro groups to the core centre, where one
+# buffer for each half of the spine drives the ribs of that half on M6
+lassign $clock_trunk_cells port_cell centre_cell
+set port_box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
+set trunk_x [microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+set trunk [clock_buffer clock_trunk $port_cell $trunk_x [expr {$core_uy - 2.0}] $root]
+
+# each rib is two nets on M7, one to the north of the spine and one to the south, so that no
+# driver carries more than a quarter of the core height
+set span [expr {($core_ux - $core_lx) / $clock_ribs}]
+set ribs [dict create]
+foreach side {west east} offset {-1.0 1.0} {
+  set spine [clock_buffer clock_spine_$side $centre_cell [expr {$trunk_x + $offset}] $spine_y $trunk]
+  for {set rib 0} {$rib < $clock_ribs / 2} {incr rib} {
+    set index [expr {$side eq "west" ? $rib : $rib + $clock_ribs / 2}]
+    set x [expr {$core_lx + ($index + 0.5) * $span}]
+    foreach half {north south} shift {0.6 -0.6} {
+      set net [clock_buffer clock_rib_${index}_$half $clock_rib_cell $x [expr {$spine_y + $shift}] $spine]
+      dict set ribs $index,$half $net
+    }
+  }
+}
+
+proc nearest_rib {x y} {
+  set index [expr {min($::clock_ribs - 1, max(0, int(($x - $::core_lx) / $::span)))}]
+  dict get $::ribs $index,[expr {$y >= $::spine_y ? "north" : "south"}]
+}
+
+foreach gate $gates {
+  set clock_pin [$gate findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect [nearest_rib {*}[centre_of $gate]]
+}
+
+# a memory clock pin loads as much as twenty registers, so every memory gets a driver of its own
+# beside its pins. The drivers hang on the ribs before the branches are balanced, so that each rib
+# carries its final load.
+set memory_drivers [dict create]
+foreach memory [lsort -unique [lmap iterm $memory_pins { $iterm getInst }]] {
+  set pins [lmap iterm $memory_pins { if {[$iterm getInst] ne $memory} continue; set iterm }]
+  lassign [[lindex $pins 0] getAvgXY] found x y
+  set x [microns $x]
+  set y [microns $y]
+  set box [$memory getBBox]
+  set channel [expr {$x - [microns [$box xMin]] < [microns [$box xMax]] - $x ? -1.0 : 1.0}]
+  set name clock_memory_[dict size $memory_drivers]
+  set output [clock_buffer $name $memory_clock_cell [expr {$x + $channel * ($macro_halo + 1.0)}] [expr {$y - 1.0}] \
+    [nearest_rib $x $y]]
+  foreach iterm $pins {
+    $iterm connect $output
+  }
+  dict set memory_drivers $memory [$block findInst $name]
+}
+dict for {name rib} $ribs {
+  puts "[$rib getName]: [expr {[llength [$rib getITerms]] - 1}] clock gates and memory drivers"
+}
+
+global_connect
+detailed_placement
+foreach name $trunk_cells {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+set_dont_touch $trunk_cells
+
+# leaf trees below every gate
+set leaf_nets [lmap gate $gates { [[$gate findITerm GCLK] getNet] getName }]
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets $leaf_nets -buf_list $clock_tree_cells -max_skew $clock_max_skew \
+  -max_slew $clock_max_slew -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+set_propagated_clock [all_clocks]
+
+# the tree builder balances each gate's branch alone. Gates with short branches get delay cells
+# ahead of them, until every branch ends within a window below the latest. The first round stays
+# short of the target, and later rounds measure what a delay cell adds.
+proc branch_ends {gates} {
+  detailed_placement
+  estimate_parasitics -placement
+  measure_branches $gates
+}
+
+set branch [branch_ends $gates]
+set latest [tcl::mathfunc::max {*}[dict values $branch]]
+set target [expr {$latest - $clock_balance_window}]
+set cell_delay $clock_delay_estimate
+set delay_cells 0
+for {set round 0} {$round < $clock_balance_rounds} {incr round} {
+  set added {}
+  foreach gate $gates {
+    set count [expr {($target - [dict get $branch $gate]) / $cell_delay}]
+    set count [expr {$round ? int(floor($count + 0.5)) : int(floor($count))}]
+    if {$count <= 0} continue
+    delay_ahead [$gate findITerm CLK] $count
+    dict set added $gate $count
+  }
+  if {![dict size $added]} break
+  set before $branch
+  set branch [branch_ends $gates]
+  set gains [lsort -real [lmap {gate count} $added {
+    expr {([dict get $branch $gate] - [dict get $before $gate]) / $count}
+  }]]
+  set cell_delay [lindex $gains [expr {[llength $gains] / 2}]]
+  set count [tcl::mathop::+ {*}[dict values $added]]
+  incr delay_cells $count
+  puts [format "balance round %d: %d delay cells of %.1f ps, branches end %.1f to %.1f ps against %.1f" \
+    $round $count $cell_delay [tcl::mathfunc::min {*}[dict values $branch]] \
+    [tcl::mathfunc::max {*}[dict values $branch]] $target]
+}
+
+set registers {}
+foreach gate $gates {
+  lappend registers {*}[sinks_of [[$gate findITerm GCLK] getNet]]
+}
+set register_mean [mean_arrival $registers]
+puts [format "clock tree: %d delay cells, registers at %.1f ps on average" $delay_cells $register_mean]
+
+# delay cells ahead of each memory driver, up to the registers' mean arrival less the lead set for
+# memories
+dict for {memory driver} $memory_drivers {
+  set names [lmap iterm $memory_pins { if {[$iterm getInst] ne $memory} continue; pin_name $iterm }]
+  set input [$driver findITerm A]
+  lassign [$input getAvgXY] found x y
+  set target [expr {$register_mean - $memory_clock_lead}]
+  set count 0
+  unset_dont_touch [$driver getName]
+  while {1} {
+    estimate_parasitics -placement
+    if {[arrival [lindex $names 0]] > $target - $cell_delay / 2.0} break
+    delay_ahead $input 1
+    incr count
+  }
+  set_dont_touch [$driver getName]
+  puts [format "%s: %d delay cells, clock at %.1f ps" [$memory getName] $count [arrival [lindex $names 0]]]
+}
+
+detailed_placement
+check_placement
+
+# the repairs that follow leave the gates and delay cells where the balance put them
+set balanced {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match clock_delay* $name] || [string match $clock_gate_pattern [[$inst getMaster] getName]]} {
+    lappend balanced $name
+  }
+}
+set_dont_touch $balanced
+
+# port budgets count from the registers' mean arrival once the tree stands
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# repair at both corners
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+check_placement
+check_supplies
+estimate_parasitics -placement
+
+report_design_area
+report_clock_latency
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -fields {fanout} -digits 1
+report_checks -path_delay min -fields {fanout} -digits 1
+
+write_stage 7_clock_tree
+write_def $::env(FLOW_DIR)/7_clock_tree.def

@@ -1,0 +1,129 @@
+source [file join [file dirname [info script]] common.tcl]
+
+set ::clock_tree_built 1
+read_stage $::env(FLOW_DIR)/9_route.odb {slow fast}
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# the router's own hook, where the environment names one, can hold the clock nets above the
+# leaf level to their layers in detailed routing too
+set clock_upper_nets [upper_clock_nets]
+if {[info exists ::env(ROUTE_HOOK)] && $::env(ROUTE_HOOK) ne ""} {
+  source $::env(ROUTE_HOOK)
+}
+
+lassign [split $signal_layers -] bottom top
+set spef $::env(FLOW_DIR)/10_eco.spef
+set round 0
+
+# cells as they stand, to find what an edit adds, resizes or moves
+proc cells_now {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $cells
+}
+
+# every net at a changed cell loses its wires and is routed again, from what the others leave
+proc route_again {before} {
+  global bottom top spef round
+  set touched [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco round $round: [dict size $touched] nets to route again"
+  global_route -end_incremental
+  set report $::env(FLOW_DIR)/10_eco_drc_$round.rpt
+  detailed_route -output_drc $report -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+  set channel [open $report]
+  set violations [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  puts "router violations: $violations"
+  if {$violations} {
+    error "the ECO route left $violations violations"
+  }
+  extract_corners $spef
+  incr round
+}
+
+extract_corners $spef
+set gates [lmap inst [$block getInsts] {
+  if {![string match $clock_gate_pattern [[$inst getMaster] getName]]} continue
+  set inst
+}]
+
+# the tree was balanced on estimated wires. Branches that end early on the routed wires get delay
+# cells ahead of their gates, until all end within the window below the latest.
+for {set pass 0} {$pass < $eco_balance_rounds} {incr pass} {
+  set ends [measure_branches $gates]
+  set latest [tcl::mathfunc::max {*}[dict values $ends]]
+  set earliest [tcl::mathfunc::min {*}[dict values $ends]]
+  puts [format "routed branches end %.1f to %.1f ps" $earliest $latest]
+  if {$latest - $earliest <= $eco_clock_window} break
+
+  set before [cells_now]
+  pad_cells
+  global_route -start_incremental
+  unset_dont_touch $gates
+  set added 0
+  foreach gate $gates {
+    set count [expr {int(floor(($latest - $eco_clock_window / 2.0 - [dict get $ends $gate]) / $clock_delay_estimate + 0.5))}]
+    if {$count <= 0} continue
+    delay_ahead [$gate findITerm CLK] $count
+    incr added $count
+  }
+  set_dont_touch $gates
+  puts "eco: $added delay cells ahead of early branches"
+  detailed_placement
+  global_connect
+  check_placement
+  route_again $before
+}
+
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+puts [format "routed: setup %.1f ps, hold %.1f ps" $setup $hold]
+report_checks -path_delay max -fields {fanout} -digits 1
+report_checks -path_delay min -fields {fanout} -digits 1
+
+if {$setup < 0 || $hold < 0} {
+  set before [cells_now]
+  pad_cells
+  global_route -start_incremental
+  if {$setup < 0} {
+    repair_timing -setup -setup_margin $eco_setup_margin
+  }
+  if {$hold < 0} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+  }
+  detailed_placement
+  global_connect
+  check_placement
+  route_again $before
+}
+if {!$round} {
+  puts "eco: timing and clock are met, nothing to mend"
+}
+
+check_antennas
+check_wiring
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+write_stage 10_eco

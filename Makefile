@@ -30,3 +30,6 @@ ci:
 
 ci-early: $(FLOW_DIR)/5_stitch.odb
 	signoff run $(CONFIG) --early $(FLOW_DIR)/5_stitch.def --out $(BUILD)/signoff/early -j $(SIGNOFF_JOBS)
+
+signoff: final rules-check clock-check design-report
+	signoff run $(CONFIG) --out $(BUILD)/signoff/full -j $(SIGNOFF_JOBS)

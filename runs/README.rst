@@ -43,3 +43,12 @@ SS in the functional mode; figures before the clock tree use ideal clocks.
      - not measured
      - not routed
      - 16,023
+   * - 04-first-signoff
+     - 2d056fa
+     - GDS, full sign-off
+     - +63.9 (func SS)
+     - 0
+     - -20.7 (shift FF)
+     - 18 gcell edges (global route)
+     - 0 router; DRC passed
+     - 30,310 (core)

@@ -35,3 +35,20 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement, and the RTL ties their outputs low"
+
+[[allow]]
+what = "constant_output"
+names = [
+  "axi_awsize", "axi_awburst", "axi_awcache", "axi_awprot", "axi_awaddr[52]", "axi_awaddr[53]",
+  "axi_awaddr[54]", "axi_awaddr[55]", "axi_awaddr[56]", "axi_awaddr[57]", "axi_awaddr[58]", "axi_awaddr[59]",
+  "axi_awaddr[60]", "axi_awaddr[61]", "axi_awaddr[62]", "axi_awaddr[63]", "atom_addr[52]", "atom_addr[53]",
+  "atom_addr[54]", "atom_addr[55]", "atom_addr[56]", "atom_addr[57]", "atom_addr[58]", "atom_addr[59]",
+  "atom_addr[60]", "atom_addr[61]", "atom_addr[62]", "atom_addr[63]", "atom_opcode[2]", "atom_opcode[3]",
+  "atom_opcode[4]", "atom_opcode[5]", "atom_opcode[6]", "atom_opcode[7]"
+]
+reason = "the burst size, type, cache and protection attributes are fixed, physical addresses have 52 bits on 64-bit ports, and atomic opcodes use two bits"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_bresp[0]"]
+reason = "OKAY and EXOKAY are both success, so bresp[1] alone tells an error response"

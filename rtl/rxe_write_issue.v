@@ -652,8 +652,15 @@ module rxe_write_issue (
   always @(posedge w_data_clk) begin
     axi_wdata <= skid_full ? skid_data : p5_data;
     axi_wstrb <= skid_full ? skid_strobe : p5_strobe;
-    axi_wlast <= skid_full ? skid_last : push_last;
     head_first <= head_first_next;
+  end
+
+  // wlast is a control output, so it leaves reset known although wvalid is low
+  always @(posedge w_data_clk) begin
+    if (reset_logic)
+      axi_wlast <= 1'b0;
+    else
+      axi_wlast <= skid_full ? skid_last : push_last;
   end
 
   wire w_skid_clk;

@@ -24,3 +24,4 @@ SIM_RUN = $(SIM_TOOL) sim
 EQUIV_RUN = $(EQUIV_TOOL) --config
 
 include $(TOOLS_DIR)/equiv.mk
+include $(TOOLS_DIR)/checks.mk

@@ -331,3 +331,67 @@ Listed misses
 -------------
 
 No run fails, and every figure meets its target.
+
+Scan shift and reset checks
+---------------------------
+
+Two short simulations check the netlist's scan chains and the outputs after reset. Both run from
+``make``, write to ``build/checks`` and end with a ``PASS`` or ``FAIL`` line. Each has a companion
+target that plants a fault in a copy of its input and passes only when the check reports that
+fault.
+
+``make scan-check`` traces every chain in the stitched netlist (``build/flow/5_stitch.v``, or the
+routed one with ``SCAN_STAGE=final``) from ``scan_out`` back to ``scan_in``, through buffers and
+inverters, and fails on a broken chain, a scan flop on no chain or one on two. The trace gives each
+chain's length and whether its output is inverted. ASAP7's scan flops have only ``QN``, so a chain
+of odd length with no inverters inverts. The testbench ``tests/scan/scan_shift_tb.sv`` then runs
+the netlist with the kit's cell models and the macro models in ``tb/macros``, in the ``shift``
+mode (``test_mode`` and ``scan_en`` at 1, ``rst_core_n`` high, other inputs at 0) with a 10 ns
+clock. Each ``scan_in`` receives a walking one in zeros and then alternating bits, each part 16
+bits longer than the longest chain, with the position of the one and the phase of the alternation
+set by the chain's number. Every bit must leave ``scan_out`` exactly the chain's length later,
+inverted where the trace says so, and the check starts from an unknown state, so every flop must
+be flushed. ``make scan-check-fails`` ties ``scan_in[5]`` low in a copy of the netlist and passes
+only when the trace names chain 5 as broken and every mismatch of the shift is on chain 5.
+
+``make xcheck`` runs the RTL from an unknown state in four-state simulation
+(``tests/xcheck/xcheck_tb.sv``). ``rst_core_n`` is held low for 16 cycles with every valid input
+low and every ready input high, and is then released. For 400 cycles after the release, which
+covers the sweep, ``ing_ready``, ``axi_awvalid``, ``axi_wvalid``, ``axi_wlast``, ``axi_bready``,
+``atom_valid`` and ``evt_valid`` must never be X or Z. ``make xcheck-fails`` removes the reset of
+``evt_valid`` in a copy of ``rxe_event.v`` and passes only when the run reports ``evt_valid``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - input
+     - result
+     - time
+   * - ``scan-check``
+     - ``5_stitch.v``
+     - pass: 16,369 flops, 15 chains of 1,023 (inverted) and one of 1,024, 33,280 bits checked
+     - 3 s
+   * - ``scan-check``
+     - routed netlist
+     - pass, with the same chains
+     - 2 s
+   * - ``scan-check-fails``
+     - ``5_stitch.v``, ``scan_in[5]`` tied low
+     - fails as intended: trace and shift both name chain 5
+     - 5 s
+   * - ``xcheck``
+     - RTL
+     - fails: ``axi_wlast`` is X in all 400 cycles, the other six outputs are known,
+       ``ing_ready`` rises 260 cycles after the release
+     - under 1 s
+   * - ``xcheck-fails``
+     - RTL, ``evt_valid`` without reset
+     - fails as intended: ``evt_valid`` is X in all 400 cycles
+     - under 1 s
+
+``axi_wlast`` is loaded in ``rxe_write_issue.v`` together with the W data, from the line index and
+last-line fields of a pipeline stage that has no reset. The register is clocked during
+``reset_logic`` and then holds that unknown value until the first W line, so it is X after reset
+while ``axi_wvalid`` is low. AXI ignores WLAST while WVALID is low, but the check requires it to be
+known, and ``xcheck`` fails until the register is cleared in reset.

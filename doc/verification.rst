@@ -293,8 +293,8 @@ Readings of the specification
 
 Where the specification leaves a behaviour open, the bench takes the following reading.
 
-- A missing signal right on a put-with-signal is a ``KEY`` fault, as the translation rules
-  state. The fault table lists it under ``FLAG`` as well. No run uses such a key.
+- A missing signal right on a put-with-signal is a ``FLAG`` fault, which the specification now
+  states in its translation rules and fault table. No run uses such a key.
 - ``FORMAT`` events carry the connection from header bits 15:8.
 - A fragment with a PSN outside the window is written, and the fault is raised at its response.
 - ``WINDOW_BITS`` is taken as 64, the parameter's default, because the bench overrides no parameter.
@@ -325,7 +325,7 @@ Not covered
   say how the slots that one put misses combine, so the bench checks rates instead: aligned
   single beats one per cycle, single-beat put-with-signals at half rate or better, and the
   ingress rate of the ``workload`` run.
-- Scan shift, which is simulated by its own script.
+- Scan shift, which the scan shift check below covers instead.
 
 Listed misses
 -------------

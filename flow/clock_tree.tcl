@@ -21,7 +21,7 @@ foreach iterm [$root getITerms] {
   set master [[$iterm getInst] getMaster]
   if {[$master isBlock]} {
     lappend memory_pins $iterm
-  } elseif {[string match ICG* [$master getName]]} {
+  } elseif {[string match $clock_gate_pattern [$master getName]]} {
     lappend gates [$iterm getInst]
   } else {
     error "clock tree: the clock port drives [[$iterm getInst] getName], a [$master getName]"
@@ -29,12 +29,24 @@ foreach iterm [$root getITerms] {
 }
 puts "clock tree: [llength $gates] clock gates and [llength $memory_pins] memory clock pins on $clock_port"
 
+# sign-off wants a buffer between every port and the logic, so the repairs keep the port buffers
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[string match BUF* [[$inst getMaster] getName]]} {
+    lappend port_buffers [$inst getName]
+  }
+}
+set_dont_touch $port_buffers
+puts "clock tree: [llength $port_buffers] port buffers kept"
+
 # the memories stay off the tree until the registers' branches are built, or the tree builder
 # gives them a tree of their own with an earlier arrival
 foreach iterm $memory_pins {
   $iterm disconnect
 }
-
 
 proc place_at {inst x y} {
   set x [expr {$x - [microns [[$inst getMaster] getWidth]] / 2.0}]
@@ -42,8 +54,6 @@ proc place_at {inst x y} {
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $inst setPlacementStatus PLACED
 }
-
-
 
 proc span_of {sinks} {
   set xs [lsort -real [lmap sink $sinks { lindex [centre_of [$sink getInst]] 0 }]]
@@ -104,9 +114,9 @@ foreach gate $gates {
   place_at $gate [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
 }
 
-set trunk_cells {}
 # each buffer's output net takes its name with a suffix, since a net and an instance of one
 # name are taken for each other in SPEF
+set trunk_cells {}
 proc clock_buffer {name cell x y input} {
   set inst [odb::dbInst_create $::block [$::db findMaster $cell] $name]
   place_at $inst $x $y
@@ -238,7 +248,6 @@ puts [format "clock tree: %d delay cells, registers at %.1f ps on average" $dela
 dict for {memory driver} $memory_drivers {
   set names [lmap iterm $memory_pins { if {[$iterm getInst] ne $memory} continue; pin_name $iterm }]
   set input [$driver findITerm A]
-  lassign [$input getAvgXY] found x y
   set target [expr {$register_mean - $memory_clock_lead}]
   set count 0
   unset_dont_touch [$driver getName]
@@ -279,6 +288,7 @@ report_tns
 # repair at both corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+take_shift_hold
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect
@@ -296,4 +306,3 @@ report_checks -path_delay max -fields {fanout} -digits 1
 report_checks -path_delay min -fields {fanout} -digits 1
 
 write_stage 7_clock_tree
-write_def $::env(FLOW_DIR)/7_clock_tree.def

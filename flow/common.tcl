@@ -107,6 +107,24 @@ proc check_supplies {} {
   }
 }
 
+# the router's own hook, where the environment names one, can hold the clock nets above the
+# leaf level to their layers in detailed routing too. It finds them in clock_upper_nets.
+proc source_route_hook {} {
+  if {![info exists ::env(ROUTE_HOOK)] || $::env(ROUTE_HOOK) eq ""} return
+  set ::clock_upper_nets [upper_clock_nets]
+  uplevel #0 [list source $::env(ROUTE_HOOK)]
+}
+
+# the stages time the functional mode alone, where scan shift gives the inputs less hold time.
+# Before hold repair the inputs therefore take the shift mode's least delay.
+proc take_shift_hold {} {
+  set inputs [lmap port [all_inputs -no_clocks] {
+    if {[get_full_name $port] in $::constant_ports} continue
+    set port
+  }]
+  set_input_delay -min $::shift_input_min {*}[at_mean_arrival $::clock_port] $inputs
+}
+
 # clock nets above the leaf level: from the clock port through buffers, inverters and clock gates,
 # every net that reaches no register or memory clock pin
 proc upper_clock_nets {} {

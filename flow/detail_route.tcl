@@ -5,12 +5,7 @@ read_stage $::env(FLOW_DIR)/8_global_route.odb {slow fast}
 set_propagated_clock [all_clocks]
 read_guides $::env(FLOW_DIR)/8_global_route.guide
 
-# the router's own hook, where the environment names one, can hold the clock nets above the
-# leaf level to their layers in detailed routing too
-set clock_upper_nets [upper_clock_nets]
-if {[info exists ::env(ROUTE_HOOK)] && $::env(ROUTE_HOOK) ne ""} {
-  source $::env(ROUTE_HOOK)
-}
+source_route_hook
 
 lassign [split $signal_layers -] bottom top
 detailed_route -output_drc $::env(FLOW_DIR)/9_route_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \

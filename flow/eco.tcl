@@ -5,12 +5,7 @@ read_stage $::env(FLOW_DIR)/9_route.odb {slow fast}
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# the router's own hook, where the environment names one, can hold the clock nets above the
-# leaf level to their layers in detailed routing too
-set clock_upper_nets [upper_clock_nets]
-if {[info exists ::env(ROUTE_HOOK)] && $::env(ROUTE_HOOK) ne ""} {
-  source $::env(ROUTE_HOOK)
-}
+source_route_hook
 
 lassign [split $signal_layers -] bottom top
 set spef $::env(FLOW_DIR)/10_eco.spef
@@ -95,9 +90,10 @@ for {set pass 0} {$pass < $eco_balance_rounds} {incr pass} {
   route_again $before
 }
 
+take_shift_hold
 set setup [worst_slack -max]
 set hold [worst_slack -min]
-puts [format "routed: setup %.1f ps, hold %.1f ps" $setup $hold]
+puts [format "routed: setup %.1f ps, hold %.1f ps, inputs at their shift mode hold" $setup $hold]
 report_checks -path_delay max -fields {fanout} -digits 1
 report_checks -path_delay min -fields {fanout} -digits 1
 

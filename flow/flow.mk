@@ -238,7 +238,7 @@ design-report: $(FINAL).def
 	$(call check_clock,$(FINAL).def,slow,$(FLOW_DIR)/check_clock)
 
 routed-picture: $(FINAL).def
-	@PICTURE_DEF=$(FINAL).def PICTURE_PNG=doc/routed.png PICTURE_WIDTH=640 \
+	@PICTURE_DEF=$(FINAL).def PICTURE_PNG=doc/routed.png PICTURE_WIDTH=480 \
 	  QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) -gui $(FLOW_SOURCE)/routed_picture.tcl > $(FLOW_DIR)/routed_picture.log 2>&1 \
 	  || { tail -5 $(FLOW_DIR)/routed_picture.log; exit 1; }
 

@@ -9,12 +9,7 @@ pad_cells
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
-# the router's own hook, where the environment names one, can hold the clock nets above the
-# leaf level to their layers in detailed routing too
-set clock_upper_nets [upper_clock_nets]
-if {[info exists ::env(ROUTE_HOOK)] && $::env(ROUTE_HOOK) ne ""} {
-  source $::env(ROUTE_HOOK)
-}
+source_route_hook
 
 # capacity kept back for pin access. The reserved M6 and M7 tracks are blockages already, and the
 # upper layers reach few pins, so they keep back little.
@@ -76,7 +71,7 @@ proc crossings {layer_name cut from to} {
     lassign $line x1 y1 layer1 x2 y2 layer2
     if {$layer1 ne $layer_name || $layer2 ne $layer_name} continue
     lassign [expr {$horizontal ? [list $x1 $x2 $y1] : [list $y1 $y2 $x1]}] a b along
-    if {min($a, $b) <= $cut && max($a, $b) > $cut && $along >= $from && $along <= $to} {
+    if {min($a, $b) <= $cut && max($a, $b) > $cut && $along > $from && $along < $to} {
       incr count
     }
   }
@@ -92,21 +87,20 @@ proc congestion {name layers cut from to} {
       puts [format "congestion %-24s %s: obstructed" $name $layer]
       continue
     }
+    if {!$free} {
+      puts [format "congestion %-24s %s: %5d routes on no free track" $name $layer $demand]
+      continue
+    }
     puts [format "congestion %-24s %s: %5d routes on %5d free tracks, %5.1f%%" $name $layer $demand $free \
-      [expr {$free ? 100.0 * $demand / $free : 999.9}]]
+      [expr {100.0 * $demand / $free}]]
   }
 }
 
-proc registers_behind {gate_name} {
+proc registers_behind {gate_pattern} {
   set found {}
   foreach inst [$::block getInsts] {
-    if {[string match $gate_name [$inst getName]]} {
-      set net [[$inst findITerm GCLK] getNet]
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-          lappend found [$iterm getInst]
-        }
-      }
+    if {[string match $gate_pattern [$inst getName]]} {
+      lappend found {*}[lmap iterm [sinks_of [[$inst findITerm GCLK] getNet]] { $iterm getInst }]
     }
   }
   return $found
@@ -127,11 +121,12 @@ foreach inst [$block getInsts] {
   }
 }
 set table_x [expr {([$table xMin] + [$table xMax]) / 2}]
-congestion "below the signal table" {M2 M4 M6} $table_x [$core yMin] [$table yMin]
-congestion "over the signal table" {M2 M4 M6} $table_x [$table yMin] [$table yMax]
+# routes in the gcells that straddle the table's edges run past it, so they count as below it
+set edge [ord::microns_to_dbu 1.0]
+congestion "below the signal table" {M2 M4 M6} $table_x [$core yMin] [expr {[$table yMin] + $edge}]
+congestion "over the signal table" {M2 M4 M6} $table_x [expr {[$table yMin] + $edge}] [expr {[$table yMax] - $edge}]
 
-# the rotate's branches leave the P2 registers' buffers, whose gate comes through the clock tree's own
-# buffers, so the stages are found by their gates' registers
+# P2 and P3 are found by the registers behind their clock gates and the gates' copies
 set p2 [mean_x [registers_behind $rotator_first_gate]]
 set p3 [mean_x [registers_behind $rotator_last_gate]]
 set band [expr {([$core yMin] + [$table yMin]) / 2}]
@@ -145,6 +140,7 @@ report_worst_slack -max
 report_worst_slack -min
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+take_shift_hold
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect

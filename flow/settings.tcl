@@ -90,32 +90,35 @@ set scan_enable_port scan_en
 
 # clock tree
 set clock_port clk_core
+set clock_gate_pattern ICG*
 set clock_trunk_cells {BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_rib_cell BUFx16f_ASAP7_75t_L
 set clock_ribs 8
 set clock_gate_span 100
-set clock_tree_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L INVx4_ASAP7_75t_L INVx6_ASAP7_75t_L INVx8_ASAP7_75t_L INVx11_ASAP7_75t_L INVx13_ASAP7_75t_L}
-set clock_delay_cell BUFx2_ASAP7_75t_L
-set memory_clock_cell BUFx6f_ASAP7_75t_L
+set clock_tree_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_wire_layer M5
 set clock_max_skew 20
 set clock_max_slew 60
 set clock_cluster_size 40
 set clock_cluster_diameter 60
-set clock_balance_window 6
+set clock_delay_cell BUFx2_ASAP7_75t_L
 set clock_delay_estimate 20
-set memory_clock_lead 40
+set clock_balance_window 6
 set clock_balance_rounds 3
+set memory_clock_cell BUFx6f_ASAP7_75t_L
+set memory_clock_lead 40
 
 # repair
 set setup_margin 0
 set hold_margin 5
+# scan shift gives every input a least delay of 0, against 20 ps in the functional mode
+set shift_input_min 0
+set constant_ports {test_mode scan_en}
 
 # routing
 set rcx_rules $platform_dir/rcx_patterns.rules
 set route_layer_adjustment {M2-M5 0.2 M6-M7 0.05}
 set antenna_margin 10
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set signal_table_macro fakeram_256x128
 set rotator_first_gate *u_payload.u_gate_p2*
 set rotator_last_gate *u_payload.u_gate_p3*
@@ -123,15 +126,18 @@ set rotator_last_gate *u_payload.u_gate_p3*
 # eco
 set eco_setup_margin 0
 set eco_hold_margin 0
+set eco_balance_rounds 2
+set eco_clock_window 20
 
-# clock budgets, in ps, with the corners at which they hold
+# fill
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# checks of the routed layout: clock budgets in ps, each with the corners at which it holds
 set clock_insertion_max {300 slow}
 set clock_skew_max {50 {slow typical fast}}
 set port_register_spread_max {30 {slow typical fast}}
 set clock_pin_slew_max {60 typical}
-set constant_ports {test_mode scan_en}
-set clock_gate_pattern ICG*
+# metal below M6 on a clock net above the leaf level counts as a way into a pin within this
+# many microns of the pin
 set clock_pin_access 1.0
 set slvt_share_max 0.35
-set eco_balance_rounds 2
-set eco_clock_window 20

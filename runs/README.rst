@@ -52,3 +52,48 @@ SS in the functional mode; figures before the clock tree use ideal clocks.
      - 18 gcell edges (global route)
      - 0 router; DRC passed
      - 30,310 (core)
+   * - 05-clock-tree
+     - 4ed2284
+     - clock tree
+     - see record
+     - see record
+     - see record
+     - not routed
+     - not routed
+     - n/a
+   * - 06-macro-pin-access
+     - 4ed2284
+     - global route
+     - see record
+     - see record
+     - not timed
+     - see record
+     - not routed
+     - n/a
+   * - 07-clock-layers
+     - 4ed2284
+     - detailed route
+     - see record
+     - see record
+     - see record
+     - see record
+     - see record
+     - n/a
+   * - 08-routed-clock-balance
+     - 4ed2284
+     - ECO
+     - see record
+     - see record
+     - see record
+     - see record
+     - 0 router
+     - n/a
+   * - 09-shift-hold-and-port-buffers
+     - 594e0ad
+     - GDS; slack and electrical
+     - +44.4 (func SS)
+     - 0
+     - +4.1 (FF, both modes)
+     - 5 gcell edges (global route)
+     - 0 router
+     - 30,310 (core)

@@ -46,3 +46,7 @@ remove. The RTL had changed between the two layouts (81,701 cells against 77,791
 figures are not a like-for-like comparison. Global routing ended with 5 tracks over the derated
 capacity on 5 gcell edges at the signal table's south-west corner, with no edge short of tracks,
 and detailed routing left no violation.
+
+The stage scripts were tidied after this layout (a shared route hook, the clock-gate pattern in the
+settings, no inverters in the tree cells), and the layout of the committed scripts has not been run
+through sign-off yet.

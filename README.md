@@ -17,9 +17,10 @@ in the east half, with the payload band along the south half.
 **Status: not signed off.** The block has been taken to GDS and through one full sign-off run in
 both modes at SS, TT and FF (runs/04). Function, equivalence, gate-level simulation, coverage,
 mutants, crossings, functional-mode setup and hold, clocks, routing, DRC and LVS passed. Static
-IR drop, scan-shift hold at the input ports, one port buffer and the scan ports' functional-mode
-budgets are open; every miss stands in `signoff/pending` with its figure and cause. RTL freeze is
-not declared yet.
+IR drop and the scan ports' functional-mode budgets are open. Scan-shift hold at the input ports
+and the one missing port buffer were repaired in the flow, and that layout passed sign-off's slack
+and electrical checks (runs/09); a second full run on the committed scripts is still to be made.
+Every miss stands in `signoff/pending` with its figure and cause. RTL freeze is not declared yet.
 
 ## Targets
 
@@ -31,7 +32,7 @@ not declared yet.
 | back-to-back completions on one connection | one per cycle | one per cycle | 2d056fa, bench run `completions`, `full1` |
 | setup, func mode, SS with 5% OCV | met | +63.9 ps | 2d056fa, `full1` (runs/04) |
 | hold, func mode, SS and FF | met | +9.5 ps at SS, +1.2 ps at FF | 2d056fa, `full1` (runs/04) |
-| setup and hold, shift mode | met | setup +7.47 ns; hold -20.7 ps at FF (open) | 2d056fa, `full1` (runs/04) |
+| setup and hold, shift mode | met | setup +7.47 ns; hold +4.1 ps at FF after the fix (-20.7 ps before) | runs/09 (runs/04 before) |
 | SLVT share of cells | at most 35% | 0.4% (324 of 77,791) | 2d056fa, runs/04 |
 | static IR drop per rail, 3 mW a macro | at most 3% | 251.6% VDD, 259.2% VSS (open: grid fault) | 2d056fa, `full1` (runs/04) |
 | manufacturability rules on the routed database | no violation | none (reserved tracks, padding, clock layers) | 2d056fa, runs/04 |
@@ -70,6 +71,8 @@ its planted-fault case. It prints one line `N passed, N failed`.
 | `make bench` | sign-off's lock, design and bench checks |
 | `make place` | synthesis and the layout stages through detailed placement, then the floorplan check |
 | `make ci-equiv` | the equivalence proof of the stitched placement netlist |
+| `make scan-check`, `make xcheck` | the scan shift simulation through every chain, and the four-state reset check |
+| `make rules-check`, `make clock-check` | the manufacturability rules and the clock budgets on the routed database |
 | `make model` | the Murphi models (needs rumur; not part of CI) |
 
 The sign-off command `signoff` judges the design; only its SIGNOFF PASS counts as signed off. The

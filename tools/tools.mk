@@ -25,3 +25,6 @@ EQUIV_RUN = $(EQUIV_TOOL) --config
 
 include $(TOOLS_DIR)/equiv.mk
 include $(TOOLS_DIR)/checks.mk
+
+# the router holds the clock nets above the leaf level to M6 and M7 through this hook
+ROUTE_HOOK = $(TOOLS_DIR)/route_hook.tcl

@@ -1,0 +1,1 @@
+set_net_routing -layers $::clock_trunk_layers [lmap net $::clock_upper_nets { $net getName }]

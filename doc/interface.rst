@@ -592,6 +592,5 @@ follow scan before functional use, with ``test_mode`` low for the sweep.
 Known limitations
 -----------------
 
-- A put whose remote range crosses address 2^48 looks up its second page as page 0.
 - A ``CFG_OPEN`` that reaches its decision in the cycle in which a fault of the same connection
   is decided does not see that fault.

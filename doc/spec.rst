@@ -272,6 +272,7 @@ these hold:
 
 - the key is valid and has the write right;
 - ``base <= address`` and ``address + length <= end``, compared in 64 bits;
+- ``address + length <= 2^48``: the remote address space ends there, whatever the key's end;
 - every 64 KiB page that the payload touches hits in the page cache.
 
 The physical address of a byte is the page's physical address with bits 15:0 of the remote

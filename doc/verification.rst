@@ -221,8 +221,9 @@ Runs
      - 3,400
    * - ``splits``
      - 4 KiB and 200-byte fragments split at 4 KiB, one also across 64 KiB pages, each piece
-       answered first in turn with the other held for 100 cycles; 24 random split fragments with
-       backpressure and responses in random order
+       answered first in turn with the other held for 100 cycles; under a key that reaches past
+       2^48, a put that ends exactly at 2^48 (written) and one that crosses it (``KEY`` event);
+       24 random split fragments with backpressure and responses in random order
      - DR-1
      - 2,000
    * - ``reset``

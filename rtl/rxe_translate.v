@@ -193,8 +193,13 @@ module rxe_translate (
     .carry_out (flag_below_limit)
   );
 
-  wire key_ok = key_present & write_right & start_above_base & end_below_limit;
-  wire flag_ok = signal_right & flag_above_base & flag_below_limit;
+  // the remote address space ends at 2^48: a range that ends beyond it is out of bounds,
+  // since the page number after the last page would wrap to page 0
+  wire end_in_space = ~t2_end[48] | (t2_end[47:0] == 48'd0);
+  wire flag_in_space = ~t2_flag_end[48] | (t2_flag_end[47:0] == 48'd0);
+
+  wire key_ok = key_present & write_right & start_above_base & end_below_limit & end_in_space;
+  wire flag_ok = signal_right & flag_above_base & flag_below_limit & flag_in_space;
 
   // T3 results
   reg       t3_valid;

@@ -1679,6 +1679,16 @@ module chandalar_rxe_tb;
     split_case(30, page_addr(6, 16'h0fc0), 200, 0);
     split_case(31, page_addr(6, 16'h2fc0), 200, 1);
 
+    // the end of the remote address space, under a key that reaches past 2^48: a put that ends
+    // exactly at 2^48 is written, and one that crosses it is out of bounds (KEY), where a wrapped
+    // second page number would look up page 0
+    stim.send_key(4, 48'hffff_ffff_0000, 64'h2_0000, 1, 1, 1);
+    stim.send_page(0, 48'hffff_ffff_0000, {36'h9_8765_00ff, 16'h0000}, 1);
+    void'(stim.put(27, 48'hffff_ffff_ff80, 128, 0, 0, '0, 4));
+    wait_quiet();
+    void'(stim.put(27, 48'hffff_ffff_ff80, 256, 0, 0, '0, 4));
+    wait_quiet();
+
     awready_percent = 70;
     wready_percent = 70;
     b_random_order = 1;

@@ -292,7 +292,7 @@ package rxe_ref_pkg;
     function bit key_allows(logic [7:0] key, logic [63:0] addr, int length);
       logic [63:0] last;
       last = addr + 64'(length);
-      return key_base[key] <= addr && last <= key_end[key];
+      return key_base[key] <= addr && last <= key_end[key] && last <= 64'h1_0000_0000_0000;
     endfunction
 
     // connection faults

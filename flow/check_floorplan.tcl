@@ -199,14 +199,16 @@ proc reserved_tracks {layer} {
   return $found
 }
 
-proc near_reserved {layer box tracks} {
+# rect is {xMin yMin xMax yMax} of one shape on the layer
+proc near_reserved {layer rect tracks} {
   set clear [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
+  lassign $rect x_min y_min x_max y_max
   if {[$layer getDirection] eq "HORIZONTAL"} {
-    set low [$box yMin]
-    set high [$box yMax]
+    set low $y_min
+    set high $y_max
   } else {
-    set low [$box xMin]
-    set high [$box xMax]
+    set low $x_min
+    set high $x_max
   }
   foreach at $tracks {
     if {$at > $low - $clear && $at < $high + $clear} {
@@ -214,6 +216,26 @@ proc near_reserved {layer box tracks} {
     }
   }
   return ""
+}
+
+proc rect_of {box} {
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# the shapes of a supply wire or via on one layer; a via's shapes are those of its definition
+# on that layer, moved to its origin
+proc shapes_on {sbox layer} {
+  if {![$sbox isVia]} {
+    return [expr {[$sbox getTechLayer] eq $layer ? [list [rect_of $sbox]] : {}}]
+  }
+  set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+  lassign [$sbox getViaXY] x y
+  set rects {}
+  foreach box [$via getBoxes] {
+    if {[$box getTechLayer] ne $layer} continue
+    lappend rects [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+  }
+  return $rects
 }
 
 set faults {}
@@ -247,18 +269,15 @@ foreach layer_name $reserved_layers {
     if {![$net isSpecial]} continue
     foreach swire [$net getSWires] {
       foreach sbox [$swire getWires] {
-        if {[$sbox isVia]} {
-          set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
-          set layers [list [$via getBottomLayer] [$via getTopLayer]]
-        } else {
-          set layers [list [$sbox getTechLayer]]
-        }
-        if {$layer ni $layers} continue
-        if {[set at [near_reserved $layer $sbox $tracks]] ne ""} {
-          lappend faults "[$net getName] on $layer_name track at [um $at]"
-        }
-        if {max([$sbox getDX], [$sbox getDY]) > [dbu 1.0]} {
-          lappend faults "[$net getName] strap on $layer_name"
+        set rects [shapes_on $sbox $layer]
+        foreach rect $rects {
+          if {[set at [near_reserved $layer $rect $tracks]] ne ""} {
+            lappend faults "[$net getName] on $layer_name track at [um $at]"
+          }
+          lassign $rect x_min y_min x_max y_max
+          if {max($x_max - $x_min, $y_max - $y_min) > [dbu 1.0]} {
+            lappend faults "[$net getName] strap on $layer_name"
+          }
         }
       }
     }
@@ -266,7 +285,7 @@ foreach layer_name $reserved_layers {
   foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
-        if {[$box getTechLayer] eq $layer && [set at [near_reserved $layer $box $tracks]] ne ""} {
+        if {[$box getTechLayer] eq $layer && [set at [near_reserved $layer [rect_of $box] $tracks]] ne ""} {
           lappend faults "[$bterm getName] on $layer_name track at [um $at]"
         }
       }

@@ -291,43 +291,149 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# the stacks from M5 to M8 pass M6 and M7 midway between two reserved tracks. Strap centres
-# are therefore put on that grid, and each crossing gets a single column and row of cuts.
-proc mid_reserved {layer_name} {
+# M6 and M7 carry no straps: the stacks from M5 to M8 pass them in pads midway between two
+# reserved tracks, built below at each crossing of an M5 and an M8 strap.
+proc reserved_midpoints {layer_name} {
   set positions [track_positions [$::tech findLayer $layer_name]]
   set first [lindex $positions [expr {$::reserved_every - 1}]]
   set period [expr {[lindex $positions [expr {2 * $::reserved_every - 1}]] - $first}]
-  return [list [microns [expr {$first + $period / 2}]] [microns $period]]
+  return [list [expr {$first + $period / 2}] $period]
 }
-proc strap_offset {centre period origin width pitch} {
+proc strap_offset {centre period origin width} {
   set offset [expr {$centre - $origin - $width / 2.0}]
   set offset [expr {$offset - floor($offset / $period) * $period}]
   return [format %.4f $offset]
 }
-lassign [mid_reserved M7] m7_mid m7_period
-lassign [mid_reserved M6] m6_mid m6_period
-set m5_offset [strap_offset $m7_mid $m7_period $core_lx $m5_strap_width $m5_strap_pitch]
-set m5_spacing [expr {$m7_period - $m5_strap_width}]
-set m8_offset [strap_offset $m6_mid $m6_period $core_ly $mesh_width $m8_strap_pitch]
-set m8_spacing [expr {ceil(($mesh_width + $mesh_spacing) / $m6_period) * $m6_period - $mesh_width}]
+lassign [reserved_midpoints M7] m7_mid m7_period
+lassign [reserved_midpoints M6] m6_mid m6_period
+set m5_offset [strap_offset [microns $m7_mid] [microns $m7_period] $core_lx $m5_strap_width]
+set m5_spacing [expr {[microns $m7_period] - $m5_strap_width}]
+set m8_offset [strap_offset [microns $m6_mid] [microns $m6_period] $core_ly $m8_strap_width]
+set m8_spacing [expr {$m8_strap_pitch / 2 - $m8_strap_width}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_spacing \
   -pitch $m5_strap_pitch -offset $m5_offset
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $m8_spacing \
+add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing $m8_spacing \
   -pitch $m8_strap_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing \
   -pitch $m9_strap_pitch -offset [expr {$m9_strap_pitch / 4}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -max_rows 1 -max_columns 1
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-define_pdn_grid -name memories -voltage_domains CORE -macro -default -halo $macro_halo
-add_pdn_connect -grid memories -layers {M4 M5}
+# each memory draws several times the current of the logic under the same area. It gets M5
+# straps of its own over its M4 supply pins, on the M7 midpoints and clear of its edges.
+# define_pdn_grid finds no instance whose name holds brackets, so each memory carries a plain
+# name until the grid is built.
+set memory_index 0
+set memory_names [dict create]
+foreach inst [concat $translation $completion] {
+  set box [$inst getBBox]
+  set first_centre [expr {[$box xMin] + [ord::microns_to_dbu [expr {$memory_strap_clear + $memory_strap_width / 2}]]}]
+  set first_centre [expr {$m7_mid + int(ceil(($first_centre - $m7_mid) / double($m7_period))) * $m7_period}]
+  set last_centre [expr {[$box xMax] - [ord::microns_to_dbu [expr {$memory_strap_clear + $memory_strap_width / 2}]]}]
+  set pitch [ord::microns_to_dbu $memory_strap_pitch]
+  # a pair is one strap of each net, the second half a pitch after the first
+  set pairs [expr {int(floor(($last_centre - $first_centre - $pitch / 2) / double($pitch))) + 1}]
+  set grid memory_[incr memory_index]
+  dict set memory_names $inst [$inst getName]
+  $inst rename $grid
+  define_pdn_grid -name $grid -voltage_domains CORE -macro -instances $grid -halo $macro_halo
+  add_pdn_stripe -grid $grid -layer M5 -width $memory_strap_width \
+    -spacing [expr {$memory_strap_pitch / 2 - $memory_strap_width}] -pitch $memory_strap_pitch \
+    -offset [format %.4f [microns [expr {$first_centre - [$box xMin]}]]] -number_of_straps $pairs
+  add_pdn_connect -grid $grid -layers {M4 M5}
+}
 pdngen
+dict for {inst name} $memory_names {
+  $inst rename $name
+}
+
+# stacks from M5 to M8 at each crossing of two straps of one net, drawn as minimum-width wires on
+# the free tracks next to the reserved ones, so that they keep the spacing of routing. Two M7 wires
+# stand either side of the M7 midpoint nearest the M5 strap, under the middle of the M8 strap, with
+# single cuts up to M8 along them, and are shorter than the limit for M6 and M7 shapes. Each free M6
+# track beside a midpoint under them gets an M6 wire from the M5 strap to both M7 wires, with cuts
+# down to M5 and up to M7.
+proc straps_of {net layer_name} {
+  set found {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} continue
+      if {[[$sbox getTechLayer] getName] ne $layer_name} continue
+      lappend found [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+    }
+  }
+  return $found
+}
+
+# the free tracks next to the two reserved tracks round a midpoint, in dbu from the midpoint
+proc free_beside {period} {
+  return [expr {$period / 2 - $period / $::reserved_every}]
+}
+
+set m6_layer [$tech findLayer M6]
+set m7_layer [$tech findLayer M7]
+set m6_half [expr {[$m6_layer getWidth] / 2}]
+set m7_half [expr {[$m7_layer getWidth] / 2}]
+set v5 [$tech findVia VIA56]
+set v6 [$tech findVia VIA67]
+set v7 [$tech findVia VIA78]
+set cut_step [ord::microns_to_dbu $stack_cut_pitch]
+set wide_strap [ord::microns_to_dbu 0.2]
+set stack_half [expr {[ord::microns_to_dbu $stack_length] / 2}]
+set m7_side [free_beside $m7_period]
+set m6_side [free_beside $m6_period]
+# a via's metal reaches 27 nm from its cut centre along the wire
+set via_reach 27
+set stack_count 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set m8_straps [straps_of $net M8]
+  foreach m5 [straps_of $net M5] {
+    lassign $m5 x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2}]
+    set width [expr {$x1 - $x0}]
+    set v5_columns [expr {$width >= $wide_strap ? [list [expr {$x - $cut_step / 2}] [expr {$x + $cut_step / 2}]] : [list $x]}]
+    set column [expr {$m7_mid + int(round(($x - $m7_mid) / double($m7_period))) * $m7_period}]
+    set m7_wires [list [expr {$column - $m7_side}] [expr {$column + $m7_side}]]
+    foreach m8 $m8_straps {
+      lassign $m8 u0 v0 u1 v1
+      set y [expr {($v0 + $v1) / 2}]
+      if {$x0 < $u0 || $x1 > $u1 || $y - $stack_half < $y0 || $y + $stack_half > $y1} continue
+      # M7 wires with cuts up to M8 along them
+      foreach wire_x $m7_wires {
+        odb::dbSBox_create $swire $m7_layer [expr {$wire_x - $m7_half}] [expr {$y - $stack_half}] \
+          [expr {$wire_x + $m7_half}] [expr {$y + $stack_half}] STRIPE
+        for {set at [expr {$y - $stack_half + $via_reach}]} {$at <= $y + $stack_half - $via_reach} {incr at $cut_step} {
+          odb::dbSBox_create $swire $v7 $wire_x $at STRIPE
+        }
+      }
+      # M6 wires on the free tracks beside each M6 midpoint under the M7 wires
+      set west [expr {min($x0, [lindex $m7_wires 0] - $via_reach)}]
+      set east [expr {max($x1, [lindex $m7_wires 1] + $via_reach)}]
+      set lowest [expr {$m6_mid + int(floor(($y - $stack_half - $m6_mid) / double($m6_period))) * $m6_period}]
+      for {set mid $lowest} {$mid <= $y + $stack_half} {incr mid $m6_period} {
+        foreach track [list [expr {$mid - $m6_side}] [expr {$mid + $m6_side}]] {
+          if {$track - $via_reach < $y - $stack_half || $track + $via_reach > $y + $stack_half} continue
+          odb::dbSBox_create $swire $m6_layer $west [expr {$track - $m6_half}] $east [expr {$track + $m6_half}] STRIPE
+          foreach wire_x $m7_wires {
+            odb::dbSBox_create $swire $v6 $wire_x $track STRIPE
+          }
+          foreach cut_x $v5_columns {
+            odb::dbSBox_create $swire $v5 $cut_x $track STRIPE
+          }
+        }
+      }
+      incr stack_count
+    }
+  }
+}
+puts "power grid: $stack_count stacks from M5 to M8"
 
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning

@@ -70,8 +70,15 @@ set m5_strap_width 0.12
 set m5_strap_pitch 5.76
 set mesh_width 1.6
 set mesh_spacing 1.0
-set m8_strap_pitch 20.48
+set m8_strap_pitch 5.12
+set m8_strap_width 1.52
 set m9_strap_pitch 20.48
+set memory_strap_width 0.216
+set memory_strap_pitch 1.28
+set memory_strap_clear 1.0
+# stacks from M5 to M8: M7 wires under 1 um long, cuts 78 nm apart along them
+set stack_length 0.96
+set stack_cut_pitch 0.078
 
 # placement
 set placed_utilization_max 0.62

@@ -21,9 +21,12 @@ proc cells_now {} {
 }
 
 # every net at a changed cell loses its wires and is routed again, from what the others leave
-proc route_again {before} {
+proc route_again {before {extra {}}} {
   global bottom top spef round
   set touched [dict create]
+  foreach net $extra {
+    dict set touched [$net getName] $net
+  }
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] &&
@@ -97,14 +100,14 @@ puts [format "routed: setup %.1f ps, hold %.1f ps, inputs at their shift mode ho
 report_checks -path_delay max -fields {fanout} -digits 1
 report_checks -path_delay min -fields {fanout} -digits 1
 
-if {$setup < 0 || $hold < 0} {
+if {$setup < $eco_setup_margin || $hold < $eco_hold_margin} {
   set before [cells_now]
   pad_cells
   global_route -start_incremental
-  if {$setup < 0} {
+  if {$setup < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin
   }
-  if {$hold < 0} {
+  if {$hold < $eco_hold_margin} {
     repair_timing -hold -hold_margin $eco_hold_margin
   }
   detailed_placement
@@ -112,6 +115,60 @@ if {$setup < 0 || $hold < 0} {
   check_placement
   route_again $before
 }
+# a clock net above the leaf level stays on M6 and M7 but for the last micron to each pin. Where
+# the router left those layers elsewhere, the net loses its wires and is routed again.
+proc pin_reach {net} {
+  set access [ord::microns_to_dbu $::clock_pin_access]
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend boxes [list [expr {[$box xMin] - $access}] [expr {[$box yMin] - $access}] \
+      [expr {[$box xMax] + $access}] [expr {[$box yMax] + $access}]]
+  }
+  return $boxes
+}
+
+proc leaves_clock_layers {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set reach [pin_reach $net]
+  set lowest [[[ord::get_db_tech] findLayer [lindex [split $::clock_trunk_layers -] 0]] getRoutingLevel]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set level 0
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+        $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+      set level [[$decoder getLayer] getRoutingLevel]
+    } elseif {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT] && $level < $lowest} {
+      lassign [$decoder getPoint] x y
+      set near 0
+      foreach box $reach {
+        lassign $box x1 y1 x2 y2
+        if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+          set near 1
+          break
+        }
+      }
+      if {!$near} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set detours [lmap net $::clock_upper_nets { expr {[leaves_clock_layers $net] ? $net : [continue]} }]
+puts "eco: [llength $detours] clock nets above the leaf level leave [string map {- { and }} $clock_trunk_layers] away from their pins"
+if {[llength $detours]} {
+  global_route -start_incremental
+  route_again [cells_now] $detours
+  set detours [lmap net $::clock_upper_nets { expr {[leaves_clock_layers $net] ? $net : [continue]} }]
+  puts "eco: [llength $detours] such clock nets after routing them again"
+}
+
 if {!$round} {
   puts "eco: timing and clock are met, nothing to mend"
 }

@@ -291,8 +291,10 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# M6 and M7 carry no straps: the stacks from M5 to M8 pass them in pads midway between two
-# reserved tracks, built below at each crossing of an M5 and an M8 strap.
+# M6 and M7 carry no straps: the stacks from M5 to M8 pass them on the free tracks round the
+# midpoints between two reserved tracks, built below at each crossing of an M5 and an M8 strap.
+# The strap offsets aim at those midpoints; pdngen may shift a strap, and each stack takes the
+# midpoint nearest its strap.
 proc reserved_midpoints {layer_name} {
   set positions [track_positions [$::tech findLayer $layer_name]]
   set first [lindex $positions [expr {$::reserved_every - 1}]]
@@ -325,7 +327,7 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # each memory draws several times the current of the logic under the same area. It gets M5
-# straps of its own over its M4 supply pins, on the M7 midpoints and clear of its edges.
+# straps of its own over its M4 supply pins, clear of its edges.
 # define_pdn_grid finds no instance whose name holds brackets, so each memory carries a plain
 # name until the grid is built.
 set memory_index 0

@@ -132,7 +132,9 @@ set rotator_last_gate *u_payload.u_gate_p3*
 
 # eco
 set eco_setup_margin 0
-set eco_hold_margin 0
+# sign-off read shift-mode hold 5.5 ps below the flow's on the routed layout (runs/10), and
+# the repair stops short of its margin by a few ps
+set eco_hold_margin 15
 set eco_balance_rounds 2
 set eco_clock_window 20
 

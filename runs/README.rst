@@ -97,3 +97,12 @@ SS in the functional mode; figures before the clock tree use ideal clocks.
      - 5 gcell edges (global route)
      - 0 router
      - 30,310 (core)
+   * - 10-power-grid
+     - e07acb9
+     - GDS, full sign-off
+     - +63.4 (func SS)
+     - 0
+     - -1.3 (shift FF)
+     - 64 gcell edges (global route)
+     - 0 router; DRC passed
+     - 30,304 (core)

@@ -1,10 +1,13 @@
 include = "signoff/chandalar_rxe.limits.toml"
 design = "design.json"
 
+[vars]
+flow = "build/flow"                  # -D flow=FOLDER judges another build of the flow
+
 [files]
-synth = "build/flow/1_synth.v"
-def = "build/flow/final/chandalar_rxe.def"
-gds = "build/flow/final/chandalar_rxe.gds"
+synth = "$flow/1_synth.v"
+def = "$flow/final/chandalar_rxe.def"
+gds = "$flow/final/chandalar_rxe.gds"
 
 [[mode]]
 name = "func"

@@ -710,10 +710,14 @@ script when the floorplan is made:
 A script on the routed database reports the violations of each rule.
 
 The power grid has M1 and M2 rails along the rows, M5 straps (0.12 um wide, every 5.76 um) that
-join them, and a mesh of M8 and M9 straps (1.6 um wide, every 20.48 um) whose M9 straps are the
-block's supply pins. The stacks from M5 to M8 pass M6 and M7 midway between two reserved tracks,
-and M6 and M7 carry no straps, so they are left to the clock and the long bus. The macros' supply
-pins on M4 join the M5 straps.
+join them, M8 straps (1.52 um wide, every 5.12 um) and M9 straps (1.6 um wide, every 20.48 um),
+which are the block's supply pins. Each macro has M5 straps of its own (0.216 um wide, every
+1.28 um, 1 um clear of its edges) over its M4 supply pins, since a macro draws several times the
+current of the logic under the same area. At every crossing of an M5 and an M8 strap of one net
+a stack of minimum-width wires passes M6 and M7 on the free tracks beside the reserved ones: two
+M7 wires 0.96 um long with twelve cuts up to M8 each, and up to six short M6 wires from the M5
+strap to both M7 wires. M6 and M7 carry no straps, so they are left to the clock and the long
+bus.
 
 Derived sizes and margins
 -------------------------

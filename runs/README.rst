@@ -106,3 +106,12 @@ SS in the functional mode; figures before the clock tree use ideal clocks.
      - 64 gcell edges (global route)
      - 0 router; DRC passed
      - 30,304 (core)
+   * - 11-full-signoff
+     - 928adb6
+     - GDS, full sign-off
+     - +61.0 (func SS)
+     - 0
+     - +12.4 (FF, both modes)
+     - see run 10's grid; detailed route clean
+     - 0 router; DRC passed
+     - 30,304 (core)

@@ -10,34 +10,39 @@ add atomic once the head has passed it. It is one flat block, `chandalar_rxe`, o
 
 ![routed layout](doc/routed.png)
 
-The picture is the routed design of run 04 (commit 2d056fa's RTL, sign-off run `full1`): the
-macro row along the north edge, the translation group in the west half and the completion group
-in the east half, with the payload band along the south half.
+The picture is the routed design of run 11 (commit 928adb6, sign-off run `full3`): the macro row
+along the north edge, the translation group in the west half and the completion group in the east
+half, with the payload band along the south half. Supply nets are hidden.
 
-**Status: not signed off.** The block has been taken to GDS and through one full sign-off run in
-both modes at SS, TT and FF (runs/04). Function, equivalence, gate-level simulation, coverage,
-mutants, crossings, functional-mode setup and hold, clocks, routing, DRC and LVS passed. Static
-IR drop and the scan ports' functional-mode budgets are open. Scan-shift hold at the input ports
-and the one missing port buffer were repaired in the flow, and that layout passed sign-off's slack
-and electrical checks (runs/09); a second full run on the committed scripts is still to be made.
-Every miss stands in `signoff/pending` with its figure and cause. RTL freeze is not declared yet.
+**Status: not signed off (SIGNOFF OPEN).** The last full sign-off run (runs/11, `full3`) passed
+27 checks in both modes at SS, TT and FF: function, coverage, mutants, equivalence, gate-level
+simulation, crossings, setup and hold, clocks, electrical, power, static IR drop, routing, DRC
+and LVS. Only `sdc` stays open, on the pending rows for the scan ports' functional-mode budgets,
+loads and drivers, which the specification's limits do not give (see `signoff/pending`). The
+run's figures are recorded in `runs/signoff.csv`.
+
+**RTL freeze: commit d947108.** The RTL outline is fixed from that commit on; a later RTL change
+needs a reason from a report, a review or a failing test. The interface reference lists one known
+limitation that stays in the frozen RTL: a `CFG_OPEN` decided in the same cycle as a fault of its
+connection does not see that fault.
 
 ## Targets
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| ingress rate, sustained 4 KiB puts with signals | at least 1,020 Gb/s | 1,024 Gb/s | 2d056fa, bench run `workload` in sign-off run `full1` |
-| west pins to W beat, no backpressure | at most 8 cycles | 8 cycles | 2d056fa, bench run `latency`, `full1` |
-| AW against the put's first W beat | no later | 1 cycle earlier | 2d056fa, bench run `latency`, `full1` |
-| back-to-back completions on one connection | one per cycle | one per cycle | 2d056fa, bench run `completions`, `full1` |
-| setup, func mode, SS with 5% OCV | met | +63.9 ps | 2d056fa, `full1` (runs/04) |
-| hold, func mode, SS and FF | met | +9.5 ps at SS, +1.2 ps at FF | 2d056fa, `full1` (runs/04) |
-| setup and hold, shift mode | met | setup +7.47 ns; hold +4.1 ps at FF after the fix (-20.7 ps before) | runs/09 (runs/04 before) |
-| SLVT share of cells | at most 35% | 0.4% (324 of 77,791) | 2d056fa, runs/04 |
-| static IR drop per rail, 3 mW a macro | at most 3% | 251.6% VDD, 259.2% VSS (open: grid fault) | 2d056fa, `full1` (runs/04) |
-| manufacturability rules on the routed database | no violation | none (reserved tracks, padding, clock layers) | 2d056fa, runs/04 |
-| clock insertion, skew, port-register spread | 300 ps, 50 ps, 30 ps | 264.6 ps, 23.4 ps, 10.1 ps at SS | 2d056fa, runs/04 |
-| placed cells | about 50,000 planned | 77,791 (no taps or fill); the plan is corrected in runs/01 | 2d056fa, `full1` |
+| ingress rate, sustained 4 KiB puts with signals | at least 1,020 Gb/s | 1,024 Gb/s | 928adb6, bench run `workload` in sign-off run `full3` |
+| west pins to W beat, no backpressure | at most 8 cycles | 8 cycles | 928adb6, bench run `latency`, `full3` |
+| AW against the put's first W beat | no later | 1 cycle earlier | 928adb6, bench run `latency`, `full3` |
+| back-to-back completions on one connection | one per cycle | one per cycle | 928adb6, bench run `completions`, `full3` |
+| setup, func mode, SS with 5% OCV | met | +61.0 ps | 928adb6, `full3` (runs/11) |
+| hold, func and shift modes, SS to FF | met | +12.4 ps at FF, +29.7 ps at SS | 928adb6, `full3` (runs/11) |
+| setup, shift mode | met | +7.47 ns | 928adb6, `full3` (runs/11) |
+| SLVT share of cells | at most 35% | 2.0% (1,718 of 87,878) | 928adb6, runs/11 (own check) |
+| static IR drop per rail, 3 mW a macro | at most 3% | 1.51% (10.6 mV), an estimate | 928adb6, `full3` (runs/11) |
+| manufacturability rules on the routed database | no violation | none (reserved tracks, padding, clock layers) | 928adb6, runs/11 (own check) |
+| clock insertion, skew, port-register spread | 300 ps, 50 ps, 30 ps | 275.4 ps, 25.8 ps, 13.1 ps at SS | 928adb6, runs/11 (own check) |
+| coverage | 90% of lines and branches | 100% lines, 98.9% branches | 928adb6, `full3`; also in CI |
+| placed cells | about 50,000 planned | 87,878 (no taps or fill), 20,120 of them hold buffers; the plan is corrected in runs/01 | 928adb6, `full3` |
 
 Figures that involve the SRAM macros (their timing paths, power and IR drop) rest on typical-only
 views and are estimates.

@@ -900,7 +900,8 @@ counterexample. Each counterexample is a bench case.
    * - head row written by mask
      - the responses of the two connections of one head row in adjacent slots, and the second
        write restores the first connection's old head
-     - not yet in the bench
+     - ``completions`` (a mask that writes the whole row fails every run, so this case was not
+       seen to fail alone)
    * - pending row merged up to the use (taken as read instead)
      - a resend behind the head decides its discard on a signal that was released after its read
      - not yet in the bench

@@ -176,7 +176,8 @@ Runs
    * - ``completions``
      - 33 responses of one connection back to back, alone and while eight other connections arm
        signals; a table entry and a full overflow queue on one connection answered back to back;
-       heads marked while ``evt_ready`` is low, on connections spread over slots 0 to 255, and a
+       the two connections of one head row (10 and 11, 14 and 15) answered alternately in
+       adjacent slots, 12 responses each, each ending with a signal; heads marked while ``evt_ready`` is low, on connections spread over slots 0 to 255, and a
        marked head while another connection answers 350 responses one per cycle
      - DR-11
      - 2,600

@@ -958,6 +958,26 @@ module chandalar_rxe_tb;
         gap = atom_cycle[queued[k]] - atom_cycle[queued[k - 1]];
     $display("nine signals of one connection left at most %0d cycles apart", gap);
 
+    // the two connections of one head row, answered alternately in adjacent slots, so that each
+    // row write lands while the other half's update is in flight
+    for (int pair = 10; pair <= 14; pair += 4) begin
+      logic [63:0] last_signal [2];
+      b_hold_conn[pair] = 1;
+      b_hold_conn[pair + 1] = 1;
+      for (int k = 0; k < 12; k++)
+        for (int half = 0; half < 2; half++) begin
+          logic [63:0] operand;
+          operand = stim.put(pair + half, page_addr(5 + half, 16'h4000 + 128 * k), 96, k == 11);
+          if (k == 11)
+            last_signal[half] = operand;
+        end
+      wait_quiet();
+      b_hold_conn[pair] = 0;
+      b_hold_conn[pair + 1] = 0;
+      wait_atomic(last_signal[0]);
+      wait_atomic(last_signal[1]);
+    end
+
     $display("FIGURE completion_interval_cycles %0.2f", interval);
     if (interval > 1.0)
       fail($sformatf("completion interval %0.2f cycles above its target of 1", interval));

@@ -115,3 +115,12 @@ SS in the functional mode; figures before the clock tree use ideal clocks.
      - see run 10's grid; detailed route clean
      - 0 router; DRC passed
      - 30,304 (core)
+   * - 12-chains-by-clock-gate
+     - 1c9bb16 (trial change not kept)
+     - GDS, no sign-off
+     - +47.5 (flow)
+     - 0 (flow)
+     - +7.4 (flow)
+     - not measured
+     - 0 router; one clock-layer rule miss
+     - 30,304 (core)

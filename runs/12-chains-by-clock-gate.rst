@@ -37,7 +37,8 @@ behind one clock gate together, in the order in which the path first meets their
 One clock net (``clknet_0__017075_``, 60 um along y = 72.4 um under the west macro pair) dropped to
 M4 and M5 for a few tenths of a micron among the ingress data registers, where M6 and M7 are
 full of the ingress bus. Routing it again alone, and then together with the 1,021 nets of every
-cell within 5 um of each point where it left its layers, gave the same detour, so the layout
-fails the clock-layer rule. The change was not kept. A chain order that follows the clock tree
+cell within 5 um of each point where it left its layers, gave the same detour, as did routing it with the
+96 nets that had M6 or M7 wire within 2 um of those points, so the layout fails the clock-layer
+rule. The change was not kept. A chain order that follows the clock tree
 needs the clock net's layers to be kept free first, for example by routing the clock nets above
 the leaf level ahead of the signal nets.

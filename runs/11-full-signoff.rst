@@ -61,3 +61,10 @@ Excerpt of the report (``build/signoff/full3``, notes left out)::
             fail pending/*: nothing fails under the pending row chandalar_rxe:record: remove the row
     SIGNOFF FAIL chandalar_rxe (not signed off): 27 passed; failed: record; open: sdc;
     not applicable: frozen, antenna, rebuilt, levels, faults
+
+Repeated on commit 15d43d4 (same flow scripts, the new bench case, the record row removed) as
+run ``full4``: the same layout figures, ``record`` passed against ``runs/signoff.csv``, and the
+verdict was::
+
+    SIGNOFF OPEN chandalar_rxe (not signed off): 28 passed; open: sdc;
+    not applicable: frozen, antenna, rebuilt, levels, faults

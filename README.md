@@ -19,7 +19,8 @@ half, with the payload band along the south half. Supply nets are hidden.
 simulation, crossings, setup and hold, clocks, electrical, power, static IR drop, routing, DRC
 and LVS. Only `sdc` stays open, on the pending rows for the scan ports' functional-mode budgets,
 loads and drivers, which the specification's limits do not give (see `signoff/pending`). The
-run's figures are recorded in `runs/signoff.csv`.
+run's figures are recorded in `runs/signoff.csv`, and a repeat on commit 15d43d4 (`full4`) ended
+SIGNOFF OPEN with 28 checks passed and only `sdc` open.
 
 **RTL freeze: commit d947108.** The RTL outline is fixed from that commit on; a later RTL change
 needs a reason from a report, a review or a failing test. The interface reference lists one known

@@ -73,6 +73,25 @@ input_ns = [0.020, 0.500]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
+# north edge, clock pin
+[[timing.port]]
+name = "clk_core"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+
+# north edge, scan data, idle in functional mode but timed at the reset's budget
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.020, 0.500]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.500]
+load_ff = 4
+
 # every port in scan shift
 [[timing.port]]
 name = "*"
@@ -101,3 +120,8 @@ max = 0
 [[goal]]
 figure = "bench_completion_interval_cycles"
 max = 1
+
+# the outline fixed at RTL freeze: a 2:1 die of 248.292 by 125.28 um, 48% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 31107

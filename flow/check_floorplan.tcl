@@ -53,15 +53,25 @@ if {$tap_distance > 30} {
 }
 verdict settings $faults "targets as specified"
 
-# outline
+# outline, as frozen in the settings
 set width [expr {[$core xMax] - [$core xMin]}]
 set height [expr {[$core yMax] - [$core yMin]}]
-set core_area [expr {[um $width] * [um $height]}]
+set core_size [expr {[um $width] * [um $height]}]
 set faults {}
-if {abs(double($width) / $height - 2.0) > 0.01} {
+foreach {name box} [list die $die core $core] {
+  set drawn [lmap edge {xMin yMin xMax yMax} { um [$box $edge] }]
+  foreach value $drawn planned [set ::${name}_area] {
+    if {abs($value - $planned) > 0.0005} {
+      lappend faults "$name $drawn, planned [set ::${name}_area]"
+      break
+    }
+  }
+}
+if {abs(double($width) / $height - $aspect_ratio) > 0.01} {
   lappend faults "core [um $width] x [um $height] um"
 }
-verdict outline $faults [format "core %.2f x %.2f um, long axis west to east" [um $width] [um $height]]
+verdict outline $faults [format "die %s and core %.3f x %.3f um as frozen, long axis west to east" \
+  [lrange $die_area 2 3] [um $width] [um $height]]
 
 # starting utilization, from the synthesized netlist that the outline was sized for
 set area_of [dict create]
@@ -80,13 +90,14 @@ while {[gets $netlist line] >= 0} {
   }
 }
 close $netlist
-set start [expr {$synth_area / $core_area}]
+set start [expr {$synth_area / $core_size}]
 set faults {}
-if {$synth_cells == 0 || abs($start - $utilization) > 0.005} {
-  lappend faults [format "%.1f%% from %d cells" [expr {100 * $start}] $synth_cells]
+if {$synth_cells == 0 || $start > $utilization + $utilization_tolerance} {
+  lappend faults [format "%.1f%% from %d cells, over the planned %.0f%%" [expr {100 * $start}] $synth_cells \
+    [expr {100 * $utilization}]]
 }
-verdict start_utilization $faults [format "%.1f%% of the core from %d synthesized cells and macros" \
-  [expr {100 * $start}] $synth_cells]
+verdict start_utilization $faults [format "%.1f%% of the core from %d synthesized cells and macros, at most %.1f%%" \
+  [expr {100 * $start}] $synth_cells [expr {100 * ($utilization + $utilization_tolerance)}]]
 
 # placed utilization, taps and macros included
 set placed_area 0.0
@@ -102,7 +113,7 @@ foreach inst [$block getInsts] {
     lappend unplaced [$inst getName]
   }
 }
-set placed [expr {$placed_area / $core_area}]
+set placed [expr {$placed_area / $core_size}]
 set faults $unplaced
 if {$placed > $placed_utilization_max} {
   lappend faults [format "%.1f%%" [expr {100 * $placed}]]

@@ -11,7 +11,7 @@ set db [ord::get_db]
 set tech [$db getTech]
 set block [ord::get_db_block]
 
-# outline from the netlist
+# frozen outline, and the utilization the netlist gives it
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -23,28 +23,15 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-foreach lib [$db getLibs] {
-  if {[$lib findSite $site] ne "NULL"} {
-    set site_master [$lib findSite $site]
-  }
-}
-set site_width [microns [$site_master getWidth]]
-set row_height [microns [$site_master getHeight]]
-set core_width [expr {sqrt(($cell_area + $macro_area) / $utilization * $aspect_ratio)}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_width / $aspect_ratio / $row_height) * $row_height}]
-set core_lx $core_margin
-set core_ly $core_margin
-set core_ux [expr {$core_lx + $core_width}]
-set core_uy [expr {$core_ly + $core_height}]
-set die_ux [expr {$core_ux + $core_margin}]
-set die_uy [expr {$core_uy + $core_margin}]
+lassign $die_area die_lx die_ly die_ux die_uy
+lassign $core_area core_lx core_ly core_ux core_uy
+set core_width [expr {$core_ux - $core_lx}]
+set core_height [expr {$core_uy - $core_ly}]
 puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
   $cell_area $macro_area $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
-initialize_floorplan -die_area [list 0 0 $die_ux $die_uy] \
-  -core_area [list $core_lx $core_ly $core_ux $core_uy] -site $site
+initialize_floorplan -die_area $die_area -core_area $core_area -site $site
 source $track_script
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 

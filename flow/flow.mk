@@ -160,7 +160,7 @@ check-floorplan: $(FLOW_DIR)/6_detail_place.odb
 # the check must fail on a layout with planted faults, each under its own rule
 FAULT_LAYOUT := tests/cases/floorplan_faults.tcl
 FAULT_SETTINGS := tests/cases/floorplan_settings.tcl
-FAULT_RULES := settings start_utilization macros keepouts reserved_tracks pins chains
+FAULT_RULES := settings outline start_utilization macros keepouts reserved_tracks pins chains
 check-floorplan-fails: $(FLOW_DIR)/6_detail_place.odb $(FAULT_LAYOUT) $(FAULT_SETTINGS)
 	@GOOD_DEF=$(FLOW_DIR)/6_detail_place.def BAD_DEF=$(FLOW_DIR)/faults.def \
 	  $(FLOW_OPENROAD) $(FAULT_LAYOUT) > $(FLOW_DIR)/faults.log 2>&1 || { tail -5 $(FLOW_DIR)/faults.log; exit 1; }

@@ -514,6 +514,12 @@ Requests that meet
        connection as it was: an error response faults it with ``AXI`` and ``SIGNAL_DISCARD``
        events, and the open then clears the error state, so the fragments after the open are
        written. After it, the response is ``STALE``.
+   * - fault found by the scoreboard against a fragment of its connection
+     - A fragment whose AW has not been presented when the faulting response is taken, or whose
+       first beat is taken up to two cycles after it, is either written or dropped. A written
+       fragment's response is retired without effect, and a written put-with-signal gives one
+       ``SIGNAL_DISCARD``. A dropped fragment gives one ``DROPPED``. The specification's section
+       on faults gives the cycles.
    * - put-with-signal armed while responses of its connection are in flight
      - The signal becomes due only when the head crosses its own PSN, wherever the responses
        are in the scoreboard pipeline when it is armed, so its atomic never leaves before the
@@ -586,7 +592,7 @@ Scan
 the scan clock runs on ``clk_core`` at 10 ns. Every register is a scan flop on one of sixteen
 chains from ``scan_in[k]`` to ``scan_out[k]``, stitched after placement, and every clock gate is
 open while ``scan_en`` is high. ``test_mode`` holds every macro's chip enable low, so shifting
-never writes a memory. Functional outputs toggle during shift and carry no meaning. A reset must
+never writes a memory, and it must rise only while the block is idle. Functional outputs toggle during shift and carry no meaning. A reset must
 follow scan before functional use, with ``test_mode`` low for the sweep.
 
 Known limitations

@@ -293,8 +293,9 @@ W beat is presented only in a cycle after the one in which its AW was first pres
 
 A put whose payload needs more slots than it has beats (a page-crossing lookup, a flag lookup, a
 second AW, or a final destination line that is completed after its last beat) lowers
-``ing_ready`` for one cycle for each missing slot. Aligned single-beat puts enter one per cycle.
-A single-beat put-with-signal whose flag lies outside the payload's page enters at half rate.
+``ing_ready`` for one cycle for each missing slot. The section on latency and throughput gives
+the cycles. Aligned single-beat puts enter one per cycle. A single-beat put-with-signal whose
+flag lies outside the payload's page enters at half rate.
 
 A put for which all 64 tags are in use waits at the ingress, with ``ing_ready`` low, until a
 tag is free.
@@ -313,6 +314,26 @@ PSN ``p`` completes on a connection with head ``h`` and ``d = (p - h) mod 2^24``
 
 A response whose tag was issued under another generation of its connection is discarded with a
 ``STALE`` event. Completions of one connection can be applied one per cycle, back to back.
+
+The two pieces of a split put complete it together, so the put has one outcome and reports at
+most one event of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - responses of the pieces
+     - outcome
+   * - both OKAY, current generation
+     - the put completes at the later response
+   * - SLVERR or DECERR on either piece, current generation
+     - an ``AXI`` fault at the first error response, with the put's PSN. The head does not move,
+       the put's signal is discarded with the connection's other pending signals, and the other
+       piece's response, earlier or later, changes nothing and reports nothing
+   * - the later response after an open of the connection
+     - one ``STALE`` event with the put's PSN, at the later response. The earlier response, from
+       before or after the open, reports nothing
+   * - an error response on a piece of a stale put
+     - taken as stale, so no ``AXI`` fault
 
 Head reports
 ------------
@@ -441,8 +462,37 @@ A connection error writes nothing of the faulting fragment, discards the connect
 signals with one ``SIGNAL_DISCARD`` event each, and puts the connection in the error state. In the
 error state, responses of the connection are retired without effect, and every later fragment of
 the connection is dropped unwritten with a ``DROPPED`` event, until a ``CFG_OPEN`` opens it again.
-A fragment counts as later when it reaches translation after the error has been recorded there. An
-error that the scoreboard finds between the acceptance of an open of the connection and its
+A fragment counts as later when it reaches translation after the error has been recorded there. A
+translation fault is recorded in the cycle of its own decision, so every fragment behind it on the
+connection is dropped.
+
+A fault that the scoreboard finds (an error response or a window fault) reaches translation four
+cycles after the handshake of its response, and a fragment of the connection that is on its way
+to its decision then can go either way. The outcome depends on the handshake cycle ``b`` of the
+faulting response:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fragment of the same connection
+     - outcome
+   * - AW presented before cycle ``b``
+     - written
+   * - first beat taken up to cycle ``b + 2``, AW not presented before cycle ``b``
+     - written or dropped
+   * - first beat taken at cycle ``b + 3`` or later
+     - dropped
+
+A written fragment is issued in full, and its response is retired without effect. A written
+put-with-signal gives exactly one ``SIGNAL_DISCARD`` event for its signal, at the fault when the
+signal was armed before the fault's discard, else at the put's own response. A dropped fragment
+gives one ``DROPPED`` event, writes nothing and arms no signal. Without backpressure a fragment
+with one lookup is written when its first beat is taken up to cycle ``b + 2``, and one with a
+second lookup (a page crossing or a flag in another page) up to cycle ``b + 1``. A fragment that
+waits before its decision, for example behind a full AW queue, is dropped when the fault arrives
+first.
+
+An error that the scoreboard finds between the acceptance of an open of the connection and its
 application belongs to the connection as it was before the open, so the ingress clears its record
 of the error state when the open is applied, not when the open passes it.
 
@@ -555,7 +605,31 @@ which is the limit.
 
 Each cycle offers one beat, one lookup, one AW and one W beat. A put lends the slots of its body
 beats to its own lookups and pieces, and the ingress lowers ``ing_ready`` for one cycle for each
-slot that it still lacks. This gives the following limits.
+slot that it still lacks. These cycles follow the beat that lacks them at once:
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat taken
+     - cycles of ``ing_ready`` low after it
+   * - single-beat put that crosses a page and has its flag outside its first page
+     - 2
+   * - other single-beat put that crosses 4 KiB, has its flag outside its page, or whose last line
+       is completed late
+     - 1
+   * - first beat of a longer put that crosses a page and has its flag outside its first page
+     - 1
+   * - last beat of a longer put whose last line is completed late
+     - 1
+   * - ``CFG_KEY``
+     - 1
+   * - any other beat
+     - 0
+
+A put's last destination line is completed late, in the beat after its last one, when
+``((length + 31) mod 128) + ((address - 32) mod 128)`` is 128 or more. The other holds on
+``ing_ready`` (reset and sweep, an open, the tag, overflow and second-open holds, and backpressure
+from the write port) come on top of these cycles. This gives the following limits.
 
 .. list-table::
    :header-rows: 1
@@ -610,7 +684,12 @@ Clocking and test
 -----------------
 
 ``clk_core`` is the only clock. Every register is a scan flop behind a clock gate whose test
-enable is ``scan_en``. ``test_mode`` holds every macro's chip enable low. In the ``func`` mode
+enable is ``scan_en``. ``test_mode`` holds every macro's chip enable low, so while it is high the
+macros are neither read nor written and each read port keeps the word it returned last. It must
+therefore rise only while the block is idle. A response taken while it is high is handled with
+the tag entry and the rows that the previous scoreboard operation read, and no table is written,
+so its own completion is lost. After a completion that moved a head, such a response repeats that
+head report. In the ``func`` mode
 ``test_mode`` and ``scan_en`` are 0. In the ``shift`` mode both are 1 and the scan shift clock
 ``scan_clk`` (10 ns) runs on the ``clk_core`` port. ``scan_in[15:0]`` and ``scan_out[15:0]`` are the
 heads and tails of sixteen chains that are stitched after placement.

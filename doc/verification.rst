@@ -51,7 +51,16 @@ line is predicted as soon as its last byte has arrived. A response updates the w
 its connection, releases signals whose PSN the head has passed (lowest PSN first, further signals
 of the same connection and PSN discarded with ``DUPLICATE``), discards a resend behind the head with
 ``RESEND``, and turns a stale generation, an error response or a PSN outside the window into its
-event.
+event. A split put is stale or faulted as a whole, so an error response on either piece gives one
+``AXI`` event, and a stale put gives one ``STALE`` event at its later response.
+
+When the scoreboard finds a fault, every fragment of the connection whose AW has not been
+presented is left open, and so is a fragment whose first beat is taken up to two cycles after the
+faulting response. The model predicts an open fragment as written. The next AW settles it, as
+written when the AW is its own and as dropped otherwise, and so does its ``DROPPED`` or
+``SIGNAL_DISCARD`` event. A written put-with-signal then needs one ``SIGNAL_DISCARD``, and a
+dropped fragment one ``DROPPED``. A fragment taken later than that is dropped, and a fragment
+still open at the end of a run fails it.
 
 Some outcomes depend on how far a request has travelled inside the block, which the
 specification leaves open. The model refuses to predict them and fails the run with an
@@ -70,8 +79,9 @@ bench keeps clear of them as follows.
      - no response of the connection is returned within 8 cycles before or 64 cycles after the
        faulting fragment's first beat
    * - fragment against an error response or window fault
-     - every write of the connection has had its AW before the faulting response, and its next
-       fragment enters at least 32 cycles after it
+     - none for the outcome, which the model predicts as described above. Outside the ``faults``
+       run's directed case, an error response is returned only once every write of the connection has had its AW
+       and no signal of the connection was armed in the 32 cycles before it
    * - release against an open or a fault
      - no atomic of the connection is still waiting at the port
    * - overflow queue full or not
@@ -134,10 +144,15 @@ Checks
      - code, connection and PSN of every event; no change while waiting; at the end, the missing
        events equal the sum of ``LOST`` counts, allowing for optional events; no ``OVERFLOW`` event
        missing; every ``HEAD`` event a head of its connection as described above
+   * - ingress ready
+     - in the directed part of the ``latency`` run, ``ing_ready`` in every cycle against the
+       missing slots of every beat taken, as the specification's section on latency and
+       throughput gives them
    * - reset
      - from the fourth cycle of ``rst_core_n`` low until 256 cycles with ``test_mode`` low after
        its release, ``ing_ready`` and ``axi_bready`` low and every valid output low;
-       ``ing_ready`` high within 16 cycles after that
+       ``ing_ready`` high exactly 260 cycles after the release when ``test_mode`` stays low, and
+       within 16 cycles after the sweep otherwise
    * - all outputs
      - no unknown control output after reset, no unknown payload bit in a transfer
    * - end of run
@@ -170,17 +185,20 @@ Runs
        followed at once by a 4 KiB put; a 200-byte put at offset 0 followed by single beats; 4 KiB
        puts at offsets 0, 31, 32, 33, 127 and across 4 KiB; 32 single-beat puts that must enter
        one per cycle; single-beat put-with-signals with the flag inside and outside the payload's
-       page; 40 mixed fragments
+       page; 38 puts with every kind of missing slot and a key and a page load, with
+       ``ing_ready`` checked in each of their 249 cycles; 40 mixed fragments
      - DR-7, DR-8, DR-15
-     - 2,000
+     - 2,350
    * - ``completions``
      - 33 responses of one connection back to back, alone and while eight other connections arm
        signals; a table entry and a full overflow queue on one connection answered back to back;
        the two connections of one head row (10 and 11, 14 and 15) answered alternately in
-       adjacent slots, 12 responses each, each ending with a signal; heads marked while ``evt_ready`` is low, on connections spread over slots 0 to 255, and a
-       marked head while another connection answers 350 responses one per cycle
+       adjacent slots, 12 responses each, each ending with a signal; heads marked while
+       ``evt_ready`` is low, on connections spread over slots 0 to 255; connection 146 as the
+       only marked head below the report pointer; a marked head while another connection
+       answers 350 responses one per cycle
      - DR-11
-     - 2,600
+     - 3,000
    * - ``random`` (seeds 1, 2, 3)
      - 220 mixed fragments over 12 connections (some with PSNs about to wrap), lengths 1 to
        4,096, page and 4 KiB crossings, signals, flag faults, format faults, page reloads;
@@ -196,9 +214,12 @@ Runs
        out of the key, four format faults, seven events with ``evt_ready`` low; a fault behind a
        put-with-signal that waits for ``axi_awready``; SLVERR on a resend behind the head; an
        invalid-key fault on each of connections 20 to 255, followed by a put that must be dropped,
-       either at once or some 200 fragments later; good traffic on another connection throughout
+       either at once or some 200 fragments later; good traffic on another connection throughout.
+       A SLVERR response against a put-with-signal of its connection whose first beat is taken
+       from 4 cycles before to 5 cycles after it, with one lookup and with two, and once held
+       before its decision by a full AW queue
      - DR-3, DR-18
-     - 3,300
+     - 6,150
    * - ``config``
      - key and page loads between lookups, both ways hitting, an open with writes outstanding and
        their responses after it, two opens within a round trip, an open followed at once by a
@@ -222,19 +243,24 @@ Runs
      - 3,400
    * - ``splits``
      - 4 KiB and 200-byte fragments split at 4 KiB, one also across 64 KiB pages, each piece
-       answered first in turn with the other held for 100 cycles; under a key that reaches past
-       2^48, a put that ends exactly at 2^48 (written) and one that crosses it (``KEY`` event);
-       24 random split fragments with backpressure and responses in random order
+       answered first in turn with the other held for 100 cycles; split put-with-signals with
+       SLVERR or DECERR on the first, the second or both pieces, each followed by a put that must
+       be dropped; split puts answered after an open of their connection, with both pieces after
+       it and with either piece before it; under a key that reaches past 2^48, a put that ends
+       exactly at 2^48 (written) and one that crosses it (``KEY`` event); 24 random split
+       fragments with backpressure and responses in random order
      - DR-1
-     - 2,000
+     - 4,000
    * - ``reset``
      - a 16-cycle reset alone with a configuration beat waiting for the end of the sweep; a reset
        in mid-burst with writes, atomics and an event outstanding, asserted in a cycle with both an
        ingress and an AW handshake, with ``axi_wready``, ``atom_ready`` and ``evt_ready`` low; a put
        with a key loaded before that reset as the first access after it; a 16-cycle reset released
-       with ``test_mode`` high for 40 cycles; traffic checked after each
+       with ``test_mode`` high for 40 cycles; a response taken with ``test_mode`` high; an ingress
+       beat and an AW offered together at edge 1, 2, 3 and 4 of a reset; traffic checked after
+       each
      - DR-5, DR-6, DR-13, DR-14
-     - 2,200
+     - 4,950
    * - ``window_reorder``
      - 160 single-beat puts on one connection, one per cycle, each answered 60 cycles after its
        last W beat except PSN 0, answered after 200; the sender waits for the head reports, no
@@ -246,7 +272,15 @@ Runs
      - second review, case 4
      - 1,150
 
-The twelve runs together take under a second of simulation in Verilator. The same runs pass in
+In the fault race of the ``faults`` run, without backpressure, a put-with-signal with one
+lookup is written when its first beat is taken up to 2 cycles after the faulting response's
+handshake and dropped from 3 cycles after it, and one with two lookups is written up to 1 cycle
+after it and dropped from 2 cycles. Held behind a full AW queue, both are dropped although their
+first beats were taken 6 cycles before the response. Each written put gives its
+``SIGNAL_DISCARD``, some at the fault and some at their own responses.
+
+The twelve runs together take under a second of simulation in Verilator (0.57 s in the sign-off
+run ``bench_3``). The same runs pass in
 the four-state simulator (see tools/), where the ``random``, ``faults`` and ``splits`` runs end a
 few dozen cycles earlier or later.
 
@@ -290,6 +324,111 @@ it does not depend on how fast atomics leave. The 33 responses are taken in 33 c
 stall. A run whose figure misses its target fails. The largest latency comes from the single-beat
 page-crossing put-with-signal of DR-8, which needs three lookups and two AW slots.
 
+Reset cases
+-----------
+
+The block has one reset, ``rst_core_n``, so the cases of a reset alone and of several resets
+together are the same case. Every reset in every run is held low for 16 cycles, the minimum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - run and check
+   * - reset alone in mid-traffic
+     - ``reset``: asserted in a cycle with an ingress and an AW handshake, with writes, a
+       part-sent burst, atomics and events outstanding and ``axi_wready``, ``atom_ready`` and
+       ``evt_ready`` low; the ports must be quiet from the fourth cycle, and traffic is checked
+       after the sweep
+   * - access in the first cycle after the reset ends
+     - ``reset``: after the mid-traffic reset, a put under a key loaded before the reset is
+       offered from the first cycle after the release. It waits through the sweep and must
+       give a ``KEY`` event, because the sweep cleared the key
+   * - access in the first cycle after the sweep ends
+     - every reset of every run: a configuration beat waits through the sweep and is taken in the
+       cycle in which ``ing_ready`` rises, which must be 260 cycles after the release
+   * - minimum length
+     - every run: 16 cycles, then the checks above
+   * - random start state
+     - ``make xcheck`` runs the RTL from an unknown state in four-state simulation, and the
+       sign-off gate-level simulation runs every bench run on both netlists from three random
+       starts and from all ones. The bench itself starts from zeros. The ``reset`` run also passes
+       from three random starts in Verilator (``+verilator+rand+reset+2``, seeds 1 to 3), but
+       that run is not in the bench's list
+   * - each cycle of a handshake
+     - ``reset``: an ingress beat and an AW offered together at edge 1, 2, 3 and 4 of a reset.
+       They are taken at edges 1 to 3 and discarded with the reset, and at edge 4 ``ing_ready``
+       is already low. At the mid-traffic reset a W beat, an atomic and an event wait with their
+       readies low
+   * - ``test_mode`` in reset
+     - ``reset``: a release with ``test_mode`` high for 40 cycles holds the sweep, and
+       ``ing_ready`` rises 297 cycles after the release
+
+Mutants
+-------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 more in control logic, and
+each must make some run fail or hang. The draw depends only on the RTL's text, so the runs
+below judged the same mutants before and after the directed cases for them were added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off run
+     - bench
+     - all modules
+     - control logic
+     - survivors
+   * - ``mut_1``
+     - before the cases below
+     - 27 of 30 caught (90%), one proved equivalent, one set aside
+     - 19 of 20 caught (95%), one proved equivalent
+     - 0, 10, 15, 98
+   * - ``mut_2``
+     - with them
+     - 30 of 30 caught (100%), one proved equivalent, one set aside
+     - 19 of 20 caught (95%), one proved equivalent
+     - 98
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - answer
+   * - 0
+     - in ``rxe_scoreboard``, one index bit of ``pick_any`` stuck at 1, so that a wrapped pick
+       of connection 146 names 147, which is not marked
+     - ``completions``: connection 146 is the only marked head below the report pointer and must
+       be reported. Caught in ``mut_2``
+   * - 10
+     - the read enable of the head macro ignores ``test_mode``
+     - ``reset``: a response taken with ``test_mode`` high must repeat the previous ``HEAD``
+       report, which it does only when the macro keeps its last word. Caught in ``mut_2``
+   * - 15
+     - ``error_signal`` never set in ``rxe_scoreboard``, so that a signal armed after the
+       discard of its connection's scoreboard fault is never discarded
+     - ``faults``: the fault race, where every written put-with-signal must give
+       ``SIGNAL_DISCARD``. Caught in ``mut_2``
+   * - 98
+     - the enable of ``u_s7_gate`` in ``rxe_scoreboard`` stuck at 1
+     - equivalent, as argued below. It stays a survivor
+
+The S7 registers (``s7_head``, ``s7_generation``, ``s7_error`` and ``s7_window``) are read only
+through ``hit_s7``, and ``s7_valid`` only feeds the gate's own enable. ``s4_hit_s7`` is loaded
+from ``s6_valid`` on the same edge that loads S7 from S6, so whenever it is set, ``s6_valid`` was
+high on that edge and the gate was open in the design as well. The S4 operation that uses S7
+moves to S5 on the next edge, because the pipeline has no stall, and a later operation loads
+``s4_hit_s7`` again before it uses S7. The extra loads that the mutant makes while ``s6_valid``
+and ``s7_valid`` are both low are therefore never read, and no output can change. The sign-off check did not settle it with a proof
+within its limit.
+
+Each of the three cases was also run against a copy of the RTL with its mutation written in,
+outside the project. Each copy failed its run with the message that names the case, and the
+unchanged RTL passed every run. The new ``ing_ready`` check and the split checks were seen to
+fail in the same way on copies with a planted fault: the late-line hold removed from the
+ingress, a ``STALE`` event for every stale piece, and an ``AXI`` fault only on the later piece.
+
 Readings of the specification
 -----------------------------
 
@@ -318,16 +457,11 @@ Where the specification leaves a behaviour open, the bench takes the following r
 Not covered
 -----------
 
-- A connection fault raised while a fragment of the same connection is inside the translation
-  pipeline. Whether that fragment is written or dropped depends on internal timing, so the
-  model refuses the case.
-- An error response on one piece of a split fragment, and a stale response of a split fragment.
-  The specification does not say whether each piece reports its own event.
-- The exact cycles in which ``ing_ready`` is low for missing slots. The specification does not
-  say how the slots that one put misses combine, so the bench checks rates instead: aligned
-  single beats one per cycle, single-beat put-with-signals at half rate or better, and the
-  ingress rate of the ``workload`` run.
 - Scan shift, which the scan shift check below covers instead.
+- ``ing_ready`` cycle by cycle outside the directed part of the ``latency`` run. Elsewhere the
+  missing slots overlap the other holds, and the bench checks rates instead.
+- The race of a fault against a fragment held before its decision by a full W path. The
+  ``faults`` run holds the fragment behind a full AW queue only.
 
 Listed misses
 -------------

@@ -162,6 +162,7 @@ module chandalar_rxe_tb;
   bit  b_hold_conn [256];
   bit  b_hold_fragment [bit [31:0]];
   logic [1:0] b_error_fragment [bit [31:0]];
+  logic [1:0] b_error_piece [bit [32:0]];
   int  b_delay_fragment [bit [31:0]];
 
   initial
@@ -174,6 +175,7 @@ module chandalar_rxe_tb;
   bit  reset_acted = 0;
   bit  sweep_running = 0;
   int  sweep_elapsed = 0;
+  bit  sweep_held = 0;
   bit  quiet_required = 0;
   int  after_sweep = -1;
   bit  checking = 0;
@@ -182,6 +184,7 @@ module chandalar_rxe_tb;
   // ingress side
 
   bit    ing_presenting = 0;
+  bit    ing_hold = 0;
   bit    ing_taken = 0;
   int    beats_accepted = 0;
   int    first_beat_cycle [bit [31:0]];
@@ -189,6 +192,12 @@ module chandalar_rxe_tb;
   int    stall_cycles = 0;
   int    window_wait = 0;
   int    window_wait_cycles = 0;
+
+  // cycles of ing_ready low owed by the beats taken, checked while ready_check is set
+  bit    ready_check = 0;
+  int    ready_owed = 0;
+  bit    ready_gap_at_last = 0;
+  int    ready_checked = 0;
 
   // write side
 
@@ -268,6 +277,7 @@ module chandalar_rxe_tb;
         reset_acted = 1;
       quiet_required = rst_low_count >= 4;
       sweep_running = reset_acted;
+      sweep_held = 0;
       sweep_elapsed = 0;
       after_sweep = -1;
       checking = 0;
@@ -280,6 +290,8 @@ module chandalar_rxe_tb;
         quiet_required = 1;
         if (test_mode === 1'b0)
           sweep_elapsed++;
+        else
+          sweep_held = 1;
         if (sweep_elapsed >= 256) begin
           sweep_running = 0;
           after_sweep = 0;
@@ -299,7 +311,10 @@ module chandalar_rxe_tb;
 
     if (after_sweep >= 0 && !quiet_required) begin
       if (ing_ready === 1'b1) begin
-        $display("ing_ready rose %0d cycles after rst_core_n was released", cycle - reset_release_cycle);
+        $display("ing_ready rose %0d cycles after rst_core_n was released%s", cycle - reset_release_cycle,
+                 ing_valid ? ", with a beat waiting" : "");
+        if (!sweep_held && cycle - reset_release_cycle != 260)
+          fail($sformatf("ing_ready rose %0d cycles after rst_core_n was released, not 260", cycle - reset_release_cycle));
         after_sweep = -1;
       end else if (++after_sweep > 16) begin
         fail("ing_ready still low 16 cycles after the sweep");
@@ -361,6 +376,15 @@ module chandalar_rxe_tb;
       accept_b();
 
     // ingress
+    if (ready_check) begin
+      if (ing_ready !== (ready_owed == 0))
+        fail($sformatf("ing_ready %b with %0d missing slots owed", ing_ready, ready_owed));
+      ready_checked++;
+    end
+    if (ready_owed > 0)
+      ready_owed--;
+    if (ing_valid && ing_ready === 1'b1)
+      ready_owed = slots_missing(ing_data, ing_first, ing_last);
     if (ing_valid && !ing_ready)
       stall_cycles++;
     if (ing_valid && ing_ready === 1'b1) begin
@@ -413,12 +437,53 @@ module chandalar_rxe_tb;
     end
   endfunction
 
+  // cycles of ing_ready low after a taken beat
+  function automatic int slots_missing(logic [1023:0] data, logic first, logic last);
+    logic [7:0]  opcode;
+    logic [47:0] addr;
+    int          length;
+    bit          put;
+    bit          split;
+    bit          cross_page;
+    bit          flag_lookup;
+    bit          late_line;
+    if (!first)
+      return last && ready_gap_at_last ? 1 : 0;
+    opcode = data[7:0];
+    addr = data[95:48];
+    length = int'(data[108:96]);
+    if (opcode == OP_CFG_KEY)
+      return 1;
+    put = (opcode == OP_PUT || opcode == OP_PUT_SIGNAL) && length >= 1 && length <= 4096;
+    if (!put) begin
+      ready_gap_at_last = 0;
+      return 0;
+    end
+    split = int'(addr[11:0]) + length > 4096;
+    cross_page = split && addr[15:12] == 4'hf;
+    flag_lookup = opcode == OP_PUT_SIGNAL && data[175:144] != addr[47:16];
+    late_line = ((length + 31) % 128) + ((int'(addr[6:0]) + 96) % 128) >= 128;
+    ready_gap_at_last = late_line;
+    if (last)
+      return cross_page && flag_lookup ? 2 : (split || flag_lookup || late_line ? 1 : 0);
+    return cross_page && flag_lookup ? 1 : 0;
+  endfunction
+
   function automatic void accept_aw();
     aw_expect_t expected;
     burst_t burst;
     bit [31:0] key;
     if ($isunknown({axi_awid, axi_awaddr, axi_awlen, axi_awsize, axi_awburst, axi_awcache, axi_awprot}))
       fail("AW with unknown bits");
+    if (model.aw_queue.size() == 0) begin
+      fail($sformatf("unexpected AW id %0d addr %h len %0d", axi_awid, axi_awaddr, axi_awlen));
+      return;
+    end
+    // a fragment left open by a fault is written when its AW comes next, and dropped otherwise
+    while (model.aw_queue.size() > 0 && model.fragments[model.aw_queue[0].fragment].undecided) begin
+      expected = model.aw_queue[0];
+      model.resolve(expected.fragment, axi_awaddr === expected.addr && axi_awlen === expected.len, cycle);
+    end
     if (model.aw_queue.size() == 0) begin
       fail($sformatf("unexpected AW id %0d addr %h len %0d", axi_awid, axi_awaddr, axi_awlen));
       return;
@@ -438,6 +503,8 @@ module chandalar_rxe_tb;
     burst.generation = model.fragments[expected.fragment].generation;
     key = {burst.conn[7:0], burst.psn[23:0]};
     burst.resp = b_error_fragment.exists(key) ? b_error_fragment[key] : 2'b00;
+    if (b_error_piece.exists({expected.piece[0], key}))
+      burst.resp = b_error_piece[{expected.piece[0], key}];
     burst.held = b_hold_fragment.exists(key);
     burst.aw_done = 1;
     burst.w_done = w_last_seen.exists(aw_count);
@@ -504,7 +571,10 @@ module chandalar_rxe_tb;
     burst_t burst;
     burst = bursts[b_burst];
     b_cycle[{burst.conn[7:0], burst.psn[23:0]}] = cycle;
-    model.b_response(burst.tag, burst.resp, cycle);
+    if (test_mode === 1'b1)
+      model.response_lost(burst.tag);
+    else
+      model.b_response(burst.tag, burst.resp, cycle);
     foreach (outstanding[i])
       if (outstanding[i] == b_burst) begin
         outstanding.delete(i);
@@ -523,7 +593,7 @@ module chandalar_rxe_tb;
       ing_taken = 0;
       ing_presenting = 0;
     end
-    if (!ing_presenting && stim.queue.size() > 0 && offer_allowed(stim.queue[0]) && !stim.chance(ing_gap_percent))
+    if (!ing_presenting && !ing_hold && stim.queue.size() > 0 && offer_allowed(stim.queue[0]) && !stim.chance(ing_gap_percent))
       ing_presenting = 1;
     ing_valid = ing_presenting;
     if (ing_presenting) begin
@@ -707,6 +777,8 @@ module chandalar_rxe_tb;
     end
     if (model.guard_errors != 0)
       fail("the stimulus raced the block");
+    if (model.undecided_count() != 0)
+      fail($sformatf("%0d fragments neither written nor dropped", model.undecided_count()));
     $display("run %s: %0d cycles, %0d beats in, %0d W beats, %0d atomics, %0d events (%0d lost, %0d HEAD), %0d cycles held by the window",
              test_name, cycle, beats_accepted, w_beats_seen, atomics_total, events_total, model.lost_total,
              model.head_events, window_wait_cycles);
@@ -852,6 +924,28 @@ module chandalar_rxe_tb;
              rate_in_page, rate_other_page);
     if (rate_in_page < 0.5 || rate_other_page < 0.5)
       fail("single-beat put-with-signals entered below half rate");
+    wait_quiet();
+
+    // ing_ready cycle by cycle for every kind of missing slot
+    ready_check = 1;
+    for (int offset = 0; offset < 128; offset += 13) begin
+      void'(stim.put(28, page_addr(15, 16'h0400 + offset), 1 + (offset * 7) % 96));
+      void'(stim.put(28, page_addr(15, 16'h0800 + offset), 96 + offset));
+      void'(stim.put(29, page_addr(15, 16'h1000 + offset), 300 + 29 * offset));
+    end
+    void'(stim.put(28, page_addr(15, 16'h1fc0), 96));
+    void'(stim.put(29, page_addr(16, 16'hffc0), 96, 1, 0, page_addr(18, 64)));
+    void'(stim.put(30, page_addr(15, 16'h3000 + 32), 96, 1, 0, page_addr(17, 32)));
+    void'(stim.put(28, page_addr(15, 16'h2f00), 1000));
+    void'(stim.put(29, page_addr(17, 16'hfe00), 1500, 1, 0, page_addr(19, 64)));
+    void'(stim.put(30, page_addr(17, 16'h4000 + 32), 96, 1));
+    stim.send_key(5, REGION, 64'h1000, 1, 1, 1);
+    stim.send_page(1, page_addr(47), phys_page(47), 1);
+    void'(stim.put(29, page_addr(18, 16'hfff0), 32));
+    void'(stim.put(30, page_addr(18, 16'h5000 + 32), 96, 1, 0, page_addr(19, 96)));
+    wait_ingress();
+    ready_check = 0;
+    $display("ing_ready checked in %0d cycles", ready_checked);
     wait_quiet();
 
     // a random mix, back to back
@@ -1033,6 +1127,26 @@ module chandalar_rxe_tb;
       fail("marked heads of connections 0 and 2 not reported");
     wait_quiet();
 
+    // the pointer is first taken above 146, which is then the lowest marked head
+    for (int pass = 0; pass < 2; pass++) begin
+      evt_ready_percent = 0;
+      for (int conn = 200; conn < 208; conn++)
+        void'(stim.put(conn, page_addr(11, 16'h1000 * pass + 32 + 128 * (conn - 200)), 96));
+      if (pass == 1)
+        void'(stim.put(146, page_addr(11, 16'h4000 + 32), 96));
+      wait_ingress();
+      while (responses_due() > 0)
+        @(negedge clk_core);
+      wait_cycles(20);
+      evt_ready_percent = 100;
+      start = cycle;
+      while (model.heads_unreported() > 0 && cycle - start < 400)
+        @(negedge clk_core);
+      if (model.heads_unreported() > 0)
+        fail($sformatf("%0d marked heads not reported in pass %0d over connection 146", model.heads_unreported(), pass));
+      wait_quiet();
+    end
+
     // a marked head while responses of another connection arrive in every cycle
     psn = stim.next_psn[255];
     for (int k = 0; k < 500; k++) begin
@@ -1171,10 +1285,63 @@ module chandalar_rxe_tb;
       void'(stim.put(1, page_addr(40 + i % 4, stim.random_range(0, 60000)), stim.random_range(1, 2048), stim.chance(40) && stim.signal_fits(1)));
   endtask
 
+  // An error response on one fragment while the next fragment of the connection is on its
+  // way to the decision. A negative delay offers the fragment first. With stall set, the AW
+  // queue is held full, so the fragment waits before its decision.
+  int race_written = 0;
+  int race_dropped = 0;
+
+  task automatic fault_race_case(int conn, int delay, bit late, bit stall);
+    logic [23:0] psn;
+    int offset;
+    string how;
+    stim.send_open(conn, 24'(4000 + 50 * race_written + 50 * race_dropped));
+    wait_ingress();
+    wait_open_applied();
+    psn = stim.next_psn[conn];
+    b_error_fragment[{8'(conn), psn}] = 2'b10;
+    b_delay_fragment[{8'(conn), psn}] = 0;
+    hold_fragment(conn, psn);
+    void'(stim.put(conn, page_addr(34, 0), 64));
+    wait_quiet();
+    wait_cycles(40);
+    if (stall) begin
+      awready_percent = 0;
+      for (int k = 0; k < 3; k++)
+        void'(stim.put(1, page_addr(41, 128 * k + 32), 96));
+      wait_ingress();
+      wait_cycles(10);
+    end
+    if (delay >= 0) begin
+      release_fragment(conn, psn);
+      wait_cycles(delay);
+    end
+    void'(stim.put(conn, page_addr(34, 16'h1000 + 128 * (delay + 8)), 64, 1, 0, late ? page_addr(35, 8 * (delay + 8)) : '0));
+    if (delay < 0) begin
+      wait_cycles(-delay);
+      release_fragment(conn, psn);
+    end
+    wait_response(conn, psn);
+    wait_cycles(20);
+    awready_percent = 100;
+    wait_quiet();
+    offset = fragment_start(conn, psn + 24'd1) - b_cycle[{8'(conn), psn}];
+    how = {late ? "late" : "early", stall ? " and stalled" : ""};
+    if (event_at(EV_DROPPED, conn, psn + 24'd1) >= 0) begin
+      race_dropped++;
+      $display("fault race: fragment %0d cycles after the response, %s decision, dropped", offset, how);
+    end else begin
+      race_written++;
+      $display("fault race: fragment %0d cycles after the response, %s decision, written", offset, how);
+      if (event_at(EV_SIGNAL_DISCARD, conn, psn + 24'd1) < 0)
+        fail($sformatf("written fragment of conn %0d psn %0d kept its signal", conn, psn + 1));
+    end
+  endtask
+
   task automatic test_faults();
     logic [63:0] operand;
     logic [23:0] psn;
-    watchdog_cycles = 15000;
+    watchdog_cycles = 25000;
     b_latency_min = 10;
     b_latency_max = 30;
     apply_reset(16);
@@ -1253,6 +1420,18 @@ module chandalar_rxe_tb;
     wait_cycles(40);
     void'(stim.put(5, page_addr(25, 4096), 64));
     wait_quiet();
+
+    // a fragment on its way through translation as its connection faults
+    model.race_faults = 1;
+    for (int delay = -4; delay <= 5; delay++) begin
+      fault_race_case(19, delay, 0, 0);
+      fault_race_case(19, delay, 1, 0);
+    end
+    fault_race_case(19, -6, 0, 1);
+    fault_race_case(19, -6, 1, 1);
+    model.race_faults = 0;
+    if (race_written == 0 || race_dropped == 0)
+      fail($sformatf("the fault race gave %0d written and %0d dropped fragments", race_written, race_dropped));
 
     // flag faults leave the write alone
     void'(stim.put(7, page_addr(30, 65536 - 64), 200, 1, 0, page_addr(55, 16'h0010)));
@@ -1687,6 +1866,69 @@ module chandalar_rxe_tb;
     wait_atomic(operand);
   endtask
 
+  // error responses on the pieces of a split put-with-signal: one AXI event and one
+  // SIGNAL_DISCARD, the head stays, and the next put is dropped
+  task automatic split_fault_case(int conn, logic [47:0] addr, int length, logic [1:0] resp_first,
+                                  logic [1:0] resp_second, int first_piece);
+    logic [63:0] operand;
+    logic [23:0] psn;
+    logic [23:0] head;
+    int count;
+    stim.send_open(conn, 24'(2000 + 100 * conn));
+    wait_ingress();
+    wait_open_applied();
+    psn = stim.next_psn[conn];
+    head = psn;
+    hold_fragment(conn, psn);
+    b_error_piece[{1'(first_piece), 8'(conn), psn}] = resp_first;
+    b_error_piece[{1'(1 - first_piece), 8'(conn), psn}] = resp_second;
+    count = event_count[EV_AXI];
+    operand = stim.put(conn, addr, length, 1);
+    wait_quiet();
+    wait_cycles(40);
+    release_fragment(conn, psn, first_piece);
+    wait_cycles(100);
+    release_fragment(conn, psn);
+    wait_quiet();
+    void'(stim.put(conn, page_addr(7, 16'h0100), 64));
+    wait_quiet();
+    if (atom_cycle.exists(operand))
+      fail($sformatf("signal of conn %0d psn %0d left after an error response on a piece", conn, psn));
+    if (event_count[EV_AXI] != count + 1)
+      fail($sformatf("split put of conn %0d psn %0d gave %0d AXI events", conn, psn, event_count[EV_AXI] - count));
+    if (event_at(EV_SIGNAL_DISCARD, conn, psn) < 0 || event_at(EV_DROPPED, conn, psn + 24'd1) < 0)
+      fail($sformatf("split put of conn %0d psn %0d: no SIGNAL_DISCARD, or the next put was not dropped", conn, psn));
+    if (model.head[conn] != head)
+      fail($sformatf("conn %0d head moved to %0d after an error response", conn, model.head[conn]));
+  endtask
+
+  // a split put answered across an open reports one STALE event, at its last response
+  task automatic split_stale_case(int conn, logic [47:0] addr, int length, int before_open);
+    logic [23:0] psn;
+    int count;
+    stim.send_open(conn, 24'(3000 + 100 * conn));
+    wait_ingress();
+    wait_open_applied();
+    psn = stim.next_psn[conn];
+    hold_fragment(conn, psn);
+    count = event_count[EV_STALE];
+    void'(stim.put(conn, addr, length));
+    wait_quiet();
+    if (before_open >= 0) begin
+      release_fragment(conn, psn, before_open);
+      wait_quiet();
+    end
+    stim.send_open(conn, 24'(3500 + 100 * conn));
+    wait_ingress();
+    wait_open_applied();
+    release_fragment(conn, psn, before_open == 0 ? 1 : 0);
+    wait_cycles(100);
+    release_fragment(conn, psn);
+    wait_quiet();
+    if (event_count[EV_STALE] != count + 1)
+      fail($sformatf("split put of conn %0d psn %0d gave %0d STALE events", conn, psn, event_count[EV_STALE] - count));
+  endtask
+
   task automatic test_splits();
     watchdog_cycles = 12000;
     b_latency_min = 5;
@@ -1698,6 +1940,16 @@ module chandalar_rxe_tb;
     split_case(31, page_addr(4, 16'hff80), 4096, 0);
     split_case(30, page_addr(6, 16'h0fc0), 200, 0);
     split_case(31, page_addr(6, 16'h2fc0), 200, 1);
+
+    // error and stale responses on single pieces
+    split_fault_case(26, page_addr(9, 16'h1f80), 4096, 2'b10, 2'b00, 0);
+    split_fault_case(26, page_addr(9, 16'h3f80), 4096, 2'b11, 2'b00, 1);
+    split_fault_case(26, page_addr(9, 16'h5fc0), 200, 2'b00, 2'b10, 0);
+    split_fault_case(26, page_addr(9, 16'h7fc0), 200, 2'b00, 2'b11, 1);
+    split_fault_case(26, page_addr(10, 16'hff80), 4096, 2'b10, 2'b11, 1);
+    split_stale_case(25, page_addr(11, 16'h1f80), 4096, -1);
+    split_stale_case(25, page_addr(11, 16'h3fc0), 200, 0);
+    split_stale_case(25, page_addr(11, 16'h5fc0), 200, 1);
 
     // the end of the remote address space, under a key that reaches past 2^48: a put that ends
     // exactly at 2^48 is written, and one that crosses it is out of bounds (KEY), where a wrapped
@@ -1764,6 +2016,81 @@ module chandalar_rxe_tb;
     end
   end
 
+  // An ingress beat and an AW offered together at the given edge of a reset assertion,
+  // counting the first edge that samples rst_core_n low as 1
+  task automatic reset_handshake_case(int edge_number);
+    int start;
+    string ingress;
+    string aw;
+    awready_percent = 0;
+    reset_traffic(4);
+    start = cycle;
+    while (axi_awvalid !== 1'b1 && cycle - start < 300)
+      @(negedge clk_core);
+    ing_hold = 1;
+    while (ing_presenting)
+      @(negedge clk_core);
+    if (axi_awvalid !== 1'b1 || ing_ready !== 1'b1 || stim.queue.size() == 0)
+      fail("no AW waiting and no beat to offer at the reset");
+    rst_core_n = 0;
+    repeat (edge_number - 1)
+      @(negedge clk_core);
+    #(period_ns / 8.0);
+    awready_percent = 100;
+    axi_awready = 1;
+    ing_presenting = 1;
+    ing_valid = 1;
+    ing_data = stim.queue[0].data;
+    ing_first = stim.queue[0].first;
+    ing_last = stim.queue[0].last;
+    @(posedge clk_core);
+    ingress = ing_ready === 1'b1 ? "taken" : "refused";
+    aw = axi_awvalid === 1'b1 ? "taken" : "not offered";
+    $display("reset edge %0d: ingress beat %s, AW %s", edge_number, ingress, aw);
+    @(negedge clk_core);
+    stim.flush();
+    ing_presenting = 0;
+    ing_valid = 0;
+    ing_hold = 0;
+    wait_cycles(16 - edge_number);
+    rst_core_n = 1;
+    configure(8);
+    reset_traffic(8);
+    wait_quiet();
+  endtask
+
+  // With test_mode high the macros keep their last read words, so a response taken then
+  // repeats the update and head report of the response read before it, and is itself lost.
+  task automatic test_mode_response();
+    logic [23:0] psn;
+    logic [23:0] head;
+    int release_cycle;
+    void'(stim.put(3, page_addr(2, 32), 96));
+    psn = stim.next_psn[5];
+    hold_fragment(5, psn);
+    void'(stim.put(5, page_addr(2, 16'h1000 + 32), 96));
+    wait_quiet();
+    head = model.head[3];
+    if (event_at(EV_HEAD, 3, head) < 0)
+      fail("no direct HEAD report ahead of the test_mode response");
+    wait_cycles(20);
+    test_mode = 1;
+    wait_cycles(2);
+    release_cycle = cycle;
+    release_fragment(5, psn);
+    wait_response(5, psn);
+    wait_cycles(12);
+    test_mode = 0;
+    wait_cycles(20);
+    if (event_at(EV_HEAD, 3, head) <= release_cycle)
+      fail($sformatf("a response taken with test_mode high did not repeat HEAD %0d of conn 3", head));
+    if (model.head_events == 0 || event_at(EV_HEAD, 5, psn + 24'd1) >= 0)
+      fail("a response taken with test_mode high was applied");
+    stim.send_open(5, 24'd7000);
+    wait_ingress();
+    wait_open_applied();
+  endtask
+
   task automatic test_reset();
     int start;
     watchdog_cycles = 15000;
@@ -1825,6 +2152,13 @@ module chandalar_rxe_tb;
     configure(8);
     reset_traffic(9);
     wait_quiet();
+
+    test_mode_response();
+    reset_traffic(8);
+    wait_quiet();
+
+    for (int edge_number = 1; edge_number <= 4; edge_number++)
+      reset_handshake_case(edge_number);
   endtask
 
   // out-of-order responses on one connection, kept inside the window by the head reports

@@ -37,6 +37,15 @@ package rxe_ref_pkg;
   localparam int HEAD_GRACE_EVENTS = 6;
   localparam int HEAD_GRACE_CYCLES = 500;
 
+  // outcome of a fragment caught by a fault of its connection in flight
+  localparam int OUTCOME_NONE    = 0;
+  localparam int OUTCOME_WRITTEN = 1;
+  localparam int OUTCOME_DROPPED = 2;
+
+  // A fragment whose first beat is taken up to this many cycles after the
+  // handshake of a faulting response can still be written.
+  localparam int FAULT_REACH_CYCLES = 2;
+
   typedef enum int {
     SIG_HELD,
     SIG_RELEASED,
@@ -75,7 +84,13 @@ package rxe_ref_pkg;
     int pieces;
     int issued;
     int done;
+    int answered;
     int signal;
+    int first_cycle;
+    bit with_signal;
+    bit undecided;
+    bit after_fault;
+    int outcome;
   } fragment_t;
 
   typedef struct {
@@ -179,6 +194,7 @@ package rxe_ref_pkg;
     int            lost_total;
     int            guard_errors;
     int            signals_armed;
+    bit            race_faults;
 
     // fragment on the stream
     bit          rx_active;
@@ -195,6 +211,7 @@ package rxe_ref_pkg;
 
     function new();
       window_bits = 64;
+      race_faults = 0;
       reset();
     endfunction
 
@@ -317,10 +334,58 @@ package rxe_ref_pkg;
       end
       if (scoreboard) begin
         foreach (fragments[f]) begin
-          if (fragments[f].conn == conn && fragments[f].issued < fragments[f].pieces)
-            guard($sformatf("scoreboard fault on connection %0d before the AW of psn %0d", conn, fragments[f].psn));
+          if (fragments[f].conn == conn && fragments[f].issued == 0 && fragments[f].outcome == OUTCOME_NONE &&
+              fragments[f].generation == generation[conn]) begin
+            fragments[f].undecided = 1;
+            fragments[f].after_fault = 0;
+          end
         end
       end
+    endfunction
+
+    // The fragment is written or dropped. A written put-with-signal gives one
+    // SIGNAL_DISCARD, which for a fragment ahead of the fault is already
+    // expected from the fault itself.
+    function void resolve(int f, bit written, int cycle);
+      int conn;
+      conn = fragments[f].conn;
+      fragments[f].undecided = 0;
+      fragments[f].outcome = written ? OUTCOME_WRITTEN : OUTCOME_DROPPED;
+      if (written) begin
+        if (fragments[f].with_signal && fragments[f].after_fault)
+          expect_event(EV_SIGNAL_DISCARD, conn, fragments[f].psn, 0, cycle);
+        return;
+      end
+      begin
+        aw_expect_t aw_keep [$];
+        w_expect_t  w_keep [$];
+        foreach (aw_queue[i])
+          if (aw_queue[i].fragment != f)
+            aw_keep.push_back(aw_queue[i]);
+        aw_queue = aw_keep;
+        foreach (w_queue[i])
+          if (w_queue[i].fragment != f)
+            w_keep.push_back(w_queue[i]);
+        w_queue = w_keep;
+      end
+      if (fragments[f].with_signal && !fragments[f].after_fault) begin
+        foreach (events[i])
+          if (!events[i].matched && events[i].code == EV_SIGNAL_DISCARD && events[i].conn == conn &&
+              events[i].psn == fragments[f].psn) begin
+            events.delete(i);
+            break;
+          end
+      end
+      expect_event(EV_DROPPED, conn, fragments[f].psn, 0, cycle);
+    endfunction
+
+    function int undecided_count();
+      int count;
+      count = 0;
+      foreach (fragments[f])
+        if (fragments[f].undecided)
+          count++;
+      return count;
     endfunction
 
     // signal bookkeeping
@@ -506,6 +571,7 @@ package rxe_ref_pkg;
       logic [63:0] boundary;
       logic [35:0] phys;
       bit          has_signal;
+      bit          reach;
       fragment_t   fragment;
 
       header = decode_header(data);
@@ -529,9 +595,8 @@ package rxe_ref_pkg;
       end
 
       // connection in the error state
-      if (error[conn]) begin
-        if (error_scoreboard[conn] && cycle - error_cycle[conn] < RACE_CYCLES)
-          guard($sformatf("fragment of connection %0d too close to its scoreboard fault", conn));
+      reach = error[conn] && error_scoreboard[conn] && cycle - error_cycle[conn] <= FAULT_REACH_CYCLES;
+      if (error[conn] && !reach) begin
         expect_event(EV_DROPPED, conn, header.psn, 0, cycle);
         return;
       end
@@ -542,10 +607,14 @@ package rxe_ref_pkg;
       if (!key_valid[header.key] || !key_write[header.key] ||
           (header.opcode == OP_PUT_SIGNAL && !key_signal[header.key]) ||
           !key_allows(header.key, addr, int'(header.length))) begin
+        if (reach)
+          guard($sformatf("translation fault of connection %0d just after its scoreboard fault", conn));
         translation_fault(EV_KEY, conn, header.psn, cycle);
         return;
       end
       if (!page_lookup(addr, phys) || !page_lookup(final_byte, phys)) begin
+        if (reach)
+          guard($sformatf("translation fault of connection %0d just after its scoreboard fault", conn));
         translation_fault(EV_PAGE, conn, header.psn, cycle);
         return;
       end
@@ -556,7 +625,11 @@ package rxe_ref_pkg;
         logic [63:0] flag;
         flag = {16'h0000, header.flag};
         if (!key_allows(header.key, flag, 8) || !page_lookup(flag, phys)) begin
+          if (reach)
+            guard($sformatf("flag fault of connection %0d just after its scoreboard fault", conn));
           expect_event(EV_FLAG, conn, header.psn, 0, cycle);
+        end else if (reach) begin
+          has_signal = 1;
         end else begin
           bit table_definite;
           bit queue_definite;
@@ -597,7 +670,13 @@ package rxe_ref_pkg;
       fragment.generation = generation[conn];
       fragment.issued = 0;
       fragment.done = 0;
-      fragment.signal = has_signal ? signals.size() - 1 : -1;
+      fragment.answered = 0;
+      fragment.signal = has_signal && !reach ? signals.size() - 1 : -1;
+      fragment.first_cycle = cycle;
+      fragment.with_signal = has_signal;
+      fragment.undecided = reach;
+      fragment.after_fault = reach;
+      fragment.outcome = OUTCOME_NONE;
       boundary = {addr[63:12] + 52'd1, 12'h000};
       rx_final_line = final_byte >> 7;
       if (final_byte >= boundary) begin
@@ -724,12 +803,12 @@ package rxe_ref_pkg;
         return 0;
       if (fragment.generation != applied_generation(conn) || error[conn])
         return 1;
-      if (cycle - last_arm_cycle[conn] < RACE_CYCLES)
+      if (cycle - last_arm_cycle[conn] < RACE_CYCLES && !(race_faults && resp[1]))
         return 0;
       if (fragment.signal >= 0 && signals[fragment.signal].duplicate_of >= 0 &&
           signals[signals[fragment.signal].duplicate_of].state == SIG_RELEASED)
         return 0;
-      if (resp[1]) begin
+      if (resp[1] && !race_faults) begin
         foreach (fragments[f])
           if (fragments[f].conn == conn && fragments[f].issued < fragments[f].pieces)
             return 0;
@@ -751,21 +830,22 @@ package rxe_ref_pkg;
       f = tag_fragment[tag];
       tag_busy[tag] = 0;
       conn = fragments[f].conn;
+      fragments[f].answered++;
       if (cycle - fault_cycle[conn] <= 2 * RACE_CYCLES)
         guard($sformatf("response on connection %0d too close to its translation fault", conn));
       last_b_cycle[conn] = cycle;
 
       if (open_conn == conn && fragments[f].generation == generation[conn] - 1)
         guard($sformatf("response on connection %0d between an open and its application", conn));
+      // a stale fragment reports once, at the response that completes it
       if (fragments[f].generation != applied_generation(conn)) begin
-        expect_event(EV_STALE, conn, fragments[f].psn, 0, cycle);
+        if (fragments[f].answered == fragments[f].pieces)
+          expect_event(EV_STALE, conn, fragments[f].psn, 0, cycle);
         return;
       end
       if (error[conn])
         return;
       if (resp[1]) begin
-        if (fragments[f].pieces > 1)
-          guard("error response on a fragment of two pieces");
         expect_event(EV_AXI, conn, fragments[f].psn, 0, cycle);
         connection_error(conn, 1, cycle);
         return;
@@ -793,6 +873,13 @@ package rxe_ref_pkg;
         expect_event(EV_WINDOW, conn, fragments[f].psn, 0, cycle);
         connection_error(conn, 1, cycle);
       end
+    endfunction
+
+    // a response taken while test_mode is high frees its tag and is otherwise lost
+    function void response_lost(int tag);
+      if (!tag_busy[tag])
+        $error("bench: response for idle tag %0d", tag);
+      tag_busy[tag] = 0;
     endfunction
 
     // atomic and event side
@@ -881,6 +968,15 @@ package rxe_ref_pkg;
       if (code == EV_LOST) begin
         lost_total += psn;
         return 1;
+      end
+      // a fragment left open by a fault is settled by its DROPPED or SIGNAL_DISCARD event
+      if (code == EV_DROPPED || code == EV_SIGNAL_DISCARD) begin
+        foreach (fragments[f])
+          if (fragments[f].undecided && fragments[f].conn == conn && fragments[f].psn == psn &&
+              (code == EV_DROPPED || fragments[f].with_signal)) begin
+            resolve(f, code == EV_SIGNAL_DISCARD, cycle);
+            break;
+          end
       end
       foreach (events[i]) begin
         if (!events[i].matched && events[i].code == code && events[i].conn == conn && events[i].psn == psn) begin

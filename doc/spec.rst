@@ -964,7 +964,7 @@ counterexample. Each counterexample is a bench case.
    * - error record cleared at the open's application (cleared as the open passes instead)
      - an error response from before an open is applied ahead of it, and the first put after the
        open is dropped on a healthy connection
-     - not yet in the bench
+     - ``config``
    * - lowest passed PSN released first (the table entry first instead)
      - PSN 2 holds the table entry and PSN 1, sent after it, waits in the overflow queue; both
        are passed, and the atomics leave as 2, 1
@@ -973,19 +973,18 @@ counterexample. Each counterexample is a bench case.
      - a signal and its resend are both passed, and both atomics leave
      - ``signals``
    * - bypass two updates deep (one instead)
-     - a stale response two slots behind an open reads the head row on the edge of the open's
-       write and is taken into the new window
-     - not yet in the bench
+     - a response two slots behind another of its connection reads the head row on the edge of
+       that one's write and works on the head word from before it
+     - ``completions``
    * - head row written by mask
      - the responses of the two connections of one head row in adjacent slots, and the second
        write restores the first connection's old head
-     - ``completions`` (a mask that writes the whole row fails every run, so this case was not
-       seen to fail alone)
+     - ``completions``
    * - pending row merged up to the use (taken as read instead)
      - a resend behind the head decides its discard on a signal that was released after its read
-     - not yet in the bench
+     - ``signals``
    * - pending PSN merged, valid bit at the use (PSN as read instead)
      - a signal armed between a response's read and its update is marked due from an old PSN
        and released before its data
-     - not yet in the bench
+     - ``signals``
 

@@ -74,7 +74,8 @@ bench keeps clear of them as follows.
      - rule kept by the stimulus
    * - response against a connection open
      - a response from the previous generation is not returned between the open's handshake and
-       the first cycle with ``ing_ready`` high after it, which marks the open as applied
+       the first cycle with ``ing_ready`` high after it, which marks the open as applied, except
+       for the error responses of the ``config`` run described below
    * - response against a translation fault
      - no response of the connection is returned within 8 cycles before or 64 cycles after the
        faulting fragment's first beat
@@ -90,6 +91,9 @@ bench keeps clear of them as follows.
    * - release against the arm of a resend
      - no response of a connection that could move its head is returned within 32 cycles after a
        signal is armed on it
+   * - resend against the release of its first copy
+     - the response of a resend is not returned while the signal that it duplicates is released
+       and not yet at the atomic port, except in the ``signals`` run described below
 
 Head reports
 ------------
@@ -193,12 +197,13 @@ Runs
      - 33 responses of one connection back to back, alone and while eight other connections arm
        signals; a table entry and a full overflow queue on one connection answered back to back;
        the two connections of one head row (10 and 11, 14 and 15) answered alternately in
-       adjacent slots, 12 responses each, each ending with a signal; heads marked while
-       ``evt_ready`` is low, on connections spread over slots 0 to 255; connection 146 as the
-       only marked head below the report pointer; a marked head while another connection
-       answers 350 responses one per cycle
+       adjacent slots, 12 responses each, each ending with a signal, then one more signal on each
+       answered alone; two responses of one connection one to six slots apart, each pair ending
+       with a signal; heads marked while ``evt_ready`` is low, on connections spread over slots 0
+       to 255; connection 146 as the only marked head below the report pointer; a marked head
+       while another connection answers 350 responses one per cycle
      - DR-11
-     - 3,000
+     - 3,700
    * - ``random`` (seeds 1, 2, 3)
      - 220 mixed fragments over 12 connections (some with PSNs about to wrap), lengths 1 to
        4,096, page and 4 KiB crossings, signals, flag faults, format faults, page reloads;
@@ -227,9 +232,11 @@ Runs
        puts against keys whose base or end has its lowest set bit at each of the 48 positions,
        placed at the base minus one or minus a power of two, at the base, at the end minus the
        length and one byte beyond it; flag addresses below the key base by each of bits 19 to 46,
-       with payload and flag pages mapped
+       with payload and flag pages mapped; an error response released from nine cycles before
+       its connection's open to six cycles after it, with a signal pending, each followed by a
+       put-with-signal that must be written and released after the open
      - DR-4
-     - 2,850
+     - 5,300
    * - ``signals``
      - nine 9-beat put-with-signals back to back on one connection, the tenth overflowing, ten
        more overflowing with ``evt_ready`` low, the release in PSN order and the resends; PSNs
@@ -238,9 +245,12 @@ Runs
        overflow queue before a higher one in the table; four times a table entry and a full
        overflow queue on one connection armed out of PSN order with one duplicate, then all passed
        at once; eight connections each with one signal in the table and one in the queue, faulted
-       one at a time, after which the queue must hold eight signals again
+       one at a time, after which the queue must hold eight signals again; a connection opened at
+       the PSN that its pending row holds, with the arm of the next PSN landing zero to three
+       cycles behind the response of the open PSN; a table entry released while the response of
+       its resend follows four to twelve cycles behind
      - DR-2, DR-16
-     - 3,400
+     - 5,300
    * - ``splits``
      - 4 KiB and 200-byte fragments split at 4 KiB, one also across 64 KiB pages, each piece
        answered first in turn with the other held for 100 cycles; split put-with-signals with
@@ -453,6 +463,12 @@ Where the specification leaves a behaviour open, the bench takes the following r
   ``SIGNAL_DISCARD`` event, also when its AW is still waiting for ``axi_awready`` at the fault.
 - Outputs are held low from the fourth cycle of reset, which allows for the two-register reset
   synchronizer and the port registers.
+- An error response taken between an open and its application is reported either as ``AXI``,
+  with ``SIGNAL_DISCARD`` for the signals held, or as ``STALE``. Exactly one of the two is
+  required, and the connection must work after the open in both cases.
+- The response of a resend that follows the release of its first copy finds nothing to
+  discard, because the copy left with ``DUPLICATE`` at the release. A ``RESEND`` event there
+  fails the run.
 
 Not covered
 -----------
@@ -467,6 +483,47 @@ Listed misses
 -------------
 
 No run fails, and every figure meets its target.
+
+Planted rules
+-------------
+
+Five of the rules that the protocol models' planted faults turn off were also turned off in the
+RTL, one at a time, to see that their bench cases catch them. Each change was a local patch to a
+copy of the RTL and is not part of the design. The bench was built against the copy in Verilator
+with the options of the sign-off command, and the run was seen to fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule turned off
+     - change to the copy
+     - run
+     - first failure
+   * - error record cleared at the open's application
+     - the write issue clears its error record as the open passes its decision
+     - ``config``
+     - unexpected ``DROPPED`` of connection 11, PSN 11916, the first put after an open whose error
+       response was released one cycle before it
+   * - bypass of three updates at S4 and S5
+     - the update in S7 is no longer merged at S4
+     - ``completions``
+     - atomic of connection 12, PSN 12005, not seen, where the second response of a pair read the
+       head row on the edge of the first one's write
+   * - head row written by mask
+     - an update of an odd connection writes the whole head row, the even half from its own read
+       data
+     - ``completions``
+     - atomic of connection 10, PSN 10012, not seen, the signal answered alone after the
+       alternating responses
+   * - pending row merged up to the use
+     - the signal unit takes the table's valid bit and the pending PSN as read at S3
+     - ``signals``
+     - unexpected ``RESEND`` of connection 31, PSN 31003, for a resend answered 7 cycles after
+       the response that released its first copy
+   * - pending PSN merged, valid bit at the use
+     - the signal unit takes the pending PSN as read at S3
+     - ``signals``
+     - atomic of connection 30, PSN 1, left before the response of PSN 1
 
 Scan shift and reset checks
 ---------------------------

@@ -1052,6 +1052,24 @@ module chandalar_rxe_tb;
         gap = atom_cycle[queued[k]] - atom_cycle[queued[k - 1]];
     $display("nine signals of one connection left at most %0d cycles apart", gap);
 
+    // two responses of one connection whose slots lie one to six apart, so that the second
+    // reads the head row before, on and after the edge of the first one's write
+    for (int gap = 1; gap <= 6; gap++) begin
+      logic [23:0] psn;
+      logic [63:0] operand;
+      psn = stim.next_psn[12];
+      hold_fragment(12, psn);
+      hold_fragment(12, psn + 24'd1);
+      void'(stim.put(12, page_addr(7, 128 * gap), 96));
+      operand = stim.put(12, page_addr(7, 4096 + 128 * gap), 96, 1);
+      wait_quiet();
+      wait_cycles(40);
+      release_fragment(12, psn);
+      wait_cycles(gap);
+      release_fragment(12, psn + 1);
+      wait_atomic(operand, 400);
+    end
+
     // the two connections of one head row, answered alternately in adjacent slots, so that each
     // row write lands while the other half's update is in flight
     for (int pair = 10; pair <= 14; pair += 4) begin
@@ -1070,6 +1088,13 @@ module chandalar_rxe_tb;
       b_hold_conn[pair + 1] = 0;
       wait_atomic(last_signal[0]);
       wait_atomic(last_signal[1]);
+
+      // a later signal on each half, answered alone, works from the head that the row now holds
+      for (int half = 0; half < 2; half++) begin
+        logic [63:0] operand;
+        operand = stim.put(pair + half, page_addr(5 + half, 16'h4000 + 128 * 12), 96, 1);
+        wait_atomic(operand, 400);
+      end
     end
 
     $display("FIGURE completion_interval_cycles %0.2f", interval);
@@ -1611,8 +1636,60 @@ module chandalar_rxe_tb;
     wait_atomic(operand);
     wait_quiet();
 
+    open_meets_error();
     bounds_sweep();
     flag_sweep();
+  endtask
+
+  // An error response of connection 11 is released from nine cycles before its
+  // open reaches the ingress to six cycles after, which brings the fault to S5
+  // and S6 in the cycle of the open's decision and in each cycle around it.
+  task automatic open_meets_error();
+    logic [63:0] operand;
+    logic [23:0] psn;
+    logic [23:0] open_psn;
+    int axi_cycle;
+    int stale_cycle;
+    psn = stim.next_psn[11];
+    model.open_race = 1;
+    for (int offset = -9; offset <= 6; offset++) begin
+      open_psn = psn + 24'd100;
+      hold_fragment(11, psn);
+      hold_fragment(11, psn + 24'd1);
+      b_error_fragment[{8'd11, psn}] = 2'b10;
+      void'(stim.put(11, page_addr(33, 0), 64));
+      void'(stim.put(11, page_addr(33, 4096), 64, 1));
+      wait_quiet();
+      wait_cycles(40);
+
+      if (offset < 0) begin
+        release_fragment(11, psn);
+        wait_cycles(-offset);
+        stim.send_open(11, open_psn);
+      end else begin
+        stim.send_open(11, open_psn);
+        wait_cycles(offset);
+        release_fragment(11, psn);
+      end
+      wait_ingress();
+      wait_open_applied();
+      release_fragment(11, psn + 1);
+
+      operand = stim.put(11, page_addr(34, 0), 64, 1);
+      void'(stim.put(11, page_addr(34, 4096), 64));
+      wait_atomic(operand, 400);
+      wait_quiet();
+
+      axi_cycle = event_at(EV_AXI, 11, psn);
+      stale_cycle = event_at(EV_STALE, 11, psn);
+      if ((axi_cycle >= 0) == (stale_cycle >= 0))
+        fail($sformatf("error response of psn %0d released at offset %0d from the open: AXI at %0d, STALE at %0d",
+                       psn, offset, axi_cycle, stale_cycle));
+      if (axi_cycle >= 0 && event_at(EV_SIGNAL_DISCARD, 11, psn + 24'd1) < 0)
+        fail($sformatf("AXI fault of psn %0d taken ahead of the open without SIGNAL_DISCARD of psn %0d", psn, psn + 24'd1));
+      psn = open_psn + 24'd2;
+    end
+    model.open_race = 0;
   endtask
 
   function automatic logic [47:0] random48();
@@ -1792,6 +1869,87 @@ module chandalar_rxe_tb;
 
     queue_order();
     queue_discard();
+    arm_meets_response();
+    release_meets_resend();
+  endtask
+
+  // Connection 31 holds a signal in the table and its resend in the overflow queue. The
+  // first response of the PSN releases the table entry, and the resend's response follows
+  // at four to twelve cycles, so that it passes through the pipeline just behind the
+  // release. The resend is discarded with DUPLICATE at the release, and its own response
+  // must find no signal left to discard.
+  task automatic release_meets_resend();
+    logic [63:0] operand;
+    logic [47:0] flag;
+    logic [23:0] psn;
+    int first;
+    int second;
+    model.release_race = 1;
+    for (int delay = 4; delay <= 12; delay++) begin
+      psn = stim.next_psn[31];
+      flag = page_addr(18, 16'hff00 + 8 * delay);
+      hold_fragment(31, psn);
+      operand = stim.put(31, page_addr(18, 128 * delay), 64, 1, 0, flag);
+      wait_quiet();
+      void'(stim.put_at(31, psn, page_addr(18, 128 * delay), 64, 1, 0, flag, operand));
+      wait_quiet();
+      wait_cycles(40);
+
+      first = -1;
+      second = -1;
+      foreach (outstanding[i])
+        if (bursts[outstanding[i]].conn == 31 && bursts[outstanding[i]].psn == psn) begin
+          if (first < 0)
+            first = outstanding[i];
+          else
+            second = outstanding[i];
+        end
+      if (second < 0) begin
+        fail($sformatf("psn %0d of connection 31 and its resend are not both outstanding", psn));
+        break;
+      end
+      b_hold_fragment.delete({8'd31, psn});
+      bursts[first].held = 0;
+      wait_cycles(delay);
+      bursts[second].held = 0;
+      wait_atomic(operand, 400);
+      wait_quiet();
+
+      if (event_at(EV_DUPLICATE, 31, psn) < 0 || event_at(EV_RESEND, 31, psn) >= 0)
+        fail($sformatf("resend of psn %0d answered %0d cycles after the release: DUPLICATE at %0d, RESEND at %0d",
+                       psn, delay, event_at(EV_DUPLICATE, 31, psn), event_at(EV_RESEND, 31, psn)));
+    end
+    model.release_race = 0;
+  endtask
+
+  // Connection 30 is opened at the PSN that its pending row already holds, and the
+  // response of that PSN is followed by the arm of the next one at zero to three
+  // cycles, so that the arm lands while the response is between its pending read
+  // and its update. The signal must wait for its own response.
+  task automatic arm_meets_response();
+    logic [63:0] operand;
+    logic [23:0] psn;
+    psn = 24'd0;
+    for (int delay = 0; delay <= 3; delay++) begin
+      stim.send_open(30, psn);
+      hold_fragment(30, psn);
+      hold_fragment(30, psn + 24'd1);
+      void'(stim.put(30, page_addr(17, 128 * delay), 64));
+      wait_quiet();
+      wait_cycles(40);
+
+      release_fragment(30, psn);
+      wait_cycles(delay);
+      operand = stim.put(30, page_addr(17, 4096 + 128 * delay), 64, 1);
+      wait_quiet();
+      wait_cycles(60);
+      if (atom_cycle.exists(operand))
+        fail($sformatf("signal of psn %0d armed %0d cycles after the response of psn %0d left before its own response",
+                       psn + 24'd1, delay, psn));
+      release_fragment(30, psn + 1);
+      wait_atomic(operand, 400);
+      psn = psn + 24'd1;
+    end
   endtask
 
   // A full overflow queue of one connection, armed out of psn order with a

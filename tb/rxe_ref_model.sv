@@ -180,6 +180,8 @@ package rxe_ref_pkg;
     int          head_events;
     int          open_conn;
     int          open_cycle;
+    bit          open_race;
+    bit          release_race;
 
     // transactions
     fragment_t     fragments [$];
@@ -250,6 +252,8 @@ package rxe_ref_pkg;
         record_head(i);
       open_conn = -1;
       open_cycle = 0;
+      open_race = 0;
+      release_race = 0;
       fragments.delete();
       signals.delete();
       live_signals.delete();
@@ -798,7 +802,7 @@ package rxe_ref_pkg;
       fragment = fragments[tag_fragment[tag]];
       conn = fragment.conn;
       if (open_conn == conn && fragment.generation == generation[conn] - 1)
-        return 0;
+        return open_race && resp[1];
       if (cycle - fault_cycle[conn] <= 2 * RACE_CYCLES)
         return 0;
       if (fragment.generation != applied_generation(conn) || error[conn])
@@ -807,7 +811,7 @@ package rxe_ref_pkg;
         return 0;
       if (fragment.signal >= 0 && signals[fragment.signal].duplicate_of >= 0 &&
           signals[signals[fragment.signal].duplicate_of].state == SIG_RELEASED)
-        return 0;
+        return release_race;
       if (resp[1] && !race_faults) begin
         foreach (fragments[f])
           if (fragments[f].conn == conn && fragments[f].issued < fragments[f].pieces)
@@ -835,8 +839,18 @@ package rxe_ref_pkg;
         guard($sformatf("response on connection %0d too close to its translation fault", conn));
       last_b_cycle[conn] = cycle;
 
-      if (open_conn == conn && fragments[f].generation == generation[conn] - 1)
-        guard($sformatf("response on connection %0d between an open and its application", conn));
+      // An error response taken between an open and its application faults the
+      // old connection (AXI) or is stale, and the open leaves the connection
+      // healthy either way. Its held signals were discarded at the open.
+      if (open_conn == conn && fragments[f].generation == generation[conn] - 1) begin
+        if (!open_race || !resp[1]) begin
+          guard($sformatf("response on connection %0d between an open and its application", conn));
+        end else begin
+          expect_event(EV_AXI, conn, fragments[f].psn, 1, cycle);
+          expect_event(EV_STALE, conn, fragments[f].psn, 1, cycle);
+          return;
+        end
+      end
       // a stale fragment reports once, at the response that completes it
       if (fragments[f].generation != applied_generation(conn)) begin
         if (fragments[f].answered == fragments[f].pieces)
@@ -862,7 +876,7 @@ package rxe_ref_pkg;
           signals[id].state = SIG_DISCARDED;
           signals[id].end_cycle = cycle;
           expect_event(EV_RESEND, conn, signals[id].psn, 0, cycle);
-        end else if (id >= 0 && signals[id].duplicate_of >= 0 &&
+        end else if (id >= 0 && signals[id].duplicate_of >= 0 && !release_race &&
                      signals[signals[id].duplicate_of].state == SIG_RELEASED) begin
           guard($sformatf("duplicate of connection %0d psn %0d answered before the first one left", conn, signals[id].psn));
         end

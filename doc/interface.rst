@@ -592,11 +592,6 @@ Scan
 the scan clock runs on ``clk_core`` at 10 ns. Every register is a scan flop on one of sixteen
 chains from ``scan_in[k]`` to ``scan_out[k]``, stitched after placement, and every clock gate is
 open while ``scan_en`` is high. ``test_mode`` holds every macro's chip enable low, so shifting
-never writes a memory, and it must rise only while the block is idle. Functional outputs toggle during shift and carry no meaning. A reset must
-follow scan before functional use, with ``test_mode`` low for the sweep.
-
-Known limitations
------------------
-
-- A ``CFG_OPEN`` that reaches its decision in the cycle in which a fault of the same connection
-  is decided does not see that fault.
+never writes a memory, and it must rise only while the block is idle. Functional outputs toggle
+during shift and carry no meaning. A reset must follow scan before functional use, with
+``test_mode`` low for the sweep.

@@ -23,9 +23,10 @@ run's figures are recorded in `runs/signoff.csv`, and a repeat on commit 15d43d4
 SIGNOFF OPEN with 28 checks passed and only `sdc` open.
 
 **RTL freeze: commit d947108.** The RTL outline is fixed from that commit on; a later RTL change
-needs a reason from a report, a review or a failing test. The interface reference lists one known
-limitation that stays in the frozen RTL: a `CFG_OPEN` decided in the same cycle as a fault of its
-connection does not see that fault.
+needs a reason from a report, a review or a failing test. No known RTL limitation remains: the
+one listed at freeze (a `CFG_OPEN` decided in the cycle of a fault of its connection) could not be
+made to happen, since the scoreboard applies an open and a fault of one connection in different
+cycles, and the `config` run sweeps an error response over every cycle round an open.
 
 ## Targets
 
@@ -59,7 +60,7 @@ views and are estimates.
 | `flow/` | one Tcl script for each layout stage, the settings by stage and `flow.mk` |
 | `tools/` | everything bound to the tools that run the flow; `tools/README.rst` gives versions and steps |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
-| `doc/` | the specification, the interface, the design review and the verification plan |
+| `doc/` | the specification, the interface, the integration notes, the design review and the verification plan |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Building and testing
@@ -73,6 +74,8 @@ its planted-fault case. It prints one line `N passed, N failed`.
 |---|---|
 | `make ci-bench` | sign-off's lock, design, bench, coverage and mutant checks |
 | `make final` | the whole flow to GDS and the hand-off views |
+| `make handoff` | the hand-off views of one run in `build/flow/handoff`, with their list, the rules and abstract checks and the timing-model comparison (see `doc/integration.rst`) |
+| `make abstract-check-fails` | the abstract check and the abstract script against planted faults |
 | `make signoff` | the flow from a clean build to GDS, the own checks, then the full sign-off run |
 | `make bench` | sign-off's lock, design and bench checks |
 | `make place` | synthesis and the layout stages through detailed placement, then the floorplan check |

@@ -8,6 +8,7 @@ SIGNOFF_JOBS ?= 8
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 include model/model.mk
 
 .PHONY: help ci bench ci-bench ci-early signoff
@@ -16,6 +17,7 @@ help:
 	@echo "make ci        what CI runs: bench, flow through global placement, equivalence, early sign-off, floorplan check"
 	@echo "make bench     sign-off's lock, design and bench checks (ci-bench adds coverage and mutants)"
 	@echo "make place     the flow through detailed placement"
+	@echo "make handoff   the hand-off views of the current build in $(FLOW_DIR)/handoff, with their list"
 	@echo "make model     the Murphi models (not in CI)"
 	@echo "make signoff   every level from a clean checkout to GDS, then the full sign-off run"
 

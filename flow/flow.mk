@@ -104,8 +104,8 @@ $(FLOW_DIR)/11_fill.hash: $(FLOW_DIR)/10_eco.odb $(FLOW_SOURCE)/fill.tcl $(FLOW_
 $(FLOW_DIR)/11_fill.odb: $(FLOW_DIR)/11_fill.hash
 	$(call run_stage,11_fill,fill)
 
-# hand-off views: database, DEF, netlist, SPEF, SDC and LEF from one session, Liberty from one
-# session a corner, and the GDS from the DEF with the kit's cell layouts
+# hand-off views: database, DEF, netlist, SPEF, SDC and LEF from one session, then SPEF and
+# Liberty from one session a corner, and the GDS from the DEF with the kit's cell layouts
 FINAL_DIR := $(FLOW_DIR)/final
 FINAL := $(FINAL_DIR)/$(TOP)
 VIEW_CORNERS := slow typical fast
@@ -123,7 +123,13 @@ $(FINAL).def: $(FLOW_DIR)/12_final.hash
 	@mkdir -p $(FINAL_DIR)
 	$(call run_stage,12_final,final)
 
-$(FINAL)_%.lib: $(FINAL).def $(FLOW_SOURCE)/timing_model.tcl
+$(FINAL)_%.spef: $(FINAL).def $(FLOW_SOURCE)/extract_corner.tcl
+	@echo "parasitics $*: $(FLOW_DIR)/12_final_$*_spef.log"
+	@SPEF_CORNER=$* SPEF_FILE=$@.partial $(PNR_RUN) $(FLOW_SOURCE)/extract_corner.tcl > $(FLOW_DIR)/12_final_$*_spef.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/12_final_$*_spef.log; exit 1; }
+	@mv $@.partial $@
+
+$(FINAL)_%.lib: $(FINAL)_%.spef $(FLOW_SOURCE)/timing_model.tcl
 	@echo "timing model $*: $(FLOW_DIR)/12_final_$*.log"
 	@MODEL_CORNER=$* MODEL_LIB=$@ $(PNR_RUN) $(FLOW_SOURCE)/timing_model.tcl > $(FLOW_DIR)/12_final_$*.log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/12_final_$*.log; exit 1; }
@@ -140,7 +146,7 @@ synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 clock-tree: $(FLOW_DIR)/7_clock_tree.odb
 route: $(FLOW_DIR)/9_route.odb
-final: $(FINAL).gds $(addprefix $(FINAL)_,$(addsuffix .lib,$(VIEW_CORNERS)))
+final: $(FINAL).gds $(foreach corner,$(VIEW_CORNERS),$(FINAL)_$(corner).spef $(FINAL)_$(corner).lib)
 
 # the placed design held to the floorplan and scan targets
 define check_layout

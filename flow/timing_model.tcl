@@ -19,7 +19,7 @@ read_db $final.odb
 read_constraints $sdc
 set_propagated_clock [all_clocks]
 source $rc_script
-read_spef $final.spef
+read_spef ${final}_$corner.spef
 report_worst_slack -max
 report_worst_slack -min
 write_timing_model -library_name $::env(TOP)_$corner -cell_name $::env(TOP) $::env(MODEL_LIB)

@@ -1,0 +1,485 @@
+Chandalar-RXE integration
+=========================
+
+``chandalar_rxe`` is a hard block of 248.292 by 125.28 um on ASAP7, clocked by ``clk_core``
+at 1.0 GHz. It holds ten SRAM macros and 87,878 placed cells (run 11), routes its signals on M1
+to M7 and takes its supply on M9. The packet pipeline abuts it on the west edge, the host bridge
+connects on the east edge, and clock, reset and scan enter on the north edge. The functions,
+formats and handshakes of the ports are given in the Chandalar-RXE interface, and the behaviour
+in the Chandalar-RXE specification.
+
+Figures are taken from two runs, named where they are used. Run 11 (``full3``, commit 928adb6) is
+the full sign-off run recorded in the run table. Run ``handoff1`` is ``make handoff`` and
+``make clock-check`` on the routed layout of the current flow scripts. Its final stage reports
++59.2 ps of setup slack and +12.9 ps of hold slack, as in run 11. Both sets of figures will be
+replaced by those of the release run.
+
+Views
+-----
+
+``make handoff`` gathers the views of one run of the flow in ``build/flow/handoff`` (the
+``FLOW_DIR`` of make). It builds what the routed layout still lacks, runs the rules check, the
+abstract check and the timing-model comparison, and stops at the first failure. The file
+``files.tsv`` in the folder lists every view with its size, SHA-256, contents and the step that
+made it. In run ``handoff1``, with the stages and the GDS up to date, the target took 10 min
+35 s on two threads, most of it in the comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - made by
+   * - ``chandalar_rxe.odb``
+     - routed database with fill, in the router's own format
+     - final stage
+   * - ``chandalar_rxe.def``
+     - the same layout as DEF, which OpenROAD and the sign-off command read
+     - final stage
+   * - ``chandalar_rxe.v``
+     - routed netlist without fill and tap cells
+     - final stage
+   * - ``chandalar_rxe.gds``
+     - layout with the kit's cell layouts merged
+     - GDS merge
+   * - ``chandalar_rxe.lef``
+     - abstract for the chip's router (see 'Routing over the block')
+     - abstract script, checked against the DEF
+   * - ``chandalar_rxe_slow.spef``, ``_typical``, ``_fast``
+     - parasitics of each corner
+     - one extraction session a corner
+   * - ``chandalar_rxe_slow.lib``, ``_typical``, ``_fast``
+     - timing model at SS, TT and FF
+     - one session a corner, with only that corner's libraries and parasitics loaded
+   * - ``func.sdc``, ``shift.sdc``
+     - constraints of the two modes, as the flow and sign-off read them
+     - source
+   * - ``chandalar_rxe.sdc``
+     - functional constraints as the router read them, with the port budgets resolved
+     - final stage
+   * - ``check_rules.log``, ``check_abstract.log``
+     - manufacturability rules on the routed layout, and the abstract check
+     - checks
+   * - ``model_comparison.txt``, ``model_comparison_ports.tsv``
+     - timing models against the routed design, by port group and by port
+     - comparison
+
+The kit's extraction rules hold one model, so every corner is extracted with it, as in sign-off.
+The three SPEF files give every net the same total capacitance (145.32 pF in all, one net 2 ppm
+apart in run ``handoff1``) and differ only in how a few nets are cut into RC pieces. The GDS holds
+the memories as empty cells, because the kit gives them as abstracts only. The constraint files
+source the sign-off command's port-budget procedures (``at_mean_arrival``), so a chip that
+reads them needs those too.
+
+The timing models are written from the functional constraints without ``set_driving_cell``. A
+driver on the clock port would otherwise be counted into every arc. They carry no clock
+uncertainty and no port delays, which the chip's constraints give, as the comparison below confirms.
+
+Placement and pins
+------------------
+
+The block is placed unmirrored (orientation N), with its origin on a multiple of 0.064 um in both
+axes, so that its M6 and M7 tracks fall on the chip's. A multiple of 0.32 um also keeps the M8
+and M9 tracks in line. Every signal pin stands on the die edge. Pins on M6 and M7 are 0.07 um
+deep and 0.032 um wide, and pins on M4 and M5 are 0.084 um deep and 0.024 um wide.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layers
+     - order, from the south or the west
+   * - west
+     - 1,028: ``ing_data``, ``ing_first``, ``ing_last``, ``ing_valid``, ``ing_ready``
+     - M4 and M6 in turn
+     - ``ing_data[0]`` at y = 1.164 um to ``ing_data[1023]`` at 123.664 um, then ``ing_first``,
+       ``ing_last``, ``ing_valid`` and ``ing_ready`` at 124.176 um
+   * - east
+     - 1,433: ``axi_``, ``atom_``, ``evt_``
+     - M4 and M6 in turn
+     - W channel from y = 1.116 um (each ``axi_wdata`` byte beside its ``axi_wstrb`` bit, then
+       ``axi_wlast``, ``axi_wvalid``, ``axi_wready``), AW from 100.4 um, B from 108.2 um, the
+       atomic channel from 109.2 um and the event channel from 121.0 um to 124.14 um
+   * - north
+     - 36: ``clk_core``, ``rst_core_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - M5, ``clk_core`` on M7
+     - every 0.192 um from x = 120.732 um: ``scan_in[k]`` and ``scan_out[k]`` side by side for
+       chains 0 to 7, ``rst_core_n``, ``test_mode``, ``clk_core`` at 124.176 um, ``scan_en``,
+       then chains 8 to 15 to 127.452 um
+
+The exact shapes are in the abstract. No pin stands on a reserved track.
+
+Routing over the block
+----------------------
+
+The chip may route across the block on M6 and M7 on the reserved tracks only. Counting the tracks
+of each layer from the block's origin as 1, 2, 3 and so on, tracks 5, 10, 15 and every fifth
+after them are reserved. They lie at 0.272 um plus a multiple of 0.32 um, horizontally on M6 (391
+tracks) and vertically on M7 (776 tracks), and run across the whole block. The block's own
+wires, vias and straps keep 0.048 um (half a wire width and one spacing) from the centre line of
+each. The abstract script checks this on every M6 and M7 shape before it writes the abstract
+(300,831 shapes in run ``handoff1``), and it refused a copy of the layout with one wire 0.040 um
+beside a reserved track.
+
+The abstract obstructs M1 to M8 over the whole block, except for an opening of 0.096 um around
+each reserved track on M6 and M7. Its obstructions take the spacing rules of a minimum-width wire
+(``DESIGNRULEWIDTH``), so that a minimum-width chip wire fits exactly on each opening. M9 carries
+only the supply pins. The abstract check reads the abstract and the routed DEF and fails when a
+reserved track is covered, when any other track of M1 to M7 is left open, when a pin is missing
+or off its layer or edge, or when a supply pin is off M9. In run ``handoff1`` it passed on the
+abstract and failed, as it must, on a copy with a pin removed, ``VSS`` moved to M8, an M7
+obstruction across two reserved tracks, the M3 obstruction removed and a narrower outline.
+
+The abstract that the router itself writes obstructs every layer whole, so it is not handed off.
+
+Abutment with the packet pipeline
+---------------------------------
+
+The packet pipeline abuts the west edge, with its pins on the same layers and at the same positions
+as the block's, so that the ingress ports join without routing. The block registers every ingress
+input in a strip at least 12 um wide along the west edge and drives ``ing_ready`` from a register.
+The pipeline is given 400 ps outside the block, with a least delay of 20 ps for hold, and its
+registers must be clocked at the mean arrival of the block's port registers (see 'Clock and port
+timing').
+
+The pipeline may leave gaps in ``ing_valid`` inside a fragment, but must keep the framing and
+restart at a fragment boundary after reset.
+
+Clock and port timing
+---------------------
+
+Every port budget is the delay outside the block, counted from the mean arrival of ``clk_core``
+at the block's port registers. The chip clock must therefore reach the partner's registers at
+that mean arrival, or the difference is taken from the budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside, max
+     - outside, min
+     - inside
+   * - ``ing_*`` inputs and ``ing_ready``
+     - 400 ps
+     - 20 ps (inputs), 0 ps (output)
+     - 570 ps
+   * - ``axi_*``, ``atom_*``, ``evt_*``, ``rst_core_n``, ``scan_in``, ``scan_out``
+     - 500 ps
+     - 20 ps (inputs), 0 ps (outputs)
+     - 470 ps
+
+The inside figure is the period less the outside delay and the 30 ps setup uncertainty. The block
+was closed with every input driven by ``BUFx4_ASAP7_75t_L`` and every output loaded with 4 fF
+(``ing_ready`` with 2 fF). The timing models carry no driver, so the chip times the ports with
+its own drivers and loads. In the ``shift`` mode every port has 2,000 ps outside against the
+10 ns scan clock.
+
+.. list-table:: Clock insertion from the ``clk_core`` pin (run ``handoff1``, routed parasitics)
+   :header-rows: 1
+
+   * - corner
+     - mean at the registers
+     - registers, earliest to latest
+     - port registers, furthest from the mean
+     - model, earliest to latest clock pin
+   * - SS
+     - 275.4 ps
+     - 263.8 to 289.6 ps
+     - 13.1 ps
+     - 201.2 to 302.2 ps
+   * - TT
+     - 209.2 ps
+     - 198.4 to 219.2 ps
+     - 9.9 ps
+     - 150.1 to 231.5 ps
+   * - FF
+     - 172.0 ps
+     - 159.3 to 182.1 ps
+     - 10.2 ps
+     - 121.5 to 192.7 ps
+
+The register figures are those of the clock check, which takes each register's arrival midway
+between its early and late arrival, as the port budgets do. The model figures are the models'
+``min_clock_tree_path`` and ``max_clock_tree_path`` on the rising edge at zero slew, with the 5%
+OCV applied. The earliest clock pin is a memory's at SS and FF.
+
+The budgets are 300 ps of insertion at SS, and 50 ps of skew and 30 ps of port-register spread
+at every corner. Run 11 read the same SS figures, and sign-off read 276.0 ps of insertion and
+11.8 ps of port-register skew there.
+
+Timing models
+-------------
+
+The models' delay arcs (clock to output and the clock tree paths) leave out the block's 5% OCV.
+The chip's constraints must put it back on the block's instance with ``set_timing_derate``
+``-cell_delay``, as the block's own constraints do for its cells. The setup and hold arcs
+already hold it. Each model was compared in run ``handoff1`` with OpenSTA on the routed
+DEF, that corner's libraries and SPEF, and the same constraints, every input and output at a
+delay of 0 against ``clk_core`` and the clock pin at zero slew. Outputs are read at their
+constraint load. The table gives the worst figure of each port group, with the model's delay
+arcs derated by 1.05 (late) and 0.95 (early), and the largest difference of any one port, model
+less design.
+
+.. list-table:: Models against the routed design (run ``handoff1``)
+   :header-rows: 1
+
+   * - corner
+     - arc
+     - ports
+     - model (ps)
+     - design (ps)
+     - largest difference (ps)
+   * - SS
+     - setup, west inputs
+     - 1,027
+     - 206.6
+     - 206.1
+     - +5.0 (``ing_data[58]``)
+   * - SS
+     - hold, west inputs
+     - 1,027
+     - 198.4
+     - 198.5
+     - +8.9 (``ing_data[59]``)
+   * - SS
+     - setup, east inputs
+     - 12
+     - 77.1
+     - 77.0
+     - +4.1 (``evt_ready``)
+   * - SS
+     - hold, east inputs
+     - 12
+     - 207.3
+     - 207.3
+     - +12.0 (``axi_wready``)
+   * - SS
+     - setup, north inputs
+     - 17
+     - -4.2
+     - -4.2
+     - +0.1 (``scan_in[0]``)
+   * - SS
+     - hold, north inputs
+     - 17
+     - 201.9
+     - 201.9
+     - -0.1 (``scan_in[1]``)
+   * - SS
+     - output late, west outputs
+     - 1
+     - 524.8
+     - 524.7
+     - 0.0 (``ing_ready``)
+   * - SS
+     - output early, west outputs
+     - 1
+     - 447.0
+     - 447.5
+     - -0.4 (``ing_ready``)
+   * - SS
+     - output late, east outputs
+     - 1,378
+     - 598.6
+     - 598.3
+     - +0.5 (``axi_awaddr[5]``)
+   * - SS
+     - output early, east outputs
+     - 1,378
+     - 334.1
+     - 334.7
+     - -1.5 (``evt_psn[18]``)
+   * - SS
+     - output late, north outputs
+     - 16
+     - 503.9
+     - 503.9
+     - +0.5 (``scan_out[5]``)
+   * - SS
+     - output early, north outputs
+     - 16
+     - 353.0
+     - 354.3
+     - -1.3 (``scan_out[6]``)
+   * - SS
+     - insertion late, clock pin
+     - 1
+     - 302.2
+     - 302.1
+     - +0.1 (``clk_core``)
+   * - SS
+     - insertion early, clock pin
+     - 1
+     - 201.2
+     - 201.1
+     - 0.0 (``clk_core``)
+   * - FF
+     - setup, west inputs
+     - 1,027
+     - 113.4
+     - 110.0
+     - +4.1 (``ing_data[53]``)
+   * - FF
+     - hold, west inputs
+     - 1,027
+     - 133.4
+     - 133.5
+     - +4.1 (``ing_data[102]``)
+   * - FF
+     - setup, east inputs
+     - 12
+     - 45.7
+     - 45.5
+     - +2.4 (``evt_ready``)
+   * - FF
+     - hold, east inputs
+     - 12
+     - 124.8
+     - 124.8
+     - +6.9 (``axi_wready``)
+   * - FF
+     - setup, north inputs
+     - 17
+     - -21.7
+     - -21.7
+     - -0.1 (``scan_in[7]``)
+   * - FF
+     - hold, north inputs
+     - 17
+     - 129.1
+     - 129.1
+     - +0.1 (``scan_in[7]``)
+   * - FF
+     - output late, west outputs
+     - 1
+     - 300.6
+     - 300.5
+     - +0.1 (``ing_ready``)
+   * - FF
+     - output early, west outputs
+     - 1
+     - 258.0
+     - 258.3
+     - -0.4 (``ing_ready``)
+   * - FF
+     - output late, east outputs
+     - 1,378
+     - 336.7
+     - 336.4
+     - -0.4 (``evt_psn[18]``)
+   * - FF
+     - output early, east outputs
+     - 1,378
+     - 204.3
+     - 204.5
+     - -0.8 (``evt_psn[18]``)
+   * - FF
+     - output late, north outputs
+     - 16
+     - 302.5
+     - 302.4
+     - +0.3 (``scan_out[5]``)
+   * - FF
+     - output early, north outputs
+     - 16
+     - 205.4
+     - 205.9
+     - -0.6 (``scan_out[6]``)
+   * - FF
+     - insertion late, clock pin
+     - 1
+     - 192.7
+     - 192.7
+     - 0.0 (``clk_core``)
+   * - FF
+     - insertion early, clock pin
+     - 1
+     - 121.5
+     - 121.5
+     - 0.0 (``clk_core``)
+
+Every port that has an arc in a model has the same path in the design, and the other way round.
+``axi_bresp[0]``, which is never read, and the 42 constant outputs (the fixed AXI attributes, the
+upper address bits and the unused opcode bits) have neither. Where a model is optimistic
+against the design, it is so by at most 0.5 ps (clock to output, late, at SS). Its setup and hold
+arcs are up to 12.0 ps pessimistic on single ports, and the worst figures of the groups agree
+within 3.4 ps. The comparison was run at SS and FF, so the TT model is not compared.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are pins on M9, twelve straps each, 1.6 um wide and 123.1 um long, every
+20.48 um, from y = 1.071 um to 124.209 um. ``VDD`` straps start at x = 8.0 um and ``VSS`` straps
+at x = 5.4 um. Run 11 fed each rail over all twelve of its straps, so the chip's grid must join
+every strap. M8 is obstructed over the whole block, where it carries the block's own straps.
+
+At the ``workload`` bench run the block draws 115.0 mW, 71.7 mW of it in the memories (run 11,
+an estimate). The static IR drop inside the block, with the supply held at its M9 pins, is 1.51%
+(10.6 mV) on the worst rail, against the block's limit of 3% a rail (run 11, an estimate). The
+chip's own drop to the pins comes on top of it. Both figures count 3 mW in each memory.
+
+Reset
+-----
+
+``rst_core_n`` is synchronous to ``clk_core``, active low, and must be held low for at least 16
+cycles. The host bridge's AXI write port and atomic port must be reset with the block, because a
+burst or response that outlived the reset would be joined to new traffic under a reused ID, and
+an atomic taken half-way would be applied twice or lost.
+
+After release a sweep of 256 cycles clears the valid bits of every table. Through reset and the
+sweep, ``ing_ready`` and ``axi_bready`` are held low and every valid output is low. Both readies
+rise at edge 260 after release when ``test_mode`` is low throughout, and the sweep stands still
+while ``test_mode`` is high. A fragment may be offered at any time and is accepted at the first
+edge at which ``ing_ready`` is high. Events that the packet pipeline has not taken are discarded
+by a reset.
+
+Scan
+----
+
+Every register is a scan flop on one of sixteen chains, from ``scan_in[k]`` to ``scan_out[k]``.
+Each flop passes its inverted output along the chain.
+
+.. list-table:: Chains (run ``handoff1``, routed netlist)
+   :header-rows: 1
+
+   * - chains
+     - flops each
+     - ``scan_out`` against ``scan_in``
+   * - 0 to 14
+     - 1,023
+     - inverted
+   * - 15
+     - 1,024
+     - true
+
+Both modes hold ``test_mode`` and ``scan_en`` by case analysis, so no path from them is timed.
+They must change only while ``clk_core`` is stopped, in this order:
+
+#. With the clock stopped, raise ``test_mode``. It holds every memory's chip enable low, so that
+   shifting never writes a memory.
+#. Raise ``scan_en``, which selects the scan path of every flop and opens every clock gate.
+#. Run the shift clock on ``clk_core`` with a period of 10 ns or more.
+#. Stop the clock, lower ``scan_en`` and then ``test_mode``.
+#. Reset the block with ``test_mode`` low, so that the sweep runs, before functional use.
+
+Functional outputs toggle during shift and carry no meaning.
+
+The sender's window
+-------------------
+
+The packet pipeline must offer a put of PSN ``p`` on connection ``c`` only while
+``(p - h) mod 2^24 < WINDOW_BITS``, where ``h`` is the head of ``c`` last reported in a ``HEAD``
+event, 0 after reset, or the PSN of the last ``CFG_OPEN`` of ``c``. The block is built with
+``WINDOW_BITS`` at 64. A resend behind the head is always allowed. A put beyond the window is
+written, and its response is a ``WINDOW`` fault that puts the connection in the error state.
+
+Estimates
+---------
+
+The kit gives the SRAM macros a typical timing view only, which every corner reads, with twice
+the cells' derate. Every figure that rests on them is an estimate: the timing of paths into and
+out of the memories, the earliest clock-pin arrival in the clock table (a memory clock pin), the
+power at the workload and the IR drop. The port budgets, the timing models' port arcs and the
+register insertion delays do not rest on them, because every port is registered in cells and no
+port path reaches a memory.

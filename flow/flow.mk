@@ -19,6 +19,7 @@ FLOW_OPENROAD = $(OPENROAD) -no_init -no_splash -exit
 
 .PHONY: synth floorplan place ci-place check-floorplan check-floorplan-fails ci-floorplan-check placed-picture flow-clean
 .PHONY: clock-tree route final rules-check rules-check-fails clock-check clock-check-fails design-report routed-picture
+.PHONY: hold-classes cell-breakdown layout-picture
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -247,6 +248,46 @@ routed-picture: $(FINAL).def
 	@PICTURE_DEF=$(FINAL).def PICTURE_PNG=doc/routed.png PICTURE_WIDTH=480 \
 	  QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) -gui $(FLOW_SOURCE)/routed_picture.tcl > $(FLOW_DIR)/routed_picture.log 2>&1 \
 	  || { tail -5 $(FLOW_DIR)/routed_picture.log; exit 1; }
+
+# reports on the hand-off views, written beside them unless REPORT_DIR names another folder
+REPORT_DIR ?= $(FLOW_DIR)
+define need_final
+	@test -f $(FINAL).def -a -f $(FINAL).spef || { echo "no routed views at $(FINAL)"; exit 1; }
+	@mkdir -p $(REPORT_DIR)
+endef
+
+# hold buffers by the path they delay, at FF in each mode. The two modes run as separate sessions,
+# side by side under make -j2.
+HOLD_RUN = HOLD_DEF=$(FINAL).def HOLD_SPEF=$(FINAL).spef $(FLOW_OPENROAD) -threads 1 $(FLOW_SOURCE)/hold_classes.tcl
+
+$(REPORT_DIR)/hold_%.tsv: $(FLOW_SOURCE)/hold_classes.tcl $(FLOW_COMMON) constraints/%.sdc FORCE
+	$(need_final)
+	@echo "hold records $*: $(REPORT_DIR)/hold_$*.log"
+	@HOLD_MODE=$* HOLD_RECORDS=$@ $(HOLD_RUN) > $(REPORT_DIR)/hold_$*.log 2>&1 || { tail -20 $(REPORT_DIR)/hold_$*.log; exit 1; }
+
+hold-classes: $(REPORT_DIR)/hold_func.tsv $(REPORT_DIR)/hold_shift.tsv
+	@tclsh $(FLOW_SOURCE)/hold_table.tcl $^ $(REPORT_DIR)/hold_classes.txt $(FINAL).def
+
+# placed cells by origin, and the repair cells that sit on paths with setup slack to spare
+BREAKDOWN_SLACK ?= 150
+cell-breakdown:
+	$(need_final)
+	@BREAKDOWN_DEF=$(FINAL).def BREAKDOWN_SPEF=$(FINAL).spef BREAKDOWN_SLACK=$(BREAKDOWN_SLACK) \
+	  $(FLOW_OPENROAD) -threads 2 $(FLOW_SOURCE)/cell_breakdown.tcl > $(REPORT_DIR)/cell_breakdown.log 2>&1 \
+	  || { tail -20 $(REPORT_DIR)/cell_breakdown.log; exit 1; }
+	@sed -n '/^placed cells of/,$$p' $(REPORT_DIR)/cell_breakdown.log | tee $(REPORT_DIR)/cell_breakdown.txt
+
+# cells coloured by unit, memories and the clock tree above the leaf level, drawn from the
+# database's shapes by KLayout
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PICTURE_BIN ?= 1.08
+layout-picture:
+	$(need_final)
+	@PICTURE_DEF=$(FINAL).def PICTURE_DATA=$(REPORT_DIR)/layout_picture.txt PICTURE_BIN=$(PICTURE_BIN) \
+	  $(FLOW_OPENROAD) -threads 2 $(FLOW_SOURCE)/layout_picture.tcl > $(REPORT_DIR)/layout_picture.log 2>&1 \
+	  || { tail -20 $(REPORT_DIR)/layout_picture.log; exit 1; }
+	@$(LAYOUT_PYTHON) $(FLOW_SOURCE)/layout_picture.py $(REPORT_DIR)/layout_picture.txt doc/layout.png 640 \
+	  >> $(REPORT_DIR)/layout_picture.log 2>&1 || { tail -20 $(REPORT_DIR)/layout_picture.log; exit 1; }
 
 flow-clean:
 	rm -rf $(FLOW_DIR)

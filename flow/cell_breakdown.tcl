@@ -1,0 +1,130 @@
+source [file join [file dirname [info script]] common.tcl]
+
+set ::clock_tree_built 1
+read_kit slow
+read_def $::env(BREAKDOWN_DEF)
+read_constraints $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(BREAKDOWN_SPEF)
+
+set block [ord::get_db_block]
+set slack_limit $::env(BREAKDOWN_SLACK)
+
+# instance names of the synthesized netlist, without the escapes that each format adds
+set synthesized [dict create]
+set channel [open $::env(SYNTH_NETLIST)]
+while {[gets $channel line] >= 0} {
+  if {[regexp {^\s*([A-Za-z0-9_]+)\s+\\?(\S+)\s*\(} $line -> master name] && [string match *_ASAP7_* $master]} {
+    dict set synthesized [string map {\\ {}} $name] 1
+  }
+}
+close $channel
+puts "synthesized instances: [dict size $synthesized]"
+
+set clock_buffer_names {clkbuf* clkload* clock_trunk* clock_spine* clock_rib* clock_memory*}
+proc group_of {inst} {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock]} {
+    return macros
+  }
+  if {$master in $::fill_cells} {
+    return fill
+  }
+  if {$master eq $::tap_cell} {
+    return taps
+  }
+  if {[string match TIE* $master]} {
+    return ties
+  }
+  if {[string match $::clock_gate_pattern $master]} {
+    return [expr {[regexp {_copy[0-9]+$} $name] ? "clock_gate_copies" : "clock_gates"}]
+  }
+  if {[string match clock_delay* $name]} {
+    return clock_delay_cells
+  }
+  foreach pattern $::clock_buffer_names {
+    if {[string match $pattern $name]} {
+      return clock_buffers
+    }
+  }
+  if {[regexp {^hold[0-9]+$} $name]} {
+    return hold_buffers
+  }
+  if {[regexp {^(input|output)[0-9]+$} $name]} {
+    return port_buffers
+  }
+  if {[dict exists $::synthesized [string map {\\ {}} $name]]} {
+    return logic
+  }
+  return repair
+}
+
+proc area_of {inst} {
+  set master [$inst getMaster]
+  expr {[microns [$master getWidth]] * [microns [$master getHeight]]}
+}
+
+# repair cells by the prefix the repair gave them, with the setup slack through each at SS
+set counts [dict create]
+set areas [dict create]
+set repair_prefixes [dict create]
+set relaxed [dict create]
+set untimed [dict create]
+foreach inst [$block getInsts] {
+  set group [group_of $inst]
+  dict incr counts $group
+  dict set areas $group [expr {([dict exists $areas $group] ? [dict get $areas $group] : 0.0) + [area_of $inst]}]
+  if {$group ne "repair"} continue
+  regsub {[0-9_]+$} [$inst getName] {} prefix
+  dict incr repair_prefixes $prefix
+  set worst 1e30
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set slack [get_property [get_pins [pin_name $iterm]] slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst > 1e6} {
+    dict incr untimed $prefix
+  } elseif {$worst > $slack_limit} {
+    dict incr relaxed $prefix
+  }
+}
+
+set titles {
+  logic "logic from synthesis, resized cells included"
+  port_buffers "port buffers"
+  clock_buffers "clock tree buffers"
+  clock_gates "clock gates from synthesis"
+  clock_gate_copies "copies of clock gates"
+  clock_delay_cells "clock delay cells"
+  repair "setup and design repair cells"
+  hold_buffers "hold buffers"
+  ties "tie cells"
+  taps "tap cells"
+  macros "memories"
+  fill "fill"
+}
+set core [$block getCoreArea]
+set core_area [expr {[microns [expr {[$core xMax] - [$core xMin]}]] * [microns [expr {[$core yMax] - [$core yMin]}]]}]
+puts "placed cells of $::env(BREAKDOWN_DEF)"
+puts [format "%-44s %8s %12s %7s" group cells "area (um2)" core]
+set cells 0
+foreach {group title} $titles {
+  if {![dict exists $counts $group]} continue
+  set area [dict get $areas $group]
+  puts [format "%-44s %8d %12.1f %6.2f%%" $title [dict get $counts $group] $area [expr {100.0 * $area / $core_area}]]
+  if {$group ni {fill macros}} {
+    incr cells [dict get $counts $group]
+  }
+}
+puts [format "%-44s %8d" "placed cells without fill and memories" $cells]
+puts ""
+puts [format "repair cells by name, with setup slack at SS over %s ps, or untimed" $slack_limit]
+dict for {prefix count} $repair_prefixes {
+  set over [expr {[dict exists $relaxed $prefix] ? [dict get $relaxed $prefix] : 0}]
+  set none [expr {[dict exists $untimed $prefix] ? [dict get $untimed $prefix] : 0}]
+  puts [format "  %-20s %6d %6d %6d" $prefix $count $over $none]
+}

@@ -8,11 +8,15 @@ write on its B response and advances each connection's head PSN, and a signal le
 add atomic once the head has passed it. It is one flat block, `chandalar_rxe`, on ASAP7 at
 1.0 GHz, with ten SRAM macros.
 
-![routed layout](doc/routed.png)
+![routed layout by unit](doc/layout.png)
 
-The picture is the routed design of run 11 (commit 928adb6, sign-off run `full3`): the macro row
-along the north edge, the translation group in the west half and the completion group in the east
-half, with the payload band along the south half. Supply nets are hidden.
+The picture is a routed build of the run 11 flow, with the same 87,878 cells and 20,120 hold
+buffers as run 11 (commit 928adb6, sign-off run `full3`): the macro row along the north edge, the
+translation group in the west half and the completion group in the east half, with the payload
+band along the south half. Cells are coloured by unit. A cell whose name carries no unit takes the
+unit of the nearest register or memory that it feeds. Hold buffers are yellow, and the clock tree
+above the leaf level is drawn in black with its wires. The routed wiring alone is in
+`doc/routed.png`.
 
 **Status: not signed off (SIGNOFF OPEN).** The last full sign-off run (runs/11, `full3`) passed
 27 checks in both modes at SS, TT and FF: function, coverage, mutants, equivalence, gate-level
@@ -82,6 +86,8 @@ its planted-fault case. It prints one line `N passed, N failed`.
 | `make ci-equiv` | the equivalence proof of the stitched placement netlist |
 | `make scan-check`, `make xcheck` | the scan shift simulation through every chain, and the four-state reset check |
 | `make rules-check`, `make clock-check` | the manufacturability rules and the clock budgets on the routed database |
+| `make -j2 hold-classes`, `make cell-breakdown` | the hold buffers by the path they delay, and the placed cells by origin, on the hand-off views |
+| `make layout-picture` | `doc/layout.png` from the hand-off views |
 | `make model` | the Murphi models (needs rumur; not part of CI) |
 
 The sign-off command `signoff` judges the design; only its SIGNOFF PASS counts as signed off. The

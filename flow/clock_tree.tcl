@@ -274,6 +274,110 @@ foreach inst [$block getInsts] {
 }
 set_dont_touch $balanced
 
+# scan chains in clock branches. Placement stitched each chain by location alone, so neighbours
+# behind different leaf nets follow each other and the skew between their branches costs hold
+# delay. Each chain keeps its registers, its first and its last, and takes the registers of one
+# leaf net in a run, the runs in the order in which the old chain first reached them.
+
+# the scan input that a net reaches, directly or through buffers
+proc scan_load {net depth} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+      return $iterm
+    }
+  }
+  if {$depth == 0} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set found [scan_load [[$inst findITerm Y] getNet] [expr {$depth - 1}]]
+    if {$found ne ""} {
+      return $found
+    }
+  }
+  return ""
+}
+
+proc chain_from {net} {
+  set order {}
+  while {[set si [scan_load $net 3]] ne ""} {
+    set inst [$si getInst]
+    lappend order $inst
+    set net [[$inst findITerm QN] getNet]
+  }
+  return $order
+}
+
+set runs_before 0
+set runs_after 0
+set removed 0
+set old_nets {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set head [[$block findBTerm "$scan_in_port\[$chain\]"] getNet]
+  set order [chain_from $head]
+  set leaf_of [dict create]
+  set runs {}
+  set previous ""
+  foreach inst $order {
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$leaf ne $previous} {
+      incr runs_before
+    }
+    set previous $leaf
+    if {$inst eq [lindex $order 0] || $inst eq [lindex $order end]} continue
+    if {![dict exists $leaf_of $leaf]} {
+      lappend runs $leaf
+    }
+    dict lappend leaf_of $leaf $inst
+  }
+  set middle {}
+  foreach leaf $runs {
+    lappend middle {*}[dict get $leaf_of $leaf]
+  }
+  set new_order [concat [list [lindex $order 0]] $middle [list [lindex $order end]]]
+  if {[llength $new_order] != [llength $order]} {
+    error "scan chains: chain $chain has [llength $order] registers, reordered [llength $new_order]"
+  }
+
+  # the old links between scan inputs
+  foreach inst [lrange $order 1 end] {
+    set si [$inst findITerm SI]
+    lappend old_nets [[$si getNet] getName]
+    $si disconnect
+  }
+  set previous [[lindex $new_order 0] findITerm QN]
+  foreach inst [lrange $new_order 1 end] {
+    [$inst findITerm SI] connect [$previous getNet]
+    set previous [$inst findITerm QN]
+  }
+
+  set previous ""
+  foreach inst $new_order {
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$leaf ne $previous} {
+      incr runs_after
+    }
+    set previous $leaf
+  }
+}
+# buffers that served the old links alone
+foreach name $old_nets {
+  set net [$block findNet $name]
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} break
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    set net $input
+  }
+}
+puts "scan chains: $runs_before runs of one leaf net before, $runs_after after, $removed buffers removed"
+
 # port budgets count from the registers' mean arrival once the tree stands
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
@@ -285,11 +389,10 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# repair at both corners
+# repair at both corners. Hold waits for the routed wires, since buffers put in on estimated
+# wires padded many paths that the routed layout did not need padded.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-take_shift_hold
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect
 check_placement

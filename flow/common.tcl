@@ -108,21 +108,34 @@ proc check_supplies {} {
 }
 
 # the router's own hook, where the environment names one, can hold the clock nets above the
-# leaf level to their layers in detailed routing too. It finds them in clock_upper_nets.
+# leaf level to their layers in detailed routing too. It finds them in clock_upper_nets, and may
+# add options of its own to detailed routing in detail_route_options.
 proc source_route_hook {} {
+  set ::detail_route_options {}
   if {![info exists ::env(ROUTE_HOOK)] || $::env(ROUTE_HOOK) eq ""} return
   set ::clock_upper_nets [upper_clock_nets]
   uplevel #0 [list source $::env(ROUTE_HOOK)]
 }
 
-# the stages time the functional mode alone, where scan shift gives the inputs less hold time.
-# Before hold repair the inputs therefore take the shift mode's least delay.
+# The stages time the functional mode alone, where scan shift gives the inputs less hold time.
+# Before hold repair the inputs therefore take the shift mode's least delay. Sign-off picks the register that the inputs count from at one corner, the flow at two, and it
+# read the inputs' hold up to 5.5 ps below the flow's, so the inputs keep a margin of their own.
 proc take_shift_hold {} {
   set inputs [lmap port [all_inputs -no_clocks] {
     if {[get_full_name $port] in $::constant_ports} continue
     set port
   }]
-  set_input_delay -min $::shift_input_min {*}[at_mean_arrival $::clock_port] $inputs
+  set_input_delay -min [expr {$::shift_input_min - $::input_hold_margin}] {*}[at_mean_arrival $::clock_port] $inputs
+}
+
+# Hold repair takes the kit's larger delay cells, which the placement otherwise leaves out, in
+# place of the small buffers, so that a path that needs tens of ps gets one cell, not a chain.
+proc repair_hold {margin} {
+  unset_dont_use $::hold_delay_cells
+  set_dont_use $::hold_barred_cells
+  repair_timing -hold -hold_margin $margin
+  unset_dont_use $::hold_barred_cells
+  set_dont_use $::hold_delay_cells
 }
 
 # clock nets above the leaf level: from the clock port through buffers, inverters and clock gates,
@@ -156,7 +169,8 @@ proc upper_clock_nets {} {
   return $upper
 }
 
-# clock pins behind a net, through any buffers on it, and their mean arrival at the slow corner
+# clock pins behind a net, through any buffers on it, and their mean arrival. With both corners
+# loaded, the late arrival is the slow corner's and the early one the fast corner's.
 proc sinks_of {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -180,22 +194,27 @@ proc centre_of {inst} {
   list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc arrival {pin} {
-  get_property [get_pins $pin] arrival_max_rise
+proc arrival {pin {edge max}} {
+  if {$edge eq "both"} {
+    return [expr {([arrival $pin max] + [arrival $pin min]) / 2.0}]
+  }
+  get_property [get_pins $pin] arrival_${edge}_rise
 }
 
-proc mean_arrival {sinks} {
+proc mean_arrival {sinks {edge max}} {
   set sum 0.0
   foreach sink $sinks {
-    set sum [expr {$sum + [arrival [pin_name $sink]]}]
+    set sum [expr {$sum + [arrival [pin_name $sink] $edge]}]
   }
   return [expr {$sum / [llength $sinks]}]
 }
 
+# branches are balanced on the late arrival at the slow corner, the early one at the fast corner,
+# or the mean of both
 proc measure_branches {gates} {
   set ends [dict create]
   foreach gate $gates {
-    dict set ends $gate [mean_arrival [sinks_of [[$gate findITerm GCLK] getNet]]]
+    dict set ends $gate [mean_arrival [sinks_of [[$gate findITerm GCLK] getNet]] $::clock_balance_edge]
   }
   return $ends
 }

@@ -9,7 +9,7 @@ source_route_hook
 
 lassign [split $signal_layers -] bottom top
 detailed_route -output_drc $::env(FLOW_DIR)/9_route_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
-  -verbose 1
+  -verbose 1 {*}$::detail_route_options
 
 set antennas [check_antennas]
 puts "antenna violations: $antennas"

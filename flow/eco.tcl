@@ -47,7 +47,8 @@ proc route_again {before {extra {}}} {
   puts "eco round $round: [dict size $touched] nets to route again"
   global_route -end_incremental
   set report $::env(FLOW_DIR)/10_eco_drc_$round.rpt
-  detailed_route -output_drc $report -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+  detailed_route -output_drc $report -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1 \
+    {*}$::detail_route_options
   set channel [open $report]
   set violations [regexp -all -line {^violation type:} [read $channel]]
   close $channel
@@ -108,7 +109,7 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin
   }
   if {$hold < $eco_hold_margin} {
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_hold $eco_hold_margin
   }
   detailed_placement
   global_connect
@@ -128,16 +129,18 @@ proc pin_reach {net} {
   return $boxes
 }
 
-proc leaves_clock_layers {net} {
+# points where a net's wire runs below the clock layers away from its pins
+proc detour_points {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
-    return 0
+    return {}
   }
   set reach [pin_reach $net]
   set lowest [[[ord::get_db_tech] findLayer [lindex [split $::clock_trunk_layers -] 0]] getRoutingLevel]
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
   set level 0
+  set points {}
   while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
     if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
         $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
@@ -153,20 +156,50 @@ proc leaves_clock_layers {net} {
         }
       }
       if {!$near} {
-        return 1
+        lappend points [list $x $y]
       }
     }
   }
-  return 0
+  return $points
 }
 
-set detours [lmap net $::clock_upper_nets { expr {[leaves_clock_layers $net] ? $net : [continue]} }]
+proc detour_nets {} {
+  lmap net $::clock_upper_nets { expr {[llength [detour_points $net]] ? $net : [continue]} }
+}
+
+set detours [detour_nets]
 puts "eco: [llength $detours] clock nets above the leaf level leave [string map {- { and }} $clock_trunk_layers] away from their pins"
 if {[llength $detours]} {
   global_route -start_incremental
   route_again [cells_now] $detours
-  set detours [lmap net $::clock_upper_nets { expr {[leaves_clock_layers $net] ? $net : [continue]} }]
+  set detours [detour_nets]
   puts "eco: [llength $detours] such clock nets after routing them again"
+}
+
+# Where a net keeps its detour, the layers below the clock layers are blocked for a while round
+# each point, so that the router has to change tracks on M6 and M7 elsewhere. The stacks of the
+# power grid take the M6 and M7 tracks beside the reserved ones, and a clock net that meets one
+# where it changes tracks otherwise drops to M4 and M5.
+for {set attempt 1} {$attempt <= $eco_detour_rounds && [llength $detours]} {incr attempt} {
+  set reach [ord::microns_to_dbu [expr {$attempt * $eco_detour_block}]]
+  set blocks {}
+  foreach net $detours {
+    foreach point [detour_points $net] {
+      lassign $point x y
+      foreach layer $eco_detour_layers {
+        lappend blocks [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+          [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
+      }
+    }
+  }
+  puts "eco: [llength $blocks] blockages round the detours of [llength $detours] clock nets"
+  global_route -start_incremental
+  route_again [cells_now] $detours
+  foreach obstruction $blocks {
+    odb::dbObstruction_destroy $obstruction
+  }
+  set detours [detour_nets]
+  puts "eco: [llength $detours] such clock nets after routing them round the blockages"
 }
 
 if {!$round} {

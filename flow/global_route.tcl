@@ -140,8 +140,6 @@ report_worst_slack -max
 report_worst_slack -min
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-take_shift_hold
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect
 check_placement

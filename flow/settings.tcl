@@ -113,17 +113,23 @@ set clock_max_slew 60
 set clock_cluster_size 40
 set clock_cluster_diameter 60
 set clock_delay_cell BUFx2_ASAP7_75t_L
-set clock_delay_estimate 20
-set clock_balance_window 6
+# the branches end within a window on the mean of the slow corner's late arrival and the fast
+# corner's early one, since hold is checked at both, and the delay cells that balance the slow
+# corner leave the fast corner's branches apart
+set clock_balance_edge both
+set clock_delay_estimate 15
+set clock_balance_window 5
 set clock_balance_rounds 3
 set memory_clock_cell BUFx6f_ASAP7_75t_L
 set memory_clock_lead 40
 
 # repair
 set setup_margin 0
-set hold_margin 5
+set hold_delay_cells {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_barred_cells {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_* BUFx4_ASAP7_75t_*}
 # scan shift gives every input a least delay of 0, against 20 ps in the functional mode
 set shift_input_min 0
+set input_hold_margin 5
 set constant_ports {test_mode scan_en}
 
 # routing
@@ -136,11 +142,14 @@ set rotator_last_gate *u_payload.u_gate_p3*
 
 # eco
 set eco_setup_margin 0
-# sign-off read shift-mode hold 5.5 ps below the flow's on the routed layout (runs/10), and
-# the repair stops short of its margin by a few ps
-set eco_hold_margin 15
+# sign-off read hold 3 ps above the flow's on the routed layout (runs/14), so the ECO repairs to
+# a small margin, and the inputs keep the margin of their own set above
+set eco_hold_margin 1
+set eco_detour_rounds 2
+set eco_detour_block 0.5
+set eco_detour_layers {M3 M4 M5}
 set eco_balance_rounds 2
-set eco_clock_window 20
+set eco_clock_window 15
 
 # fill
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

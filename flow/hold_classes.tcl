@@ -35,7 +35,7 @@ set block [ord::get_db_block]
 # hold buffers, as the repair names them
 set hold [dict create]
 foreach inst [$block getInsts] {
-  if {[regexp {^hold[0-9]+$} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+  if {[regexp {^hold[0-9]+$} [$inst getName]] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
     dict set hold [$inst getName] $inst
   }
 }

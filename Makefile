@@ -5,6 +5,8 @@ DESIGN := chandalar_rxe
 CONFIG := signoff/$(DESIGN).toml
 BUILD := build
 SIGNOFF_JOBS ?= 8
+# --record renews runs/signoff.csv, --release applies the release bars
+SIGNOFF_ARGS ?=
 
 include tools/tools.mk
 include flow/flow.mk
@@ -34,4 +36,4 @@ ci-early: $(FLOW_DIR)/5_stitch.odb
 	signoff run $(CONFIG) --early $(FLOW_DIR)/5_stitch.def --out $(BUILD)/signoff/early -j $(SIGNOFF_JOBS)
 
 signoff: final rules-check clock-check design-report
-	signoff run $(CONFIG) --out $(BUILD)/signoff/full -j $(SIGNOFF_JOBS)
+	signoff run $(CONFIG) --out $(BUILD)/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)

@@ -35,7 +35,7 @@ foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
   set inst [[lindex [$net getITerms] 0] getInst]
-  if {[string match BUF* [[$inst getMaster] getName]]} {
+  if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
     lappend port_buffers [$inst getName]
   }
 }
@@ -292,7 +292,7 @@ proc scan_load {net depth} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
     set found [scan_load [[$inst findITerm Y] getNet] [expr {$depth - 1}]]
     if {$found ne ""} {
       return $found

@@ -5,7 +5,12 @@ pad_cells
 
 # port buffers, and a buffer tree for the scan enable, which case analysis holds constant
 estimate_parasitics -placement
-buffer_ports -buffer_cell $port_buffer
+# The inputs take a delay cell, since scan shift gives them no hold time at all and a buffer of
+# its own would need hold cells behind it.
+unset_dont_use $input_port_buffer
+buffer_ports -inputs -buffer_cell $input_port_buffer
+set_dont_use $input_port_buffer
+buffer_ports -outputs -buffer_cell $port_buffer
 repair_design -case_ports
 
 detailed_placement

@@ -87,6 +87,7 @@ set stack_cut_pitch 0.078
 # placement
 set placed_utilization_max 0.62
 set port_buffer BUFx3_ASAP7_75t_L
+set input_port_buffer HB2xp67_ASAP7_75t_L
 set padded_sites 1
 set padded_min_inputs 4
 set place_density 0.58

@@ -9,7 +9,7 @@ its B response and advances the head PSN of its connection. A signal waits until
 passed its PSN and then leaves as a set or add atomic request.
 
 The block is one flat level, ``chandalar_rxe``, clocked by ``clk_core`` at 1.0 GHz. It holds ten
-SRAM macros and about 63,000 placed cells (taps and fill not counted).
+SRAM macros and about 71,000 placed cells (taps and fill not counted).
 
 Sizes
 -----
@@ -700,7 +700,15 @@ spine on M6 to the west and to the east. Eight ribs on M7 leave the spine, each 
 to the north and one to the south, so that no driver carries more than a quarter of the core
 height. Every memory has a clock driver of its own beside its pins, on a rib. The tree builder
 makes only the leaf nets below each clock gate, and delay cells ahead of the shorter branches
-balance them. Clock nets above the leaf level use M6 and M7 only.
+balance them on the mean of the slow corner's late arrival and the fast corner's early one, since
+hold is checked at both. Clock nets above the leaf level use M6 and M7 only, and the router takes
+them ahead of the signal nets.
+
+Once the tree stands, each scan chain is stitched again over the same registers and ends, taking
+the registers of one leaf net in a run, so that neighbours in a chain share their clock path down
+to the leaf buffer and OCV does not open a hold gap between them. Hold is repaired once, on the
+extracted routed layout, with the kit's delay cells. Every input port has a delay cell as its port
+buffer, because scan shift gives the inputs a least delay of 0 ps.
 
 .. list-table::
    :header-rows: 1
@@ -720,7 +728,7 @@ Floorplan
 ---------
 
 The outline is a 2:1 rectangle with its long axis from west to east, the direction in which the
-data moves. The core is sized for a starting utilization of 48% of cells and macros, which leaves
+data moves. The core was sized for a starting utilization of 48% of cells and macros, which leaves
 room for the padding, the reserved tracks and the payload bus (1,024 data bits and 128 strobes):
 
 .. math::
@@ -728,10 +736,23 @@ room for the padding, the reserved tracks and the payload bus (1,024 data bits a
    W = \sqrt{2A / 0.48}, \qquad H = W / 2
 
 where ``A`` is the area of the cells and macros, ``W`` is rounded to the site and ``H`` to the row.
-The plan's estimate (7,400 um2 of cells and 5,570 um2 of macros) gives a core of about 233 by
-116 um. The floorplan computes the outline again from the netlist that it reads. From the first
-synthesis (about 14,100 um2) it gives 243.2 by 121.5 um, and the outline is frozen at RTL freeze.
-The die adds a margin of 1.08 um on every side.
+At RTL freeze the netlist gave 8,966.7 um2 of cells and 5,571.1 um2 of macros, and the outline was
+frozen from it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 248.292 by 125.28 um (31,106.0 um2)
+   * - core
+     - 246.132 by 123.12 um, 1.08 um inside the die on every side
+   * - starting utilization
+     - 48.0%, at most 48.5% for a later netlist
+
+The floorplan takes these numbers from its settings, and the floorplan check fails when a netlist
+fills the core beyond 48.5%.
 
 The macros stand in one row along the north edge, as high as the pin grid allows. The four key
 and page macros form the translation group west of a centre gap of 8 um, which takes the clock
@@ -827,6 +848,35 @@ cycle that the limit allows is taken only by a put of several beats that needs t
 share, so a long insertion delay costs setup and hold margin. Holding the insertion to 300 ps at
 SS keeps that cost near the size of the uncertainty. The skew budget is 50 ps over the block, and
 the tree builder aims at 20 ps, so that the port registers stay within 30 ps of their mean.
+
+**Size.** The plan counted about 50,000 placed cells, and RTL freeze found 60,442 from synthesis
+with ``WINDOW_BITS`` at 64. The layout adds the port buffers, the clock tree, repairs and hold
+cells, and the corrected size is about 71,000 placed cells without taps and fill:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+   * - logic from synthesis, resized cells included
+     - 59,868
+   * - port buffers (a delay cell on each input)
+     - 2,396
+   * - clock tree: buffers, gates and their copies, delay cells
+     - 1,924
+   * - setup and design repair
+     - 3,876
+   * - hold delay cells
+     - 2,765
+   * - tie cells
+     - 156
+   * - total, without 4,788 taps and fill
+     - 70,985
+
+About 3,200 of the repair cells come from timing-driven placement, and 2,659 of all repair cells
+sit on paths with more than 150 ps of setup slack. They are kept, because without them the short
+input paths needed about 1,600 more hold cells and the repairs put back about 900 load and slew
+buffers.
 
 **Power.** Static IR drop is held to 3% per rail at the power of the ``workload`` run, counting
 3 mW in each of the ten macros.

@@ -124,3 +124,21 @@ SS in the functional mode; figures before the clock tree use ideal clocks.
      - not measured
      - 0 router; one clock-layer rule miss
      - 30,304 (core)
+   * - 13-hold-buffer-classes
+     - 70ac2d6 (reports on run 11's layout)
+     - reports only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 14-hold-at-its-causes
+     - d0591ec, 788ebac (trials B to K)
+     - GDS; trials D and K slack and electrical, J full sign-off
+     - +23.3 (K, sign-off)
+     - 0
+     - +4.7 (K, sign-off, FF)
+     - 27 to 32 gcell edges (global route)
+     - 0 router
+     - 30,304 (core)

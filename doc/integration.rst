@@ -2,17 +2,18 @@ Chandalar-RXE integration
 =========================
 
 ``chandalar_rxe`` is a hard block of 248.292 by 125.28 um on ASAP7, clocked by ``clk_core``
-at 1.0 GHz. It holds ten SRAM macros and 87,878 placed cells (run 11), routes its signals on M1
-to M7 and takes its supply on M9. The packet pipeline abuts it on the west edge, the host bridge
-connects on the east edge, and clock, reset and scan enter on the north edge. The functions,
-formats and handshakes of the ports are given in the Chandalar-RXE interface, and the behaviour
-in the Chandalar-RXE specification.
+at 1.0 GHz. It holds ten SRAM macros and 70,985 placed cells without taps and fill (run
+``full``), routes its signals on M1 to M7 and takes its supply on M9. The packet pipeline abuts
+it on the west edge, the host bridge connects on the east edge, and clock, reset and scan enter
+on the north edge. The functions, formats and handshakes of the ports are given in the
+Chandalar-RXE interface, and the behaviour in the Chandalar-RXE specification.
 
-Figures are taken from two runs, named where they are used. Run 11 (``full3``, commit 928adb6) is
-the full sign-off run recorded in the run table. Run ``handoff1`` is ``make handoff`` and
-``make clock-check`` on the routed layout of the current flow scripts. Its final stage reports
-+59.2 ps of setup slack and +12.9 ps of hold slack, as in run 11. Both sets of figures will be
-replaced by those of the release run.
+Figures are taken from the release run, run 15 in the run table (commit 788ebac), and each
+names the part of it that made it. Run ``full`` is ``make signoff``, which builds the layout to
+GDS and runs the block's own checks and the full sign-off run. Run ``handoff`` is ``make
+handoff`` on the same routed layout. The final stage reports +27.6 ps of setup slack at SS and
++5.3 ps of hold slack at FF, and sign-off in run ``full`` read +23.3 ps of setup slack (SS) and
++4.7 ps of hold slack (FF, in the ``shift`` mode).
 
 Views
 -----
@@ -21,8 +22,9 @@ Views
 ``FLOW_DIR`` of make). It builds what the routed layout still lacks, runs the rules check, the
 abstract check and the timing-model comparison, and stops at the first failure. The file
 ``files.tsv`` in the folder lists every view with its size, SHA-256, contents and the step that
-made it. In run ``handoff1``, with the stages and the GDS up to date, the target took 10 min
-35 s on two threads, most of it in the comparison.
+made it. In run ``handoff``, with the stages and the GDS up to date, the target took 10 min
+12 s on two threads while the sign-off run went on beside it, most of it in the comparison.
+The rules check and the abstract check passed every rule.
 
 .. list-table::
    :header-rows: 1
@@ -65,11 +67,11 @@ made it. In run ``handoff1``, with the stages and the GDS up to date, the target
      - comparison
 
 The kit's extraction rules hold one model, so every corner is extracted with it, as in sign-off.
-The three SPEF files give every net the same total capacitance (145.32 pF in all, one net 2 ppm
-apart in run ``handoff1``) and differ only in how a few nets are cut into RC pieces. The GDS holds
-the memories as empty cells, because the kit gives them as abstracts only. The constraint files
-source the sign-off command's port-budget procedures (``at_mean_arrival``), so a chip that
-reads them needs those too.
+The three SPEF files give every net the same total capacitance (140.53 pF in all, three nets up
+to 8 ppm apart in run ``handoff``) and differ only in how a few nets are cut into RC pieces. The
+GDS holds the memories as empty cells, because the kit gives them as abstracts only. The
+constraint files source the sign-off command's port-budget procedures (``at_mean_arrival``), so
+a chip that reads them needs those too.
 
 The timing models are written from the functional constraints without ``set_driving_cell``. A
 driver on the clock port would otherwise be counted into every arc. They carry no clock
@@ -119,7 +121,7 @@ after them are reserved. They lie at 0.272 um plus a multiple of 0.32 um, horizo
 tracks) and vertically on M7 (776 tracks), and run across the whole block. The block's own
 wires, vias and straps keep 0.048 um (half a wire width and one spacing) from the centre line of
 each. The abstract script checks this on every M6 and M7 shape before it writes the abstract
-(300,831 shapes in run ``handoff1``), and it refused a copy of the layout with one wire 0.040 um
+(295,645 shapes in run ``handoff``), and it refused a copy of the layout with one wire 0.040 um
 beside a reserved track.
 
 The abstract obstructs M1 to M8 over the whole block, except for an opening of 0.096 um around
@@ -127,8 +129,9 @@ each reserved track on M6 and M7. Its obstructions take the spacing rules of a m
 (``DESIGNRULEWIDTH``), so that a minimum-width chip wire fits exactly on each opening. M9 carries
 only the supply pins. The abstract check reads the abstract and the routed DEF and fails when a
 reserved track is covered, when any other track of M1 to M7 is left open, when a pin is missing
-or off its layer or edge, or when a supply pin is off M9. In run ``handoff1`` it passed on the
-abstract and failed, as it must, on a copy with a pin removed, ``VSS`` moved to M8, an M7
+or off its layer or edge, or when a supply pin is off M9. In run ``handoff`` it passed on the
+abstract, with 2,497 signal pins, 24 supply straps and 1,167 reserved tracks open. On an
+earlier abstract it failed, as it must, on a copy with a pin removed, ``VSS`` moved to M8, an M7
 obstruction across two reserved tracks, the M3 obstruction removed and a narrower outline.
 
 The abstract that the router itself writes obstructs every layer whole, so it is not handed off.
@@ -175,7 +178,7 @@ was closed with every input driven by ``BUFx4_ASAP7_75t_L`` and every output loa
 its own drivers and loads. In the ``shift`` mode every port has 2,000 ps outside against the
 10 ns scan clock.
 
-.. list-table:: Clock insertion from the ``clk_core`` pin (run ``handoff1``, routed parasitics)
+.. list-table:: Clock insertion from the ``clk_core`` pin (run ``full``, routed parasitics)
    :header-rows: 1
 
    * - corner
@@ -184,20 +187,20 @@ its own drivers and loads. In the ``shift`` mode every port has 2,000 ps outside
      - port registers, furthest from the mean
      - model, earliest to latest clock pin
    * - SS
-     - 275.4 ps
-     - 263.8 to 289.6 ps
-     - 13.1 ps
-     - 201.2 to 302.2 ps
+     - 272.1 ps
+     - 259.9 to 286.9 ps
+     - 14.0 ps
+     - 200.0 to 300.2 ps
    * - TT
-     - 209.2 ps
-     - 198.4 to 219.2 ps
-     - 9.9 ps
-     - 150.1 to 231.5 ps
+     - 206.5 ps
+     - 197.6 to 215.2 ps
+     - 7.6 ps
+     - 149.0 to 227.9 ps
    * - FF
-     - 172.0 ps
-     - 159.3 to 182.1 ps
-     - 10.2 ps
-     - 121.5 to 192.7 ps
+     - 169.7 ps
+     - 158.6 to 178.7 ps
+     - 8.3 ps
+     - 120.5 to 189.5 ps
 
 The register figures are those of the clock check, which takes each register's arrival midway
 between its early and late arrival, as the port budgets do. The model figures are the models'
@@ -205,8 +208,8 @@ between its early and late arrival, as the port budgets do. The model figures ar
 OCV applied. The earliest clock pin is a memory's at SS and FF.
 
 The budgets are 300 ps of insertion at SS, and 50 ps of skew and 30 ps of port-register spread
-at every corner. Run 11 read the same SS figures, and sign-off read 276.0 ps of insertion and
-11.8 ps of port-register skew there.
+at every corner. At SS, sign-off in run ``full`` read 273.0 ps of insertion and 11.8 ps of
+port-register skew.
 
 Timing models
 -------------
@@ -214,14 +217,14 @@ Timing models
 The models' delay arcs (clock to output and the clock tree paths) leave out the block's 5% OCV.
 The chip's constraints must put it back on the block's instance with ``set_timing_derate``
 ``-cell_delay``, as the block's own constraints do for its cells. The setup and hold arcs
-already hold it. Each model was compared in run ``handoff1`` with OpenSTA on the routed
+already hold it. Each model was compared in run ``handoff`` with OpenSTA on the routed
 DEF, that corner's libraries and SPEF, and the same constraints, every input and output at a
 delay of 0 against ``clk_core`` and the clock pin at zero slew. Outputs are read at their
 constraint load. The table gives the worst figure of each port group, with the model's delay
 arcs derated by 1.05 (late) and 0.95 (early), and the largest difference of any one port, model
 less design.
 
-.. list-table:: Models against the routed design (run ``handoff1``)
+.. list-table:: Models against the routed design (run ``handoff``)
    :header-rows: 1
 
    * - corner
@@ -233,191 +236,192 @@ less design.
    * - SS
      - setup, west inputs
      - 1,027
-     - 206.6
-     - 206.1
-     - +5.0 (``ing_data[58]``)
+     - 247.7
+     - 247.2
+     - +6.6 (``ing_data[96]``)
    * - SS
      - hold, west inputs
      - 1,027
-     - 198.4
-     - 198.5
-     - +8.9 (``ing_data[59]``)
+     - 218.2
+     - 218.3
+     - +2.3 (``ing_data[102]``)
    * - SS
      - setup, east inputs
      - 12
-     - 77.1
-     - 77.0
-     - +4.1 (``evt_ready``)
+     - 123.8
+     - 122.2
+     - +4.3 (``evt_ready``)
    * - SS
      - hold, east inputs
      - 12
-     - 207.3
-     - 207.3
-     - +12.0 (``axi_wready``)
+     - 192.6
+     - 192.5
+     - +11.9 (``axi_wready``)
    * - SS
      - setup, north inputs
      - 17
-     - -4.2
-     - -4.2
-     - +0.1 (``scan_in[0]``)
+     - 41.7
+     - 41.6
+     - +0.1 (``scan_in[14]``)
    * - SS
      - hold, north inputs
      - 17
-     - 201.9
-     - 201.9
-     - -0.1 (``scan_in[1]``)
+     - 196.7
+     - 196.6
+     - -0.1 (``scan_in[13]``)
    * - SS
      - output late, west outputs
      - 1
-     - 524.8
-     - 524.7
-     - 0.0 (``ing_ready``)
+     - 508.3
+     - 508.0
+     - +0.3 (``ing_ready``)
    * - SS
      - output early, west outputs
      - 1
-     - 447.0
-     - 447.5
-     - -0.4 (``ing_ready``)
+     - 429.1
+     - 429.7
+     - -0.6 (``ing_ready``)
    * - SS
      - output late, east outputs
      - 1,378
-     - 598.6
-     - 598.3
-     - +0.5 (``axi_awaddr[5]``)
+     - 610.4
+     - 610.5
+     - +0.6 (``axi_awlen[5]``)
    * - SS
      - output early, east outputs
      - 1,378
-     - 334.1
-     - 334.7
-     - -1.5 (``evt_psn[18]``)
+     - 332.6
+     - 333.1
+     - -0.9 (``evt_psn[11]``)
    * - SS
      - output late, north outputs
      - 16
-     - 503.9
-     - 503.9
-     - +0.5 (``scan_out[5]``)
+     - 500.4
+     - 500.4
+     - +0.5 (``scan_out[6]``)
    * - SS
      - output early, north outputs
      - 16
-     - 353.0
-     - 354.3
-     - -1.3 (``scan_out[6]``)
+     - 351.1
+     - 351.6
+     - -0.7 (``scan_out[2]``)
    * - SS
      - insertion late, clock pin
      - 1
-     - 302.2
-     - 302.1
-     - +0.1 (``clk_core``)
+     - 300.2
+     - 300.1
+     - 0.0 (``clk_core``)
    * - SS
      - insertion early, clock pin
      - 1
-     - 201.2
-     - 201.1
+     - 200.0
+     - 200.0
      - 0.0 (``clk_core``)
    * - FF
      - setup, west inputs
      - 1,027
-     - 113.4
-     - 110.0
-     - +4.1 (``ing_data[53]``)
+     - 129.8
+     - 129.8
+     - +4.2 (``ing_data[53]``)
    * - FF
      - hold, west inputs
      - 1,027
-     - 133.4
-     - 133.5
-     - +4.1 (``ing_data[102]``)
+     - 137.6
+     - 137.5
+     - +1.4 (``ing_data[102]``)
    * - FF
      - setup, east inputs
      - 12
-     - 45.7
-     - 45.5
-     - +2.4 (``evt_ready``)
+     - 67.1
+     - 64.7
+     - +4.7 (``evt_ready``)
    * - FF
      - hold, east inputs
      - 12
-     - 124.8
-     - 124.8
-     - +6.9 (``axi_wready``)
+     - 126.8
+     - 126.8
+     - +6.8 (``axi_wready``)
    * - FF
      - setup, north inputs
      - 17
-     - -21.7
-     - -21.7
-     - -0.1 (``scan_in[7]``)
+     - -0.1
+     - -0.1
+     - +0.1 (``scan_in[14]``)
    * - FF
      - hold, north inputs
      - 17
-     - 129.1
-     - 129.1
-     - +0.1 (``scan_in[7]``)
+     - 128.9
+     - 128.9
+     - -0.1 (``scan_in[14]``)
    * - FF
      - output late, west outputs
      - 1
-     - 300.6
-     - 300.5
+     - 292.6
+     - 292.5
      - +0.1 (``ing_ready``)
    * - FF
      - output early, west outputs
      - 1
-     - 258.0
-     - 258.3
-     - -0.4 (``ing_ready``)
+     - 251.4
+     - 251.7
+     - -0.3 (``ing_ready``)
    * - FF
      - output late, east outputs
      - 1,378
-     - 336.7
-     - 336.4
-     - -0.4 (``evt_psn[18]``)
+     - 332.9
+     - 332.8
+     - +0.3 (``axi_wvalid``)
    * - FF
      - output early, east outputs
      - 1,378
-     - 204.3
-     - 204.5
-     - -0.8 (``evt_psn[18]``)
+     - 200.4
+     - 200.6
+     - -0.6 (``evt_psn[17]``)
    * - FF
      - output late, north outputs
      - 16
-     - 302.5
-     - 302.4
-     - +0.3 (``scan_out[5]``)
+     - 302.7
+     - 302.6
+     - +0.3 (``scan_out[6]``)
    * - FF
      - output early, north outputs
      - 16
-     - 205.4
-     - 205.9
-     - -0.6 (``scan_out[6]``)
+     - 203.4
+     - 203.7
+     - -0.4 (``scan_out[2]``)
    * - FF
      - insertion late, clock pin
      - 1
-     - 192.7
-     - 192.7
+     - 189.5
+     - 189.5
      - 0.0 (``clk_core``)
    * - FF
      - insertion early, clock pin
      - 1
-     - 121.5
-     - 121.5
+     - 120.5
+     - 120.5
      - 0.0 (``clk_core``)
 
 Every port that has an arc in a model has the same path in the design, and the other way round.
 ``axi_bresp[0]``, which is never read, and the 42 constant outputs (the fixed AXI attributes, the
 upper address bits and the unused opcode bits) have neither. Where a model is optimistic
-against the design, it is so by at most 0.5 ps (clock to output, late, at SS). Its setup and hold
-arcs are up to 12.0 ps pessimistic on single ports, and the worst figures of the groups agree
-within 3.4 ps. The comparison was run at SS and FF, so the TT model is not compared.
+against the design, it is so by at most 0.4 ps (clock to output, late, at SS). Its setup and hold
+arcs are up to 11.9 ps pessimistic on single ports, and the worst figures of the groups agree
+within 2.4 ps. The comparison was run at SS and FF, so the TT model is not compared.
 
 Power
 -----
 
 ``VDD`` and ``VSS`` are pins on M9, twelve straps each, 1.6 um wide and 123.1 um long, every
 20.48 um, from y = 1.071 um to 124.209 um. ``VDD`` straps start at x = 8.0 um and ``VSS`` straps
-at x = 5.4 um. Run 11 fed each rail over all twelve of its straps, so the chip's grid must join
-every strap. M8 is obstructed over the whole block, where it carries the block's own straps.
+at x = 5.4 um. Run ``full`` fed each rail over all twelve of its straps, so the chip's grid must
+join every strap. M8 is obstructed over the whole block, where it carries the block's own straps.
 
-At the ``workload`` bench run the block draws 115.0 mW, 71.7 mW of it in the memories (run 11,
-an estimate). The static IR drop inside the block, with the supply held at its M9 pins, is 1.51%
-(10.6 mV) on the worst rail, against the block's limit of 3% a rail (run 11, an estimate). The
-chip's own drop to the pins comes on top of it. Both figures count 3 mW in each memory.
+At the ``workload`` bench run the block draws 110.6 mW, 71.7 mW of it in the memories (run
+``full``, an estimate). The static IR drop inside the block, with the supply held at its M9 pins,
+is 1.42% (9.92 mV) on the worst rail (``VSS``), against the block's limit of 3% a rail (run
+``full``, an estimate). The chip's own drop to the pins comes on top of it. Both figures count
+3 mW in each memory.
 
 Reset
 -----
@@ -440,7 +444,7 @@ Scan
 Every register is a scan flop on one of sixteen chains, from ``scan_in[k]`` to ``scan_out[k]``.
 Each flop passes its inverted output along the chain.
 
-.. list-table:: Chains (run ``handoff1``, routed netlist)
+.. list-table:: Chains (run ``full``, routed netlist)
    :header-rows: 1
 
    * - chains

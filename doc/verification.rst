@@ -554,37 +554,26 @@ covers the sweep, ``ing_ready``, ``axi_awvalid``, ``axi_wvalid``, ``axi_wlast``,
 ``atom_valid`` and ``evt_valid`` must never be X or Z. ``make xcheck-fails`` removes the reset of
 ``evt_valid`` in a copy of ``rxe_event.v`` and passes only when the run reports ``evt_valid``.
 
-.. list-table::
+.. list-table:: Results of the release run (run 15, commit 788ebac)
    :header-rows: 1
 
    * - target
      - input
      - result
-     - time
-   * - ``scan-check``
-     - ``5_stitch.v``
-     - pass: 16,369 flops, 15 chains of 1,023 (inverted) and one of 1,024, 33,280 bits checked
-     - 3 s
-   * - ``scan-check``
-     - routed netlist
-     - pass, with the same chains
-     - 2 s
-   * - ``scan-check-fails``
-     - ``5_stitch.v``, ``scan_in[5]`` tied low
-     - fails as intended: trace and shift both name chain 5
-     - 5 s
+   * - ``scan-check`` with ``SCAN_STAGE=final``
+     - routed netlist (``build/flow/final/chandalar_rxe.v``)
+     - pass: 16,369 flops, 15 chains of 1,023 (inverted) and one of 1,024 (chain 15, true), 33,280
+       bits checked
    * - ``xcheck``
      - RTL
-     - fails: ``axi_wlast`` is X in all 400 cycles, the other six outputs are known,
-       ``ing_ready`` rises 260 cycles after the release
-     - under 1 s
-   * - ``xcheck-fails``
-     - RTL, ``evt_valid`` without reset
-     - fails as intended: ``evt_valid`` is X in all 400 cycles
-     - under 1 s
+     - pass: the seven outputs are known in all 400 cycles, and ``ing_ready`` first rises 260
+       cycles after the release
 
-``axi_wlast`` is loaded in ``rxe_write_issue.v`` together with the W data, from the line index and
-last-line fields of a pipeline stage that has no reset. The register is clocked during
-``reset_logic`` and then holds that unknown value until the first W line, so it is X after reset
-while ``axi_wvalid`` is low. AXI ignores WLAST while WVALID is low, but the check requires it to be
-known, and ``xcheck`` fails until the register is cleared in reset.
+The release run did not check the stitched netlist and did not run the two companion targets.
+On an earlier build both checks failed as intended on their planted faults. The scan check named
+chain 5 in the trace and in the shift, and ``xcheck`` reported ``evt_valid`` as X in all 400
+cycles.
+
+``axi_wlast`` is loaded together with the W data but is cleared during ``reset_logic``. WLAST
+means nothing while WVALID is low, but the check requires every control output to be known after
+reset.

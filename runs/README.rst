@@ -142,3 +142,12 @@ SS in the functional mode; figures before the clock tree use ideal clocks.
      - 27 to 32 gcell edges (global route)
      - 0 router
      - 30,304 (core)
+   * - 15-release
+     - 788ebac
+     - GDS, full sign-off (``full``), hand-off views, release run (``release``)
+     - +23.3 (func SS)
+     - 0
+     - +4.7 (shift FF)
+     - 35 gcell edges (global route)
+     - 0 router; DRC passed
+     - 30,304 (core)

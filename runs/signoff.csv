@@ -3,15 +3,15 @@ chandalar_rxe,bench_aw_lag_cycles,-1
 chandalar_rxe,bench_completion_interval_cycles,1
 chandalar_rxe,bench_ingress_gbps,1024
 chandalar_rxe,bench_latency_cycles,8
-chandalar_rxe,cell_area_um2,12620.5
+chandalar_rxe,cell_area_um2,11216.7
 chandalar_rxe,core_area_um2,30303.8
 chandalar_rxe,die_area_um2,31106
 chandalar_rxe,excepted_endpoints,0
 chandalar_rxe,exceptions,4
-chandalar_rxe,hold_slack_ns,0.012355
+chandalar_rxe,hold_slack_ns,0.004731
 chandalar_rxe,period_ns,1
-chandalar_rxe,power_mw,114.999
-chandalar_rxe,setup_slack_ns,0.061013
+chandalar_rxe,power_mw,110.609
+chandalar_rxe,setup_slack_ns,0.023346
 chandalar_rxe,synth_cells,60432
 chandalar_rxe,timed_endpoints,70615
-chandalar_rxe,wire_length_um,773395
+chandalar_rxe,wire_length_um,757912

@@ -10,48 +10,78 @@ add atomic once the head has passed it. It is one flat block, `chandalar_rxe`, o
 
 ![routed layout by unit](doc/layout.png)
 
-The picture is a routed build of the run 11 flow, with the same 87,878 cells and 20,120 hold
-buffers as run 11 (commit 928adb6, sign-off run `full3`): the macro row along the north edge, the
-translation group in the west half and the completion group in the east half, with the payload
-band along the south half. Cells are coloured by unit. A cell whose name carries no unit takes the
-unit of the nearest register or memory that it feeds. Hold buffers are yellow, and the clock tree
-above the leaf level is drawn in black with its wires. The routed wiring alone is in
-`doc/routed.png`.
+The picture is the routed layout of release 1.0 (commit 788ebac, run 15): the macro row along the
+north edge, the translation group in the west half and the completion group in the east half,
+with the payload band along the south half. Cells are coloured by unit; a cell whose name carries
+no unit takes the unit of the nearest register or memory that it feeds. Hold cells are yellow, and
+the clock tree above the leaf level is drawn in black with its wires.
 
-**Status: not signed off (SIGNOFF OPEN).** The last full sign-off run (runs/11, `full3`) passed
-27 checks in both modes at SS, TT and FF: function, coverage, mutants, equivalence, gate-level
-simulation, crossings, setup and hold, clocks, electrical, power, static IR drop, routing, DRC
-and LVS. Only `sdc` stays open, on the pending rows for the scan ports' functional-mode budgets,
-loads and drivers, which the specification's limits do not give (see `signoff/pending`). The
-run's figures are recorded in `runs/signoff.csv`, and a repeat on commit 15d43d4 (`full4`) ended
-SIGNOFF OPEN with 28 checks passed and only `sdc` open.
+**Status: signed off (SIGNOFF PASS).** From a clean clone of commit 788ebac, `make signoff` ended
+in SIGNOFF PASS with 28 checks passed and the pending list empty, and the release run
+(`signoff run ... --release`) ended in SIGNOFF PASS with 29 passed, `record` included. The
+project's own checks passed on the same build: manufacturability rules, clock budgets at every
+corner, utilization and SLVT share, scan shift through all 16 chains of the routed netlist and the
+four-state reset check.
 
-**RTL freeze: commit d947108.** The RTL outline is fixed from that commit on; a later RTL change
-needs a reason from a report, a review or a failing test. No known RTL limitation remains: the
+**Release 1.0: commit 788ebac.** The release run (runs/15) built every level from a clean clone
+with an empty `build/`: `make signoff` (with `--record`), `make handoff` for the views of
+`doc/integration.rst`, and `signoff run signoff/chandalar_rxe.toml --release`.
+
+**RTL freeze: commit d947108.** The RTL has not changed since. No known RTL limitation remains: the
 one listed at freeze (a `CFG_OPEN` decided in the cycle of a fault of its connection) could not be
 made to happen, since the scoreboard applies an open and a fault of one connection in different
 cycles, and the `config` run sweeps an error response over every cycle round an open.
 
 ## Targets
 
-| target | limit | measured | commit, run |
+Every figure is from the release run at commit 788ebac (runs/15): sign-off run `full` of
+`make signoff`, the release run `release`, or the project's own checks on the same build.
+
+| target | limit | measured | run |
 |---|---|---|---|
-| ingress rate, sustained 4 KiB puts with signals | at least 1,020 Gb/s | 1,024 Gb/s | 928adb6, bench run `workload` in sign-off run `full3` |
-| west pins to W beat, no backpressure | at most 8 cycles | 8 cycles | 928adb6, bench run `latency`, `full3` |
-| AW against the put's first W beat | no later | 1 cycle earlier | 928adb6, bench run `latency`, `full3` |
-| back-to-back completions on one connection | one per cycle | one per cycle | 928adb6, bench run `completions`, `full3` |
-| setup, func mode, SS with 5% OCV | met | +61.0 ps | 928adb6, `full3` (runs/11) |
-| hold, func and shift modes, SS to FF | met | +12.4 ps at FF, +29.7 ps at SS | 928adb6, `full3` (runs/11) |
-| setup, shift mode | met | +7.47 ns | 928adb6, `full3` (runs/11) |
-| SLVT share of cells | at most 35% | 2.0% (1,718 of 87,878) | 928adb6, runs/11 (own check) |
-| static IR drop per rail, 3 mW a macro | at most 3% | 1.51% (10.6 mV), an estimate | 928adb6, `full3` (runs/11) |
-| manufacturability rules on the routed database | no violation | none (reserved tracks, padding, clock layers) | 928adb6, runs/11 (own check) |
-| clock insertion, skew, port-register spread | 300 ps, 50 ps, 30 ps | 275.4 ps, 25.8 ps, 13.1 ps at SS | 928adb6, runs/11 (own check) |
-| coverage | 90% of lines and branches | 100% lines, 98.9% branches | 928adb6, `full3`; also in CI |
-| placed cells | about 50,000 planned | 87,878 (no taps or fill), 20,120 of them hold buffers; the plan is corrected in runs/01 | 928adb6, `full3` |
+| ingress rate, sustained 4 KiB puts with signals | at least 1,020 Gb/s | 1,024 Gb/s | bench run `workload`, `full` |
+| west pins to W beat, no backpressure | at most 8 cycles | 8 cycles | bench run `latency`, `full` |
+| AW against the put's first W beat | no later | 1 cycle earlier | bench run `latency`, `full` |
+| back-to-back completions on one connection | one per cycle | one per cycle | bench run `completions`, `full` |
+| setup, both modes, SS to FF with 5% OCV | met | +23.3 ps (func SS) | `full` |
+| hold, both modes, SS to FF | met | +4.7 ps (shift FF), +5.1 ps (func FF) | `full` |
+| die area | at most 31,107 um2 (the outline of RTL freeze) | 31,106 um2 | `full` |
+| SLVT share of cells | at most 35% | 1.5% (1,067 of 70,985) | own check (`make design-report`) |
+| static IR drop per rail, 3 mW a macro | at most 3% | 1.42% (9.9 mV, VSS), an estimate | `full` |
+| manufacturability rules on the routed database | no violation | none (reserved tracks, padding, clock layers) | own check (`make rules-check`) |
+| clock insertion, skew, port-register spread | 300 ps, 50 ps, 30 ps | 272.1 ps, 26.9 ps, 14.0 ps at SS | own check (`make clock-check`) |
+| coverage | 90% of lines and branches | 100% lines, 98.9% branches | `full` |
+| mutants | every survivor covered or argued | 30 of 30 caught; control 19 of 20, the one left argued equivalent | `full`; doc/verification.rst |
+| scan shift through every chain, routed netlist | every bit | 33,280 bits through 16 chains of 1,023 to 1,024 flops | own check (`make scan-check SCAN_STAGE=final`) |
+| outputs known after reset | no X | control outputs known for 400 cycles | own check (`make xcheck`) |
+| placed cells | about 50,000 planned | 70,985 (no taps or fill), 2,765 of them hold cells (3.9%); the size is corrected in the specification | `full`, `make cell-breakdown` |
 
 Figures that involve the SRAM macros (their timing paths, power and IR drop) rest on typical-only
 views and are estimates.
+
+## Closed and open
+
+Closed in this release: the sign-off limits with functional budgets for the scan ports (the `sdc`
+check passes and the pending list is empty); the outline frozen as numbers in the floorplan
+settings, with the floorplan check failing when a netlist no longer fits at 48%; hold cells cut
+from 20,120 (23% of the placed cells) to 2,765 (3.9%) at their causes (runs/13, runs/14); the
+clock nets above the leaf level kept on M6 and M7; the model counterexamples, the open-fault race,
+the split-put and translation-race outcomes and the `ing_ready` cycles as bench cases; every
+mutant survivor of the previous run killed or argued equivalent; the hand-off views and the
+integration notes.
+
+Open:
+
+- Global routing ends with 35 gcell edges over the derated capacity, one track each with free
+  tracks left, in two columns of power-grid vias at x = 116.5 um and 202.9 um where the east-west
+  traffic of the payload band is densest (runs/15). Detailed routing is clean, but the rule to
+  start it only from zero overflow is not met; padding the cells round those gcells did not
+  change the count (runs/14).
+- 2,659 of the 3,876 repair cells sit on paths with more than 150 ps of setup slack. Taking out
+  the 3,272 that timing-driven placement put in cost more hold and load buffers than it saved
+  (runs/14, trial I), so they stay.
+- One mutant (the clock-gate enable of S7) survives and is argued equivalent in
+  doc/verification.rst, not proved.
 
 ## Layout of the repository
 

@@ -55,9 +55,46 @@ proc group_of {inst} {
     return port_buffers
   }
   if {[dict exists $::synthesized [string map {\\ {}} $name]]} {
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[$mterm getSigType] eq "CLOCK"} {
+        return registers
+      }
+    }
     return logic
   }
   return repair
+}
+
+# the stage that put each cell in: the first saved stage of the last unbroken run of stages that
+# hold its name, since a repair may take a name out and a later one use it again
+set stage_names {}
+set origin [dict create]
+foreach path $::env(BREAKDOWN_STAGES) {
+  set stage [file rootname [file tail $path]]
+  lappend stage_names $stage
+  set present [dict create]
+  set channel [open $path]
+  while {[gets $channel line] >= 0} {
+    dict set present [lindex $line 0] 1
+  }
+  close $channel
+  if {![dict size $present]} {
+    error "$path: no cells"
+  }
+  dict for {name stage_before} $origin {
+    if {![dict exists $present $name]} {
+      dict unset origin $name
+    }
+  }
+  dict for {name one} $present {
+    if {![dict exists $origin $name]} {
+      dict set origin $name $stage
+    }
+  }
+}
+proc origin_of {inst} {
+  set name [$inst getName]
+  expr {[dict exists $::origin $name] ? [dict get $::origin $name] : "final"}
 }
 
 proc area_of {inst} {
@@ -68,16 +105,19 @@ proc area_of {inst} {
 # repair cells by the prefix the repair gave them, with the setup slack through each at SS
 set counts [dict create]
 set areas [dict create]
-set repair_prefixes [dict create]
-set relaxed [dict create]
-set untimed [dict create]
+set by_origin [dict create]
+set slack_bands [dict create]
+set groups_file [open $::env(BREAKDOWN_GROUPS) w]
+puts $groups_file "instance\tgroup\tstage"
 foreach inst [$block getInsts] {
   set group [group_of $inst]
+  puts $groups_file "[$inst getName]\t$group\t[origin_of $inst]"
   dict incr counts $group
   dict set areas $group [expr {([dict exists $areas $group] ? [dict get $areas $group] : 0.0) + [area_of $inst]}]
-  if {$group ne "repair"} continue
+  if {$group ni {repair hold_buffers port_buffers}} continue
   regsub {[0-9_]+$} [$inst getName] {} prefix
-  dict incr repair_prefixes $prefix
+  set key [list $group [origin_of $inst] $prefix]
+  dict incr by_origin $key
   set worst 1e30
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal]} continue
@@ -87,13 +127,23 @@ foreach inst [$block getInsts] {
     }
   }
   if {$worst > 1e6} {
-    dict incr untimed $prefix
-  } elseif {$worst > $slack_limit} {
-    dict incr relaxed $prefix
+    set band untimed
+  } elseif {$worst < 0} {
+    set band missed
+  } elseif {$worst <= 50} {
+    set band 0-50
+  } elseif {$worst <= $slack_limit} {
+    set band 50-$slack_limit
+  } else {
+    set band over
   }
+  dict incr slack_bands [concat $key $band]
 }
 
+close $groups_file
+
 set titles {
+  registers "registers from synthesis"
   logic "logic from synthesis, resized cells included"
   port_buffers "port buffers"
   clock_buffers "clock tree buffers"
@@ -122,9 +172,13 @@ foreach {group title} $titles {
 }
 puts [format "%-44s %8d" "placed cells without fill and memories" $cells]
 puts ""
-puts [format "repair cells by name, with setup slack at SS over %s ps, or untimed" $slack_limit]
-dict for {prefix count} $repair_prefixes {
-  set over [expr {[dict exists $relaxed $prefix] ? [dict get $relaxed $prefix] : 0}]
-  set none [expr {[dict exists $untimed $prefix] ? [dict get $untimed $prefix] : 0}]
-  puts [format "  %-20s %6d %6d %6d" $prefix $count $over $none]
+puts "repair, hold and port cells by the stage that put them in and by name, with the setup slack"
+puts "at SS of the worst path through each"
+set bands [list missed 0-50 50-$slack_limit over untimed]
+puts [format "  %-12s %-16s %-18s %6s %7s %6s %7s %6s %7s" group stage name cells {*}$bands]
+foreach key [lsort [dict keys $by_origin]] {
+  set row [lmap band $bands {
+    expr {[dict exists $slack_bands [concat $key $band]] ? [dict get $slack_bands [concat $key $band]] : 0}
+  }]
+  puts [format "  %-12s %-16s %-18s %6d %7d %6d %7d %6d %7d" {*}$key [dict get $by_origin $key] {*}$row]
 }

@@ -12,9 +12,10 @@ FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 SYNTH_NETLIST := $(FLOW_DIR)/1_synth.v
 ROUTE_HOOK ?=
-export FLOW_DIR TOP WINDOW_BITS RTL_FILES FUNC_SDC FLOW_HOME SYNTH_NETLIST ROUTE_HOOK
+REPAIR_HOOK ?=
+export FLOW_DIR TOP WINDOW_BITS RTL_FILES FUNC_SDC FLOW_HOME SYNTH_NETLIST ROUTE_HOOK REPAIR_HOOK
 
-FLOW_COMMON := $(FLOW_SOURCE)/settings.tcl $(FLOW_SOURCE)/common.tcl
+FLOW_COMMON := $(FLOW_SOURCE)/settings.tcl $(FLOW_SOURCE)/common.tcl $(REPAIR_HOOK)
 FLOW_OPENROAD = $(OPENROAD) -no_init -no_splash -exit
 
 .PHONY: synth floorplan place ci-place check-floorplan check-floorplan-fails ci-floorplan-check placed-picture flow-clean
@@ -270,9 +271,22 @@ hold-classes: $(REPORT_DIR)/hold_func.tsv $(REPORT_DIR)/hold_shift.tsv
 
 # placed cells by origin, and the repair cells that sit on paths with setup slack to spare
 BREAKDOWN_SLACK ?= 150
+BREAKDOWN_STAGES := 2_floorplan 3_scan 4_global_place 5_stitch 6_detail_place 7_clock_tree 8_global_route \
+  9_route 10_eco 11_fill
 cell-breakdown:
 	$(need_final)
+	@mkdir -p $(REPORT_DIR)/cells
+	@for stage in $(BREAKDOWN_STAGES); do \
+	  list=$(REPORT_DIR)/cells/$$stage.txt; odb=$(FLOW_DIR)/$$stage.odb; \
+	  test -f $$odb || { echo "no saved stage $$odb"; exit 1; }; \
+	  test $$list -nt $$odb && continue; \
+	  STAGE_ODB=$$odb STAGE_CELLS=$$list.partial $(PNR_RUN) $(FLOW_SOURCE)/stage_cells.tcl > $(REPORT_DIR)/cells/$$stage.log 2>&1 \
+	    || { tail -20 $(REPORT_DIR)/cells/$$stage.log; exit 1; }; \
+	  mv $$list.partial $$list; \
+	done
 	@BREAKDOWN_DEF=$(FINAL).def BREAKDOWN_SPEF=$(FINAL).spef BREAKDOWN_SLACK=$(BREAKDOWN_SLACK) \
+	  BREAKDOWN_STAGES="$(foreach stage,$(BREAKDOWN_STAGES),$(REPORT_DIR)/cells/$(stage).txt)" \
+	  BREAKDOWN_GROUPS=$(REPORT_DIR)/cell_groups.tsv \
 	  $(FLOW_OPENROAD) -threads 2 $(FLOW_SOURCE)/cell_breakdown.tcl > $(REPORT_DIR)/cell_breakdown.log 2>&1 \
 	  || { tail -20 $(REPORT_DIR)/cell_breakdown.log; exit 1; }
 	@sed -n '/^placed cells of/,$$p' $(REPORT_DIR)/cell_breakdown.log | tee $(REPORT_DIR)/cell_breakdown.txt

@@ -25,6 +25,10 @@ EQUIV_RUN = $(EQUIV_TOOL) --config
 
 include $(TOOLS_DIR)/equiv.mk
 include $(TOOLS_DIR)/checks.mk
+include $(TOOLS_DIR)/proof.mk
 
 # the router holds the clock nets above the leaf level to M6 and M7 through this hook
 ROUTE_HOOK = $(TOOLS_DIR)/route_hook.tcl
+
+# options of the timing repairs that only this tool has
+REPAIR_HOOK = $(TOOLS_DIR)/repair_hook.tcl

@@ -422,16 +422,36 @@ below judged the same mutants before and after the directed cases for them were 
        ``SIGNAL_DISCARD``. Caught in ``mut_2``
    * - 98
      - the enable of ``u_s7_gate`` in ``rxe_scoreboard`` stuck at 1
-     - equivalent, as argued below. It stays a survivor
+     - equivalent under the specification's reset, as argued below, but not proved. It stays a
+       survivor
 
 The S7 registers (``s7_head``, ``s7_generation``, ``s7_error`` and ``s7_window``) are read only
 through ``hit_s7``, and ``s7_valid`` only feeds the gate's own enable. ``s4_hit_s7`` is loaded
 from ``s6_valid`` on the same edge that loads S7 from S6, so whenever it is set, ``s6_valid`` was
 high on that edge and the gate was open in the design as well. The S4 operation that uses S7
 moves to S5 on the next edge, because the pipeline has no stall, and a later operation loads
-``s4_hit_s7`` again before it uses S7. The extra loads that the mutant makes while ``s6_valid``
-and ``s7_valid`` are both low are therefore never read, and no output can change. The sign-off check did not settle it with a proof
-within its limit.
+``s4_hit_s7`` again before it uses S7. Outside reset, the extra loads that the mutant makes while
+``s6_valid`` and ``s7_valid`` are both low are therefore never read. The sign-off check did not
+settle the mutant within its limit.
+
+The mutant was then taken to the equivalence checker (``make s7-proof``, described in
+tools/README.rst), which compares ``rxe_scoreboard`` with a copy in which the enable of
+``u_s7_gate`` is held at 1. The copy is built from ``proofs/s7_enable_stuck.patch``, which is not
+part of the design. Taken alone, with its reset inputs free after the first reset, the scoreboard
+differs from the copy. Every gate's enable includes ``unit_reset``, so a reset edge opens the S4
+and S5 gates while ``s4_hit_s7`` may still be set. A one-cycle reset followed one cycle later by a
+second reset makes S5 read a stale ``s7_head`` in the copy, and ``s6_head`` and
+``head_event_psn`` then keep the value of the wrong operation while ``s6_valid`` is low. A
+simulation of both copies reproduced this. The specification holds ``rst_core_n`` low for at
+least 16 cycles, which rules that sequence out, and with a 16-cycle reset at the same point the
+two copies did not differ. The proof therefore reads both sides behind ``rxe_reset``, through
+``proofs/s7_harness.v``, with every reset request stretched to that minimum. There the checker
+found no difference, but no relation between the registers either, and it ended without an
+answer after 1,062 s of its 1,200 s budget. A longer budget, other treatments of the registers
+that reset leaves unset and a point-by-point search gave no answer or were refused, and the
+checker's hint language could not be used to name the relation, so the mutant stays a survivor.
+With the enable held at 0 instead (``make s7-proof-fails``), the checker reports a difference at
+``head_event_psn`` after about a minute, as it must.
 
 Each of the three cases was also run against a copy of the RTL with its mutation written in,
 outside the project. Each copy failed its run with the message that names the case, and the

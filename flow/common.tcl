@@ -52,6 +52,15 @@ proc read_stage {odb {corners slow}} {
   source $::rc_script
   set_dont_use $::place_dont_use
   set_routing_layers -signal $::signal_layers -clock $::clock_trunk_layers
+  source_repair_hook
+}
+
+# the repair's own hook, where the environment names one, may steer the repairs and add options of
+# its own to hold repair in hold_repair_options
+proc source_repair_hook {} {
+  set ::hold_repair_options {}
+  if {![info exists ::env(REPAIR_HOOK)] || $::env(REPAIR_HOOK) eq ""} return
+  uplevel #0 [list source $::env(REPAIR_HOOK)]
 }
 
 # masters that take one site of padding on each side: flops, clock gates and any cell with
@@ -128,12 +137,34 @@ proc take_shift_hold {} {
   set_input_delay -min [expr {$::shift_input_min - $::input_hold_margin}] {*}[at_mean_arrival $::clock_port] $inputs
 }
 
+# Sign-off read hold at the memories' data pins up to 3.5 ps below the flow (runs/16, trial E), so
+# the paths into the memories keep a margin of their own in the flow.
+proc take_memory_hold_margin {} {
+  set memories [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      dict set memories [string map {\\ {}} [$inst getName]] 1
+    }
+  }
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    set name [string map {\\ {}} [get_full_name $pin]]
+    if {[dict exists $memories [file dirname $name]]} {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] < [dict size $memories]} {
+    error "[llength $pins] clock pins found on [dict size $memories] memories"
+  }
+  set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::memory_hold_margin}] $pins
+}
+
 # Hold repair takes the kit's larger delay cells, which the placement otherwise leaves out, in
 # place of the small buffers, so that a path that needs tens of ps gets one cell, not a chain.
 proc repair_hold {margin} {
   unset_dont_use $::hold_delay_cells
   set_dont_use $::hold_barred_cells
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
   unset_dont_use $::hold_barred_cells
   set_dont_use $::hold_delay_cells
 }

@@ -11,6 +11,20 @@ unset_dont_use $input_port_buffer
 buffer_ports -inputs -buffer_cell $input_port_buffer
 set_dont_use $input_port_buffer
 buffer_ports -outputs -buffer_cell $port_buffer
+
+# An input with setup slack to spare takes the larger delay cell, which gives scan shift the hold
+# time that a delay cell of its own would otherwise add behind the port.
+estimate_parasitics -placement
+set slow_master [[ord::get_db] findMaster $input_port_slow_buffer]
+set slowed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $input_port_buffer} continue
+  set slack [get_property [get_pins [$inst getName]/Y] slack_max]
+  if {$slack eq "" || $slack < $input_port_slow_slack} continue
+  $inst swapMaster $slow_master
+  incr slowed
+}
+puts "input ports: $slowed of their delay cells swapped for $input_port_slow_buffer"
 repair_design -case_ports
 
 detailed_placement

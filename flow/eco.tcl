@@ -46,13 +46,17 @@ proc route_again {before {extra {}}} {
   }
   puts "eco round $round: [dict size $touched] nets to route again"
   global_route -end_incremental
-  set report $::env(FLOW_DIR)/10_eco_drc_$round.rpt
-  detailed_route -output_drc $report -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1 \
-    {*}$::detail_route_options
-  set channel [open $report]
-  set violations [regexp -all -line {^violation type:} [read $channel]]
-  close $channel
-  puts "router violations: $violations"
+  # a call that ends with violations leaves its wires, and the next call goes on from them
+  for {set call 1} {$call <= 3} {incr call} {
+    set report $::env(FLOW_DIR)/10_eco_drc_${round}_$call.rpt
+    detailed_route -output_drc $report -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1 \
+      {*}$::detail_route_options
+    set channel [open $report]
+    set violations [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    puts "router violations: $violations"
+    if {!$violations} break
+  }
   if {$violations} {
     error "the ECO route left $violations violations"
   }
@@ -95,6 +99,7 @@ for {set pass 0} {$pass < $eco_balance_rounds} {incr pass} {
 }
 
 take_shift_hold
+take_memory_hold_margin
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 puts [format "routed: setup %.1f ps, hold %.1f ps, inputs at their shift mode hold" $setup $hold]
@@ -105,6 +110,12 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin} {
   set before [cells_now]
   pad_cells
   global_route -start_incremental
+  # The scan enable is held constant by case analysis, so no repair since its tree was built has
+  # seen the slews in it. On the routed wires the constants are lifted while design repair runs,
+  # and set again as the functional constraints give them.
+  unset_case_analysis [get_ports $constant_ports]
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+  set_case_analysis 0 [get_ports $constant_ports]
   if {$setup < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin
   }
@@ -163,6 +174,47 @@ proc detour_points {net} {
   return $points
 }
 
+# signal nets with wires on the given layers inside any of the boxes, which a blockage there
+# would leave in violation unless they are routed again
+proc nets_through {boxes layer_names} {
+  set found {}
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set bounds [$wire getBBox]
+    if {$bounds eq "NULL" || $bounds eq ""} continue
+    set near 0
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      if {[$bounds xMax] >= $x1 && [$bounds xMin] <= $x2 && [$bounds yMax] >= $y1 && [$bounds yMin] <= $y2} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} continue
+    $shapes begin $wire
+    set inside 0
+    while {!$inside && [$shapes next $shape]} {
+      set layer [$shape getTechLayer]
+      if {$layer eq "NULL" || [$layer getName] ni $layer_names} continue
+      foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        if {[$shape xMax] >= $x1 && [$shape xMin] <= $x2 && [$shape yMax] >= $y1 && [$shape yMin] <= $y2} {
+          set inside 1
+          break
+        }
+      }
+    }
+    if {$inside} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
 proc detour_nets {} {
   lmap net $::clock_upper_nets { expr {[llength [detour_points $net]] ? $net : [continue]} }
 }
@@ -180,23 +232,51 @@ if {[llength $detours]} {
 # each point, so that the router has to change tracks on M6 and M7 elsewhere. The stacks of the
 # power grid take the M6 and M7 tracks beside the reserved ones, and a clock net that meets one
 # where it changes tracks otherwise drops to M4 and M5.
+set macros [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
 for {set attempt 1} {$attempt <= $eco_detour_rounds && [llength $detours]} {incr attempt} {
   set reach [ord::microns_to_dbu [expr {$attempt * $eco_detour_block}]]
   set blocks {}
+  set boxes {}
   foreach net $detours {
     foreach point [detour_points $net] {
       lassign $point x y
+      set box [list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
+      # the memories' pins lie on M4 at their edges, so no blockage comes near a memory
+      set clear 1
+      foreach macro $macros {
+        lassign $macro x1 y1 x2 y2
+        if {[lindex $box 2] >= $x1 - $reach && [lindex $box 0] <= $x2 + $reach &&
+            [lindex $box 3] >= $y1 - $reach && [lindex $box 1] <= $y2 + $reach} {
+          set clear 0
+          break
+        }
+      }
+      if {!$clear} continue
+      lappend boxes $box
       foreach layer $eco_detour_layers {
-        lappend blocks [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-          [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
+        lappend blocks [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$box]
       }
     }
   }
-  puts "eco: [llength $blocks] blockages round the detours of [llength $detours] clock nets"
+  if {![llength $boxes]} break
+  # other nets' wires under the blockages go too, or they would stand in violation of them
+  set crossing [nets_through $boxes $eco_detour_layers]
+  puts "eco: [llength $blocks] blockages round the detours of [llength $detours] clock nets, over [llength $crossing] other nets"
+  set rerouted [lsort -unique [concat $detours $crossing]]
   global_route -start_incremental
-  route_again [cells_now] $detours
+  set failed [catch {route_again [cells_now] $rerouted} message]
   foreach obstruction $blocks {
     odb::dbObstruction_destroy $obstruction
+  }
+  # where the blockages leave the router no clean way, the same nets are routed without them
+  if {$failed} {
+    puts "eco: $message round the blockages, so the nets are routed again without them"
+    global_route -start_incremental
+    route_again [cells_now] $rerouted
   }
   set detours [detour_nets]
   puts "eco: [llength $detours] such clock nets after routing them round the blockages"

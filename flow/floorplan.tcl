@@ -143,6 +143,19 @@ foreach inst [concat $translation $completion] {
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
+# Every route from the payload to the write port passes under the signal table or over it on M6,
+# and the gcells under the table ran out of tracks where cells stood among those routes. A soft
+# blockage keeps global placement out from under the table, so that the tracks there serve the
+# routes that pass.
+if {[llength $table_keepout]} {
+  lassign $table_keepout keepout_west keepout_east
+  set table_box [[lindex [macros_of $signal_table_macro] 0] getBBox]
+  set underpass [odb::dbBlockage_create $block \
+    [expr {[$table_box xMin] - [ord::microns_to_dbu $keepout_west]}] [ord::microns_to_dbu $core_ly] \
+    [expr {[$table_box xMax] + [ord::microns_to_dbu $keepout_east]}] [expr {[$table_box yMin] - $halo}]]
+  $underpass setSoft
+}
+
 # reserved tracks
 
 proc is_reserved {index} {
@@ -296,15 +309,61 @@ proc strap_offset {centre period origin width} {
 lassign [reserved_midpoints M7] m7_mid m7_period
 lassign [reserved_midpoints M6] m6_mid m6_period
 set m5_offset [strap_offset [microns $m7_mid] [microns $m7_period] $core_lx $m5_strap_width]
-set m5_spacing [expr {[microns $m7_period] - $m5_strap_width}]
 set m8_offset [strap_offset [microns $m6_mid] [microns $m6_period] $core_ly $m8_strap_width]
 set m8_spacing [expr {$m8_strap_pitch / 2 - $m8_strap_width}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_spacing \
-  -pitch $m5_strap_pitch -offset $m5_offset
+
+# The router takes the tracks of a stack from every gcell edge that crosses it, and in the payload
+# band straps whose stacks stood across an edge overflowed it. The VDD and VSS straps therefore
+# alternate at half the pitch, and each moves by whole periods of the reserved M7 tracks until
+# its stacks lie inside one column of gcells.
+proc stack_span {centre} {
+  set period [microns $::m7_period]
+  set mid [microns $::m7_mid]
+  set column [expr {$mid + round(($centre - $mid) / $period) * $period}]
+  set side [expr {$period / 2 - $period / $::reserved_every}]
+  set reach [microns $::via_reach]
+  list [expr {min($centre - $::m5_strap_width / 2, $column - $side - $reach)}] \
+    [expr {max($centre + $::m5_strap_width / 2, $column + $side + $reach)}]
+}
+proc gcell_clearance {centre} {
+  lassign [stack_span $centre] west east
+  set line [expr {floor($west / $::route_gcell) * $::route_gcell}]
+  expr {min($west - $line, $line + $::route_gcell - $east)}
+}
+set via_reach 27
+set moved 0
+set m5_count 0
+foreach net {VDD VSS} start [list $m5_offset [expr {$m5_offset + $m5_strap_pitch / 2}]] {
+  for {set nominal [expr {$core_lx + $start}]} {$nominal + $m5_strap_width / 2 <= $core_ux} \
+      {set nominal [expr {$nominal + $m5_strap_pitch}]} {
+    set best {}
+    for {set step 0} {$step <= 2 * $strap_shift_max} {incr step} {
+      set shift [expr {($step + 1) / 2 * ($step % 2 ? 1 : -1)}]
+      set centre [expr {$nominal + $shift * [microns $m7_period]}]
+      if {$centre - $m5_strap_width / 2 < $core_lx || $centre + $m5_strap_width / 2 > $core_ux} continue
+      set clearance [gcell_clearance $centre]
+      if {$best eq "" || $clearance > [lindex $best 1]} {
+        set best [list $centre $clearance]
+      }
+      if {$clearance >= $strap_gcell_clearance} break
+    }
+    lassign $best centre clearance
+    if {$clearance < $strap_gcell_clearance} {
+      error "floorplan: no place for the $net strap near [format %.3f $nominal] um inside a column of gcells"
+    }
+    if {abs($centre - $nominal) > 1e-6} {
+      incr moved
+    }
+    incr m5_count
+    add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -nets $net -pitch $m5_strap_pitch \
+      -offset [format %.4f [expr {$centre - $core_lx}]] -number_of_straps 1
+  }
+}
+puts "power grid: $m5_count M5 straps, $moved of them moved into a column of gcells"
 add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing $m8_spacing \
   -pitch $m8_strap_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing \
@@ -376,17 +435,26 @@ set wide_strap [ord::microns_to_dbu 0.2]
 set stack_half [expr {[ord::microns_to_dbu $stack_length] / 2}]
 set m7_side [free_beside $m7_period]
 set m6_side [free_beside $m6_period]
-# a via's metal reaches 27 nm from its cut centre along the wire
-set via_reach 27
+# a via's metal reaches 27 nm from its cut centre along the wire, as set above
 set stack_count 0
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set swire [odb::dbSWire_create $net ROUTED]
   set m8_straps [straps_of $net M8]
-  foreach m5 [straps_of $net M5] {
+  # over a memory, M6 is the only layer left for east-west routes, so only every few of the
+  # memory's straps of each net get stacks
+  set memory_index [dict create]
+  foreach m5 [lsort -command {apply {{a b} {
+      expr {[lindex $a 1] != [lindex $b 1] ? [lindex $a 1] - [lindex $b 1] : [lindex $a 0] - [lindex $b 0]}
+    }}} [straps_of $net M5]] {
     lassign $m5 x0 y0 x1 y1
     set x [expr {($x0 + $x1) / 2}]
     set width [expr {$x1 - $x0}]
+    if {$width >= $wide_strap} {
+      set index [expr {[dict exists $memory_index $y0] ? [dict get $memory_index $y0] + 1 : 0}]
+      dict set memory_index $y0 $index
+      if {$index % $memory_stack_every} continue
+    }
     set v5_columns [expr {$width >= $wide_strap ? [list [expr {$x - $cut_step / 2}] [expr {$x + $cut_step / 2}]] : [list $x]}]
     set column [expr {$m7_mid + int(round(($x - $m7_mid) / double($m7_period))) * $m7_period}]
     set m7_wires [list [expr {$column - $m7_side}] [expr {$column + $m7_side}]]

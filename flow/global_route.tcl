@@ -11,12 +11,13 @@ set tech [[ord::get_db] getTech]
 
 source_route_hook
 
-# capacity kept back for pin access. The reserved M6 and M7 tracks are blockages already, and the
-# upper layers reach few pins, so they keep back little.
+# capacity kept back for pin access. The cells' pins are reached from M2 and M3, and only the
+# memories' pins lie on M4. No pin lies on M6 or M7, whose reserved tracks are blockages already,
+# so those layers keep nothing back: over the memories M6 carries every east-west route.
 foreach {layers adjustment} $route_layer_adjustment {
   set_global_routing_layer_adjustment $layers $adjustment
 }
-global_route -congestion_iterations 100 -congestion_report_file $::env(FLOW_DIR)/8_congestion.rpt -verbose
+global_route -congestion_iterations 100 -congestion_report_file $::env(FLOW_DIR)/8_congestion_first.rpt -verbose
 
 # demand against free tracks where the plan expects the worst: the payload band's crossing under
 # and over the signal table, and the granule rotate between P2 and P3
@@ -143,7 +144,19 @@ repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 global_connect
 check_placement
-global_route -congestion_iterations 100 -congestion_report_file $::env(FLOW_DIR)/8_congestion.rpt -verbose
+# the router writes the report only where some gcell edge is over capacity
+set congestion_report $::env(FLOW_DIR)/8_congestion.rpt
+file delete -force $congestion_report
+global_route -congestion_iterations 100 -congestion_report_file $congestion_report -verbose
+
+# detailed routing starts only from routes that keep within the capacity of every gcell edge
+if {[file exists $congestion_report]} {
+  set channel [open $congestion_report]
+  set overflow [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  error "global route: $overflow gcell edges over capacity, listed in [file tail $congestion_report]"
+}
+puts "global route: no gcell edge over capacity"
 
 # the kit has no antenna diode, so any violation is mended by bridges on higher layers
 set antennas [check_antennas]

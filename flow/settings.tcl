@@ -54,6 +54,8 @@ set back_gap 1.08
 set macro_halo 1.0
 set macro_pin_access_layer M5
 set centre_gap 8.0
+# soft blockage under the signal table, reaching this far west and east of it
+set table_keepout {2.0 1.0}
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
@@ -80,6 +82,13 @@ set m9_strap_pitch 20.48
 set memory_strap_width 0.216
 set memory_strap_pitch 1.28
 set memory_strap_clear 1.0
+set memory_stack_every 2
+# the router's gcells are squares of this size from the die origin, as its congestion report
+# gives them. Each M5 strap moves by up to this many periods of the reserved M7 tracks to keep
+# its stacks this far inside one column of gcells.
+set route_gcell 0.57
+set strap_shift_max 2
+set strap_gcell_clearance 0.01
 # stacks from M5 to M8: M7 wires under 1 um long, cuts 78 nm apart along them
 set stack_length 0.96
 set stack_cut_pitch 0.078
@@ -88,6 +97,8 @@ set stack_cut_pitch 0.078
 set placed_utilization_max 0.62
 set port_buffer BUFx3_ASAP7_75t_L
 set input_port_buffer HB2xp67_ASAP7_75t_L
+set input_port_slow_buffer HB4xp67_ASAP7_75t_L
+set input_port_slow_slack 200
 set padded_sites 1
 set padded_min_inputs 4
 set place_density 0.58
@@ -131,11 +142,15 @@ set hold_barred_cells {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_* BUFx4_ASAP7_75t_*}
 # scan shift gives every input a least delay of 0, against 20 ps in the functional mode
 set shift_input_min 0
 set input_hold_margin 5
+# the clock uncertainty for hold in the constraints, and the flow's margin on top of it at the
+# memories' clock pins
+set hold_uncertainty 8
+set memory_hold_margin 5
 set constant_ports {test_mode scan_en}
 
 # routing
 set rcx_rules $platform_dir/rcx_patterns.rules
-set route_layer_adjustment {M2-M5 0.2 M6-M7 0.05}
+set route_layer_adjustment {M2-M3 0.2 M4-M5 0.05 M6-M7 0}
 set antenna_margin 10
 set signal_table_macro fakeram_256x128
 set rotator_first_gate *u_payload.u_gate_p2*
@@ -143,9 +158,11 @@ set rotator_last_gate *u_payload.u_gate_p3*
 
 # eco
 set eco_setup_margin 0
-# sign-off read hold 3 ps above the flow's on the routed layout (runs/14), so the ECO repairs to
-# a small margin, and the inputs keep the margin of their own set above
-set eco_hold_margin 1
+# hold repair pads only the ends that miss this margin. Sign-off read hold up to 3 ps below the
+# flow on ends padded to 1 ps (runs/16, trial K3), so the margin covers that and a little more.
+set eco_hold_margin 4
+# percent of the slew and capacitance limits kept in hand on the routed wires
+set eco_slew_margin 5
 set eco_detour_rounds 2
 set eco_detour_block 0.5
 set eco_detour_layers {M3 M4 M5}

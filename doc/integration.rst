@@ -2,18 +2,18 @@ Chandalar-RXE integration
 =========================
 
 ``chandalar_rxe`` is a hard block of 248.292 by 125.28 um on ASAP7, clocked by ``clk_core``
-at 1.0 GHz. It holds ten SRAM macros and 70,985 placed cells without taps and fill (run
+at 1.0 GHz. It holds ten SRAM macros and 69,340 placed cells without taps and fill (run
 ``full``), routes its signals on M1 to M7 and takes its supply on M9. The packet pipeline abuts
 it on the west edge, the host bridge connects on the east edge, and clock, reset and scan enter
 on the north edge. The functions, formats and handshakes of the ports are given in the
 Chandalar-RXE interface, and the behaviour in the Chandalar-RXE specification.
 
-Figures are taken from the release run, run 15 in the run table (commit 788ebac), and each
-names the part of it that made it. Run ``full`` is ``make signoff``, which builds the layout to
-GDS and runs the block's own checks and the full sign-off run. Run ``handoff`` is ``make
-handoff`` on the same routed layout. The final stage reports +27.6 ps of setup slack at SS and
-+5.3 ps of hold slack at FF, and sign-off in run ``full`` read +23.3 ps of setup slack (SS) and
-+4.7 ps of hold slack (FF, in the ``shift`` mode).
+Figures are taken from the release run of release 1.1, run 16 in the run table (commit
+d46fbf4), and each names the part of it that made it. Run ``full`` is ``make signoff``, which
+builds the layout to GDS and runs the block's own checks and the full sign-off run. Run
+``handoff`` is ``make handoff`` on the same routed layout. The final stage reports +43.1 ps of
+setup slack at SS and +3.9 ps of hold slack at FF, and sign-off in run ``full`` read +46.2 ps of
+setup slack (SS) and +0.8 ps of hold slack (FF, in both modes).
 
 Views
 -----
@@ -22,8 +22,8 @@ Views
 ``FLOW_DIR`` of make). It builds what the routed layout still lacks, runs the rules check, the
 abstract check and the timing-model comparison, and stops at the first failure. The file
 ``files.tsv`` in the folder lists every view with its size, SHA-256, contents and the step that
-made it. In run ``handoff``, with the stages and the GDS up to date, the target took 10 min
-12 s on two threads while the sign-off run went on beside it, most of it in the comparison.
+made it. In run ``handoff``, with the stages and the GDS up to date, the target took 17 min
+33 s on two threads while the sign-off run went on beside it, most of it in the comparison.
 The rules check and the abstract check passed every rule.
 
 .. list-table::
@@ -187,20 +187,20 @@ its own drivers and loads. In the ``shift`` mode every port has 2,000 ps outside
      - port registers, furthest from the mean
      - model, earliest to latest clock pin
    * - SS
-     - 272.1 ps
-     - 259.9 to 286.9 ps
-     - 14.0 ps
-     - 200.0 to 300.2 ps
+     - 275.5 ps
+     - 265.4 to 290.7 ps
+     - 8.4 ps
+     - 205.0 to 304.4 ps
    * - TT
-     - 206.5 ps
-     - 197.6 to 215.2 ps
-     - 7.6 ps
-     - 149.0 to 227.9 ps
+     - 209.1 ps
+     - 199.4 to 218.6 ps
+     - 8.1 ps
+     - 153.6 to 230.2 ps
    * - FF
-     - 169.7 ps
-     - 158.6 to 178.7 ps
-     - 8.3 ps
-     - 120.5 to 189.5 ps
+     - 171.6 ps
+     - 160.4 to 181.5 ps
+     - 8.8 ps
+     - 124.8 to 191.6 ps
 
 The register figures are those of the clock check, which takes each register's arrival midway
 between its early and late arrival, as the port budgets do. The model figures are the models'
@@ -208,7 +208,7 @@ between its early and late arrival, as the port budgets do. The model figures ar
 OCV applied. The earliest clock pin is a memory's at SS and FF.
 
 The budgets are 300 ps of insertion at SS, and 50 ps of skew and 30 ps of port-register spread
-at every corner. At SS, sign-off in run ``full`` read 273.0 ps of insertion and 11.8 ps of
+at every corner. At SS, sign-off in run ``full`` read 276.1 ps of insertion and 9.5 ps of
 port-register skew.
 
 Timing models
@@ -236,178 +236,180 @@ less design.
    * - SS
      - setup, west inputs
      - 1,027
-     - 247.7
-     - 247.2
-     - +6.6 (``ing_data[96]``)
+     - 224.7
+     - 224.2
+     - +8.1 (``ing_data[4]``)
    * - SS
      - hold, west inputs
      - 1,027
-     - 218.2
-     - 218.3
-     - +2.3 (``ing_data[102]``)
+     - 219.8
+     - 219.8
+     - +0.8 (``ing_data[50]``)
    * - SS
      - setup, east inputs
      - 12
-     - 123.8
-     - 122.2
-     - +4.3 (``evt_ready``)
+     - 93.7
+     - 90.0
+     - +6.3 (``axi_awready``)
    * - SS
      - hold, east inputs
      - 12
-     - 192.6
-     - 192.5
-     - +11.9 (``axi_wready``)
+     - 229.1
+     - 229.0
+     - +5.2 (``axi_wready``)
    * - SS
      - setup, north inputs
      - 17
-     - 41.7
-     - 41.6
-     - +0.1 (``scan_in[14]``)
+     - 26.9
+     - 26.8
+     - +0.2 (``scan_in[14]``)
    * - SS
      - hold, north inputs
      - 17
-     - 196.7
-     - 196.6
-     - -0.1 (``scan_in[13]``)
+     - 214.4
+     - 214.6
+     - +0.2 (``rst_core_n``)
    * - SS
      - output late, west outputs
      - 1
-     - 508.3
-     - 508.0
-     - +0.3 (``ing_ready``)
+     - 484.6
+     - 484.5
+     - +0.1 (``ing_ready``)
    * - SS
      - output early, west outputs
      - 1
-     - 429.1
-     - 429.7
-     - -0.6 (``ing_ready``)
+     - 416.9
+     - 417.4
+     - -0.5 (``ing_ready``)
    * - SS
      - output late, east outputs
      - 1,378
-     - 610.4
-     - 610.5
-     - +0.6 (``axi_awlen[5]``)
+     - 576.1
+     - 576.1
+     - -7.5 (``axi_awid[3]``)
    * - SS
      - output early, east outputs
      - 1,378
-     - 332.6
-     - 333.1
-     - -0.9 (``evt_psn[11]``)
+     - 336.7
+     - 337.3
+     - -6.4 (``axi_awid[3]``)
    * - SS
      - output late, north outputs
      - 16
-     - 500.4
-     - 500.4
-     - +0.5 (``scan_out[6]``)
+     - 511.1
+     - 511.3
+     - -0.5 (``scan_out[4]``)
    * - SS
      - output early, north outputs
      - 16
-     - 351.1
-     - 351.6
-     - -0.7 (``scan_out[2]``)
+     - 345.8
+     - 346.8
+     - -1.5 (``scan_out[4]``)
    * - SS
      - insertion late, clock pin
      - 1
-     - 300.2
-     - 300.1
+     - 304.4
+     - 304.4
      - 0.0 (``clk_core``)
    * - SS
      - insertion early, clock pin
      - 1
-     - 200.0
-     - 200.0
+     - 205.0
+     - 204.9
      - 0.0 (``clk_core``)
    * - FF
      - setup, west inputs
      - 1,027
-     - 129.8
-     - 129.8
-     - +4.2 (``ing_data[53]``)
+     - 113.3
+     - 113.1
+     - +4.6 (``ing_data[7]``)
    * - FF
      - hold, west inputs
      - 1,027
-     - 137.6
-     - 137.5
-     - +1.4 (``ing_data[102]``)
+     - 141.7
+     - 141.7
+     - +0.3 (``ing_data[254]``)
    * - FF
      - setup, east inputs
      - 12
-     - 67.1
-     - 64.7
-     - +4.7 (``evt_ready``)
+     - 48.0
+     - 44.9
+     - +3.1 (``axi_awready``)
    * - FF
      - hold, east inputs
      - 12
-     - 126.8
-     - 126.8
-     - +6.8 (``axi_wready``)
+     - 137.2
+     - 137.1
+     - +2.6 (``axi_wready``)
    * - FF
      - setup, north inputs
      - 17
-     - -0.1
-     - -0.1
-     - +0.1 (``scan_in[14]``)
+     - 0.9
+     - 0.9
+     - +0.1 (``scan_in[12]``)
    * - FF
      - hold, north inputs
      - 17
-     - 128.9
-     - 128.9
-     - -0.1 (``scan_in[14]``)
+     - 137.3
+     - 137.2
+     - +0.1 (``scan_in[10]``)
    * - FF
      - output late, west outputs
      - 1
-     - 292.6
-     - 292.5
+     - 282.2
+     - 282.1
      - +0.1 (``ing_ready``)
    * - FF
      - output early, west outputs
      - 1
-     - 251.4
-     - 251.7
-     - -0.3 (``ing_ready``)
+     - 242.7
+     - 243.1
+     - -0.4 (``ing_ready``)
    * - FF
      - output late, east outputs
      - 1,378
-     - 332.9
-     - 332.8
-     - +0.3 (``axi_wvalid``)
+     - 328.9
+     - 328.9
+     - -3.8 (``axi_awid[3]``)
    * - FF
      - output early, east outputs
      - 1,378
-     - 200.4
-     - 200.6
-     - -0.6 (``evt_psn[17]``)
+     - 206.5
+     - 206.9
+     - -4.0 (``axi_awid[3]``)
    * - FF
      - output late, north outputs
      - 16
-     - 302.7
-     - 302.6
-     - +0.3 (``scan_out[6]``)
+     - 300.8
+     - 300.9
+     - -0.3 (``scan_out[4]``)
    * - FF
      - output early, north outputs
      - 16
-     - 203.4
-     - 203.7
-     - -0.4 (``scan_out[2]``)
+     - 201.5
+     - 202.0
+     - -0.7 (``scan_out[4]``)
    * - FF
      - insertion late, clock pin
      - 1
-     - 189.5
-     - 189.5
+     - 191.6
+     - 191.5
      - 0.0 (``clk_core``)
    * - FF
      - insertion early, clock pin
      - 1
-     - 120.5
-     - 120.5
-     - 0.0 (``clk_core``)
+     - 124.8
+     - 124.7
+     - +0.1 (``clk_core``)
 
 Every port that has an arc in a model has the same path in the design, and the other way round.
 ``axi_bresp[0]``, which is never read, and the 42 constant outputs (the fixed AXI attributes, the
-upper address bits and the unused opcode bits) have neither. Where a model is optimistic
-against the design, it is so by at most 0.4 ps (clock to output, late, at SS). Its setup and hold
-arcs are up to 11.9 ps pessimistic on single ports, and the worst figures of the groups agree
-within 2.4 ps. The comparison was run at SS and FF, so the TT model is not compared.
+upper address bits and the unused opcode bits) have neither. About twenty east outputs
+(bits of ``axi_awaddr`` and ``axi_awid``, ``axi_awvalid``, ``axi_bready``, ``evt_conn`` and
+``evt_psn``) are modelled late up to 7.5 ps early at SS (``axi_awid[3]``) and 3.8 ps at FF, so the
+model is optimistic there, and the chip should keep that much in hand on those outputs. Every
+other difference is under 1.5 ps on the optimistic side. The setup and hold arcs are up to 8.1 ps
+pessimistic on single ports, and the worst figures of the groups agree within 3.7 ps. The comparison was run at SS and FF, so the TT model is not compared.
 
 Power
 -----
@@ -417,11 +419,11 @@ Power
 at x = 5.4 um. Run ``full`` fed each rail over all twelve of its straps, so the chip's grid must
 join every strap. M8 is obstructed over the whole block, where it carries the block's own straps.
 
-At the ``workload`` bench run the block draws 110.6 mW, 71.7 mW of it in the memories (run
+At the ``workload`` bench run the block draws 110.8 mW, 71.7 mW of it in the memories (run
 ``full``, an estimate). The static IR drop inside the block, with the supply held at its M9 pins,
-is 1.42% (9.92 mV) on the worst rail (``VSS``), against the block's limit of 3% a rail (run
-``full``, an estimate). The chip's own drop to the pins comes on top of it. Both figures count
-3 mW in each memory.
+is 1.80% (12.6 mV) on the worst rail (``VSS``) and 1.43% on ``VDD``, against the block's limit of
+3% a rail (run ``full``, an estimate). The chip's own drop to the pins comes on top of it. Both
+figures count 3 mW in each memory.
 
 Reset
 -----

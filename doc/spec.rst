@@ -809,15 +809,23 @@ script when the floorplan is made:
 
 A script on the routed database reports the violations of each rule.
 
-The power grid has M1 and M2 rails along the rows, M5 straps (0.12 um wide, every 5.76 um) that
-join them, M8 straps (1.52 um wide, every 5.12 um) and M9 straps (1.6 um wide, every 20.48 um),
-which are the block's supply pins. Each macro has M5 straps of its own (0.216 um wide, every
-1.28 um, 1 um clear of its edges) over its M4 supply pins, since a macro draws several times the
-current of the logic under the same area. At every crossing of an M5 and an M8 strap of one net
-a stack of minimum-width wires passes M6 and M7 on the free tracks beside the reserved ones: two
-M7 wires 0.96 um long with twelve cuts up to M8 each, and up to six short M6 wires from the M5
-strap to both M7 wires. M6 and M7 carry no straps, so they are left to the clock and the long
-bus.
+The power grid has M1 and M2 rails along the rows, M5 straps (0.12 um wide) that join them,
+M8 straps (1.52 um wide, every 5.12 um) and M9 straps (1.6 um wide, every 20.48 um), which are the
+block's supply pins. The M5 straps of each net stand every 5.76 um, VDD and VSS half a pitch
+apart, and each strap moves by up to 0.64 um (two periods of the reserved M7 tracks) so that its
+stacks lie inside one column of the router's 0.57 um gcells, because a stack across a gcell line
+takes its tracks from the gcell edge there. Each macro has M5 straps of its own (0.216 um wide,
+every 1.28 um, 1 um clear of its edges) over its M4 supply pins, since a macro draws several times
+the current of the logic under the same area. At every crossing of a core M5 strap and an M8 strap
+of one net, and of every second macro strap of each net, a stack of minimum-width wires passes M6
+and M7 on the free tracks beside the reserved ones: two M7 wires 0.96 um long with twelve cuts up
+to M8 each, and up to six short M6 wires from the M5 strap to both M7 wires. Over a macro M6 is the
+only layer left for east-west routes, which is why only every second macro strap has stacks. M6
+and M7 carry no straps, so they are left to the clock and the long bus.
+
+Every route from the payload to the write port passes under the signal table or over it on M6. A
+soft blockage keeps placement out from under the table, from 2 um west of it to 1 um east of it,
+so that the tracks there serve those routes.
 
 Derived sizes and margins
 -------------------------
@@ -851,32 +859,36 @@ the tree builder aims at 20 ps, so that the port registers stay within 30 ps of 
 
 **Size.** The plan counted about 50,000 placed cells, and RTL freeze found 60,442 from synthesis
 with ``WINDOW_BITS`` at 64. The layout adds the port buffers, the clock tree, repairs and hold
-cells, and the corrected size is about 71,000 placed cells without taps and fill:
+cells, and the corrected size is about 69,000 placed cells without taps and fill:
 
 .. list-table::
    :header-rows: 1
 
    * - cells
      - count
-   * - logic from synthesis, resized cells included
-     - 59,868
+   * - registers from synthesis
+     - 16,369
+   * - other logic from synthesis, resized cells included
+     - 43,872
    * - port buffers (a delay cell on each input)
-     - 2,396
+     - 2,451
    * - clock tree: buffers, gates and their copies, delay cells
-     - 1,924
+     - 2,039
    * - setup and design repair
-     - 3,876
+     - 3,000
    * - hold delay cells
-     - 2,765
+     - 1,453
    * - tie cells
      - 156
    * - total, without 4,788 taps and fill
-     - 70,985
+     - 69,340
 
-About 3,200 of the repair cells come from timing-driven placement, and 2,659 of all repair cells
-sit on paths with more than 150 ps of setup slack. They are kept, because without them the short
-input paths needed about 1,600 more hold cells and the repairs put back about 900 load and slew
-buffers.
+The scan flops have only an inverted output, and synthesis keeps each register's polarity, so
+11,248 of the synthesized inverters restore the true value behind a register. Every port takes a
+buffer or delay cell of its own. The repair after the clock tree mends about 560 ends that miss setup
+once the tree is built, the ingress ready decode and the enables of the clock gates' copies among
+them, and the design repair on the legal placement mends the slews and loads of about 700 nets,
+the scan enable's among them.
 
 **Power.** Static IR drop is held to 3% per rail at the power of the ``workload`` run, counting
 3 mW in each of the ten macros.

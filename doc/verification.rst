@@ -574,7 +574,7 @@ covers the sweep, ``ing_ready``, ``axi_awvalid``, ``axi_wvalid``, ``axi_wlast``,
 ``atom_valid`` and ``evt_valid`` must never be X or Z. ``make xcheck-fails`` removes the reset of
 ``evt_valid`` in a copy of ``rxe_event.v`` and passes only when the run reports ``evt_valid``.
 
-.. list-table:: Results of the release run (run 15, commit 788ebac)
+.. list-table:: Results of the release run (run 16, commit d46fbf4)
    :header-rows: 1
 
    * - target

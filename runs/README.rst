@@ -151,3 +151,12 @@ SS in the functional mode; figures before the clock tree use ideal clocks.
      - 35 gcell edges (global route)
      - 0 router; DRC passed
      - 30,304 (core)
+   * - 16-area-and-routing-recovery
+     - d46fbf4 (trials A to K5, release 1.1)
+     - GDS, full sign-off (``full``), hand-off views, release run (``release``)
+     - +46.2 (func SS)
+     - 0
+     - +0.8 (FF)
+     - 0 gcell edges (global route)
+     - 0 router; DRC passed
+     - 30,304 (core)

@@ -10,22 +10,30 @@ add atomic once the head has passed it. It is one flat block, `chandalar_rxe`, o
 
 ![routed layout by unit](doc/layout.png)
 
-The picture is the routed layout of release 1.0 (commit 788ebac, run 15): the macro row along the
+The picture is the routed layout of release 1.1 (commit d46fbf4, run 16): the macro row along the
 north edge, the translation group in the west half and the completion group in the east half,
 with the payload band along the south half. Cells are coloured by unit; a cell whose name carries
 no unit takes the unit of the nearest register or memory that it feeds. Hold cells are yellow, and
 the clock tree above the leaf level is drawn in black with its wires.
 
-**Status: signed off (SIGNOFF PASS).** From a clean clone of commit 788ebac, `make signoff` ended
+**Status: signed off (SIGNOFF PASS).** From a clean clone of commit d46fbf4, `make signoff` ended
 in SIGNOFF PASS with 28 checks passed and the pending list empty, and the release run
-(`signoff run ... --release`) ended in SIGNOFF PASS with 29 passed, `record` included. The
-project's own checks passed on the same build: manufacturability rules, clock budgets at every
-corner, utilization and SLVT share, scan shift through all 16 chains of the routed netlist and the
-four-state reset check.
+(`signoff run ... --release`) ended in SIGNOFF PASS with 29 passed, `record` included.
+The project's own checks passed on the same build: manufacturability rules, clock budgets at
+every corner, utilization and SLVT share, scan shift through all 16 chains of the routed netlist
+and the four-state reset check.
 
-**Release 1.0: commit 788ebac.** The release run (runs/15) built every level from a clean clone
-with an empty `build/`: `make signoff` (with `--record`), `make handoff` for the views of
-`doc/integration.rst`, and `signoff run signoff/chandalar_rxe.toml --release`.
+**Releases.** Both were built from a clean clone with an empty `build/`: `make signoff` (with
+`--record`), `make handoff` for the views of `doc/integration.rst`, and `signoff run
+signoff/chandalar_rxe.toml --release`.
+
+| release | commit | record | what changed |
+|---|---|---|---|
+| 1.1 | d46fbf4 | runs/16 | the flow only, on the frozen RTL: global route at zero overflow (straps moved into gcell columns, fewer stacks over the memories, no placement under the signal table, layer capacities), no design repair kept from global placement, hold padded only where it is missed, larger delay cells on inputs with setup slack, the scan enable repaired on the routed wires |
+| 1.0 | 788ebac | runs/15 | first signed-off release |
+
+Release 1.0 still builds from its commit: a clean clone of 788ebac, rebuilt in this release, gave
+the same 70,985 placed cells and 110.61 mW in the `workload` run, as recorded.
 
 **RTL freeze: commit d947108.** The RTL has not changed since. No known RTL limitation remains: the
 one listed at freeze (a `CFG_OPEN` decided in the cycle of a fault of its connection) could not be
@@ -34,7 +42,7 @@ cycles, and the `config` run sweeps an error response over every cycle round an 
 
 ## Targets
 
-Every figure is from the release run at commit 788ebac (runs/15): sign-off run `full` of
+Every figure is from the release run at commit d46fbf4 (runs/16): sign-off run `full` of
 `make signoff`, the release run `release`, or the project's own checks on the same build.
 
 | target | limit | measured | run |
@@ -43,45 +51,70 @@ Every figure is from the release run at commit 788ebac (runs/15): sign-off run `
 | west pins to W beat, no backpressure | at most 8 cycles | 8 cycles | bench run `latency`, `full` |
 | AW against the put's first W beat | no later | 1 cycle earlier | bench run `latency`, `full` |
 | back-to-back completions on one connection | one per cycle | one per cycle | bench run `completions`, `full` |
-| setup, both modes, SS to FF with 5% OCV | met | +23.3 ps (func SS) | `full` |
-| hold, both modes, SS to FF | met | +4.7 ps (shift FF), +5.1 ps (func FF) | `full` |
+| setup, both modes, SS to FF with 5% OCV | met | +46.2 ps (func SS) | `full` |
+| hold, both modes, SS to FF | met | +0.8 ps (func and shift FF) | `full` |
 | die area | at most 31,107 um2 (the outline of RTL freeze) | 31,106 um2 | `full` |
-| SLVT share of cells | at most 35% | 1.5% (1,067 of 70,985) | own check (`make design-report`) |
-| static IR drop per rail, 3 mW a macro | at most 3% | 1.42% (9.9 mV, VSS), an estimate | `full` |
+| SLVT share of cells | at most 35% | 2.5% (1,724 of 69,340) | own check (`make design-report`) |
+| static IR drop per rail, 3 mW a macro | at most 3% | 1.80% (12.6 mV, VSS) and 1.43% (VDD), an estimate | `full` |
 | manufacturability rules on the routed database | no violation | none (reserved tracks, padding, clock layers) | own check (`make rules-check`) |
-| clock insertion, skew, port-register spread | 300 ps, 50 ps, 30 ps | 272.1 ps, 26.9 ps, 14.0 ps at SS | own check (`make clock-check`) |
+| clock insertion, skew, port-register spread | 300 ps, 50 ps, 30 ps | 275.5 ps, 25.3 ps, 8.4 ps at SS | own check (`make clock-check`) |
+| global route before detailed routing | no gcell edge over capacity | none | flow (`8_global_route.log`) |
 | coverage | 90% of lines and branches | 100% lines, 98.9% branches | `full` |
-| mutants | every survivor covered or argued | 30 of 30 caught; control 19 of 20, the one left argued equivalent | `full`; doc/verification.rst |
+| mutants | every survivor covered or argued | 30 of 30 caught; control 19 of 20, the one left argued equivalent and not proved | `full`; doc/verification.rst |
 | scan shift through every chain, routed netlist | every bit | 33,280 bits through 16 chains of 1,023 to 1,024 flops | own check (`make scan-check SCAN_STAGE=final`) |
 | outputs known after reset | no X | control outputs known for 400 cycles | own check (`make xcheck`) |
-| placed cells | about 50,000 planned | 70,985 (no taps or fill), 2,765 of them hold cells (3.9%); the size is corrected in the specification | `full`, `make cell-breakdown` |
+| placed cells | at most 67,000, hold cells under 3% | 69,340 (no taps or fill), 1,453 of them hold cells (2.1%); the count is missed, see below | `full`, `make cell-breakdown` |
 
 Figures that involve the SRAM macros (their timing paths, power and IR drop) rest on typical-only
 views and are estimates.
 
+## Release 1.0 and release 1.1
+
+The figures of release 1.0 are those of runs/15; its power by group and its per-rail IR drop are
+from a rebuild of 788ebac in this release, which gave the recorded figures again.
+
+| figure | release 1.0 (788ebac) | release 1.1 (d46fbf4) |
+|---|---|---|
+| setup, func SS | +23.3 ps | +46.2 ps |
+| hold, FF | +4.7 ps (shift), +5.1 ps (func) | +0.8 ps (both modes) |
+| placed cells without taps and fill | 70,985 | 69,340 |
+| registers / other synthesized logic | 16,369 / 43,499 | 16,369 / 43,872 |
+| port buffers / clock tree | 2,396 / 1,924 | 2,451 / 2,039 |
+| setup and design repair cells | 3,876 (2,811 from global placement) | 3,000 (none from global placement) |
+| hold cells | 2,765 (3.9%) | 1,453 (2.1%) |
+| gcell edges over capacity, global route | 35 | 0 |
+| static IR drop, VDD / VSS | 1.40% / 1.42% | 1.43% / 1.80% |
+| power at the `workload` run, TT | 110.61 mW | 110.82 mW |
+| of it: clock tree / registers / memories | 7.26 / 20.53 / 71.65 mW | 7.64 / 20.76 / 71.65 mW |
+| of it: ports / repair / hold / other logic | 1.79 / 1.30 / 0.39 / 7.69 mW | 1.82 / 1.15 / 0.21 / 7.58 mW |
+
+The cells taken out show as 0.44 mW less in the repair cells, hold cells and other logic. The clock
+tree drew 0.38 mW more, with 115 more buffers and delay cells, and the registers 0.23 mW more.
+Power, IR drop and memory figures are estimates, since the memories' views are typical only.
+
 ## Closed and open
 
-Closed in this release: the sign-off limits with functional budgets for the scan ports (the `sdc`
-check passes and the pending list is empty); the outline frozen as numbers in the floorplan
-settings, with the floorplan check failing when a netlist no longer fits at 48%; hold cells cut
-from 20,120 (23% of the placed cells) to 2,765 (3.9%) at their causes (runs/13, runs/14); the
-clock nets above the leaf level kept on M6 and M7; the model counterexamples, the open-fault race,
-the split-put and translation-race outcomes and the `ing_ready` cycles as bench cases; every
-mutant survivor of the previous run killed or argued equivalent; the hand-off views and the
-integration notes.
+Closed in release 1.1: global routing ends with no gcell edge over capacity, and the global route
+stage stops the flow when one is; repair cells broken down by the step that put them in, with the
+design repair of global placement no longer kept; hold cells only where hold is missed, under 3%
+of the placed cells; the power of the `workload` run by group for both releases; the S7 mutant
+taken to a sequential proof.
 
 Open:
 
-- Global routing ends with 35 gcell edges over the derated capacity, one track each with free
-  tracks left, in two columns of power-grid vias at x = 116.5 um and 202.9 um where the east-west
-  traffic of the payload band is densest (runs/15). Detailed routing is clean, but the rule to
-  start it only from zero overflow is not met; padding the cells round those gcells did not
-  change the count (runs/14).
-- 2,659 of the 3,876 repair cells sit on paths with more than 150 ps of setup slack. Taking out
-  the 3,272 that timing-driven placement put in cost more hold and load buffers than it saved
-  (runs/14, trial I), so they stay.
-- One mutant (the clock-gate enable of S7) survives and is argued equivalent in
-  doc/verification.rst, not proved.
+- The placed count is 69,340 against the 67,000 asked for. Three changes took it down from
+  70,985 (placement repairs not kept, hold padded only where missed, larger input delay cells),
+  and a fourth (spare slack given back for area) gained nothing and was dropped. What limits it
+  is in runs/16: 60,241 cells from synthesis, of which 11,248 are inverters behind the scan
+  flops' inverted outputs, 2,451 port buffers, 2,039 cells of clock tree, about 1,600 cells of
+  setup repair after the clock tree and about 1,400 of slew and load repair on the legal
+  placement.
+- Hold at FF meets by 0.8 ps at sign-off. The flow pads missed ends to 4 ps (5 ps more at the
+  memories), which sign-off reads up to 3.5 ps lower.
+- The S7 clock-gate mutant stays a survivor. The block alone differs from it under two resets one
+  cycle apart, which the specification rules out; behind the specified 16-cycle reset the
+  equivalence checker found no difference but gave no answer within 1,200 s
+  (doc/verification.rst, `make s7-proof`).
 
 ## Layout of the repository
 
@@ -116,7 +149,8 @@ its planted-fault case. It prints one line `N passed, N failed`.
 | `make ci-equiv` | the equivalence proof of the stitched placement netlist |
 | `make scan-check`, `make xcheck` | the scan shift simulation through every chain, and the four-state reset check |
 | `make rules-check`, `make clock-check` | the manufacturability rules and the clock budgets on the routed database |
-| `make -j2 hold-classes`, `make cell-breakdown` | the hold buffers by the path they delay, and the placed cells by origin, on the hand-off views |
+| `make -j2 hold-classes`, `make cell-breakdown` | the hold buffers by the path they delay, and the placed cells by origin and by the stage that put them in, on the hand-off views; `flow/power_groups.py` adds sign-off's power up by the same groups |
+| `make s7-proof`, `make s7-proof-fails` | the sequential equivalence proof of the S7 clock-gate mutant (no answer within its budget, so it fails), and its planted-fault case |
 | `make layout-picture` | `doc/layout.png` from the hand-off views |
 | `make model` | the Murphi models (needs rumur; not part of CI) |
 

@@ -111,6 +111,9 @@ Open:
   placement.
 - Hold at FF meets by 0.8 ps at sign-off. The flow pads missed ends to 4 ps (5 ps more at the
   memories), which sign-off reads up to 3.5 ps lower.
+- The timing models are up to 7.5 ps optimistic (clock to output, late, at SS) on about twenty
+  east outputs, such as bits of `axi_awaddr` and `axi_awid`; doc/integration.rst asks the chip
+  to keep that in hand on them.
 - The S7 clock-gate mutant stays a survivor. The block alone differs from it under two resets one
   cycle apart, which the specification rules out; behind the specified 16-cycle reset the
   equivalence checker found no difference but gave no answer within 1,200 s

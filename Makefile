@@ -4,7 +4,7 @@ SHELL := /bin/bash
 DESIGN := chandalar_rxe
 CONFIG := signoff/$(DESIGN).toml
 BUILD := build
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 7
 # --record renews runs/signoff.csv, --release applies the release bars
 SIGNOFF_ARGS ?=
 
@@ -12,6 +12,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
 include model/model.mk
+include eco/eco.mk
 
 .PHONY: help ci bench ci-bench ci-early signoff
 
@@ -19,9 +20,11 @@ help:
 	@echo "make ci        what CI runs: bench, flow through global placement, equivalence, early sign-off, floorplan check"
 	@echo "make bench     sign-off's lock, design and bench checks (ci-bench adds coverage and mutants)"
 	@echo "make place     the flow through detailed placement"
-	@echo "make handoff   the hand-off views of the current build in $(FLOW_DIR)/handoff, with their list"
+	@echo "make handoff   release 1.2's hand-off views, from the ECO database, with their list"
+	@echo "make handoff-1.1  release 1.1's hand-off views, from the flow's own database"
 	@echo "make model     the Murphi models (not in CI)"
-	@echo "make signoff   every level from a clean checkout to GDS, then the full sign-off run"
+	@echo "make signoff   both releases from a clean checkout to GDS, the own checks, and both sign-off runs"
+	@echo "make eco-bench-frozen  release 1.2's bench on the frozen RTL, which must fail"
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench -j $(SIGNOFF_JOBS)
@@ -35,5 +38,15 @@ ci:
 ci-early: $(FLOW_DIR)/5_stitch.odb
 	signoff run $(CONFIG) --early $(FLOW_DIR)/5_stitch.def --out $(BUILD)/signoff/early -j $(SIGNOFF_JOBS)
 
-signoff: final rules-check clock-check design-report
-	signoff run $(CONFIG) --out $(BUILD)/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+# release 1.1 and release 1.2 side by side, each on half the cores
+SIGNOFF_RUNS := full:$(CONFIG) eco:$(ECO_CONFIG)
+signoff: final rules-check clock-check design-report eco-checks
+	@mkdir -p $(BUILD)/signoff
+	@pids=""; for run in $(SIGNOFF_RUNS); do \
+	  out=$${run%%:*}; config=$${run#*:}; \
+	  echo "sign-off of $$config: $(BUILD)/signoff/$$out.txt"; \
+	  signoff run $$config --out $(BUILD)/signoff/$$out -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	    > $(BUILD)/signoff/$$out.txt 2>&1 & pids="$$pids $$!"; \
+	  sleep 60; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for run in $(SIGNOFF_RUNS); do cat $(BUILD)/signoff/$${run%%:*}.txt; done; exit $$status

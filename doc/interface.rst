@@ -400,8 +400,8 @@ then leaves as one atomic request of 136 bits of payload:
    * - port
      - content
    * - ``atom_addr``
-     - translated flag address (52 bits). The header's flag address must be 8-byte aligned, and
-       the block passes its low bits unchecked.
+     - translated flag address (52 bits), 8-byte aligned. Since release 1.2 a header flag address
+       with any of bits 2:0 set is a ``FLAG`` fault, and release 1.1 passed those bits unchecked.
    * - ``atom_operand``
      - operand, header bits 255:192
    * - ``atom_opcode``
@@ -445,7 +445,8 @@ Faults
 
 Faults and their events are listed in the specification's section 'Faults'. A fragment that
 faults in translation presents no AW and no W beat. A missing signal right on a put-with-signal
-is a ``FLAG`` fault, so the signal is discarded and the write goes on.
+is a ``FLAG`` fault, so the signal is discarded and the write goes on. Since release 1.2 so is a
+flag address with any of bits 2:0 set.
 
 A connection fault puts the connection in the error state. Its head no longer advances. Its
 responses are retired without an event, and a response there that carries a signal discards every

@@ -168,7 +168,7 @@ most 33.
    * - 112
      - atomic kind of a put-with-signal: 0 set, 1 add
    * - 175:128
-     - flag remote address of a put-with-signal (same key; 8-byte aligned)
+     - flag remote address of a put-with-signal (same key; 8-byte aligned, bits 2:0 zero)
    * - 255:192
      - atomic operand of a put-with-signal
 
@@ -277,8 +277,9 @@ these hold:
 
 The physical address of a byte is the page's physical address with bits 15:0 of the remote
 address. A put touches at most two pages. The flag address of a put-with-signal is checked the
-same way for 8 bytes, and the key must also have the signal right. The flag is translated by its
-own lookup unless it lies in the payload's first page.
+same way for 8 bytes, and the key must also have the signal right. Since release 1.2 its bits 2:0
+must also be zero, so that the flag's 8 bytes lie in the one page that its lookup translates. The
+flag is translated by its own lookup unless it lies in the payload's first page.
 
 Writes
 ------
@@ -451,12 +452,21 @@ Faults
    * - PSN outside the window
      - scoreboard
      - ``WINDOW`` event, connection error
-   * - flag address out of bounds, missing signal right, or page miss
+   * - flag address out of bounds or with any of bits 2:0 set (release 1.2), missing signal right,
+       or page miss
      - translation
      - ``FLAG`` event; the signal is discarded and the write goes on
    * - bad opcode or length
      - ingress
      - ``FORMAT`` event; the fragment is dropped
+
+A fragment reports one fault at most. A key fault comes before a page fault, and either one
+before a flag fault, so a fragment with a key or page fault gives no ``FLAG`` event and arms no
+signal. A fragment dropped with ``FORMAT`` or ``DROPPED`` is not translated at all. A flag fault
+arms nothing, so the put is written with one ``FLAG`` event even when the signal table and the
+overflow queue are full, and gives no ``OVERFLOW``. Its response is the response of a put: it
+releases and discards nothing of its own, and a resent copy of the same PSN is judged on its own
+flag.
 
 A connection error writes nothing of the faulting fragment, discards the connection's pending
 signals with one ``SIGNAL_DISCARD`` event each, and puts the connection in the error state. In the
@@ -484,7 +494,7 @@ faulting response:
      - dropped
 
 A written fragment is issued in full, and its response is retired without effect. A written
-put-with-signal gives exactly one ``SIGNAL_DISCARD`` event for its signal, at the fault when the
+put-with-signal whose signal was armed gives exactly one ``SIGNAL_DISCARD`` event for it, at the fault when the
 signal was armed before the fault's discard, else at the put's own response. A dropped fragment
 gives one ``DROPPED`` event, writes nothing and arms no signal. Without backpressure a fragment
 with one lookup is written when its first beat is taken up to cycle ``b + 2``, and one with a

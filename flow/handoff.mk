@@ -6,7 +6,7 @@ TECH_LEF = $$(echo 'source $(FLOW_SOURCE)/settings.tcl; puts $$tech_lef' | tclsh
 ABSTRACT := $(FINAL)_abstract.lef
 ABSTRACT_CHECK = python3 $(FLOW_SOURCE)/check_abstract.py
 
-.PHONY: handoff abstract-check abstract-check-fails model-compare
+.PHONY: views abstract-check abstract-check-fails model-compare
 
 $(ABSTRACT): $(FINAL).def $(FLOW_SOURCE)/abstract_lef.tcl
 	@echo "abstract: $(FLOW_DIR)/12_final_abstract.log"
@@ -63,7 +63,7 @@ $(COMPARISON): $(foreach corner,$(COMPARE_CORNERS),$(FINAL)_$(corner).lib $(FINA
 
 model-compare: $(COMPARISON)
 
-handoff: final rules-check abstract-check model-compare
+views: final rules-check abstract-check model-compare
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).gds $(FINAL).sdc $(HANDOFF_DIR)/

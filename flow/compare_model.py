@@ -112,13 +112,20 @@ def model_arcs(path, loads):
     arcs = {}
     for kind, arguments, attributes, children in pins:
         port = arguments[0]
-        load = loads.get(port, 0.0)
+        # The model gives each output pin the block's own wire and pins as its capacitance, and
+        # the timer adds that to the net the pin drives. The tables are therefore read at the
+        # port's load plus the pin's capacitance, or every port with a long wire behind it reads
+        # several ps early.
+        own = {edge: float(attributes.get(f"{edge}_capacitance", attributes.get("capacitance", 0.0)))
+               for edge in ("rise", "fall")}
         for timing in (child for child in children if child[0] == "timing"):
             timing_type = timing[2].get("timing_type", "")
             tables = {child[0]: child for child in timing[3]}
 
             def values(*names):
-                return [table_value(tables[name], templates, 0.0, load) for name in names if name in tables]
+                return [table_value(tables[name], templates, 0.0,
+                                    loads.get(port, 0.0) + own["fall" if "fall" in name else "rise"])
+                        for name in names if name in tables]
 
             if timing_type == "setup_rising":
                 arcs[("setup", port)] = max(values("rise_constraint", "fall_constraint"))
@@ -176,6 +183,11 @@ def derates(path):
     return found
 
 
+# a model may be pessimistic, but optimistic by no more than this on any arc
+OPTIMISM_LIMIT_PS = 1.0
+OPTIMISTIC_SIGN = {"setup": -1, "hold": -1, "output late": -1, "output early": 1,
+                   "insertion late": -1, "insertion early": 1}
+
 output_path, ports_path, sdc_path = sys.argv[1:4]
 corners = [sys.argv[index:index + 3] for index in range(4, len(sys.argv), 3)]
 derate = derates(sdc_path)
@@ -183,6 +195,7 @@ lines = []
 details = [("corner", "quantity", "port", "model_ps", "design_ps", "difference_ps")]
 header = ("corner", "quantity", "ports", "model (ps)", "design (ps)", "largest difference (ps)", "at")
 rows = [header]
+optimism = []
 for corner, model_path, table_path in corners:
     design, loads, insertion_late, insertion_early = design_arcs(table_path)
     model = model_arcs(model_path, loads)
@@ -196,6 +209,9 @@ for corner, model_path, table_path in corners:
         sys.exit(f"compare_model: {model_path} has no clock tree path")
     design[("insertion late", clock_pin)] = insertion_late
     design[("insertion early", clock_pin)] = insertion_early
+    for (kind, port), model_value in model.items():
+        if (kind, port) in design:
+            optimism.append((OPTIMISTIC_SIGN[kind] * (model_value - design[(kind, port)]), corner, kind, port))
     quantities = (("setup", max), ("hold", max), ("output late", max), ("output early", min))
     for group, direction, member in GROUPS:
         for quantity, worst in quantities:
@@ -239,9 +255,17 @@ lines.append(f"Output and insertion delays of the model are shown with the const
              f"(late {derate['late']}, early {derate['early']}) applied,")
 lines.append("as the chip applies them to the block. Setup and hold carry them already. "
              "Differences are model less design.")
+lines.append("Output arcs are read at the port's load plus the model pin's own capacitance, "
+             "which the timer adds to the net.")
+worst = max(optimism)
+lines.append("")
+lines.append(f"Most optimistic arc: {worst[0]:.2f} ps, {worst[2]} of {worst[3]} at {worst[1]} "
+             f"(limit {OPTIMISM_LIMIT_PS} ps).")
 text = "\n".join(lines) + "\n"
 with open(output_path, "w") as handle:
     handle.write(text)
 with open(ports_path, "w") as handle:
     handle.writelines("\t".join(row) + "\n" for row in details)
 print(text, end="")
+if worst[0] > OPTIMISM_LIMIT_PS:
+    sys.exit(f"compare_model: the model is {worst[0]:.2f} ps optimistic on {worst[2]} of {worst[3]} at {worst[1]}")

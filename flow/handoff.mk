@@ -1,12 +1,12 @@
 # hand-off views of one run of the flow, gathered in one folder with a list of its files
 HANDOFF_DIR := $(FLOW_DIR)/handoff
 MODE_SDC := constraints/func.sdc constraints/shift.sdc
-COMPARE_CORNERS := slow fast
+COMPARE_CORNERS := slow typical fast
 TECH_LEF = $$(echo 'source $(FLOW_SOURCE)/settings.tcl; puts $$tech_lef' | tclsh)
 ABSTRACT := $(FINAL)_abstract.lef
 ABSTRACT_CHECK = python3 $(FLOW_SOURCE)/check_abstract.py
 
-.PHONY: views abstract-check abstract-check-fails model-compare
+.PHONY: views abstract-check abstract-check-fails model-compare model-compare-fails
 
 $(ABSTRACT): $(FINAL).def $(FLOW_SOURCE)/abstract_lef.tcl
 	@echo "abstract: $(FLOW_DIR)/12_final_abstract.log"
@@ -63,7 +63,20 @@ $(COMPARISON): $(foreach corner,$(COMPARE_CORNERS),$(FINAL)_$(corner).lib $(FINA
 
 model-compare: $(COMPARISON)
 
-views: final rules-check abstract-check model-compare
+# a copy of the slow model whose axi_awid[3] has lost the wire behind it, which the comparison must
+# find optimistic
+MODEL_FAULT := $(FLOW_DIR)/model_fault_slow.lib
+model-compare-fails: $(COMPARISON)
+	@sed '/^    pin("axi_awid\[3\]") {$$/,/^    }$$/s/^\(      \(rise_\|fall_\)\{0,1\}capacitance\) : [0-9.]*;/\1 : 0.0;/' \
+	  $(FINAL)_slow.lib > $(MODEL_FAULT)
+	@test "$$(diff $(FINAL)_slow.lib $(MODEL_FAULT) | grep -c '^>')" = 3
+	@! python3 $(FLOW_SOURCE)/compare_model.py $(FLOW_DIR)/model_fault.txt $(FLOW_DIR)/model_fault_ports.tsv \
+	  $(FUNC_SDC) slow $(MODEL_FAULT) $(FLOW_DIR)/compare_slow.tsv > $(FLOW_DIR)/model_fault.log 2>&1 \
+	  || { echo "the comparison passed a model without the wire behind axi_awid[3]"; exit 1; }
+	@grep 'optimistic on output late of axi_awid\[3\]' $(FLOW_DIR)/model_fault.log
+	@echo "the comparison found the planted optimism, as it must"
+
+views: final rules-check abstract-check model-compare model-compare-fails
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).gds $(FINAL).sdc $(HANDOFF_DIR)/

@@ -26,7 +26,7 @@ for corner, kit in (("slow", "SS"), ("typical", "TT"), ("fast", "FF")):
 VIEWS += [
     ("check_rules.log", "manufacturability rules on the routed layout", "rules check (flow/check_rules.tcl)"),
     ("check_abstract.log", "abstract check against the routed DEF", "abstract check (flow/check_abstract.py)"),
-    ("model_comparison.txt", "timing models against the routed design at SS and FF",
+    ("model_comparison.txt", "timing models against the routed design at SS, TT and FF",
      "model comparison (flow/compare_model.tcl, flow/compare_model.py)"),
     ("model_comparison_ports.tsv", "the same comparison for every port",
      "model comparison (flow/compare_model.tcl, flow/compare_model.py)"),

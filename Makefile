@@ -4,7 +4,7 @@ SHELL := /bin/bash
 DESIGN := chandalar_rxe
 CONFIG := signoff/$(DESIGN).toml
 BUILD := build
-SIGNOFF_JOBS ?= 7
+SIGNOFF_JOBS ?= 8
 # --record renews runs/signoff.csv, --release applies the release bars
 SIGNOFF_ARGS ?=
 
@@ -38,15 +38,14 @@ ci:
 ci-early: $(FLOW_DIR)/5_stitch.odb
 	signoff run $(CONFIG) --early $(FLOW_DIR)/5_stitch.def --out $(BUILD)/signoff/early -j $(SIGNOFF_JOBS)
 
-# release 1.1 and release 1.2 side by side, each on half the cores
+# release 1.1, then release 1.2: one sign-off run at a time, since each takes most of the memory
 SIGNOFF_RUNS := full:$(CONFIG) eco:$(ECO_CONFIG)
 signoff: final rules-check clock-check design-report eco-checks
 	@mkdir -p $(BUILD)/signoff
-	@pids=""; for run in $(SIGNOFF_RUNS); do \
+	@status=0; for run in $(SIGNOFF_RUNS); do \
 	  out=$${run%%:*}; config=$${run#*:}; \
 	  echo "sign-off of $$config: $(BUILD)/signoff/$$out.txt"; \
 	  signoff run $$config --out $(BUILD)/signoff/$$out -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
-	    > $(BUILD)/signoff/$$out.txt 2>&1 & pids="$$pids $$!"; \
-	  sleep 60; \
-	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	for run in $(SIGNOFF_RUNS); do cat $(BUILD)/signoff/$${run%%:*}.txt; done; exit $$status
+	    > $(BUILD)/signoff/$$out.txt 2>&1 || status=1; \
+	  tail -1 $(BUILD)/signoff/$$out.txt; \
+	done; exit $$status

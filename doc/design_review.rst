@@ -1,12 +1,13 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it: area and pin
-counts against the floorplan, timing budgets across boundaries and corners, the clock and power
-plans, and the design's own hazards. A second review of the plan and the requirements added six
-cases. Each row gives the failing case, its severity, the fix now in the specification or the
-reason for none, and the bench run or layout run that covers it. Bench runs are named as in the
-verification plan, and layout runs as in runs/.
+The plan was reviewed before design work by working concrete cases through it: area and pin counts
+against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and
+the design's own hazards. A second review of the plan and the requirements added six cases, and a
+review of the release 1.2 change, made with the requirements, the specification and the ECO plan
+alone, added nine. Each row gives the failing case, its severity, the fix now in the specification
+or the reason for none, and the bench run or layout run that covers it. Bench runs are named as in
+the verification plan, and layout runs as in runs/.
 
 First review
 ------------
@@ -182,3 +183,96 @@ Second review
      - ``OVERFLOW`` events have a lossless queue of their own, and the ingress holds
        ``ing_ready`` low while that queue could not take every drop still possible.
      - bench ``signals`` (``evt_ready`` held low)
+
+Release 1.2 review
+------------------
+
+The change that makes a misaligned flag a flag fault was reviewed before the RTL patch, against
+the requirements, the specification and the ECO plan, at the change's edges. The testbench's
+reference model was read for the change as well, which gave R3-9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - A put-with-signal with a misaligned flag also has a payload page miss or a payload out of
+       bounds. The documents did not say whether ``FLAG`` is reported beside ``PAGE`` or ``KEY``,
+       or whether the signal is armed.
+     - serious
+     - A fragment reports one fault at most, a key fault before a page fault and either one before
+       a flag fault, so such a fragment gives only ``KEY`` or ``PAGE`` and arms nothing
+       (specification, 'Faults').
+     - bench ``faults`` (``payload_fault_flag``: both payload faults, flag in the payload's page
+       and in another)
+   * - R3-2
+     - A misaligned flag arrives when its signal table entry is busy and the overflow queue is
+       full. One rule drops such a put with ``OVERFLOW``, the other writes it with ``FLAG``.
+     - serious
+     - A flag fault arms nothing, so the put is written with one ``FLAG`` event and gives no
+       ``OVERFLOW``, even with the table and the queue full (specification, 'Faults').
+     - bench ``faults`` (``full_queue_flag``, with an aligned control that gets ``OVERFLOW``)
+   * - R3-3
+     - A flag-faulted put is written while its connection faults. The race table asked for one
+       ``SIGNAL_DISCARD`` for the signal of every written put-with-signal, which a flag fault never
+       armed.
+     - moderate
+     - Only a put-with-signal whose signal was armed gives that ``SIGNAL_DISCARD``, and the
+       response of a flag-faulted put is that of a put (specification, 'Faults').
+     - bench ``faults`` (``dropped_flag``, ``axi_error_flag``: misaligned flags in the error state
+       after ``PAGE``, ``KEY`` and ``AXI``); the race window itself is not covered, see the
+       verification plan
+   * - R3-4
+     - The plan claimed that one term on the registered bounds result covers every path, including
+       the flag's own lookup, a flag in the payload's second page and a late decision, without
+       saying why.
+     - moderate
+     - The plan states that ``t2_flag`` is loaded with the key lookup and held through the later
+       lookups, so every pass gives the same result, and that a late decision reads the first
+       pass's result.
+     - bench ``faults`` (``crossing_flags``: three lookups, flag in the second page and in other
+       pages, offsets 0xFFF8 to 0xFFFF) and the bench-wide check that ``atom_addr[2:0]`` is 0
+   * - R3-5
+     - The plan named the bench change without its cases, did not require the frozen RTL to fail on
+       the new check itself, and did not say what proves the edited routed netlist.
+     - moderate
+     - The plan lists the cases, the frozen RTL must fail in the directed case of the ``faults``
+       run, and sign-off's equivalence and RTL checks compare the ECO's routed netlist with the
+       patched synthesis and RTL. The ECO stage stops unless each register it edits matches exactly
+       one instance.
+     - ``make eco-bench-frozen``; sign-off run ``eco`` (equiv, rtl, frozen)
+   * - R3-6
+     - The new two-input AND sits at the end of the path from the key table through the flag's
+       compares, whose setup slack the plan did not give.
+     - minor
+     - The plan gives the slack of release 1.1 at ``t3_flag_ok`` (+198.3 ps at SS); the ECO stage
+       checks the new paths against the flow's margins.
+     - ECO stage report (+168.7 ps setup, +48.4 ps hold on the new paths); sign-off run ``eco``
+       (slack)
+   * - R3-7
+     - A resent put-with-signal carries a misaligned flag, or two copies of one PSN carry an
+       aligned and a misaligned flag.
+     - minor
+     - A resent copy is judged on its own flag, and a flag-faulted put's response releases and
+       discards nothing (specification, 'Faults').
+     - bench ``faults`` (``resend_flags``, ``copies_case``)
+   * - R3-8
+     - The wording left the alignment as the sender's duty in the header table and put the rights
+       check at T3 in the latency section, against T2 in translation.
+     - minor
+     - The header table and the ``atom_addr`` row state the rule, and the latency section places
+       the rights with the T2 compares. The release that brought the rule is named where the rule
+       is stated.
+     - none needed
+   * - R3-9
+     - The reference model took a missing signal right on a put-with-signal as a ``KEY`` fault,
+       while the specification makes it a ``FLAG`` fault. No run used such a key, so nothing
+       failed.
+     - moderate
+     - The model of release 1.2's bench makes it a flag fault.
+     - bench ``faults`` (``signal_right_flag``)

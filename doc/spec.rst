@@ -603,7 +603,7 @@ The payload of a beat is registered at six edges on its way from the west pins t
 
 Pages are 64 KiB, so translation leaves the low 16 address bits alone. The rotate amount, the
 strobes, the beat count and the 4 KiB split points are therefore decoded from the header in I1,
-and only the AW address waits for the lookups (T2 read data and compares, T3 hit, rights and
+and only the AW address waits for the lookups (T2 read data, compares and rights, T3 hit and
 fault, T4 physical address, split and tag, then the AW queue at the east edge). The AW is
 presented at least one cycle before the first W beat of its burst.
 

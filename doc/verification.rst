@@ -465,7 +465,9 @@ Readings of the specification
 Where the specification leaves a behaviour open, the bench takes the following reading.
 
 - A missing signal right on a put-with-signal is a ``FLAG`` fault, which the specification now
-  states in its translation rules and fault table. No run uses such a key.
+  states in its translation rules and fault table. Release 1.1's model took it as a ``KEY``
+  fault, and no run of that bench used such a key. Release 1.2's bench runs one, with the model
+  corrected.
 - ``FORMAT`` events carry the connection from header bits 15:8.
 - A fragment with a PSN outside the window is written, and the fault is raised at its response.
 - ``WINDOW_BITS`` is taken as 64, the parameter's default, because the bench overrides no parameter.
@@ -489,6 +491,84 @@ Where the specification leaves a behaviour open, the bench takes the following r
 - The response of a resend that follows the release of its first copy finds nothing to
   discard, because the copy left with ``DUPLICATE`` at the release. A ``RESEND`` event there
   fails the run.
+
+Release 1.2 bench
+-----------------
+
+Release 1.2 makes a misaligned flag a flag fault. Its bench is ``tb/`` with the patch of
+``eco/``, and runs in the same twelve runs. The reference model adds the alignment term to its
+flag check, and also takes a missing signal right as a flag fault, as the specification does. The
+random runs give about one put-with-signal in 25 a flag with random low bits 1 to 7 (3, 3 and 2
+of them in seeds 1, 2 and 3), and every atomic request must have ``atom_addr[2:0]`` at 0. The
+``faults`` run adds directed cases, each checked for its exact events by code, connection and PSN,
+its AW and W beats and its atomics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - task
+     - cases
+   * - ``flag_alignment``
+     - flag at page offset 0xFFFC, and at 0x8001, 0x8002 and 0x8004, each in the payload's first
+       page and in a page of its own lookup, with aligned controls at 0xFFF8 and 0x8000 that arm
+       and release
+   * - ``payload_fault_flag``
+     - a payload page miss and a payload out of bounds, each with a misaligned flag in the
+       payload's page and in another: only ``PAGE`` or ``KEY``
+   * - ``full_queue_flag``
+     - misaligned flags with the table entry busy and with the overflow queue full: written with
+       ``FLAG``, no ``OVERFLOW``, and the aligned control behind them gets ``OVERFLOW``
+   * - ``dropped_flag``, ``axi_error_flag``
+     - a misaligned flag in the error state after ``PAGE``, ``KEY`` and ``AXI``: only ``DROPPED``
+   * - ``format_flag``
+     - lengths 0 and 4,097 with a misaligned flag: only ``FORMAT``
+   * - ``plain_put_bits``
+     - plain puts with header bits 175:128 set, one of several beats and one split at 4 KiB: no
+       event
+   * - ``resend_flags``, ``copies_case``
+     - a misaligned resend of a committed PSN and behind the head, and a misaligned and an aligned
+       copy of one PSN in both orders: only the aligned copy arms, and its atomic leaves once
+   * - ``crossing_flags``
+     - multi-beat puts crossing into a second page, with the flag in that page or in a third, at
+       every offset from 0xFFF8 to 0xFFFF
+   * - ``signal_right_flag``
+     - a key without the signal right, with an aligned and a misaligned flag: ``FLAG``, written,
+       no connection error
+
+``make eco-bench-frozen`` runs this bench on the frozen RTL of release 1.1, and the run fails.
+On the commit of the change it printed:
+
+::
+
+  FAIL  bench        11 of 15 items passed, 129 s
+  fail run/test=random,seed=1: ... 920: atomic addr 00055500006dffd4 operand a504000fa100001b is not 8-byte aligned
+  fail run/test=random,seed=2: ... 1445: atomic addr 000987650035ffc6 operand a507fffff9000039 is not 8-byte aligned
+  fail run/test=random,seed=3: ... 1170: atomic addr 000987650009899a operand a506001779000040 is not 8-byte aligned
+  fail run/test=faults: ... 4422: misaligned flag 01234524fffc of conn 7 psn 7003: no FLAG event by the write's response
+
+That failure is the reason for the RTL change. The run stops at the first error, so the later
+cases of the ``faults`` run were seen to fail on the frozen RTL in separate runs that went on
+after errors: ``crossing_flags``, ``resend_flags``, ``full_queue_flag`` and, with the old model,
+``signal_right_flag``. ``payload_fault_flag`` failed on an RTL copy whose flag fault ignored the
+payload's faults. The checks of ``dropped_flag``, ``format_flag`` and ``plain_put_bits`` share
+their code with those but were not seen to fail on a bad design of their own.
+
+On the patched RTL all twelve runs pass, in 1.5 s of simulation together. Coverage stays at 100%
+of lines and 98.9% of branches. The mutant check caught 30 of 30 mutants over all modules and 19
+of 20 in control logic, the survivor being the S7 clock-gate enable argued below. No mutant was
+drawn in the new term, so each of its faults was planted by hand in a copy and run in the
+``faults`` run: stuck at 0, and each of bits 2:0 left out, were caught, and stuck at 1 is the
+frozen RTL.
+
+Weak points of the release 1.2 bench:
+
+- A flag fault inside the window in which a scoreboard fault of its connection reaches
+  translation is not run, because the model cannot decide such a fragment and the stimulus keeps
+  flag faults out of that window, as it did for out-of-bounds flags in release 1.1.
+- ``full_queue_flag`` rests on the model's view of how full the overflow queue is, and does not
+  read the queue's entries.
+- The directed cases run on an otherwise idle connection. A misaligned flag under backpressure,
+  or its effect on ``ing_ready``, is reached only by the few misaligned flags of the random runs.
 
 Not covered
 -----------

@@ -14,7 +14,7 @@ include flow/handoff.mk
 include model/model.mk
 include eco/eco.mk
 
-.PHONY: help ci bench ci-bench ci-early signoff
+.PHONY: help ci bench ci-bench ci-early signoff checks-1.1
 
 help:
 	@echo "make ci        what CI runs: bench, flow through global placement, equivalence, early sign-off, floorplan check"
@@ -40,7 +40,12 @@ ci-early: $(FLOW_DIR)/5_stitch.odb
 
 # release 1.1, then release 1.2: one sign-off run at a time, since each takes most of the memory
 SIGNOFF_RUNS := full:$(CONFIG) eco:$(ECO_CONFIG)
-signoff: final rules-check clock-check design-report eco-checks
+# the project's own checks on release 1.1's routed database
+checks-1.1: final rules-check clock-check design-report
+	@$(MAKE) --no-print-directory SCAN_STAGE=final scan-check
+	@$(MAKE) --no-print-directory xcheck
+
+signoff: checks-1.1 eco-checks
 	@mkdir -p $(BUILD)/signoff
 	@status=0; for run in $(SIGNOFF_RUNS); do \
 	  out=$${run%%:*}; config=$${run#*:}; \

@@ -2,29 +2,50 @@ Chandalar-RXE integration
 =========================
 
 ``chandalar_rxe`` is a hard block of 248.292 by 125.28 um on ASAP7, clocked by ``clk_core``
-at 1.0 GHz. It holds ten SRAM macros and 69,340 placed cells without taps and fill (run
-``full``), routes its signals on M1 to M7 and takes its supply on M9. The packet pipeline abuts
+at 1.0 GHz. It holds ten SRAM macros and 69,342 placed cells without taps and fill (run
+``eco``), routes its signals on M1 to M7 and takes its supply on M9. The packet pipeline abuts
 it on the west edge, the host bridge connects on the east edge, and clock, reset and scan enter
 on the north edge. The functions, formats and handshakes of the ports are given in the
 Chandalar-RXE interface, and the behaviour in the Chandalar-RXE specification.
 
-Figures are taken from the release run of release 1.1, run 16 in the run table (commit
-d46fbf4), and each names the part of it that made it. Run ``full`` is ``make signoff``, which
-builds the layout to GDS and runs the block's own checks and the full sign-off run. Run
-``handoff`` is ``make handoff`` on the same routed layout. The final stage reports +43.1 ps of
-setup slack at SS and +3.9 ps of hold slack at FF, and sign-off in run ``full`` read +46.2 ps of
-setup slack (SS) and +0.8 ps of hold slack (FF, in both modes).
+These notes describe release 1.2. Figures are taken from its release, run 17 in the run table
+(commit 6a1819f), and each names the part of it that made it. Run ``eco`` is the sign-off
+of release 1.2 in ``make signoff``, which builds release 1.1's layout to GDS, carries the ECO
+into it, runs the block's own checks on both and signs off both. Run ``handoff`` is ``make
+handoff``, which gathers release 1.2's views. The ECO stage reports +43.1 ps of setup slack at SS
+and +3.7 ps of hold slack at FF, as release 1.1's routed layout had, and sign-off in run ``eco``
+read +45.8 ps of setup slack (SS) and +0.8 ps of hold slack (FF, in both modes).
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 makes a put-with-signal whose flag address has any of bits 2:0 set a ``FLAG``
+fault: one ``FLAG`` event, no signal, and the write goes on. Release 1.1 armed such a signal and
+released an atomic request whose 8 bytes could reach into the next physical page. Every atomic
+request of release 1.2 is therefore 8-byte aligned (``atom_addr[2:0]`` is 0). Nothing else in the
+function changes, and the event codes, ports and handshakes stay as they were.
+
+The change was made as an ECO on the routed layout of release 1.1: two cells added, six nets
+routed again, and no other cell or wire moved. For the chip:
+
+- The pins, their order, the outline and the clock tree are unchanged, and the abstract LEF is the
+  same file byte for byte.
+- The timing models change only where the new gates sit inside the block. No arc of the slow,
+  typical or fast model moves by more than 0.13 ps (``ing_data[745]`` at SS), and the area grows
+  by 0.175 um2.
+- The block's own figures for setup, hold, power and IR drop are within the figures of release
+  1.1, as the table in the README shows.
 
 Views
 -----
 
-``make handoff`` gathers the views of one run of the flow in ``build/flow/handoff`` (the
-``FLOW_DIR`` of make). It builds what the routed layout still lacks, runs the rules check, the
-abstract check and the timing-model comparison, and stops at the first failure. The file
-``files.tsv`` in the folder lists every view with its size, SHA-256, contents and the step that
-made it. In run ``handoff``, with the stages and the GDS up to date, the target took 17 min
-33 s on two threads while the sign-off run went on beside it, most of it in the comparison.
-The rules check and the abstract check passed every rule.
+``make handoff`` gathers release 1.2's views in ``build/eco/flow/handoff``, and ``make
+handoff-1.1`` those of release 1.1 in ``build/flow/handoff``. Each builds what the routed layout
+still lacks, runs the rules check, the abstract check and the timing-model comparison with its
+planted-fault case, and stops at the first failure. The file ``files.tsv`` in the folder lists
+every view with its size, SHA-256, contents and the step that made it. In run ``handoff`` the
+target took 19 min 50 s on two threads while the sign-off of release 1.1 ran beside it, most of it
+in the comparison. The rules check and the abstract check passed every rule.
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +199,7 @@ was closed with every input driven by ``BUFx4_ASAP7_75t_L`` and every output loa
 its own drivers and loads. In the ``shift`` mode every port has 2,000 ps outside against the
 10 ns scan clock.
 
-.. list-table:: Clock insertion from the ``clk_core`` pin (run ``full``, routed parasitics)
+.. list-table:: Clock insertion from the ``clk_core`` pin (run ``eco``, routed parasitics)
    :header-rows: 1
 
    * - corner
@@ -208,7 +229,7 @@ between its early and late arrival, as the port budgets do. The model figures ar
 OCV applied. The earliest clock pin is a memory's at SS and FF.
 
 The budgets are 300 ps of insertion at SS, and 50 ps of skew and 30 ps of port-register spread
-at every corner. At SS, sign-off in run ``full`` read 276.1 ps of insertion and 9.5 ps of
+at every corner. At SS, sign-off in run ``eco`` read 276.1 ps of insertion and 9.5 ps of
 port-register skew.
 
 Timing models
@@ -219,8 +240,10 @@ The chip's constraints must put it back on the block's instance with ``set_timin
 ``-cell_delay``, as the block's own constraints do for its cells. The setup and hold arcs
 already hold it. Each model was compared in run ``handoff`` with OpenSTA on the routed
 DEF, that corner's libraries and SPEF, and the same constraints, every input and output at a
-delay of 0 against ``clk_core`` and the clock pin at zero slew. Outputs are read at their
-constraint load. The table gives the worst figure of each port group, with the model's delay
+delay of 0 against ``clk_core`` and the clock pin at zero slew. Each output pin of a model
+carries the block's own wire and pins behind the port as its capacitance, and the timer adds that
+to the net that the pin drives, so the model's output tables are read at the port's constraint
+load plus that capacitance, as the chip's timer reads them. The table gives the worst figure of each port group, with the model's delay
 arcs derated by 1.05 (late) and 0.95 (early), and the largest difference of any one port, model
 less design.
 
@@ -272,39 +295,39 @@ less design.
    * - SS
      - output late, west outputs
      - 1
-     - 484.6
+     - 485.2
      - 484.5
-     - +0.1 (``ing_ready``)
+     - +0.7 (``ing_ready``)
    * - SS
      - output early, west outputs
      - 1
-     - 416.9
      - 417.4
-     - -0.5 (``ing_ready``)
+     - 417.4
+     - 0.0 (``ing_ready``)
    * - SS
      - output late, east outputs
      - 1,378
+     - 576.7
      - 576.1
-     - 576.1
-     - -7.5 (``axi_awid[3]``)
+     - +1.0 (``evt_psn[17]``)
    * - SS
      - output early, east outputs
      - 1,378
-     - 336.7
+     - 337.2
      - 337.3
-     - -6.4 (``axi_awid[3]``)
+     - -0.4 (``axi_awid[3]``)
    * - SS
      - output late, north outputs
      - 16
-     - 511.1
+     - 512.0
      - 511.3
-     - -0.5 (``scan_out[4]``)
+     - +0.9 (``scan_out[11]``)
    * - SS
      - output early, north outputs
      - 16
-     - 345.8
      - 346.8
-     - -1.5 (``scan_out[4]``)
+     - 346.8
+     - -0.3 (``scan_out[4]``)
    * - SS
      - insertion late, clock pin
      - 1
@@ -317,6 +340,90 @@ less design.
      - 205.0
      - 204.9
      - 0.0 (``clk_core``)
+   * - TT
+     - setup, west inputs
+     - 1,027
+     - 150.7
+     - 150.2
+     - +5.9 (``ing_data[4]``)
+   * - TT
+     - hold, west inputs
+     - 1,027
+     - 167.7
+     - 167.7
+     - +0.5 (``ing_data[16]``)
+   * - TT
+     - setup, east inputs
+     - 12
+     - 62.4
+     - 57.2
+     - +5.2 (``axi_awready``)
+   * - TT
+     - hold, east inputs
+     - 12
+     - 169.3
+     - 169.1
+     - +3.4 (``axi_wready``)
+   * - TT
+     - setup, north inputs
+     - 17
+     - 4.8
+     - 4.8
+     - -0.1 (``scan_in[11]``)
+   * - TT
+     - hold, north inputs
+     - 17
+     - 164.3
+     - 164.3
+     - +0.1 (``scan_in[11]``)
+   * - TT
+     - output late, west outputs
+     - 1
+     - 355.9
+     - 355.7
+     - +0.1 (``ing_ready``)
+   * - TT
+     - output early, west outputs
+     - 1
+     - 307.5
+     - 307.8
+     - -0.3 (``ing_ready``)
+   * - TT
+     - output late, east outputs
+     - 1,378
+     - 419.7
+     - 419.5
+     - +0.5 (``axi_awaddr[44]``)
+   * - TT
+     - output early, east outputs
+     - 1,378
+     - 254.3
+     - 254.4
+     - -0.3 (``axi_wdata[622]``)
+   * - TT
+     - output late, north outputs
+     - 16
+     - 376.6
+     - 376.4
+     - +0.4 (``scan_out[7]``)
+   * - TT
+     - output early, north outputs
+     - 16
+     - 255.3
+     - 255.2
+     - -0.2 (``scan_out[10]``)
+   * - TT
+     - insertion late, clock pin
+     - 1
+     - 230.2
+     - 230.3
+     - -0.1 (``clk_core``)
+   * - TT
+     - insertion early, clock pin
+     - 1
+     - 153.6
+     - 153.5
+     - +0.1 (``clk_core``)
    * - FF
      - setup, west inputs
      - 1,027
@@ -356,39 +463,39 @@ less design.
    * - FF
      - output late, west outputs
      - 1
-     - 282.2
+     - 282.5
      - 282.1
-     - +0.1 (``ing_ready``)
+     - +0.3 (``ing_ready``)
    * - FF
      - output early, west outputs
      - 1
-     - 242.7
+     - 243.0
      - 243.1
-     - -0.4 (``ing_ready``)
+     - -0.1 (``ing_ready``)
    * - FF
      - output late, east outputs
      - 1,378
+     - 329.2
      - 328.9
-     - 328.9
-     - -3.8 (``axi_awid[3]``)
+     - +0.6 (``axi_awaddr[30]``)
    * - FF
      - output early, east outputs
      - 1,378
-     - 206.5
+     - 206.8
      - 206.9
-     - -4.0 (``axi_awid[3]``)
+     - -0.2 (``axi_awid[3]``)
    * - FF
      - output late, north outputs
      - 16
-     - 300.8
+     - 301.3
      - 300.9
-     - -0.3 (``scan_out[4]``)
+     - +0.5 (``scan_out[9]``)
    * - FF
      - output early, north outputs
      - 16
-     - 201.5
+     - 201.9
      - 202.0
-     - -0.7 (``scan_out[4]``)
+     - -0.1 (``scan_out[12]``)
    * - FF
      - insertion late, clock pin
      - 1
@@ -404,25 +511,26 @@ less design.
 
 Every port that has an arc in a model has the same path in the design, and the other way round.
 ``axi_bresp[0]``, which is never read, and the 42 constant outputs (the fixed AXI attributes, the
-upper address bits and the unused opcode bits) have neither. About twenty east outputs
-(bits of ``axi_awaddr`` and ``axi_awid``, ``axi_awvalid``, ``axi_bready``, ``evt_conn`` and
-``evt_psn``) are modelled late up to 7.5 ps early at SS (``axi_awid[3]``) and 3.8 ps at FF, so the
-model is optimistic there, and the chip should keep that much in hand on those outputs. Every
-other difference is under 1.5 ps on the optimistic side. The setup and hold arcs are up to 8.1 ps
-pessimistic on single ports, and the worst figures of the groups agree within 3.7 ps. The comparison was run at SS and FF, so the TT model is not compared.
+upper address bits and the unused opcode bits) have neither. No arc of any model is optimistic
+by more than 0.2 ps (``evt_conn[1]``, early, SS), and the comparison fails above 1 ps. The setup
+and hold arcs are up to 8.1 ps pessimistic on single ports, and the late output arcs up to
+1.0 ps. A timer that leaves an output pin's capacitance out of the net would read the outputs
+with a long wire behind them up to 7.5 ps early (``axi_awid[3]`` at SS), which is what release
+1.1's notes gave before the comparison was corrected. The models themselves are written as in
+release 1.1.
 
 Power
 -----
 
 ``VDD`` and ``VSS`` are pins on M9, twelve straps each, 1.6 um wide and 123.1 um long, every
 20.48 um, from y = 1.071 um to 124.209 um. ``VDD`` straps start at x = 8.0 um and ``VSS`` straps
-at x = 5.4 um. Run ``full`` fed each rail over all twelve of its straps, so the chip's grid must
+at x = 5.4 um. Run ``eco`` fed each rail over all twelve of its straps, so the chip's grid must
 join every strap. M8 is obstructed over the whole block, where it carries the block's own straps.
 
 At the ``workload`` bench run the block draws 110.8 mW, 71.7 mW of it in the memories (run
-``full``, an estimate). The static IR drop inside the block, with the supply held at its M9 pins,
+``eco``, an estimate). The static IR drop inside the block, with the supply held at its M9 pins,
 is 1.80% (12.6 mV) on the worst rail (``VSS``) and 1.43% on ``VDD``, against the block's limit of
-3% a rail (run ``full``, an estimate). The chip's own drop to the pins comes on top of it. Both
+3% a rail (run ``eco``, an estimate). The chip's own drop to the pins comes on top of it. Both
 figures count 3 mW in each memory.
 
 Reset
@@ -446,7 +554,7 @@ Scan
 Every register is a scan flop on one of sixteen chains, from ``scan_in[k]`` to ``scan_out[k]``.
 Each flop passes its inverted output along the chain.
 
-.. list-table:: Chains (run ``full``, routed netlist)
+.. list-table:: Chains (run ``eco``, routed netlist)
    :header-rows: 1
 
    * - chains

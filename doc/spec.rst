@@ -9,7 +9,7 @@ its B response and advances the head PSN of its connection. A signal waits until
 passed its PSN and then leaves as a set or add atomic request.
 
 The block is one flat level, ``chandalar_rxe``, clocked by ``clk_core`` at 1.0 GHz. It holds ten
-SRAM macros and about 71,000 placed cells (taps and fill not counted).
+SRAM macros and about 69,000 placed cells (taps and fill not counted).
 
 Sizes
 -----
@@ -890,8 +890,12 @@ cells, and the corrected size is about 69,000 placed cells without taps and fill
      - 1,453
    * - tie cells
      - 156
-   * - total, without 4,788 taps and fill
+   * - total of release 1.1, without 4,788 taps and fill
      - 69,340
+   * - release 1.2's ECO (the flag alignment)
+     - 2
+   * - total of release 1.2
+     - 69,342
 
 The scan flops have only an inverted output, and synthesis keeps each register's polarity, so
 11,248 of the synthesized inverters restore the true value behind a register. Every port takes a

@@ -160,3 +160,12 @@ SS in the functional mode; figures before the clock tree use ideal clocks.
      - 0 gcell edges (global route)
      - 0 router; DRC passed
      - 30,304 (core)
+   * - 17-release-1.2-flag-eco
+     - 6a1819f (ECO stage tries 1 to 4, release 1.2)
+     - ECO on release 1.1's GDS, sign-off of both releases (``full``, ``eco``), hand-off views, release run (``release``)
+     - +45.8 (func SS)
+     - 0
+     - +0.8 (FF)
+     - 0 gcell edges (release 1.1's global route)
+     - 0 router; DRC passed
+     - 30,304 (core)

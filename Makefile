@@ -12,19 +12,16 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
 include model/model.mk
-include eco/eco.mk
 
-.PHONY: help ci bench ci-bench ci-early signoff checks-1.1
+.PHONY: help ci bench ci-bench ci-early signoff checks handoff
 
 help:
 	@echo "make ci        what CI runs: bench, flow through global placement, equivalence, early sign-off, floorplan check"
 	@echo "make bench     sign-off's lock, design and bench checks (ci-bench adds coverage and mutants)"
 	@echo "make place     the flow through detailed placement"
-	@echo "make handoff   release 1.2's hand-off views, from the ECO database, with their list"
-	@echo "make handoff-1.1  release 1.1's hand-off views, from the flow's own database"
+	@echo "make handoff   the hand-off views, from the flow's routed database, with their list"
 	@echo "make model     the Murphi models (not in CI)"
-	@echo "make signoff   both releases from a clean checkout to GDS, the own checks, and both sign-off runs"
-	@echo "make eco-bench-frozen  release 1.2's bench on the frozen RTL, which must fail"
+	@echo "make signoff   a clean checkout to GDS, the project's own checks, and the sign-off run"
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench -j $(SIGNOFF_JOBS)
@@ -38,19 +35,17 @@ ci:
 ci-early: $(FLOW_DIR)/5_stitch.odb
 	signoff run $(CONFIG) --early $(FLOW_DIR)/5_stitch.def --out $(BUILD)/signoff/early -j $(SIGNOFF_JOBS)
 
-# release 1.1, then release 1.2: one sign-off run at a time, since each takes most of the memory
-SIGNOFF_RUNS := full:$(CONFIG) eco:$(ECO_CONFIG)
-# the project's own checks on release 1.1's routed database
-checks-1.1: final rules-check clock-check design-report
+# the project's own checks on the routed database: rules, clock budgets, utilization and SLVT,
+# scan shift through every chain, and the four-state reset check
+checks: final rules-check clock-check design-report
 	@$(MAKE) --no-print-directory SCAN_STAGE=final scan-check
 	@$(MAKE) --no-print-directory xcheck
 
-signoff: checks-1.1 eco-checks
+signoff: checks
 	@mkdir -p $(BUILD)/signoff
-	@status=0; for run in $(SIGNOFF_RUNS); do \
-	  out=$${run%%:*}; config=$${run#*:}; \
-	  echo "sign-off of $$config: $(BUILD)/signoff/$$out.txt"; \
-	  signoff run $$config --out $(BUILD)/signoff/$$out -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
-	    > $(BUILD)/signoff/$$out.txt 2>&1 || status=1; \
-	  tail -1 $(BUILD)/signoff/$$out.txt; \
-	done; exit $$status
+	@echo "sign-off of $(CONFIG): $(BUILD)/signoff/full.txt"
+	@signoff run $(CONFIG) --out $(BUILD)/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	  > $(BUILD)/signoff/full.txt 2>&1; status=$$?; tail -1 $(BUILD)/signoff/full.txt; exit $$status
+
+handoff: final
+	@$(MAKE) --no-print-directory views

@@ -9,9 +9,14 @@ armed and later released as an atomic request whose last four bytes lie in the n
 page, which no lookup allowed. The specification's sections 'Translation' and 'Faults' and the
 interface's 'Atomic requests' and 'Faults' carry the rule.
 
-The RTL, the testbench and the flow's stages stay as release 1.1 left them, so the release 1.1
-database still rebuilds from them. The change is held here as patches that make applies to
-copies:
+From release 1.3 on, ``rtl/`` and ``tb/`` carry the change, and the ECO's patches, stage,
+make include and sign-off configuration have left the tree, since release 1.3 is a new
+implementation. This file is their last record. Release 1.2 still builds from its commit,
+6a1819f: in a clone checked out at that commit, ``make signoff`` rebuilds release 1.1, applies
+the patches to copies under ``build/eco``, runs the ECO stage and signs off both releases, and
+``make handoff`` writes release 1.2's views. runs/17 holds its figures.
+
+At that commit the change was held as patches that make applied to copies:
 
 .. list-table::
    :header-rows: 1
@@ -23,12 +28,9 @@ copies:
    * - ``bench.patch``
      - the testbench and reference model of release 1.2
    * - ``design_json.py``
-     - writes the design description of a patched copy
+     - wrote the design description of a patched copy
    * - ``eco.mk``
      - the copies, the patched RTL's synthesis, the ECO stage and its final views
-
-``build/eco/src`` holds ``rtl/`` and ``tb/`` with both patches, and ``build/eco/frozen`` the
-frozen ``rtl/`` with the patched bench, on which the bench must fail.
 
 RTL change
 ----------
@@ -53,7 +55,7 @@ review). On the frozen RTL the directed case and all three random runs fail.
 Layout change
 -------------
 
-The ECO stage (``flow/functional_eco.tcl``) reads the routed release 1.1 database and finds its
+The ECO stage (``flow/functional_eco.tcl`` at that commit) read the routed release 1.1 database and finds its
 objects by query: the register ``t3_flag_ok`` and the three registers ``t2_flag[2:0]``, each of
 which must match exactly one instance with a connected ``QN``. The flops have only inverted
 outputs, so the aligned term is the AND of the three ``QN`` pins, and the new data input of
@@ -89,11 +91,11 @@ the DEF, netlist, parasitics, timing models and GDS of the result.
 Sign-off
 --------
 
-``signoff/chandalar_rxe_eco.toml`` includes the same limits and names the patched copies, the
+At that commit, ``signoff/chandalar_rxe_eco.toml`` included the same limits and named the patched copies, the
 patched RTL's own synthesis as the synthesised netlist, and release 1.1's routed DEF as the start
-of its ``[frozen]`` check, which keeps the ports, pins, pin order, outline, clock tree and
-placement. Its goals bound the ECO's size to the estimate above. Sign-off's equivalence check
-proves the ECO's routed netlist equal to that synthesis register by register, and its RTL check
-compares it with the patched RTL, so a wrong object found by query, a wrong polarity or a reused
-net fails there. ``make signoff`` signs off release 1.1 and release 1.2 side by side and repeats
+of its ``[frozen]`` check, which kept the ports, pins, pin order, outline, clock tree and
+placement. Its goals bounded the ECO's size to the estimate above. Sign-off's equivalence check
+proved the ECO's routed netlist equal to that synthesis register by register, and its RTL check
+compared it with the patched RTL, so a wrong object found by query, a wrong polarity or a reused
+net fails there. ``make signoff`` signed off release 1.1 and release 1.2 one after the other and repeated
 the project's own checks on the ECO database.

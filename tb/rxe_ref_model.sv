@@ -608,9 +608,7 @@ package rxe_ref_pkg;
       // payload translation
       addr = {16'h0000, header.addr};
       final_byte = addr + 64'(header.length) - 64'd1;
-      if (!key_valid[header.key] || !key_write[header.key] ||
-          (header.opcode == OP_PUT_SIGNAL && !key_signal[header.key]) ||
-          !key_allows(header.key, addr, int'(header.length))) begin
+      if (!key_valid[header.key] || !key_write[header.key] || !key_allows(header.key, addr, int'(header.length))) begin
         if (reach)
           guard($sformatf("translation fault of connection %0d just after its scoreboard fault", conn));
         translation_fault(EV_KEY, conn, header.psn, cycle);
@@ -628,7 +626,9 @@ package rxe_ref_pkg;
       if (header.opcode == OP_PUT_SIGNAL) begin
         logic [63:0] flag;
         flag = {16'h0000, header.flag};
-        if (!key_allows(header.key, flag, 8) || !page_lookup(flag, phys)) begin
+        // a missing signal right is a flag fault, so the write goes on
+        if (!key_signal[header.key] || flag[2:0] != 3'd0 || !key_allows(header.key, flag, 8) ||
+            !page_lookup(flag, phys)) begin
           if (reach)
             guard($sformatf("flag fault of connection %0d just after its scoreboard fault", conn));
           expect_event(EV_FLAG, conn, header.psn, 0, cycle);

@@ -32,17 +32,18 @@ configuration.
 
 | release | commit | record | what changed |
 |---|---|---|---|
-| 1.2 | 6a1819f | runs/17 | a put-with-signal whose flag address has any of bits 2:0 set is a `FLAG` fault; made as an ECO of two gates on the routed release 1.1 database. The RTL of release 1.2 is `rtl/` with `eco/rtl.patch`, and its bench is `tb/` with `eco/bench.patch` (see `eco/README.rst`) |
+| 1.2 | 6a1819f | runs/17 | a put-with-signal whose flag address has any of bits 2:0 set is a `FLAG` fault; made as an ECO of two gates on the routed release 1.1 database. At its commit, its RTL was `rtl/` with `eco/rtl.patch` and its bench `tb/` with `eco/bench.patch`; both patches are now part of `rtl/` and `tb/` (see `eco/README.rst`) |
 | 1.1 | d46fbf4 | runs/16 | the flow only, on the frozen RTL: global route at zero overflow (straps moved into gcell columns, fewer stacks over the memories, no placement under the signal table, layer capacities), no design repair kept from global placement, hold padded only where it is missed, larger delay cells on inputs with setup slack, the scan enable repaired on the routed wires |
 | 1.0 | 788ebac | runs/15 | first signed-off release |
 
-`rtl/`, `tb/` and the flow's stages are still those of release 1.1. `make signoff` rebuilds
-release 1.1's database from them, carries the ECO into a copy of it, and signs off both. Release 1.0
-still builds from its commit: a clean clone of 788ebac gave its recorded 70,985 placed cells and
+`rtl/` and `tb/` now carry release 1.2's change, and the ECO's patches, stage and sign-off
+configuration have left the tree. Release 1.2 and release 1.1 still build from their commits
+(`eco/README.rst` says how for release 1.2). Release 1.0 still builds from its commit: a clean clone of 788ebac gave its recorded 70,985 placed cells and
 110.61 mW in the `workload` run during the work on release 1.1.
 
-**RTL freeze: commit d947108.** `rtl/` has not changed since. Release 1.2's one functional change
-is held as a patch in `eco/` and applied by make to a copy. No known RTL limitation remains: the
+**RTL freeze: commit d947108**, for releases 1.0 to 1.2. Release 1.2's one functional change,
+held as a patch until its release, is now part of `rtl/`; release 1.3 changes the RTL again and
+declares its own freeze. No known RTL limitation remains: the
 one listed at freeze (a `CFG_OPEN` decided in the cycle of a fault of its connection) could not be
 made to happen, since the scoreboard applies an open and a fault of one connection in different
 cycles, and the `config` run sweeps an error response over every cycle round an open.
@@ -155,12 +156,12 @@ Open:
 |---|---|
 | `rtl/` | the RTL, one module per file; `chandalar_rxe.v` is the top |
 | `tb/` | the self-checking testbench, the reference model and the macros' behavioural models |
-| `eco/` | release 1.2's change: the patches of `rtl/` and `tb/`, its make include and its plan |
+| `eco/` | the last record of release 1.2's ECO, and how to build that release from its commit |
 | `model/` | the Murphi models of the completion protocol and the scoreboard pipeline |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | one Tcl script for each layout stage, the settings by stage and `flow.mk` |
 | `tools/` | everything bound to the tools that run the flow; `tools/README.rst` gives versions and steps |
-| `signoff/` | the sign-off configurations of release 1.1 (`chandalar_rxe.toml`) and release 1.2 (`chandalar_rxe_eco.toml`), the locked limits and the pending list |
+| `signoff/` | the sign-off configuration (`chandalar_rxe.toml`), the locked limits and the pending list |
 | `doc/` | the specification, the interface, the integration notes, the design review and the verification plan |
 | `runs/` | the table of runs and a record of each run that decided something |
 
@@ -169,18 +170,16 @@ Open:
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's lock, design
 and bench checks, the flow through global placement and chain stitching, the equivalence proof of
 that netlist against the RTL, the early sign-off of the placed DEF, the floorplan check with its
-planted-fault case, and the lock, design and bench checks of release 1.2's patched copies. It
+planted-fault case. It
 prints one line `N passed, N failed`.
 
 | command | what it does |
 |---|---|
 | `make ci-bench` | sign-off's lock, design, bench, coverage and mutant checks |
 | `make final` | the whole flow to GDS and the hand-off views |
-| `make handoff` | release 1.2's hand-off views in `build/eco/flow/handoff`, with their list, the rules and abstract checks and the timing-model comparison and its planted-fault case (see `doc/integration.rst`); `make handoff-1.1` gives release 1.1's in `build/flow/handoff` |
-| `make eco-bench`, `make eco-bench-frozen` | sign-off's lock, design and bench checks on release 1.2's patched copies, and the patched bench on the frozen RTL, which must fail |
-| `make eco-final`, `make eco-checks` | the patched RTL's synthesis, the ECO stage on release 1.1's routed database and its final views in `build/eco/flow`, and the project's own checks on them |
+| `make handoff` | the hand-off views in `build/flow/handoff`, with their list, the rules and abstract checks and the timing-model comparison and its planted-fault case (see `doc/integration.rst`) |
 | `make abstract-check-fails` | the abstract check and the abstract script against planted faults |
-| `make signoff` | release 1.1 from a clean build to GDS, the ECO of release 1.2 on it, the own checks on both, then the sign-off runs `full` (release 1.1) and `eco` (release 1.2), one after the other |
+| `make signoff` | a clean build to GDS, the project's own checks (`make checks`), then the sign-off run `full` |
 | `make bench` | sign-off's lock, design and bench checks |
 | `make place` | synthesis and the layout stages through detailed placement, then the floorplan check |
 | `make ci-equiv` | the equivalence proof of the stitched placement netlist |

@@ -67,3 +67,31 @@ xcheck-fails: check-cells
 	grep -q '^XCHECK FAIL' $(CHECK_DIR)/xcheck_broken.log
 	grep '^evt_valid unknown in' $(CHECK_DIR)/xcheck_broken.log
 	@echo "xcheck-fails: the unreset evt_valid was found"
+
+# macro reads and writes of the power workload, counted from the enables
+ACCESS_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ACCESS_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+ACCESS_SIM = $(CHECK_SIM) --timescale 1ns/1ps $(CHECK_DIR)/cells_L.v $(MACRO_MODELS) $(ACCESS_RTL) $(ACCESS_BENCH) \
+  --top chandalar_rxe_tb --top access_count +test=workload
+
+.PHONY: access-counts access-counts-fails
+
+access-counts: check-cells
+	$(ACCESS_SIM) tests/power/access_count.sv > $(CHECK_DIR)/access_counts.log 2>&1 \
+	  || { tail -30 $(CHECK_DIR)/access_counts.log; exit 1; }
+	grep -q '^BENCH PASS' $(CHECK_DIR)/access_counts.log
+	! grep '^ACCESS FAIL' $(CHECK_DIR)/access_counts.log
+	grep -q '^access total cycles=[1-9]' $(CHECK_DIR)/access_counts.log
+	grep '^access ' $(CHECK_DIR)/access_counts.log > $(CHECK_DIR)/access_counts.txt
+	test "$$(grep -c '^access chandalar_rxe_tb\.' $(CHECK_DIR)/access_counts.txt)" = 10
+	cat $(CHECK_DIR)/access_counts.txt
+
+# the second window memory is watched under a name that does not exist, in a copy
+access-counts-fails: check-cells
+	sed 's/g_window\[1\]\.u_window/g_window[2].u_window/' tests/power/access_count.sv \
+	  > $(CHECK_DIR)/access_count_broken.sv
+	test "$$(diff tests/power/access_count.sv $(CHECK_DIR)/access_count_broken.sv | grep -c '^>')" = 1
+	! $(ACCESS_SIM) $(CHECK_DIR)/access_count_broken.sv > $(CHECK_DIR)/access_counts_broken.log 2>&1
+	grep -m1 'access_count_broken.sv:[0-9]*: error: g_window has no element' $(CHECK_DIR)/access_counts_broken.log
+	! grep -q '^access total' $(CHECK_DIR)/access_counts_broken.log
+	@echo "access-counts-fails: the missing window memory was found"

@@ -5,7 +5,7 @@ The plan was reviewed before design work by working concrete cases through it: a
 against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and
 the design's own hazards. A second review of the plan and the requirements added six cases, and a
 review of the release 1.2 change, made with the requirements, the specification and the ECO plan
-alone, added nine. Each row gives the failing case, its severity, the fix now in the specification
+alone, added nine, and a review of the release 1.3 memory clock gates added eleven. Each row gives the failing case, its severity, the fix now in the specification
 or the reason for none, and the bench run or layout run that covers it. Bench runs are named as in
 the verification plan, and layout runs as in runs/.
 
@@ -276,3 +276,102 @@ reference model was read for the change as well, which gave R3-9.
      - moderate
      - The model of release 1.2's bench makes it a flag fault.
      - bench ``faults`` (``signal_right_flag``)
+
+Release 1.3 review
+------------------
+
+The plan of the memory clock gates and their layout was reviewed before the layout runs, with the
+requirements and the specification, at the change's edges. The testbench is locked for this
+release, so a finding is covered by a layout check, a sign-off check, a project check or a change
+to the specification, never by a new bench case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R4-1
+     - The plan hung each gate on the rib nearest its pin. The two gates of a two-port memory
+       could then land on different ribs or delay chains, and their clocks part by tens of ps.
+     - serious
+     - Both gates of a memory hang on one net and share every delay cell ahead of them. The clock
+       tree stage stops if they end on different nets.
+     - clock tree stage (its stop rule); ``make clock-check`` (``memory_ports``)
+   * - R4-2
+     - A read and a write of one row in one cycle (heads and windows at S3 against S6, pending
+       against an arm) must return the old word. A write clock that leads the read clock can return
+       the new word, and no timing arc between the two pins checks it.
+     - serious
+     - The write clock may reach its pin at most 2 ps before the read clock and at most 10 ps
+       after it, at every corner (specification, 'Memory clock gates').
+     - ``make clock-check`` (``memory_ports``), with its planted delay ahead of a write clock in
+       ``make clock-check-fails``
+   * - R4-3
+     - The key, page, signal table and pending enables already pass through the ``advance`` fanout
+       or the 256-way valid select, and now meet setup at the gate's clock pin, about 25 ps ahead
+       of the macro pin.
+     - moderate
+     - The specification states the cost. The repair after the clock tree takes the enables with
+       every other end, and sign-off times each gate's enable.
+     - flow's timing after the clock tree and at routing; sign-off ``slack`` (gating checks in
+       ``func`` at SS)
+   * - R4-4
+     - The 40 ps memory lead named no corner, could not be met exactly with delay cells, and might
+       be read as eating the 50 ps skew budget.
+     - minor
+     - The lead is set on the same mean arrival that balances the branches, to within half a delay
+       cell, and the memory pins are outside the skew budget over the registers.
+     - clock tree stage report (each memory's arrival); ``make clock-check``
+   * - R4-5
+     - The specification said that read data is used only in the cycle after the read, but
+       translation takes the key and page words at T3 only when ``advance`` is high, so a stall
+       uses them later.
+     - minor
+     - No fault, since no other access reaches those macros while ``advance`` is low. The
+       specification now says that a read port holds its word until the next read.
+     - bench runs ``workload`` and ``random`` (stalls from the AXI port), unchanged
+   * - R4-6
+     - The reset section said that the reset is ORed into every clock-gate enable, which the
+       memory gates do not take.
+     - minor
+     - The sentence names the register clock gates. Every memory enable is known after reset, from
+       the sweep and the reset valid flops.
+     - four-state reset check (``make xcheck``)
+   * - R4-7
+     - ``test_mode`` opens the memory gates. A change near a rising edge could leave a gate's latch
+       undecided and send a runt pulse to a macro.
+     - minor
+     - ``test_mode`` changes only while ``clk_core`` is stopped (specification, 'Clocking and test';
+       interface, 'Scan').
+     - none needed; sign-off ``slack`` times the gates in both modes
+   * - R4-8
+     - In a zero-delay simulation of the routed netlist, delay cells ahead of a memory gate change
+       how many simulation steps the macro clock lags the registers that drive it.
+     - moderate
+     - No change. Release 1.2 had delay cells ahead of each memory's clock driver in the same way.
+     - sign-off ``gatesim`` and ``power`` (the workload on the final netlist)
+   * - R4-9
+     - The power goal had no derivation, and the scoreboard memories were thought to be clocked in
+       most cycles.
+     - moderate
+     - The workload's accesses were counted before the layout runs: no memory is clocked in more
+       than 12.5% of its cycles. The specification derives the saving, 37.99 mW, and the goal of
+       75 mW from them.
+     - ``make access-counts``; sign-off ``power`` and ``goals``
+   * - R4-10
+     - The count of fifteen gates was fixed, where ``WINDOW_BITS`` from 32 to 128 gives 13 to 19
+       memory clock pins.
+     - minor
+     - The clock tree stage counts the memory clock pins by query and stops unless each has a gate.
+     - clock tree stage (its stop rule)
+   * - R4-11
+     - A mutant that holds a gate enable high, or its test enable low, changes only power, which the
+       functional bench cannot see.
+     - moderate
+     - Listed as a miss in the verification plan. The access monitor compares each macro's clock
+       edges with its enable cycles and fails on such a mutant.
+     - ``make access-counts``; not the locked bench

@@ -45,7 +45,8 @@ Ports
      - in
      - 1
      - constant 0 in ``func``
-     - holds every macro's chip enable low, and holds the reset sweep
+     - holds every macro's chip enable low and its clock gate open, and holds the reset sweep;
+       changes only while ``clk_core`` is stopped
    * - ``scan_en``
      - in
      - 1
@@ -593,6 +594,7 @@ Scan
 the scan clock runs on ``clk_core`` at 10 ns. Every register is a scan flop on one of sixteen
 chains from ``scan_in[k]`` to ``scan_out[k]``, stitched after placement, and every clock gate is
 open while ``scan_en`` is high. ``test_mode`` holds every macro's chip enable low, so shifting
-never writes a memory, and it must rise only while the block is idle. Functional outputs toggle
+never writes a memory, and it must rise only while the block is idle. It also holds the memories'
+clock gates open, so it must change only while ``clk_core`` is stopped. Functional outputs toggle
 during shift and carry no meaning. A reset must follow scan before functional use, with
 ``test_mode`` low for the sweep.

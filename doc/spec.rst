@@ -135,8 +135,9 @@ end address, the bounds compares and the burst address increment).
 
 With ``WINDOW_BITS`` at 64 the block has ten macros. The valid and due bits of the signal table
 are flops, so that the pending macro is written only at arm and read only by the scoreboard. A
-macro read on the edge that writes the same row returns the old word, and its read data is used
-only in the cycle after the read. The kit gives the macros a typical timing view only, so every
+macro read on the edge that writes the same row returns the old word. A read port holds its word
+until the macro's next read, and the pipeline uses it in the cycle after the read or, while a stall
+holds that stage, in a later cycle before any other access to the macro. The kit gives the macros a typical timing view only, so every
 figure that rests on them is an estimate.
 
 Fragment format
@@ -685,8 +686,8 @@ bridge's AXI write port and atomic port must be reset with this block.
 The reset is registered twice and then fanned out in stages. The port handshake registers take
 it at the third edge of assertion, one edge ahead of the logic behind them, so no handshake
 completes into logic in reset. The other registers take it at the fourth edge, and those behind
-the local copies in the scoreboard and the signal unit at the fifth. The reset is ORed into every
-clock-gate enable, so a stalled stage takes it at the same edge. Five edges therefore reach every
+the local copies in the scoreboard and the signal unit at the fifth. The reset is ORed into the enable of every
+register clock gate, so a stalled stage takes it at the same edge. Five edges therefore reach every
 register, and the 16-cycle minimum is that with margin. After release the sweep clears one row of
 every table per cycle, 256 rows, which sets its length.
 
@@ -696,7 +697,8 @@ Clocking and test
 ``clk_core`` is the only clock. Every register is a scan flop behind a clock gate whose test
 enable is ``scan_en``. ``test_mode`` holds every macro's chip enable low, so while it is high the
 macros are neither read nor written and each read port keeps the word it returned last. It must
-therefore rise only while the block is idle. A response taken while it is high is handled with
+therefore rise only while the block is idle, and it opens the memory clock gates, so it must
+change only while ``clk_core`` is stopped. A response taken while it is high is handled with
 the tag entry and the rows that the previous scoreboard operation read, and no table is written,
 so its own completion is lost. After a completion that moved a head, such a response repeats that
 head report. In the ``func`` mode
@@ -708,7 +710,8 @@ The clock enters at the centre of the north edge on M7. A trunk of placed buffer
 gap between the two macro groups to the core centre, where one buffer for each half drives the
 spine on M6 to the west and to the east. Eight ribs on M7 leave the spine, each as two nets, one
 to the north and one to the south, so that no driver carries more than a quarter of the core
-height. Every memory has a clock driver of its own beside its pins, on a rib. The tree builder
+height. Every memory clock pin has a clock gate of its own beside the pin, on a rib (see
+'Memory clock gates' below). The tree builder
 makes only the leaf nets below each clock gate, and delay cells ahead of the shorter branches
 balance them on the mean of the slow corner's late arrival and the fast corner's early one, since
 hold is checked at both. Clock nets above the leaf level use M6 and M7 only, and the router takes
@@ -733,6 +736,50 @@ buffer, because scan shift gives the inputs a least delay of 0 ps.
      - within 30 ps of their mean arrival
    * - setup and hold uncertainty
      - 30 ps and 8 ps, with 5% OCV
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+Each memory clock pin is driven by a clock gate in its wrapper, so that a macro is clocked only in
+a cycle that accesses it. ``clk`` of a one-port macro is gated by its chip enable, and ``rclk``
+and ``wclk`` of a macro with a read and a write port by the read and the write chip enable. These
+are the enables that the macro took before, and each already holds ``test_mode`` low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - gate
+     - macro
+   * - ``func``, chip enable high
+     - passes the edge
+     - reads, or writes and returns the old word
+   * - ``func``, chip enable low
+     - holds its output low
+     - no edge; the read port keeps its last word, as it did on an edge without enable
+   * - ``rst_core_n`` low, and the sweep after it
+     - follows the enable, as in ``func``
+     - clocked only where the reset logic or the sweep accesses it
+   * - ``test_mode`` high (scan shift and capture)
+     - open, since its test enable is ``test_mode``
+     - clocked with every enable low, so never read or written
+
+The kit's macro models do nothing on an edge whose enable is low, so the gates change no state
+and no cycle of the block's behaviour. The gate's latch holds the enable while the clock is high,
+so a glitch on the enable in that phase cannot reach the macro. The enable must meet the gate's
+setup at its clock pin, which the clock reaches one gate delay (about 25 ps at SS) before the
+macro pin, so each enable path loses that much against the macro's own setup.
+
+The two gates of a macro with two ports sit side by side on one rib net and take the same number
+of delay cells, so a read and a write of one row in one cycle see one edge at both pins, and the
+read returns the old word. Both gates hang on one net, and every delay cell ahead of them serves both. The write clock must
+reach its pin no more than 2 ps before the read clock and no more than 10 ps after it, at every
+corner, which the clock check reports. Every memory pin is clocked at the registers' mean arrival less
+40 ps, as before, on the same mean of the slow corner's late and the fast corner's early arrival
+that balances the branches. Delay cells come in steps of about 14 ps, so a pin lands within half a
+step of that. The memory pins are outside the 50 ps skew budget, which is taken over the
+registers. The read paths keep their lead and the paths into the macros keep their hold
+repair.
 
 Floorplan
 ---------
@@ -906,6 +953,82 @@ the scan enable's among them.
 
 **Power.** Static IR drop is held to 3% per rail at the power of the ``workload`` run, counting
 3 mW in each of the ten macros.
+
+The ``workload`` run lasts 6,211 cycles. In release 1.2 it drew 110.82 mW at TT, 71.65 mW of it
+in the memories: 30 mW added for IR and power (3 mW a macro, which no gating changes) and 41.7 mW
+from the macros' own views. Of the latter, 40.4 mW is clock-pin energy, 1.345 pJ on each edge of
+each of the 15 clock pins, which the views charge on every clock edge. A memory clock gate removes
+it on every cycle in which its enable is low. ``make access-counts`` counts the enables of the
+``workload`` run on the RTL, and each gated clock pin's edges, which must equal them:
+
+.. list-table:: Memory accesses in the ``workload`` run and the clock-pin power they need (estimate)
+   :header-rows: 1
+
+   * - memory
+     - clock pins
+     - reads
+     - writes
+     - clocked edges
+     - clock-pin power ungated (mW)
+     - gated (mW)
+   * - key base, key end (each)
+     - 1
+     - 160
+     - 262
+     - 422
+     - 2.69
+     - 0.18
+   * - page cache way 0, way 1 (each)
+     - 1
+     - 160
+     - 291
+     - 451
+     - 2.69
+     - 0.20
+   * - signal table
+     - 1
+     - 160
+     - 160
+     - 320
+     - 2.69
+     - 0.14
+   * - write tags
+     - 2
+     - 160
+     - 160
+     - 320
+     - 5.38
+     - 0.14
+   * - heads, window 0, window 1 (each)
+     - 2
+     - 336
+     - 435
+     - 771
+     - 5.38
+     - 0.33
+   * - pending
+     - 2
+     - 336
+     - 419
+     - 755
+     - 5.38
+     - 0.33
+   * - all ten
+     - 15
+     - 2,304
+     - 3,150
+     - 5,454
+     - 40.35
+     - 2.36
+
+Reads and writes include the sweep after reset and the configuration packets. A clocked edge of a
+two-port memory counts each port. The gates save 37.99 mW. A gate costs about 1.5 fJ in a cycle
+when it is closed (its clock pin's 2.3 fF and its latch, from the kit's typical tables), under
+0.03 mW for all fifteen. In a cycle when it is open it drives the macro pin, as the memory's clock
+driver of release 1.2 did in every cycle, and the ten drivers leave the tree. The estimate for
+release 1.3 is therefore 110.82 - 37.99 = 72.8 mW, and its goal is 75 mW, which leaves 2.2 mW for
+the estimate's error and the clock tree's changes. This is tighter than the 80 mW asked for, so
+the project's sign-off configuration holds ``power_mw`` to 75 mW.
 
 Protocol models
 ---------------

@@ -16,14 +16,34 @@ module rxe_sram_1r1w #(
   wire read_chip_enable = read_enable & ~test_mode;
   wire write_chip_enable = write_enable & ~test_mode;
 
+  // each port's clock runs only in a cycle that uses the port. The two gates share the clock and
+  // sit side by side at the macro, so a read and a write of one row in one cycle still see one
+  // edge. In test mode both gates are open and both enables are held off.
+  wire read_clock;
+  wire write_clock;
+
+  rxe_clock_gate u_read_clock_gate (
+    .clk         (clk),
+    .enable      (read_chip_enable),
+    .test_enable (test_mode),
+    .gated_clk   (read_clock)
+  );
+
+  rxe_clock_gate u_write_clock_gate (
+    .clk         (clk),
+    .enable      (write_chip_enable),
+    .test_enable (test_mode),
+    .gated_clk   (write_clock)
+  );
+
   generate
     if (DEPTH == 64) begin : g_64x64
       fakeregfile_64x64 u_macro (
-        .rclk      (clk),
+        .rclk      (read_clock),
         .ren_in    (read_chip_enable),
         .raddr_in  (read_address),
         .rdata_out (read_data),
-        .wclk      (clk),
+        .wclk      (write_clock),
         .wen_in    (write_chip_enable),
         .waddr_in  (write_address),
         .wdata_in  (write_data),
@@ -31,11 +51,11 @@ module rxe_sram_1r1w #(
       );
     end else begin : g_128x64
       fakeregfile_128x64 u_macro (
-        .rclk      (clk),
+        .rclk      (read_clock),
         .ren_in    (read_chip_enable),
         .raddr_in  (read_address),
         .rdata_out (read_data),
-        .wclk      (clk),
+        .wclk      (write_clock),
         .wen_in    (write_chip_enable),
         .waddr_in  (write_address),
         .wdata_in  (write_data),

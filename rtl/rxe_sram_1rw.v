@@ -13,10 +13,21 @@ module rxe_sram_1rw #(
   // shifting must never write a macro
   wire chip_enable = enable & ~test_mode;
 
+  // the macro is clocked only in a cycle that reads or writes it. In test mode the gate is open
+  // and the chip enable is held off, so the macro sees the clock but is never accessed.
+  wire macro_clock;
+
+  rxe_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (chip_enable),
+    .test_enable (test_mode),
+    .gated_clk   (macro_clock)
+  );
+
   generate
     if (WIDTH == 128) begin : g_256x128
       fakeram_256x128 u_macro (
-        .clk     (clk),
+        .clk     (macro_clock),
         .ce_in   (chip_enable),
         .we_in   (write),
         .addr_in (address),
@@ -25,7 +36,7 @@ module rxe_sram_1rw #(
       );
     end else begin : g_256x64
       fakeram_256x64 u_macro (
-        .clk     (clk),
+        .clk     (macro_clock),
         .ce_in   (chip_enable),
         .we_in   (write),
         .addr_in (address),

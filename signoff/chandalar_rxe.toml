@@ -55,3 +55,15 @@ reason = "the burst size, type, cache and protection attributes are fixed, physi
 what = "unread_input"
 names = ["axi_bresp[0]"]
 reason = "OKAY and EXOKAY are both success, so bresp[1] alone tells an error response"
+
+# release 1.3: power of the workload run at TT, from the memory clock-gate budget of the
+# specification's derived sizes and margins (72.8 mW estimated)
+[[goal]]
+figure = "power_mw"
+max = 75
+
+[[goal]]
+figure = "macro_power_mw"
+
+[[goal]]
+figure = "clock_power_mw"

@@ -74,7 +74,7 @@ ACCESS_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 ACCESS_SIM = $(CHECK_SIM) --timescale 1ns/1ps $(CHECK_DIR)/cells_L.v $(MACRO_MODELS) $(ACCESS_RTL) $(ACCESS_BENCH) \
   --top chandalar_rxe_tb --top access_count +test=workload
 
-.PHONY: access-counts access-counts-fails
+.PHONY: access-counts access-counts-fails access-counts-mutant
 
 access-counts: check-cells
 	$(ACCESS_SIM) tests/power/access_count.sv > $(CHECK_DIR)/access_counts.log 2>&1 \
@@ -95,3 +95,18 @@ access-counts-fails: check-cells
 	grep -m1 'access_count_broken.sv:[0-9]*: error: g_window has no element' $(CHECK_DIR)/access_counts_broken.log
 	! grep -q '^access total' $(CHECK_DIR)/access_counts_broken.log
 	@echo "access-counts-fails: the missing window memory was found"
+
+# a memory gate's enable held high changes only power: the bench still passes on it, and the
+# access monitor must fail
+ACCESS_MUTANT_DIR = $(CHECK_DIR)/access_mutant
+access-counts-mutant: check-cells
+	rm -rf $(ACCESS_MUTANT_DIR) && mkdir -p $(ACCESS_MUTANT_DIR)
+	sed 's/\.enable      (chip_enable),/.enable      (1'"'"'b1),/' rtl/rxe_sram_1rw.v > $(ACCESS_MUTANT_DIR)/rxe_sram_1rw.v
+	test "$$(diff rtl/rxe_sram_1rw.v $(ACCESS_MUTANT_DIR)/rxe_sram_1rw.v | grep -c '^>')" = 1
+	! $(CHECK_SIM) --timescale 1ns/1ps $(CHECK_DIR)/cells_L.v $(MACRO_MODELS) \
+	  $(patsubst rtl/rxe_sram_1rw.v,$(ACCESS_MUTANT_DIR)/rxe_sram_1rw.v,$(ACCESS_RTL)) $(ACCESS_BENCH) \
+	  --top chandalar_rxe_tb --top access_count +test=workload tests/power/access_count.sv \
+	  > $(ACCESS_MUTANT_DIR)/access_counts.log 2>&1 || grep -q '^ACCESS FAIL' $(ACCESS_MUTANT_DIR)/access_counts.log
+	grep -q '^BENCH PASS' $(ACCESS_MUTANT_DIR)/access_counts.log
+	grep '^ACCESS FAIL' $(ACCESS_MUTANT_DIR)/access_counts.log | head -3
+	@echo "access-counts-mutant: the bench passed on the held enable, and the access monitor failed"

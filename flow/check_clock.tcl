@@ -96,6 +96,41 @@ if {!$counted} {
 lassign $port_register_spread_max limit corners
 verdict port_registers $corners $spread $limit "$counted registers, furthest $furthest"
 
+# read and write clocks of each two-port memory, gated apart
+set pairs 0
+set gaps {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  if {![llength [get_pins -quiet $name/rclk]] || ![llength [get_pins -quiet $name/wclk]]} continue
+  set times [lmap pin [list $name/rclk $name/wclk] {
+    set late [get_property [get_pins $pin] arrival_max_rise]
+    set early [get_property [get_pins $pin] arrival_min_rise]
+    if {$late eq "" || $early eq "" || $late > 1e9} {
+      error "$pin has no clock arrival"
+    }
+    expr {($late + $early) / 2.0}
+  }]
+  lappend gaps [expr {[lindex $times 1] - [lindex $times 0]}] $name
+  incr pairs
+}
+if {$pairs != $memory_clock_pairs} {
+  error "$pairs memories with a read and a write clock, where $memory_clock_pairs are expected"
+}
+lassign $memory_port_gap low high corners
+if {$corner in $corners} {
+  set outside [lmap {gap name} $gaps { if {$gap >= $low && $gap <= $high} continue; format "%s %.1f" $name $gap }]
+  set values [lmap {gap name} $gaps { set gap }]
+  set detail [format "write less read clock %.1f to %.1f ps over %d memories" \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $pairs]
+  if {[llength $outside]} {
+    incr failures
+    puts "FAIL memory_ports: outside $low to $high ps at $corner: [join $outside {, }]; $detail"
+  } else {
+    puts "pass memory_ports: within $low to $high ps at $corner; $detail"
+  }
+}
+
 set worst_slew 0.0
 set slowest ""
 dict for {pin value} $slew {

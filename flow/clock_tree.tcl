@@ -13,21 +13,46 @@ set core_ux [microns [$core xMax]]
 set core_uy [microns [$core yMax]]
 set spine_y [microns [expr {([$core yMin] + [$core yMax]) / 2}]]
 
-# what the port drives: clock gates and memories
+# what the port drives: clock gates alone. A gate whose output reaches a memory clock pin is a
+# memory gate; the others are register gates.
 set gates {}
-set memory_pins {}
+set memory_gates {}
 foreach iterm [$root getITerms] {
   if {![$iterm isInputSignal]} continue
-  set master [[$iterm getInst] getMaster]
-  if {[$master isBlock]} {
-    lappend memory_pins $iterm
-  } elseif {[string match $clock_gate_pattern [$master getName]]} {
-    lappend gates [$iterm getInst]
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {![string match $clock_gate_pattern [$master getName]]} {
+    error "clock tree: the clock port drives [$inst getName], a [$master getName]"
+  }
+  set loads [[$inst findITerm GCLK] getNet]
+  set memory_loads [lmap load [$loads getITerms] {
+    if {![$load isInputSignal] || ![[[$load getInst] getMaster] isBlock]} continue
+    set load
+  }]
+  if {![llength $memory_loads]} {
+    lappend gates $inst
+  } elseif {[llength $memory_loads] == 1 && [llength [$loads getITerms]] == 2} {
+    lappend memory_gates $inst
   } else {
-    error "clock tree: the clock port drives [[$iterm getInst] getName], a [$master getName]"
+    error "clock tree: [$inst getName] drives a memory clock pin and [expr {[llength [$loads getITerms]] - 2}] other loads"
   }
 }
-puts "clock tree: [llength $gates] clock gates and [llength $memory_pins] memory clock pins on $clock_port"
+set memories [lsort -unique [lmap gate $memory_gates { [lindex [sinks_of [[$gate findITerm GCLK] getNet]] 0] getInst }]]
+puts "clock tree: [llength $gates] register gates and [llength $memory_gates] memory gates on $clock_port, for [llength $memories] memories"
+set memory_clock_pins 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  foreach mterm [$master getMTerms] {
+    set port [get_lib_pins -quiet */[$master getName]/[$mterm getName]]
+    if {[llength $port] && [get_property [lindex $port 0] is_clock]} {
+      incr memory_clock_pins
+    }
+  }
+}
+if {[llength $memory_gates] != $memory_clock_pins} {
+  error "clock tree: [llength $memory_gates] memory gates, where the memories have $memory_clock_pins clock pins"
+}
 
 # sign-off wants a buffer between every port and the logic, so the repairs keep the port buffers
 set port_buffers {}
@@ -42,11 +67,6 @@ foreach bterm [$block getBTerms] {
 set_dont_touch $port_buffers
 puts "clock tree: [llength $port_buffers] port buffers kept"
 
-# the memories stay off the tree until the registers' branches are built, or the tree builder
-# gives them a tree of their own with an earlier arrival
-foreach iterm $memory_pins {
-  $iterm disconnect
-}
 
 proc place_at {inst x y} {
   set x [expr {$x - [microns [[$inst getMaster] getWidth]] / 2.0}]
@@ -162,27 +182,26 @@ foreach gate $gates {
   $clock_pin connect [nearest_rib {*}[centre_of $gate]]
 }
 
-# a memory clock pin loads as much as twenty registers, so every memory gets a driver of its own
-# beside its pins. The drivers hang on the ribs before the branches are balanced, so that each rib
-# carries its final load.
-set memory_drivers [dict create]
-foreach memory [lsort -unique [lmap iterm $memory_pins { $iterm getInst }]] {
-  set pins [lmap iterm $memory_pins { if {[$iterm getInst] ne $memory} continue; set iterm }]
-  lassign [[lindex $pins 0] getAvgXY] found x y
+# a memory clock pin loads as much as forty registers, so each memory gate drives its pin alone,
+# from the cell named for it, beside the pin in the channel by the memory's edge. The gates hang on
+# the ribs before the branches are balanced, so that each rib carries its final load.
+foreach gate $memory_gates {
+  set pin [lindex [sinks_of [[$gate findITerm GCLK] getNet]] 0]
+  set memory [$pin getInst]
+  lassign [$pin getAvgXY] found x y
   set x [microns $x]
   set y [microns $y]
   set box [$memory getBBox]
   set channel [expr {$x - [microns [$box xMin]] < [microns [$box xMax]] - $x ? -1.0 : 1.0}]
-  set name clock_memory_[dict size $memory_drivers]
-  set output [clock_buffer $name $memory_clock_cell [expr {$x + $channel * ($macro_halo + 1.0)}] [expr {$y - 1.0}] \
-    [nearest_rib $x $y]]
-  foreach iterm $pins {
-    $iterm connect $output
-  }
-  dict set memory_drivers $memory [$block findInst $name]
+  $gate swapMaster [$db findMaster $memory_clock_gate_cell]
+  place_at $gate [expr {$x + $channel * ($macro_halo + 1.0)}] $y
+  set clock_pin [$gate findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect [nearest_rib $x $y]
+  puts [format "%s: beside %s at (%.2f, %.2f)" [$gate getName] [pin_name $pin] $x $y]
 }
 dict for {name rib} $ribs {
-  puts "[$rib getName]: [expr {[llength [$rib getITerms]] - 1}] clock gates and memory drivers"
+  puts "[$rib getName]: [expr {[llength [$rib getITerms]] - 1}] clock gates"
 }
 
 global_connect
@@ -243,22 +262,31 @@ foreach gate $gates {
 set register_mean [mean_arrival $registers]
 puts [format "clock tree: %d delay cells, registers at %.1f ps on average" $delay_cells $register_mean]
 
-# delay cells ahead of each memory driver, up to the registers' mean arrival less the lead set for
-# memories
-dict for {memory driver} $memory_drivers {
-  set names [lmap iterm $memory_pins { if {[$iterm getInst] ne $memory} continue; pin_name $iterm }]
-  set input [$driver findITerm A]
+# delay cells ahead of each memory gate, up to the registers' mean arrival less the lead set for
+# memories. A memory's two gates share every delay cell, so that its read and write clocks split
+# only at the gates and rise together.
+foreach memory $memories {
+  set own [lmap gate $memory_gates {
+    if {[[lindex [sinks_of [[$gate findITerm GCLK] getNet]] 0] getInst] ne $memory} continue
+    set gate
+  }]
   set target [expr {$register_mean - $memory_clock_lead}]
   set count 0
-  unset_dont_touch [$driver getName]
   while {1} {
     estimate_parasitics -placement
-    if {[arrival [lindex $names 0]] > $target - $cell_delay / 2.0} break
-    delay_ahead $input 1
+    set early [tcl::mathfunc::min {*}[lmap gate $own { arrival [pin_name [lindex [sinks_of [[$gate findITerm GCLK] getNet]] 0]] }]]
+    if {$early > $target - $cell_delay / 2.0} break
+    lassign [[[lindex $own 0] findITerm CLK] getAvgXY] found x y
+    insert_buffer -load_pins [get_pins [lmap gate $own { pin_name [$gate findITerm CLK] }]] \
+      -buffer_cell $::clock_delay_cell -location [list [microns $x] [microns $y]] \
+      -buffer_name clock_delay -net_name clock_delay_output
     incr count
   }
-  set_dont_touch [$driver getName]
-  puts [format "%s: %d delay cells, clock at %.1f ps" [$memory getName] $count [arrival [lindex $names 0]]]
+  if {[llength [lsort -unique [lmap gate $own { [$gate findITerm CLK] getNet }]]] != 1} {
+    error "clock tree: the clock gates of [$memory getName] are not on one net"
+  }
+  set arrivals [lmap gate $own { format %.1f [arrival [pin_name [lindex [sinks_of [[$gate findITerm GCLK] getNet]] 0]]] }]
+  puts "[$memory getName]: $count delay cells ahead of each of [llength $own] gates, clock at [join $arrivals {, }] ps"
 }
 
 detailed_placement

@@ -231,7 +231,7 @@ clock-check-fails: $(FINAL).def $(CLOCK_FAULTS)
 	  $(FLOW_OPENROAD) $(CLOCK_FAULTS) > $(FLOW_DIR)/clock_faults.log 2>&1 || { tail -5 $(FLOW_DIR)/clock_faults.log; exit 1; }
 	@! $(MAKE) --no-print-directory clock-check-planted \
 	  || { echo "the clock check passed a tree with a planted delay"; exit 1; }
-	@for budget in skew port_registers; do \
+	@for budget in skew port_registers memory_ports; do \
 	  grep -q "^FAIL $$budget:" $(FLOW_DIR)/check_clock_faults_slow.log || { echo "no failure under $$budget"; exit 1; }; \
 	done; echo "the clock check failed on the planted delay, as it must"
 

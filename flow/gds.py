@@ -12,6 +12,9 @@ technology.load(layer_map)
 options = technology.load_layout_options
 options.lefdef_config.lef_files = lef_files
 options.lefdef_config.macro_resolution_mode = 1
+# only the LEFs named here: the hand-off's abstract of this block lies beside the DEF and would
+# define the top cell twice
+options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()
 layout.read(design, options)

@@ -132,7 +132,8 @@ set clock_balance_edge both
 set clock_delay_estimate 15
 set clock_balance_window 5
 set clock_balance_rounds 3
-set memory_clock_cell BUFx6f_ASAP7_75t_L
+# every memory clock pin has a clock gate of its own, resized to drive the pin's 25 fF alone
+set memory_clock_gate_cell ICGx4_ASAP7_75t_L
 set memory_clock_lead 40
 
 # repair
@@ -177,6 +178,10 @@ set clock_insertion_max {300 slow}
 set clock_skew_max {50 {slow typical fast}}
 set port_register_spread_max {30 {slow typical fast}}
 set clock_pin_slew_max {60 typical}
+# write clock less read clock of each two-port memory, so that a read on the edge of a write to
+# its row returns the old word; and how many such memories there are
+set memory_port_gap {-2 10 {slow typical fast}}
+set memory_clock_pairs 5
 # metal below M6 on a clock net above the leaf level counts as a way into a pin within this
 # many microns of the pin
 set clock_pin_access 1.0

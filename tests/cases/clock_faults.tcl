@@ -38,7 +38,33 @@ for {set index 0} {$index < 4} {incr index} {
   [$buffer findITerm Y] connect $net
 }
 $clock_pin connect $net
+
+# the write clock of the first two-port memory gets four buffers more than its read clock
+set memory ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst findITerm wclk] ne "NULL"} {
+    set memory $inst
+    break
+  }
+}
+if {$memory eq ""} {
+  error "no memory with a write clock"
+}
+set write_pin [$memory findITerm wclk]
+set net [$write_pin getNet]
+$write_pin disconnect
+lassign [$memory getLocation] x y
+for {set index 0} {$index < 4} {incr index} {
+  set buffer [odb::dbInst_create $block [$db findMaster $clock_delay_cell] planted_write_delay_$index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block planted_write_delay_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+}
+$write_pin connect $net
 global_connect
 
 write_def $::env(BAD_DEF)
-puts "planted: four delay cells ahead of [$register getName]"
+puts "planted: four delay cells ahead of [$register getName] and of [$memory getName]/wclk"

@@ -74,7 +74,7 @@ ACCESS_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 ACCESS_SIM = $(CHECK_SIM) --timescale 1ns/1ps $(CHECK_DIR)/cells_L.v $(MACRO_MODELS) $(ACCESS_RTL) $(ACCESS_BENCH) \
   --top chandalar_rxe_tb --top access_count +test=workload
 
-.PHONY: access-counts access-counts-fails access-counts-mutant
+.PHONY: access-counts access-counts-fails access-counts-mutant register-holds
 
 access-counts: check-cells
 	$(ACCESS_SIM) tests/power/access_count.sv > $(CHECK_DIR)/access_counts.log 2>&1 \
@@ -110,3 +110,13 @@ access-counts-mutant: check-cells
 	grep -q '^BENCH PASS' $(ACCESS_MUTANT_DIR)/access_counts.log
 	grep '^ACCESS FAIL' $(ACCESS_MUTANT_DIR)/access_counts.log | head -3
 	@echo "access-counts-mutant: the bench passed on the held enable, and the access monitor failed"
+
+# whole-word holds of the largest register groups in the workload, against their gates' enables
+register-holds: check-cells
+	$(CHECK_SIM) --timescale 1ns/1ps $(CHECK_DIR)/cells_L.v $(MACRO_MODELS) $(ACCESS_RTL) $(ACCESS_BENCH) \
+	  --top chandalar_rxe_tb --top register_hold +test=workload tests/power/register_hold.sv \
+	  > $(CHECK_DIR)/register_holds.log 2>&1 || { tail -30 $(CHECK_DIR)/register_holds.log; exit 1; }
+	grep -q '^BENCH PASS' $(CHECK_DIR)/register_holds.log
+	! grep '^HOLD FAIL' $(CHECK_DIR)/register_holds.log
+	test "$$(grep -c '^hold chandalar_rxe_tb\..* cycles=[1-9]' $(CHECK_DIR)/register_holds.log)" = 8
+	grep '^hold ' $(CHECK_DIR)/register_holds.log | tee $(CHECK_DIR)/register_holds.txt

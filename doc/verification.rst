@@ -570,6 +570,31 @@ Weak points of the release 1.2 bench:
 - The directed cases run on an otherwise idle connection. A misaligned flag under backpressure,
   or its effect on ``ing_ready``, is reached only by the few misaligned flags of the random runs.
 
+Release 1.3 bench
+-----------------
+
+Release 1.3 puts a clock gate in front of every memory clock pin and leaves the function
+unchanged, so its bench is release 1.2's, locked, with ``tb/`` equal to the locked copy. The RTL
+of release 1.3 passes all twelve runs (``make ci-bench``: lock, design, bench, coverage and
+mutants). The mutant check caught every drawn mutant but the S7 survivor argued above. It set
+nine mutants aside by its own rule, each of which changes only a memory's idle pins, unused reads,
+word order or scan mode, and redrew them.
+
+A memory gate's enable held high, or a gate left open, changes no cycle of the block's behaviour
+and only the memories' clock-pin power. The functional bench cannot catch it, so it is a listed
+miss beside S7. ``make access-counts-mutant`` plants the first kind, the enable of every one-port
+memory's gate held at 1. The locked bench passes on it and the access monitor fails, since each
+such memory's clock pin then rises in all 6,192 cycles against 320 to 451 enabled cycles. A
+check in the bench that counts each memory's gated clock edges against its enable cycles, as the
+access monitor does, would catch it. The power goal of the sign-off run would catch one held
+gate only by a narrow margin: such a gate adds 2.4 to 2.5 mW, and the first routed layout drew
+73.04 mW against the goal of 75 mW.
+
+``make access-counts`` counts each memory's enables in the ``workload`` run and fails unless its
+gated clock edges equal them. ``make access-counts-fails`` points the monitor at a memory that
+does not exist and must fail. ``make register-holds`` counts how often the largest register
+groups keep their whole word, against their gates' enables.
+
 Not covered
 -----------
 
@@ -582,7 +607,9 @@ Not covered
 Listed misses
 -------------
 
-No run fails, and every figure meets its target.
+No run fails, and every figure meets its target. Two mutants survive the bench: the S7 clock-gate
+enable stuck at 1 (argued above, not proved) and, from release 1.3, a memory clock gate held open,
+which changes only power (release 1.3 bench, above).
 
 Planted rules
 -------------

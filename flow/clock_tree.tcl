@@ -286,7 +286,7 @@ foreach memory $memories {
     error "clock tree: the clock gates of [$memory getName] are not on one net"
   }
   set arrivals [lmap gate $own { format %.1f [arrival [pin_name [lindex [sinks_of [[$gate findITerm GCLK] getNet]] 0]]] }]
-  puts "[$memory getName]: $count delay cells ahead of each of [llength $own] gates, clock at [join $arrivals {, }] ps"
+  puts "[$memory getName]: $count delay cells ahead of its [llength $own] gates, clock at [join $arrivals {, }] ps"
 }
 
 detailed_placement

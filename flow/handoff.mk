@@ -63,16 +63,14 @@ $(COMPARISON): $(foreach corner,$(COMPARE_CORNERS),$(FINAL)_$(corner).lib $(FINA
 
 model-compare: $(COMPARISON)
 
-# a copy of the slow model whose axi_awid[3] has lost the wire behind it, which the comparison must
+# a copy of the slow model whose axi_awid[3] leaves the clock 5 ps early, which the comparison must
 # find optimistic
 MODEL_FAULT := $(FLOW_DIR)/model_fault_slow.lib
 model-compare-fails: $(COMPARISON)
-	@sed '/^    pin("axi_awid\[3\]") {$$/,/^    }$$/s/^\(      \(rise_\|fall_\)\{0,1\}capacitance\) : [0-9.]*;/\1 : 0.0;/' \
-	  $(FINAL)_slow.lib > $(MODEL_FAULT)
-	@test "$$(diff $(FINAL)_slow.lib $(MODEL_FAULT) | grep -c '^>')" = 3
+	@python3 $(FLOW_SOURCE)/plant_model_fault.py $(FINAL)_slow.lib $(MODEL_FAULT) 'axi_awid[3]'
 	@! python3 $(FLOW_SOURCE)/compare_model.py $(FLOW_DIR)/model_fault.txt $(FLOW_DIR)/model_fault_ports.tsv \
 	  $(FUNC_SDC) slow $(MODEL_FAULT) $(FLOW_DIR)/compare_slow.tsv > $(FLOW_DIR)/model_fault.log 2>&1 \
-	  || { echo "the comparison passed a model without the wire behind axi_awid[3]"; exit 1; }
+	  || { echo "the comparison passed a model with axi_awid[3] 5 ps early"; exit 1; }
 	@grep 'optimistic on output late of axi_awid\[3\]' $(FLOW_DIR)/model_fault.log
 	@echo "the comparison found the planted optimism, as it must"
 

@@ -358,8 +358,8 @@ to the specification, never by a new bench case.
      - The power goal had no derivation, and the scoreboard memories were thought to be clocked in
        most cycles.
      - moderate
-     - The workload's accesses were counted before the layout runs: no memory is clocked in more
-       than 12.5% of its cycles. The specification derives the saving, 37.99 mW, and the goal of
+     - The workload's accesses were counted before the layout runs: no memory clock pin rises
+       in more than 7.3% of the cycles. The specification derives the saving, 37.99 mW, and the goal of
        75 mW from them.
      - ``make access-counts``; sign-off ``power`` and ``goals``
    * - R4-10

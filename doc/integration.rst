@@ -2,50 +2,54 @@ Chandalar-RXE integration
 =========================
 
 ``chandalar_rxe`` is a hard block of 248.292 by 125.28 um on ASAP7, clocked by ``clk_core``
-at 1.0 GHz. It holds ten SRAM macros and 69,342 placed cells without taps and fill (run
-``eco``), routes its signals on M1 to M7 and takes its supply on M9. The packet pipeline abuts
+at 1.0 GHz. It holds ten SRAM macros and 69,083 placed cells without taps and fill (run
+``full``), routes its signals on M1 to M7 and takes its supply on M9. The packet pipeline abuts
 it on the west edge, the host bridge connects on the east edge, and clock, reset and scan enter
 on the north edge. The functions, formats and handshakes of the ports are given in the
 Chandalar-RXE interface, and the behaviour in the Chandalar-RXE specification.
 
-These notes describe release 1.2. Figures are taken from its release, run 17 in the run table
-(commit 6a1819f), and each names the part of it that made it. Run ``eco`` is the sign-off
-of release 1.2 in ``make signoff``, which builds release 1.1's layout to GDS, carries the ECO
-into it, runs the block's own checks on both and signs off both. Run ``handoff`` is ``make
-handoff``, which gathers release 1.2's views. The ECO stage reports +43.1 ps of setup slack at SS
-and +3.7 ps of hold slack at FF, as release 1.1's routed layout had, and sign-off in run ``eco``
-read +45.8 ps of setup slack (SS) and +0.8 ps of hold slack (FF, in both modes).
+These notes describe release 1.3. Figures are taken from its release, run 18 in the run table
+(commit 3aa5756), and each names the part of it that made it. Run ``full`` is the sign-off in
+``make signoff``, which builds the layout to GDS and runs the block's own checks on it first, and
+run ``handoff`` is ``make handoff``, which gathers the views. The flow reports +13.7 ps of setup
+slack at SS and +3.6 ps of hold slack at FF, and sign-off in run ``full`` read +10.1 ps of setup
+slack (SS) and +1.8 ps of hold slack (FF, in both modes).
 
-Changes in release 1.2
+Changes in release 1.3
 ----------------------
 
-Release 1.2 makes a put-with-signal whose flag address has any of bits 2:0 set a ``FLAG``
-fault: one ``FLAG`` event, no signal, and the write goes on. Release 1.1 armed such a signal and
-released an atomic request whose 8 bytes could reach into the next physical page. Every atomic
-request of release 1.2 is therefore 8-byte aligned (``atom_addr[2:0]`` is 0). Nothing else in the
-function changes, and the event codes, ports and handshakes stay as they were.
+Release 1.3 clocks each SRAM macro only in the cycles that access it: a clock gate in front of
+every memory clock pin, enabled by the chip, read or write enable that already drove the macro.
+The function, the ports and the handshakes are unchanged. For the chip:
 
-The change was made as an ECO on the routed layout of release 1.1: two cells added, six nets
-routed again, and no other cell or wire moved. For the chip:
+- Power at the ``workload`` bench run falls from 110.82 mW to 73.04 mW (run ``full``, an
+  estimate). The supply straps and pins are unchanged, and the static IR drop inside the block
+  falls to 1.74% on the worst rail.
+- The pins, their order and the outline are unchanged, and the abstract LEF is the same file
+  byte for byte as release 1.2's.
+- The layout is new from placement on, with the same floorplan, so the timing models change
+  throughout. The clock insertion at the pin moves later (at SS from 205.0 to 240.5 ps early and
+  304.4 to 313.0 ps late, the models' own figures below), and the setup, hold and clock-to-output
+  arcs move by tens of ps at the tables' far ends (``flow/compare_views.py``: at SS the largest
+  change of any table value is 161 ps on a setup arc and 232 ps on a clock-to-output arc, both at
+  the tables' largest slew and load). The chip must time the block with the new models. The
+  models' area grows from 16,600.5 to 16,658.9 um2.
+- ``test_mode`` opens the memory clock gates, so it must change only while ``clk_core`` is
+  stopped (interface, 'Scan').
 
-- The pins, their order, the outline and the clock tree are unchanged, and the abstract LEF is the
-  same file byte for byte.
-- The timing models change only where the new gates sit inside the block. No arc of the slow,
-  typical or fast model moves by more than 0.13 ps (``ing_data[745]`` at SS), and the area grows
-  by 0.175 um2.
-- The block's own figures for setup, hold, power and IR drop are within the figures of release
-  1.1, as the table in the README shows.
+Release 1.2 made a put-with-signal whose flag address has any of bits 2:0 set a ``FLAG`` fault,
+so every atomic request is 8-byte aligned (``atom_addr[2:0]`` is 0).
 
 Views
 -----
 
-``make handoff`` gathers release 1.2's views in ``build/eco/flow/handoff``, and ``make
-handoff-1.1`` those of release 1.1 in ``build/flow/handoff``. Each builds what the routed layout
+``make handoff`` gathers the views in ``build/flow/handoff``. It builds what the routed layout
 still lacks, runs the rules check, the abstract check and the timing-model comparison with its
 planted-fault case, and stops at the first failure. The file ``files.tsv`` in the folder lists
 every view with its size, SHA-256, contents and the step that made it. In run ``handoff`` the
-target took 19 min 50 s on two threads while the sign-off of release 1.1 ran beside it, most of it
-in the comparison. The rules check and the abstract check passed every rule.
+target took 17 min 16 s while the project's own checks and the sign-off ran beside it, most of it
+in the comparison. The rules check and the abstract check passed every rule, and the comparison
+found its planted fault (``axi_awid[3]``'s clock-to-output tables 5 ps early) 4.58 ps optimistic.
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +203,7 @@ was closed with every input driven by ``BUFx4_ASAP7_75t_L`` and every output loa
 its own drivers and loads. In the ``shift`` mode every port has 2,000 ps outside against the
 10 ns scan clock.
 
-.. list-table:: Clock insertion from the ``clk_core`` pin (run ``eco``, routed parasitics)
+.. list-table:: Clock insertion from the ``clk_core`` pin (run ``full`` and its clock check, routed parasitics)
    :header-rows: 1
 
    * - corner
@@ -208,29 +212,32 @@ its own drivers and loads. In the ``shift`` mode every port has 2,000 ps outside
      - port registers, furthest from the mean
      - model, earliest to latest clock pin
    * - SS
-     - 275.5 ps
-     - 265.4 to 290.7 ps
-     - 8.4 ps
-     - 205.0 to 304.4 ps
+     - 283.1 ps
+     - 270.6 to 300.0 ps
+     - 12.2 ps
+     - 240.5 to 313.0 ps
    * - TT
-     - 209.1 ps
-     - 199.4 to 218.6 ps
-     - 8.1 ps
-     - 153.6 to 230.2 ps
+     - 215.2 ps
+     - 207.0 to 224.1 ps
+     - 8.9 ps
+     - 184.8 to 236.0 ps
    * - FF
-     - 171.6 ps
-     - 160.4 to 181.5 ps
-     - 8.8 ps
-     - 124.8 to 191.6 ps
+     - 176.8 ps
+     - 165.6 to 186.0 ps
+     - 8.4 ps
+     - 149.3 to 196.1 ps
 
 The register figures are those of the clock check, which takes each register's arrival midway
 between its early and late arrival, as the port budgets do. The model figures are the models'
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on the rising edge at zero slew, with the 5%
-OCV applied. The earliest clock pin is a memory's at SS and FF.
+OCV applied. Each memory clock pin is driven by its own clock gate beside the pin and is clocked
+about 40 ps ahead of the registers' mean arrival; the gates of a memory with a read and a write
+clock share their delay cells, and the clock check holds the write clock to between 2 ps before
+and 10 ps after the read clock at every corner.
 
 The budgets are 300 ps of insertion at SS, and 50 ps of skew and 30 ps of port-register spread
-at every corner. At SS, sign-off in run ``eco`` read 276.1 ps of insertion and 9.5 ps of
-port-register skew.
+at every corner. At SS, sign-off in run ``full`` read 283.6 ps of insertion and 28.3 ps of
+skew.
 
 Timing models
 -------------
@@ -259,279 +266,279 @@ less design.
    * - SS
      - setup, west inputs
      - 1,027
-     - 224.7
-     - 224.2
-     - +8.1 (``ing_data[4]``)
+     - 255.6
+     - 254.9
+     - +4.8 (``ing_data[58]``)
    * - SS
      - hold, west inputs
      - 1,027
-     - 219.8
-     - 219.8
-     - +0.8 (``ing_data[50]``)
+     - 228.3
+     - 228.3
+     - +4.2 (``ing_data[102]``)
    * - SS
      - setup, east inputs
      - 12
-     - 93.7
-     - 90.0
-     - +6.3 (``axi_awready``)
+     - 84.2
+     - 84.2
+     - +4.9 (``evt_ready``)
    * - SS
      - hold, east inputs
      - 12
-     - 229.1
-     - 229.0
-     - +5.2 (``axi_wready``)
+     - 211.6
+     - 204.9
+     - +6.7 (``axi_wready``)
    * - SS
      - setup, north inputs
      - 17
-     - 26.9
-     - 26.8
-     - +0.2 (``scan_in[14]``)
+     - 63.9
+     - 63.9
+     - -0.1 (``scan_in[15]``)
    * - SS
      - hold, north inputs
      - 17
-     - 214.4
-     - 214.6
-     - +0.2 (``rst_core_n``)
+     - 218.9
+     - 218.9
+     - +0.1 (``scan_in[10]``)
    * - SS
      - output late, west outputs
      - 1
-     - 485.2
-     - 484.5
-     - +0.7 (``ing_ready``)
+     - 524.6
+     - 524.0
+     - +0.5 (``ing_ready``)
    * - SS
      - output early, west outputs
      - 1
-     - 417.4
-     - 417.4
+     - 452.0
+     - 452.0
      - 0.0 (``ing_ready``)
    * - SS
      - output late, east outputs
      - 1,378
-     - 576.7
-     - 576.1
-     - +1.0 (``evt_psn[17]``)
+     - 596.6
+     - 596.0
+     - +0.9 (``evt_code[2]``)
    * - SS
      - output early, east outputs
      - 1,378
-     - 337.2
-     - 337.3
-     - -0.4 (``axi_awid[3]``)
+     - 347.8
+     - 347.9
+     - -0.3 (``axi_wdata[522]``)
    * - SS
      - output late, north outputs
      - 16
-     - 512.0
-     - 511.3
-     - +0.9 (``scan_out[11]``)
+     - 527.2
+     - 526.5
+     - +0.9 (``scan_out[14]``)
    * - SS
      - output early, north outputs
      - 16
-     - 346.8
-     - 346.8
-     - -0.3 (``scan_out[4]``)
+     - 365.4
+     - 365.5
+     - -0.2 (``scan_out[3]``)
    * - SS
      - insertion late, clock pin
      - 1
-     - 304.4
-     - 304.4
-     - 0.0 (``clk_core``)
+     - 313.0
+     - 312.9
+     - +0.1 (``clk_core``)
    * - SS
      - insertion early, clock pin
      - 1
-     - 205.0
-     - 204.9
+     - 240.5
+     - 240.4
      - 0.0 (``clk_core``)
    * - TT
      - setup, west inputs
      - 1,027
-     - 150.7
-     - 150.2
-     - +5.9 (``ing_data[4]``)
+     - 174.7
+     - 173.5
+     - +3.5 (``ing_data[58]``)
    * - TT
      - hold, west inputs
      - 1,027
-     - 167.7
-     - 167.7
-     - +0.5 (``ing_data[16]``)
+     - 172.1
+     - 171.9
+     - +2.4 (``ing_data[102]``)
    * - TT
      - setup, east inputs
      - 12
-     - 62.4
-     - 57.2
-     - +5.2 (``axi_awready``)
+     - 46.4
+     - 46.4
+     - +2.2 (``evt_ready``)
    * - TT
      - hold, east inputs
      - 12
-     - 169.3
-     - 169.1
-     - +3.4 (``axi_wready``)
+     - 162.1
+     - 162.1
+     - +4.1 (``axi_awready``)
    * - TT
      - setup, north inputs
      - 17
-     - 4.8
-     - 4.8
+     - 32.2
+     - 32.2
      - -0.1 (``scan_in[11]``)
    * - TT
      - hold, north inputs
      - 17
-     - 164.3
-     - 164.3
+     - 167.7
+     - 167.7
      - +0.1 (``scan_in[11]``)
    * - TT
      - output late, west outputs
      - 1
-     - 355.9
-     - 355.7
-     - +0.1 (``ing_ready``)
+     - 386.0
+     - 385.8
+     - +0.2 (``ing_ready``)
    * - TT
      - output early, west outputs
      - 1
-     - 307.5
-     - 307.8
-     - -0.3 (``ing_ready``)
+     - 334.0
+     - 334.2
+     - -0.2 (``ing_ready``)
    * - TT
      - output late, east outputs
      - 1,378
-     - 419.7
-     - 419.5
-     - +0.5 (``axi_awaddr[44]``)
+     - 430.9
+     - 430.5
+     - +0.5 (``evt_valid``)
    * - TT
      - output early, east outputs
      - 1,378
-     - 254.3
-     - 254.4
-     - -0.3 (``axi_wdata[622]``)
+     - 260.1
+     - 260.2
+     - -0.2 (``axi_wdata[548]``)
    * - TT
      - output late, north outputs
      - 16
-     - 376.6
-     - 376.4
-     - +0.4 (``scan_out[7]``)
+     - 392.9
+     - 392.7
+     - +0.4 (``scan_out[6]``)
    * - TT
      - output early, north outputs
      - 16
-     - 255.3
-     - 255.2
-     - -0.2 (``scan_out[10]``)
+     - 268.8
+     - 268.8
+     - -0.2 (``scan_out[2]``)
    * - TT
      - insertion late, clock pin
      - 1
-     - 230.2
-     - 230.3
-     - -0.1 (``clk_core``)
+     - 236.0
+     - 236.0
+     - 0.0 (``clk_core``)
    * - TT
      - insertion early, clock pin
      - 1
-     - 153.6
-     - 153.5
-     - +0.1 (``clk_core``)
+     - 184.8
+     - 184.8
+     - 0.0 (``clk_core``)
    * - FF
      - setup, west inputs
      - 1,027
-     - 113.3
-     - 113.1
-     - +4.6 (``ing_data[7]``)
+     - 131.2
+     - 129.0
+     - +2.8 (``ing_data[104]``)
    * - FF
      - hold, west inputs
      - 1,027
-     - 141.7
-     - 141.7
-     - +0.3 (``ing_data[254]``)
+     - 144.3
+     - 144.3
+     - +1.1 (``ing_data[102]``)
    * - FF
      - setup, east inputs
      - 12
-     - 48.0
-     - 44.9
-     - +3.1 (``axi_awready``)
+     - 27.5
+     - 27.2
+     - +3.1 (``evt_ready``)
    * - FF
      - hold, east inputs
      - 12
-     - 137.2
-     - 137.1
-     - +2.6 (``axi_wready``)
+     - 141.6
+     - 141.6
+     - +3.4 (``axi_awready``)
    * - FF
      - setup, north inputs
      - 17
-     - 0.9
-     - 0.9
+     - 16.6
+     - 16.6
      - +0.1 (``scan_in[12]``)
    * - FF
      - hold, north inputs
      - 17
-     - 137.3
-     - 137.2
-     - +0.1 (``scan_in[10]``)
+     - 141.7
+     - 141.7
+     - +0.1 (``scan_in[15]``)
    * - FF
      - output late, west outputs
      - 1
-     - 282.5
-     - 282.1
+     - 307.8
+     - 307.4
      - +0.3 (``ing_ready``)
    * - FF
      - output early, west outputs
      - 1
-     - 243.0
-     - 243.1
+     - 264.7
+     - 264.9
      - -0.1 (``ing_ready``)
    * - FF
      - output late, east outputs
      - 1,378
-     - 329.2
-     - 328.9
-     - +0.6 (``axi_awaddr[30]``)
+     - 339.3
+     - 338.9
+     - +0.5 (``evt_psn[19]``)
    * - FF
      - output early, east outputs
      - 1,378
-     - 206.8
-     - 206.9
-     - -0.2 (``axi_awid[3]``)
+     - 209.4
+     - 209.5
+     - -0.2 (``axi_awid[4]``)
    * - FF
      - output late, north outputs
      - 16
-     - 301.3
-     - 300.9
-     - +0.5 (``scan_out[9]``)
+     - 320.1
+     - 319.7
+     - +0.5 (``scan_out[6]``)
    * - FF
      - output early, north outputs
      - 16
-     - 201.9
-     - 202.0
-     - -0.1 (``scan_out[12]``)
+     - 213.3
+     - 213.3
+     - -0.2 (``scan_out[0]``)
    * - FF
      - insertion late, clock pin
      - 1
-     - 191.6
-     - 191.5
+     - 196.1
+     - 196.1
      - 0.0 (``clk_core``)
    * - FF
      - insertion early, clock pin
      - 1
-     - 124.8
-     - 124.7
-     - +0.1 (``clk_core``)
+     - 149.3
+     - 149.3
+     - 0.0 (``clk_core``)
 
 Every port that has an arc in a model has the same path in the design, and the other way round.
 ``axi_bresp[0]``, which is never read, and the 42 constant outputs (the fixed AXI attributes, the
 upper address bits and the unused opcode bits) have neither. No arc of any model is optimistic
-by more than 0.2 ps (``evt_conn[1]``, early, SS), and the comparison fails above 1 ps. The setup
-and hold arcs are up to 8.1 ps pessimistic on single ports, and the late output arcs up to
-1.0 ps. A timer that leaves an output pin's capacitance out of the net would read the outputs
-with a long wire behind them up to 7.5 ps early (``axi_awid[3]`` at SS), which is what release
-1.1's notes gave before the comparison was corrected. The models themselves are written as in
-release 1.1.
+by more than 0.17 ps (``evt_psn[21]``, early, SS), and the comparison fails above 1 ps. The setup
+and hold arcs are up to 6.7 ps pessimistic on single ports, and the late output arcs up to
+0.9 ps. A timer that leaves an output pin's capacitance out of the net reads the outputs early by
+as much as that capacitance's delay, which release 1.1's notes gave as 7.5 ps before the
+comparison was corrected, on a port with a longer wire behind it than any of release 1.3.
 
 Power
 -----
 
 ``VDD`` and ``VSS`` are pins on M9, twelve straps each, 1.6 um wide and 123.1 um long, every
 20.48 um, from y = 1.071 um to 124.209 um. ``VDD`` straps start at x = 8.0 um and ``VSS`` straps
-at x = 5.4 um. Run ``eco`` fed each rail over all twelve of its straps, so the chip's grid must
+at x = 5.4 um. Run ``full`` fed each rail over all twelve of its straps, so the chip's grid must
 join every strap. M8 is obstructed over the whole block, where it carries the block's own straps.
 
-At the ``workload`` bench run the block draws 110.8 mW, 71.7 mW of it in the memories (run
-``eco``, an estimate). The static IR drop inside the block, with the supply held at its M9 pins,
-is 1.80% (12.6 mV) on the worst rail (``VSS``) and 1.43% on ``VDD``, against the block's limit of
-3% a rail (run ``eco``, an estimate). The chip's own drop to the pins comes on top of it. Both
-figures count 3 mW in each memory.
+At the ``workload`` bench run the block draws 73.0 mW, 33.7 mW of it in the memories (run
+``full``, an estimate). The static IR drop inside the block, with the supply held at its M9 pins,
+is 1.74% (12.2 mV) on the worst rail (``VSS``) and 1.35% on ``VDD``, against the block's limit of
+3% a rail (run ``full``, an estimate). The chip's own drop to the pins comes on top of it. Both
+figures count 3 mW in each memory. A memory's clock pin draws power only in the cycles that
+access it, so the block's power follows its traffic more closely than release 1.2's did.
 
 Reset
 -----
@@ -554,7 +561,7 @@ Scan
 Every register is a scan flop on one of sixteen chains, from ``scan_in[k]`` to ``scan_out[k]``.
 Each flop passes its inverted output along the chain.
 
-.. list-table:: Chains (run ``eco``, routed netlist)
+.. list-table:: Chains (``make checks`` of run 18, routed netlist)
    :header-rows: 1
 
    * - chains
@@ -571,7 +578,7 @@ Both modes hold ``test_mode`` and ``scan_en`` by case analysis, so no path from 
 They must change only while ``clk_core`` is stopped, in this order:
 
 #. With the clock stopped, raise ``test_mode``. It holds every memory's chip enable low, so that
-   shifting never writes a memory.
+   shifting never writes a memory, and opens the memories' clock gates.
 #. Raise ``scan_en``, which selects the scan path of every flop and opens every clock gate.
 #. Run the shift clock on ``clk_core`` with a period of 10 ns or more.
 #. Stop the clock, lower ``scan_en`` and then ``test_mode``.

@@ -916,33 +916,42 @@ the tree builder aims at 20 ps, so that the port registers stay within 30 ps of 
 
 **Size.** The plan counted about 50,000 placed cells, and RTL freeze found 60,442 from synthesis
 with ``WINDOW_BITS`` at 64. The layout adds the port buffers, the clock tree, repairs and hold
-cells, and the corrected size is about 69,000 placed cells without taps and fill:
+cells, and the corrected size is about 69,000 placed cells without taps and fill. Release 1.3's
+memory clock gates add 15 gates to the synthesized netlist, and its new layout counts:
 
 .. list-table::
    :header-rows: 1
 
    * - cells
-     - count
+     - release 1.2
+     - release 1.3
    * - registers from synthesis
      - 16,369
+     - 16,369
    * - other logic from synthesis, resized cells included
-     - 43,872
+     - 43,874
+     - 43,787
    * - port buffers (a delay cell on each input)
+     - 2,451
      - 2,451
    * - clock tree: buffers, gates and their copies, delay cells
      - 2,039
+     - 2,123
    * - setup and design repair
      - 3,000
+     - 2,904
    * - hold delay cells
      - 1,453
+     - 1,293
    * - tie cells
      - 156
-   * - total of release 1.1, without 4,788 taps and fill
-     - 69,340
-   * - release 1.2's ECO (the flag alignment)
-     - 2
-   * - total of release 1.2
+     - 156
+   * - total, without 4,788 taps and fill
      - 69,342
+     - 69,083
+
+Release 1.2's column is release 1.1's layout with the ECO's two gates counted as logic. In
+release 1.3 the clock tree holds the 15 memory gates in place of the 10 memory clock drivers.
 
 The scan flops have only an inverted output, and synthesis keeps each register's polarity, so
 11,248 of the synthesized inverters restore the true value behind a register. Every port takes a

@@ -495,8 +495,9 @@ Where the specification leaves a behaviour open, the bench takes the following r
 Release 1.2 bench
 -----------------
 
-Release 1.2 makes a misaligned flag a flag fault. Its bench is ``tb/`` with the patch of
-``eco/``, and runs in the same twelve runs. The reference model adds the alignment term to its
+Release 1.2 makes a misaligned flag a flag fault. Its bench was ``tb/`` with the patch of
+``eco/`` at its commit, and is ``tb/`` itself from release 1.3 on. It runs in the same twelve
+runs. The reference model adds the alignment term to its
 flag check, and also takes a missing signal right as a flag fault, as the specification does. The
 random runs give about one put-with-signal in 25 a flag with random low bits 1 to 7 (3, 3 and 2
 of them in seeds 1, 2 and 3), and every atomic request must have ``atom_addr[2:0]`` at 0. The
@@ -535,8 +536,8 @@ its AW and W beats and its atomics:
      - a key without the signal right, with an aligned and a misaligned flag: ``FLAG``, written,
        no connection error
 
-``make eco-bench-frozen`` runs this bench on the frozen RTL of release 1.1, and the run fails.
-On the commit of the change it printed:
+At release 1.2's commit, ``make eco-bench-frozen`` ran this bench on the frozen RTL of release
+1.1, and the run failed. On the commit of the change it printed:
 
 ::
 

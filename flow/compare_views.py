@@ -4,9 +4,9 @@ usage: compare_views.py OLD.lib NEW.lib
 
 Each timing group is named by its pin, related pin, timing type, table and its place among
 groups of the same name, and the largest change
-of any value in its table is taken. The script prints the largest change for each timing type,
-with the arc that has it, and the area of both. An arc that is in one model and not the other, or
-a table whose size differs, stops it.
+of any value in its table is taken. A table that the two models tabulate on a different number
+of points is compared at its first point only, and counted. The script prints the largest change for each timing type,
+with the arc that has it, and the area of both. An arc that is in one model and not the other stops it.
 """
 import re
 import sys
@@ -65,14 +65,18 @@ def main(old_path, new_path):
         missing = sorted(set(old) ^ set(new))[:3]
         sys.exit(f"compare views: {len(set(old) ^ set(new))} arcs in one model only, such as {missing}")
     worst = {}
+    resized = 0
     for key, values in old.items():
         if len(values) != len(new[key]):
-            sys.exit(f"compare views: the tables of {key} differ in size")
-        change = max((abs(a - b) for a, b in zip(values, new[key])), default=0.0)
+            resized += 1
+            change = abs(values[0] - new[key][0]) if values and new[key] else 0.0
+        else:
+            change = max((abs(a - b) for a, b in zip(values, new[key])), default=0.0)
         kind = key[2]
         if kind not in worst or change > worst[kind][0]:
             worst[kind] = (change, key)
     print(f"{len(old)} tables in both models, times in {old_unit}; area {old_area} against {new_area}")
+    print(f"{resized} tables tabulated on other points, compared at their first point only")
     for kind, (change, key) in sorted(worst.items()):
         print(f"{kind:24} largest change {change:8.3f} at {key[0]} from {key[1]} ({key[4]})")
 

@@ -169,3 +169,12 @@ SS in the functional mode; figures before the clock tree use ideal clocks.
      - 0 gcell edges (release 1.1's global route)
      - 0 router; DRC passed
      - 30,304 (core)
+   * - 18-release-1.3-memory-clock-gates
+     - 3aa5756 (release 1.3)
+     - memory clock gates, full flow to GDS, sign-off (``full``), hand-off views, release run (``release``)
+     - +10.1 (func SS)
+     - 0
+     - +1.8 (FF)
+     - 0 gcell edges
+     - 0 router; DRC passed
+     - 30,304 (core)

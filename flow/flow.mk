@@ -20,7 +20,7 @@ FLOW_OPENROAD = $(OPENROAD) -no_init -no_splash -exit
 
 .PHONY: synth floorplan place ci-place check-floorplan check-floorplan-fails ci-floorplan-check placed-picture flow-clean
 .PHONY: clock-tree route final rules-check rules-check-fails clock-check clock-check-fails design-report routed-picture
-.PHONY: hold-classes cell-breakdown layout-picture
+.PHONY: hold-classes cell-breakdown layout-picture budget
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -305,3 +305,15 @@ layout-picture:
 
 flow-clean:
 	rm -rf $(FLOW_DIR)
+
+# setup paths of the routed layout under a margin at a period of its own, by path class
+BUDGET_PERIOD ?= 909
+BUDGET_MARGIN ?= 50
+BUDGET_JSON = $(FLOW_DIR)/budget_$(BUDGET_PERIOD).json
+budget: $(FINAL)_slow.spef $(FLOW_SOURCE)/budget.tcl $(FLOW_SOURCE)/budget.py
+	@BUDGET_ODB=$(FINAL).odb BUDGET_SPEF=$(FINAL)_slow.spef BUDGET_PERIOD=$(BUDGET_PERIOD) BUDGET_MARGIN=$(BUDGET_MARGIN) \
+	  BUDGET_JSON=$(BUDGET_JSON) $(PNR_RUN) $(FLOW_SOURCE)/budget.tcl > $(FLOW_DIR)/budget.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/budget.log; exit 1; }
+	@python3 $(FLOW_SOURCE)/budget.py $(BUDGET_JSON) $(BUDGET_PERIOD) $(FLOW_DIR)/budget_$(BUDGET_PERIOD)_ends.tsv \
+	  > $(FLOW_DIR)/budget_$(BUDGET_PERIOD).tsv
+	@column -t -s "$$(printf '\t')" $(FLOW_DIR)/budget_$(BUDGET_PERIOD).tsv | cut -c1-200

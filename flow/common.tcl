@@ -137,6 +137,44 @@ proc take_shift_hold {} {
   set_input_delay -min [expr {$::shift_input_min - $::input_hold_margin}] {*}[at_mean_arrival $::clock_port] $inputs
 }
 
+# the nets from each data and control input through its single-load chain of buffers and
+# inverters. The first net with more than one load, or with a load of another kind, is left free.
+proc input_port_nets {} {
+  set nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set name [$bterm getName]
+    if {$name eq $::clock_port || $name in $::constant_ports} continue
+    set net [$bterm getNet]
+    set first 1
+    while {$net ne "NULL"} {
+      set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+      if {[llength $loads] != 1} break
+      set inst [[lindex $loads 0] getInst]
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        if {$first} {
+          error "input $name: its own net ends at [pin_name [lindex $loads 0]], not at a port buffer"
+        }
+        break
+      }
+      lappend nets $net
+      set net [[$inst findITerm Y] getNet]
+      set first 0
+    }
+  }
+  if {![llength $nets]} {
+    error "no input port nets found"
+  }
+  return $nets
+}
+
+# holds or frees the resizer's hands on odb nets
+proc hold_nets {nets held} {
+  foreach net $nets {
+    $net setDoNotTouch $held
+  }
+}
+
 # Sign-off read hold at the memories' data pins up to 3.5 ps below the flow (runs/16, trial E), so
 # the paths into the memories keep a margin of their own in the flow.
 proc take_memory_hold_margin {} {
@@ -164,7 +202,7 @@ proc take_memory_hold_margin {} {
 proc repair_hold {margin} {
   unset_dont_use $::hold_delay_cells
   set_dont_use $::hold_barred_cells
-  repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
+  repair_timing -hold -hold_margin $margin -setup_margin $::eco_setup_margin {*}$::hold_repair_options
   unset_dont_use $::hold_barred_cells
   set_dont_use $::hold_delay_cells
 }
@@ -250,10 +288,14 @@ proc measure_branches {gates} {
   return $ends
 }
 
-proc delay_ahead {iterm count} {
-  lassign [$iterm getAvgXY] found x y
+# delay cells ahead of one or more clock pins of one net, which all take every cell
+proc delay_ahead {iterms count} {
+  if {[llength [lsort -unique [lmap iterm $iterms { [$iterm getNet] getName }]]] != 1} {
+    error "delay_ahead: [join [lmap iterm $iterms { pin_name $iterm }] {, }] are not on one net"
+  }
+  lassign [[lindex $iterms 0] getAvgXY] found x y
   for {set cell 0} {$cell < $count} {incr cell} {
-    insert_buffer -load_pins [get_pins [pin_name $iterm]] -buffer_cell $::clock_delay_cell \
+    insert_buffer -load_pins [get_pins [lmap iterm $iterms { pin_name $iterm }]] -buffer_cell $::clock_delay_cell \
       -location [list [microns $x] [microns $y]] -buffer_name clock_delay -net_name clock_delay_output
   }
 }

@@ -70,6 +70,18 @@ set gates [lmap inst [$block getInsts] {
   set inst
 }]
 
+# The two gates of a two-port memory are one branch, which takes its delay cells ahead of both, so
+# that its read and write clocks stay on one net up to the gates.
+set branches [dict create]
+foreach gate $gates {
+  set sinks [sinks_of [[$gate findITerm GCLK] getNet]]
+  set branch [$gate getName]
+  if {[llength $sinks] == 1 && [[[[lindex $sinks 0] getInst] getMaster] isBlock]} {
+    set branch [[[lindex $sinks 0] getInst] getName]
+  }
+  dict lappend branches $branch $gate
+}
+
 # the tree was balanced on estimated wires. Branches that end early on the routed wires get delay
 # cells ahead of their gates, until all end within the window below the latest.
 for {set pass 0} {$pass < $eco_balance_rounds} {incr pass} {
@@ -84,10 +96,11 @@ for {set pass 0} {$pass < $eco_balance_rounds} {incr pass} {
   global_route -start_incremental
   unset_dont_touch $gates
   set added 0
-  foreach gate $gates {
-    set count [expr {int(floor(($latest - $eco_clock_window / 2.0 - [dict get $ends $gate]) / $clock_delay_estimate + 0.5))}]
+  dict for {branch members} $branches {
+    set end [tcl::mathfunc::min {*}[lmap gate $members { dict get $ends $gate }]]
+    set count [expr {int(floor(($latest - $eco_clock_window / 2.0 - $end) / $clock_delay_estimate + 0.5))}]
     if {$count <= 0} continue
-    delay_ahead [$gate findITerm CLK] $count
+    delay_ahead [lmap gate $members { $gate findITerm CLK }] $count
     incr added $count
   }
   set_dont_touch $gates
@@ -120,7 +133,14 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin
   }
   if {$hold < $eco_hold_margin} {
+    # An input's nets up to its first fanout are held, so that hold repair pads only the branches
+    # that miss hold. Padded ahead of the fanout, a port delays its long decode paths too, and at
+    # 909 ps those have no time for a delay cell (runs/19).
+    set port_nets [input_port_nets]
+    hold_nets $port_nets 1
+    puts "eco: [llength $port_nets] input nets held for hold repair"
     repair_hold $eco_hold_margin
+    hold_nets $port_nets 0
   }
   detailed_placement
   global_connect
@@ -292,4 +312,7 @@ report_design_area
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
+  error [format "eco: setup %.1f ps and hold %.1f ps after the repairs" [worst_slack -max] [worst_slack -min]]
+}
 write_stage 10_eco

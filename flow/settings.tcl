@@ -137,7 +137,8 @@ set memory_clock_gate_cell ICGx4_ASAP7_75t_L
 set memory_clock_lead 40
 
 # repair
-set setup_margin 0
+# setup repair aims above zero, since sign-off has read the block a few ps either side of the flow
+set setup_margin 10
 set hold_delay_cells {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_barred_cells {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_* BUFx4_ASAP7_75t_*}
 # scan shift gives every input a least delay of 0, against 20 ps in the functional mode
@@ -158,7 +159,7 @@ set rotator_first_gate *u_payload.u_gate_p2*
 set rotator_last_gate *u_payload.u_gate_p3*
 
 # eco
-set eco_setup_margin 0
+set eco_setup_margin 5
 # hold repair pads only the ends that miss this margin. Sign-off read hold up to 3 ps below the
 # flow on ends padded to 1 ps (runs/16, trial K3), so the margin covers that and a little more.
 set eco_hold_margin 4

@@ -1,5 +1,5 @@
 # clk_core
-create_clock -name clk_core -period 1000 [get_ports clk_core]
+create_clock -name clk_core -period 909 [get_ports clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 

@@ -375,3 +375,103 @@ to the specification, never by a new bench case.
      - Listed as a miss in the verification plan. The access monitor compares each macro's clock
        edges with its enable cycles and fails on such a mutant.
      - ``make access-counts``; not the locked bench
+
+Release 1.4 review
+------------------
+
+The plan of the 1.1 GHz speed grade (the budget by path class, no RTL change, the repair margins
+and the held input nets during hold repair) was reviewed with the requirements and the
+specification, after a trial layout at 909 ps had been built and while its sign-off ran. The
+testbench stays locked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R5-1
+     - The locked limits give ``clk_core`` a period of 1.0 ns, which an SDC left at 1,000 ps would
+       still meet, and the project's power goal was 75 mW, which the trial's 76.75 mW fails.
+     - serious
+     - The project's configuration holds ``period_ns`` to at most 0.909 and ``power_mw`` to 80 mW
+       as goals. The locked limit stays a ceiling that 909 ps meets. ``runs/signoff.csv`` is
+       recorded again before the release run.
+     - sign-off ``goals``, ``sdc`` and ``record``
+   * - R5-2
+     - In the trial, the write clock of the pending memory reached its pin 2.4 ps before its read
+       clock, outside the -2 to 10 ps bound. The routed clock balance padded each of a memory's
+       two gates with delay cells of its own.
+     - serious
+     - The routed balance treats a memory's two gates as one branch and puts every delay cell
+       ahead of both, on their shared net. A stop rule refuses delay cells for pins on different
+       nets.
+     - ``make clock-check`` (``memory_ports`` at three corners)
+   * - R5-3
+     - Holding only the net from a port to its port buffer still let hold repair put a cell on a
+       single-load inverter or buffer chain behind it, ahead of the first fanout. Eight ingress
+       inputs carried one in the trial.
+     - moderate
+     - Each input's nets are held up to its first net with more than one load.
+     - routed ECO stage log; sign-off ``slack``
+   * - R5-4
+     - Hold repair was not bound to the routed setup margin, and the ECO stage did not stop on
+       negative slack.
+     - moderate
+     - Hold repair keeps the routed setup margin of 5 ps, and the stage stops if its final setup or
+       hold is negative. The margins are chosen with the trials' sign-off figures in view, not
+       derived from a fixed gap between the flow and sign-off.
+     - routed ECO stage; sign-off ``slack``
+   * - R5-5
+     - The port budgets of 479 and 379 ps leave out the OCV between the reference and the capture
+       register (about 37 ps at SS) and the setup time (about 21 ps).
+     - moderate
+     - The specification gives about 420 and 320 ps for the port cell, logic and wire, and states
+       that no hold cell may sit on the ready decode or the late east readies.
+     - sign-off ``slack`` and ``clocks``
+   * - R5-6
+     - Of the 1,057 input port cells, 483 ended as plain buffers in the trial, resized by the
+       repairs before the clock tree marked them, so those ports need hold cells behind them.
+     - minor
+     - Accepted and stated in the specification. Where setup needs the time, a plain buffer and a
+       hold cell on the short branch cost less than a delay cell on every branch.
+     - sign-off ``slack`` (hold, shift FF) and ``electrical``
+   * - R5-7
+     - A hold miss on a direct load of a held net could not be repaired.
+     - minor
+     - Every signal input has one load, its port buffer, and the stage stops otherwise. A chain
+       is held only while each net's one load is a buffer, inverter or delay cell, so the net
+       that reaches a register is left free for the repair.
+     - routed ECO stage (its stop rule)
+   * - R5-8
+     - The shift input margin of 5 ps is less than the 5.5 ps by which sign-off once read shift hold
+       below the flow.
+     - minor
+     - No change. The routed hold margin of 4 ps comes on top of it.
+     - sign-off ``slack`` (shift mode at three corners)
+   * - R5-9
+     - Is any exception or clock offset added for the new period?
+     - minor
+     - None. The constraints hold only the case analysis and the memories' derate, and port delays
+       count from the mean arrival.
+     - sign-off ``sdc`` and ``exceptions``
+   * - R5-10
+     - Does the budget support leaving the RTL unchanged?
+     - minor
+     - Yes. The trial met setup at SS with +29.0 ps and hold at FF with +2.0 ps in sign-off.
+     - sign-off ``slack``; bench ``latency`` and ``completions``
+   * - R5-11
+     - An RTL change would reopen the ready decode's cycles, the eight-cycle bound of a put that
+       needs three lookups, the AW order and the scoreboard bypass.
+     - minor
+     - No RTL change is made. Any later one gets its own review.
+     - locked bench; sign-off ``goals``
+   * - R5-12
+     - The power estimate of 77.2 mW holds the 30 mW of the macros and leakage fixed, and those
+       are 41% of the total. SLVT rose from 1.1% to 8.1% of the cells in the trial.
+     - minor
+     - The specification states both, and that the figures are estimates.
+     - sign-off ``power``, ``goals`` and ``ir``; ``make design-report`` (SLVT share)

@@ -34,7 +34,7 @@ Ports
    * - ``clk_core``
      - in
      - 1
-     - clock, 1,000 ps
+     - clock, 909 ps (1.1 GHz)
      - the only clock; carries ``scan_clk`` (10 ns) in the ``shift`` mode
    * - ``rst_core_n``
      - in

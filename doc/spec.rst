@@ -8,7 +8,8 @@ and writes it to GPU memory over a 1,024-bit AXI4 write port. A scoreboard retir
 its B response and advances the head PSN of its connection. A signal waits until the head has
 passed its PSN and then leaves as a set or add atomic request.
 
-The block is one flat level, ``chandalar_rxe``, clocked by ``clk_core`` at 1.0 GHz. It holds ten
+The block is one flat level, ``chandalar_rxe``, clocked by ``clk_core`` at 1.1 GHz (909 ps). The
+same layout serves a 1.0 GHz chip, since setup only gains at the longer period. It holds ten
 SRAM macros and about 69,000 placed cells (taps and fill not counted).
 
 Sizes
@@ -648,7 +649,7 @@ from the write port) come on top of these cycles. This gives the following limit
    * - traffic
      - limit
    * - puts of several beats
-     - one beat per cycle, 1,024 Gb/s at 1.0 GHz
+     - one beat per cycle, 1,126 Gb/s at 1.1 GHz (1,024 Gb/s at 1.0 GHz)
    * - aligned single-beat puts
      - one per cycle
    * - single-beat put-with-signal whose flag lies outside the payload's page
@@ -720,8 +721,11 @@ them ahead of the signal nets.
 Once the tree stands, each scan chain is stitched again over the same registers and ends, taking
 the registers of one leaf net in a run, so that neighbours in a chain share their clock path down
 to the leaf buffer and OCV does not open a hold gap between them. Hold is repaired once, on the
-extracted routed layout, with the kit's delay cells. Every input port has a delay cell as its port
-buffer, because scan shift gives the inputs a least delay of 0 ps.
+extracted routed layout, with the kit's delay cells. Every input port takes a delay cell as its
+port buffer at placement, because scan shift gives the inputs a least delay of 0 ps, and the
+repairs before the clock tree may resize it to a plain buffer where setup needs the time. While
+hold is repaired, each input's nets up to its first fanout are held, so that hold cells go only
+on the branches that miss hold and never on a long decode path that shares the input.
 
 .. list-table::
    :header-rows: 1
@@ -889,22 +893,79 @@ Derived sizes and margins
 
 **Window.** One connection fills the link when its window covers every PSN in flight over a
 response round trip. At 1,024 Gb/s and a round trip of 1 us, 128,000 bytes are in flight, which is
-31.25 puts of 4 KiB. 32 window bits therefore let one connection of 4 KiB puts fill the link, and
-64 bits do so for puts down to 2,000 bytes. The window is far inside the 2^23 PSNs ahead of the
+31.25 puts of 4 KiB. 32 window bits therefore let one connection of 4 KiB puts fill the link at
+1.0 GHz, and 64 bits do so for puts down to 2,000 bytes. At 1.1 GHz the block takes 1,126 Gb/s,
+140,800 bytes or 34.4 puts of 4 KiB in a round trip of 1 us. The link of 1,024 Gb/s still fills
+with 32 bits, and 64 bits keep the block's own rate for puts down to 2,200 bytes. The window is far inside the 2^23 PSNs ahead of the
 head that serial arithmetic allows.
 
 **Tags.** A piece holds its tag for one response round trip. A 4 KiB put is 33 beats, so at the
 full rate a put starts every 33 cycles, about 30 puts in a round trip of 1 us, which take at most
 62 tags when every put is split at 4 KiB. 64 tags keep such traffic at the full rate up to a round
-trip of about 1,050 cycles. Short puts run out of tags first: single-beat puts at one per cycle
+trip of about 1,050 cycles, which is 1.05 us at 1.0 GHz and 955 ns at 1.1 GHz. Short puts run out of tags first: single-beat puts at one per cycle
 take one tag per cycle of round trip, so they are limited to 64 per round trip.
 
-**Port budgets.** The period is 1,000 ps and the setup uncertainty 30 ps. The ingress has 400 ps
-outside the block, which leaves 570 ps from the pins to I1. The east-edge ports have 500 ps
-outside, which leaves 470 ps. Both count from the mean clock arrival at the port registers, so
+**Port budgets.** The period is 909 ps and the setup uncertainty 30 ps. The ingress has 400 ps
+outside the block, which leaves 479 ps from the pins to I1. The east-edge ports have 500 ps
+outside, which leaves 379 ps. The outside delays stand for the neighbours' logic and the wires
+across the die, so they stayed at their 1.0 GHz values in picoseconds when the period fell from
+1,000 ps. A port path shares only the clock trunk with the register that its budget counts from,
+so OCV between that register's late arrival and the capture register's early one (about 37 ps at
+SS) and the capture register's setup time (about 21 ps) come out of these figures as well. About
+420 ps remain at the west edge and 320 ps at the east edge for the port cell, the logic and the
+wire. The ingress ready decode takes about 380 ps of logic, so no hold cell may sit on it, and
+neither may one sit on the late east-edge readies. Both count from the mean clock arrival at the port registers, so
 every port register's clock must arrive within 30 ps of that mean. Every output comes from a
 register. The ready decode from the beat at the west pins and the late east-edge readies only
 select between values that registers have computed ahead, which keeps them inside these budgets.
+
+**Speed grade.** Release 1.3's routed layout was timed at 909 ps with its own constraints,
+only the period changed (``make budget``, func mode, SS). 25 ends failed and 774 were under
++50 ps. Grouped by path class, the worst path of each was:
+
+.. list-table:: Release 1.3's layout at 909 ps (ps, SS)
+   :header-rows: 1
+
+   * - class
+     - ends under +50
+     - worst slack
+     - stages of the worst path
+     - fix
+   * - west inputs to the ready decode (``ing_ready``, ``ready_hold``, ``i1_decode``)
+     - 21
+     - -77.1
+     - port cell 45, a hold cell of 59 on the input's shared chain, 16 cells of logic 382,
+       capture clock 37 ahead of the reference
+     - hold repair pads only the branches behind the input's first fanout
+   * - I1 data to the flag end adder in translation
+     - 11
+     - -17.0
+     - clock-to-output 97, 20 cells of logic 712
+     - setup repair aimed at the new period
+   * - scoreboard update loop (``s6_head`` to ``s5_behind_borrow``)
+     - 31
+     - -9.9
+     - clock-to-output 129, 19 cells of logic 716
+     - setup repair aimed at the new period
+   * - ``axi_wready`` to the W data clock-gate enables
+     - 6
+     - -9.7
+     - port cell 30, 3 cells of logic 123, the gates clocked 157 ahead of the reference
+     - setup repair aimed at the new period
+   * - scoreboard to signal, ingress to ingress, signal to signal and scoreboard
+     - 42
+     - -8.7 to -2.3
+     - 18 to 23 cells of logic, 700 to 775
+     - setup repair aimed at the new period
+   * - ``axi_awready`` to ``aw_slot`` and the AW gate enable
+     - 376
+     - +0.2
+     - port cell 21, 9 cells of logic 264
+     - setup repair aimed at the new period
+
+No class needs a change of the RTL. The repairs after the clock tree and at global route aim at
++10 ps and the routed repair at +5 ps, in place of 0, and the routed hold repair holds each input's
+nets up to its first fanout, so that its hold cells go only on the branches that miss hold.
 
 **Latency.** Six registered edges and one more for the carry-over give 7 cycles. The eighth
 cycle that the limit allows is taken only by a put of several beats that needs three lookups.
@@ -1037,7 +1098,15 @@ when it is closed (its clock pin's 2.3 fF and its latch, from the kit's typical 
 driver of release 1.2 did in every cycle, and the ten drivers leave the tree. The estimate for
 release 1.3 is therefore 110.82 - 37.99 = 72.8 mW, and its goal is 75 mW, which leaves 2.2 mW for
 the estimate's error and the clock tree's changes. This is tighter than the 80 mW asked for, so
-the project's sign-off configuration holds ``power_mw`` to 75 mW.
+the project's sign-off configuration held ``power_mw`` to 75 mW in release 1.3, which drew
+73.04 mW.
+
+At 1.1 GHz the ``workload`` run's 6,211 cycles take 5,646 ns. The 30 mW counted for the macros
+does not follow the clock, and neither does leakage (1.40 mW in release 1.3). The other 41.64 mW is
+energy in each cycle, which grows with the rate. The estimate for release 1.4 is therefore
+30 + 1.40 + 1.1 x 41.64 = 77.2 mW, before what the repairs at the shorter period add. The goal is
+80 mW, release 1.3's 73.04 mW scaled by 1.1 and rounded down. Since the 30 mW and leakage do not
+scale, the goal leaves room for the repairs. Both figures are estimates, as the macros' power is.
 
 Protocol models
 ---------------

@@ -56,11 +56,16 @@ what = "unread_input"
 names = ["axi_bresp[0]"]
 reason = "OKAY and EXOKAY are both success, so bresp[1] alone tells an error response"
 
-# release 1.3: power of the workload run at TT, from the memory clock-gate budget of the
-# specification's derived sizes and margins (72.8 mW estimated)
+# release 1.4: the 1.1 GHz speed grade
+[[goal]]
+figure = "period_ns"
+max = 0.909
+
+# power of the workload run at TT at 909 ps, no more energy a cycle than release 1.3's 73.04 pJ
+# allows (the specification's derived sizes and margins estimate 77.2 mW)
 [[goal]]
 figure = "power_mw"
-max = 75
+max = 80
 
 [[goal]]
 figure = "macro_power_mw"

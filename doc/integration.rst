@@ -2,18 +2,39 @@ Chandalar-RXE integration
 =========================
 
 ``chandalar_rxe`` is a hard block of 248.292 by 125.28 um on ASAP7, clocked by ``clk_core``
-at 1.0 GHz. It holds ten SRAM macros and 69,083 placed cells without taps and fill (run
+at 1.1 GHz (909 ps). It holds ten SRAM macros and 70,101 placed cells without taps and fill (run
 ``full``), routes its signals on M1 to M7 and takes its supply on M9. The packet pipeline abuts
 it on the west edge, the host bridge connects on the east edge, and clock, reset and scan enter
 on the north edge. The functions, formats and handshakes of the ports are given in the
 Chandalar-RXE interface, and the behaviour in the Chandalar-RXE specification.
 
-These notes describe release 1.3. Figures are taken from its release, run 18 in the run table
-(commit 3aa5756), and each names the part of it that made it. Run ``full`` is the sign-off in
+These notes describe release 1.4. Figures are taken from its release, run 19 in the run table
+(commit 75eca55), and each names the part of it that made it. Run ``full`` is the sign-off in
 ``make signoff``, which builds the layout to GDS and runs the block's own checks on it first, and
-run ``handoff`` is ``make handoff``, which gathers the views. The flow reports +13.7 ps of setup
-slack at SS and +3.6 ps of hold slack at FF, and sign-off in run ``full`` read +10.1 ps of setup
-slack (SS) and +1.8 ps of hold slack (FF, in both modes).
+run ``handoff`` is ``make handoff``, which gathers the views. The flow reports +18.6 ps of setup
+slack at SS and +4.0 ps of hold slack at FF, and sign-off in run ``full`` read +29.2 ps of setup
+slack (SS, at 909 ps) and +2.0 ps of hold slack (FF, in both modes).
+
+Changes in release 1.4
+----------------------
+
+Release 1.4 is a faster speed grade: ``clk_core`` at 909 ps in place of 1,000 ps. The RTL, the
+function, the ports and the handshakes are release 1.3's. The port budgets keep their values in
+picoseconds, so the block keeps 91 ps less inside it on every port path. For the chip:
+
+- The pins, their order and the outline are unchanged, and the abstract LEF is the same file
+  byte for byte as release 1.3's.
+- The timing models are new and must replace release 1.3's. Their ``minimum_period`` at SS is
+  875.4 ps (926.0 ps before). The clock insertion at the pin moves earlier (at SS from 240.5 to
+  223.8 ps early and 313.0 to 295.4 ps late), and the setup, hold and clock-to-output arcs move by
+  up to 198, 111 and 248 ps at the tables' far ends (``flow/compare_views.py``, SS). The models'
+  area grows from 16,658.9 to 16,688.2 um2.
+- Power at the ``workload`` bench run rises from 73.04 mW at 1.0 GHz to 76.72 mW at 1.1 GHz (run
+  ``full``, an estimate), and the static IR drop inside the block to 2.04% on the worst rail. The
+  energy of the run falls from 453.7 to 433.6 nJ, because the 30 mW charged to the memories does
+  not follow the clock and the run is shorter.
+- A chip at 1.0 GHz can take the same layout and models. Every setup path then gains 91 ps, and
+  hold, the clock tree and the port budgets do not depend on the period.
 
 Changes in release 1.3
 ----------------------
@@ -47,9 +68,9 @@ Views
 still lacks, runs the rules check, the abstract check and the timing-model comparison with its
 planted-fault case, and stops at the first failure. The file ``files.tsv`` in the folder lists
 every view with its size, SHA-256, contents and the step that made it. In run ``handoff`` the
-target took 17 min 16 s while the project's own checks and the sign-off ran beside it, most of it
-in the comparison. The rules check and the abstract check passed every rule, and the comparison
-found its planted fault (``axi_awid[3]``'s clock-to-output tables 5 ps early) 4.58 ps optimistic.
+target took 20 min 30 s while the sign-off ran beside it, most of it in the comparison. The
+rules check and the abstract check passed every rule, and the comparison found its planted fault
+(``axi_awid[3]``'s clock-to-output tables 5 ps early) 4.70 ps optimistic.
 
 .. list-table::
    :header-rows: 1
@@ -92,8 +113,9 @@ found its planted fault (``axi_awid[3]``'s clock-to-output tables 5 ps early) 4.
      - comparison
 
 The kit's extraction rules hold one model, so every corner is extracted with it, as in sign-off.
-The three SPEF files give every net the same total capacitance (140.53 pF in all, three nets up
-to 8 ppm apart in run ``handoff``) and differ only in how a few nets are cut into RC pieces. The
+The three SPEF files give every net the same total capacitance (146.96 pF in all, summed over
+the nets' totals, with no net apart in run ``handoff``) and differ at most in how a few nets are
+cut into RC pieces. The
 GDS holds the memories as empty cells, because the kit gives them as abstracts only. The
 constraint files source the sign-off command's port-budget procedures (``at_mean_arrival``), so
 a chip that reads them needs those too.
@@ -191,13 +213,15 @@ that mean arrival, or the difference is taken from the budget.
    * - ``ing_*`` inputs and ``ing_ready``
      - 400 ps
      - 20 ps (inputs), 0 ps (output)
-     - 570 ps
+     - 479 ps
    * - ``axi_*``, ``atom_*``, ``evt_*``, ``rst_core_n``, ``scan_in``, ``scan_out``
      - 500 ps
      - 20 ps (inputs), 0 ps (outputs)
-     - 470 ps
+     - 379 ps
 
-The inside figure is the period less the outside delay and the 30 ps setup uncertainty. The block
+The inside figure is the period of 909 ps less the outside delay and the 30 ps setup
+uncertainty. OCV between the reference register and the capturing one, and the capturing
+register's setup time, come out of it too (see the specification, 'Derived sizes and margins'). The block
 was closed with every input driven by ``BUFx4_ASAP7_75t_L`` and every output loaded with 4 fF
 (``ing_ready`` with 2 fF). The timing models carry no driver, so the chip times the ports with
 its own drivers and loads. In the ``shift`` mode every port has 2,000 ps outside against the
@@ -212,31 +236,31 @@ its own drivers and loads. In the ``shift`` mode every port has 2,000 ps outside
      - port registers, furthest from the mean
      - model, earliest to latest clock pin
    * - SS
-     - 283.1 ps
-     - 270.6 to 300.0 ps
-     - 12.2 ps
-     - 240.5 to 313.0 ps
+     - 267.4 ps
+     - 254.7 to 283.2 ps
+     - 13.7 ps
+     - 223.8 to 295.4 ps
    * - TT
-     - 215.2 ps
-     - 207.0 to 224.1 ps
-     - 8.9 ps
-     - 184.8 to 236.0 ps
+     - 202.9 ps
+     - 194.3 to 212.6 ps
+     - 9.7 ps
+     - 172.7 to 223.8 ps
    * - FF
-     - 176.8 ps
-     - 165.6 to 186.0 ps
-     - 8.4 ps
-     - 149.3 to 196.1 ps
+     - 166.7 ps
+     - 156.5 to 175.9 ps
+     - 9.8 ps
+     - 140.7 to 185.8 ps
 
 The register figures are those of the clock check, which takes each register's arrival midway
 between its early and late arrival, as the port budgets do. The model figures are the models'
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on the rising edge at zero slew, with the 5%
 OCV applied. Each memory clock pin is driven by its own clock gate beside the pin and is clocked
-about 40 ps ahead of the registers' mean arrival; the gates of a memory with a read and a write
-clock share their delay cells, and the clock check holds the write clock to between 2 ps before
+at 261.6 to 277.8 ps at SS, within the registers' spread. The gates of a memory with a read and a
+write clock share their delay cells, and the clock check holds the write clock to between 2 ps before
 and 10 ps after the read clock at every corner.
 
 The budgets are 300 ps of insertion at SS, and 50 ps of skew and 30 ps of port-register spread
-at every corner. At SS, sign-off in run ``full`` read 283.6 ps of insertion and 28.3 ps of
+at every corner. At SS, sign-off in run ``full`` read 269.1 ps of insertion and 27.3 ps of
 skew.
 
 Timing models
@@ -266,264 +290,264 @@ less design.
    * - SS
      - setup, west inputs
      - 1,027
-     - 255.6
-     - 254.9
-     - +4.8 (``ing_data[58]``)
+     - 162.9
+     - 161.1
+     - +7.0 (``ing_data[96]``)
    * - SS
      - hold, west inputs
      - 1,027
-     - 228.3
-     - 228.3
-     - +4.2 (``ing_data[102]``)
+     - 207.0
+     - 207.1
+     - +0.6 (``ing_data[653]``)
    * - SS
      - setup, east inputs
      - 12
-     - 84.2
-     - 84.2
-     - +4.9 (``evt_ready``)
+     - 56.0
+     - 54.0
+     - +4.3 (``axi_awready``)
    * - SS
      - hold, east inputs
      - 12
-     - 211.6
-     - 204.9
-     - +6.7 (``axi_wready``)
+     - 223.4
+     - 223.4
+     - +7.7 (``evt_ready``)
    * - SS
      - setup, north inputs
      - 17
-     - 63.9
-     - 63.9
-     - -0.1 (``scan_in[15]``)
+     - 23.5
+     - 23.5
+     - +0.1 (``scan_in[13]``)
    * - SS
      - hold, north inputs
      - 17
-     - 218.9
-     - 218.9
-     - +0.1 (``scan_in[10]``)
+     - 215.5
+     - 215.6
+     - -0.1 (``scan_in[14]``)
    * - SS
      - output late, west outputs
      - 1
-     - 524.6
-     - 524.0
-     - +0.5 (``ing_ready``)
+     - 485.8
+     - 485.1
+     - +0.7 (``ing_ready``)
    * - SS
      - output early, west outputs
      - 1
-     - 452.0
-     - 452.0
+     - 416.3
+     - 416.3
      - 0.0 (``ing_ready``)
    * - SS
      - output late, east outputs
      - 1,378
-     - 596.6
-     - 596.0
-     - +0.9 (``evt_code[2]``)
+     - 543.4
+     - 542.6
+     - +1.0 (``axi_wdata[136]``)
    * - SS
      - output early, east outputs
      - 1,378
-     - 347.8
-     - 347.9
-     - -0.3 (``axi_wdata[522]``)
+     - 321.3
+     - 321.4
+     - -0.3 (``axi_wstrb[49]``)
    * - SS
      - output late, north outputs
      - 16
-     - 527.2
-     - 526.5
-     - +0.9 (``scan_out[14]``)
+     - 478.9
+     - 478.4
+     - +0.8 (``scan_out[6]``)
    * - SS
      - output early, north outputs
      - 16
-     - 365.4
-     - 365.5
-     - -0.2 (``scan_out[3]``)
+     - 328.2
+     - 328.4
+     - -0.2 (``scan_out[1]``)
    * - SS
      - insertion late, clock pin
      - 1
-     - 313.0
-     - 312.9
-     - +0.1 (``clk_core``)
+     - 295.4
+     - 295.5
+     - 0.0 (``clk_core``)
    * - SS
      - insertion early, clock pin
      - 1
-     - 240.5
-     - 240.4
+     - 223.8
+     - 223.9
      - 0.0 (``clk_core``)
    * - TT
      - setup, west inputs
      - 1,027
-     - 174.7
-     - 173.5
-     - +3.5 (``ing_data[58]``)
+     - 114.0
+     - 113.4
+     - +4.9 (``ing_data[96]``)
    * - TT
      - hold, west inputs
      - 1,027
-     - 172.1
-     - 171.9
-     - +2.4 (``ing_data[102]``)
+     - 160.8
+     - 160.9
+     - +0.6 (``ing_data[640]``)
    * - TT
      - setup, east inputs
      - 12
-     - 46.4
-     - 46.4
-     - +2.2 (``evt_ready``)
+     - 35.1
+     - 33.7
+     - +4.1 (``axi_awready``)
    * - TT
      - hold, east inputs
      - 12
-     - 162.1
-     - 162.1
-     - +4.1 (``axi_awready``)
+     - 165.0
+     - 165.0
+     - +4.7 (``evt_ready``)
    * - TT
      - setup, north inputs
      - 17
-     - 32.2
-     - 32.2
-     - -0.1 (``scan_in[11]``)
+     - 0.3
+     - 0.3
+     - +0.1 (``scan_in[13]``)
    * - TT
      - hold, north inputs
      - 17
-     - 167.7
-     - 167.7
-     - +0.1 (``scan_in[11]``)
+     - 161.1
+     - 161.1
+     - +0.1 (``rst_core_n``)
    * - TT
      - output late, west outputs
      - 1
-     - 386.0
-     - 385.8
-     - +0.2 (``ing_ready``)
+     - 356.1
+     - 355.8
+     - +0.3 (``ing_ready``)
    * - TT
      - output early, west outputs
      - 1
-     - 334.0
-     - 334.2
-     - -0.2 (``ing_ready``)
+     - 307.2
+     - 307.2
+     - +0.1 (``ing_ready``)
    * - TT
      - output late, east outputs
      - 1,378
-     - 430.9
-     - 430.5
-     - +0.5 (``evt_valid``)
+     - 398.7
+     - 398.4
+     - +0.5 (``axi_awaddr[1]``)
    * - TT
      - output early, east outputs
      - 1,378
-     - 260.1
-     - 260.2
-     - -0.2 (``axi_wdata[548]``)
+     - 241.9
+     - 242.0
+     - -0.2 (``axi_wdata[997]``)
    * - TT
      - output late, north outputs
      - 16
-     - 392.9
-     - 392.7
-     - +0.4 (``scan_out[6]``)
+     - 362.7
+     - 362.4
+     - +0.5 (``scan_out[0]``)
    * - TT
      - output early, north outputs
      - 16
-     - 268.8
-     - 268.8
-     - -0.2 (``scan_out[2]``)
+     - 243.6
+     - 243.6
+     - -0.2 (``scan_out[14]``)
    * - TT
      - insertion late, clock pin
      - 1
-     - 236.0
-     - 236.0
-     - 0.0 (``clk_core``)
+     - 223.8
+     - 223.9
+     - -0.1 (``clk_core``)
    * - TT
      - insertion early, clock pin
      - 1
-     - 184.8
-     - 184.8
+     - 172.7
+     - 172.7
      - 0.0 (``clk_core``)
    * - FF
      - setup, west inputs
      - 1,027
-     - 131.2
-     - 129.0
-     - +2.8 (``ing_data[104]``)
+     - 89.1
+     - 88.8
+     - +4.6 (``ing_data[106]``)
    * - FF
      - hold, west inputs
      - 1,027
-     - 144.3
-     - 144.3
-     - +1.1 (``ing_data[102]``)
+     - 134.8
+     - 134.8
+     - +0.3 (``ing_data[155]``)
    * - FF
      - setup, east inputs
      - 12
-     - 27.5
-     - 27.2
-     - +3.1 (``evt_ready``)
+     - 30.1
+     - 26.3
+     - +3.8 (``axi_awready``)
    * - FF
      - hold, east inputs
      - 12
-     - 141.6
-     - 141.6
-     - +3.4 (``axi_awready``)
+     - 133.9
+     - 133.8
+     - +3.6 (``evt_ready``)
    * - FF
      - setup, north inputs
      - 17
-     - 16.6
-     - 16.6
-     - +0.1 (``scan_in[12]``)
+     - -9.5
+     - -9.5
+     - -0.1 (``scan_in[2]``)
    * - FF
      - hold, north inputs
      - 17
-     - 141.7
-     - 141.7
-     - +0.1 (``scan_in[15]``)
+     - 132.1
+     - 132.0
+     - +0.1 (``scan_in[0]``)
    * - FF
      - output late, west outputs
      - 1
-     - 307.8
-     - 307.4
-     - +0.3 (``ing_ready``)
+     - 283.1
+     - 282.6
+     - +0.6 (``ing_ready``)
    * - FF
      - output early, west outputs
      - 1
-     - 264.7
-     - 264.9
+     - 242.4
+     - 242.5
      - -0.1 (``ing_ready``)
    * - FF
      - output late, east outputs
      - 1,378
-     - 339.3
-     - 338.9
-     - +0.5 (``evt_psn[19]``)
+     - 318.6
+     - 318.3
+     - +0.5 (``evt_psn[5]``)
    * - FF
      - output early, east outputs
      - 1,378
-     - 209.4
-     - 209.5
-     - -0.2 (``axi_awid[4]``)
+     - 196.0
+     - 196.1
+     - -0.2 (``axi_wdata[782]``)
    * - FF
      - output late, north outputs
      - 16
-     - 320.1
-     - 319.7
-     - +0.5 (``scan_out[6]``)
+     - 297.1
+     - 296.7
+     - +0.5 (``scan_out[7]``)
    * - FF
      - output early, north outputs
      - 16
-     - 213.3
-     - 213.3
-     - -0.2 (``scan_out[0]``)
+     - 195.0
+     - 195.0
+     - -0.2 (``scan_out[13]``)
    * - FF
      - insertion late, clock pin
      - 1
-     - 196.1
-     - 196.1
+     - 185.8
+     - 185.7
      - 0.0 (``clk_core``)
    * - FF
      - insertion early, clock pin
      - 1
-     - 149.3
-     - 149.3
+     - 140.7
+     - 140.6
      - 0.0 (``clk_core``)
 
 Every port that has an arc in a model has the same path in the design, and the other way round.
 ``axi_bresp[0]``, which is never read, and the 42 constant outputs (the fixed AXI attributes, the
 upper address bits and the unused opcode bits) have neither. No arc of any model is optimistic
-by more than 0.17 ps (``evt_psn[21]``, early, SS), and the comparison fails above 1 ps. The setup
-and hold arcs are up to 6.7 ps pessimistic on single ports, and the late output arcs up to
-0.9 ps. A timer that leaves an output pin's capacitance out of the net reads the outputs early by
+by more than 0.20 ps (``evt_psn[4]``, early, SS), and the comparison fails above 1 ps. The setup
+and hold arcs are up to 7.7 ps pessimistic on single ports, and the late output arcs up to
+1.0 ps. A timer that leaves an output pin's capacitance out of the net reads the outputs early by
 as much as that capacitance's delay, which release 1.1's notes gave as 7.5 ps before the
-comparison was corrected, on a port with a longer wire behind it than any of release 1.3.
+comparison was corrected.
 
 Power
 -----
@@ -533,9 +557,9 @@ Power
 at x = 5.4 um. Run ``full`` fed each rail over all twelve of its straps, so the chip's grid must
 join every strap. M8 is obstructed over the whole block, where it carries the block's own straps.
 
-At the ``workload`` bench run the block draws 73.0 mW, 33.7 mW of it in the memories (run
-``full``, an estimate). The static IR drop inside the block, with the supply held at its M9 pins,
-is 1.74% (12.2 mV) on the worst rail (``VSS``) and 1.35% on ``VDD``, against the block's limit of
+At the ``workload`` bench run at 1.1 GHz the block draws 76.7 mW, 34.0 mW of it in the memories
+(run ``full``, an estimate). The static IR drop inside the block, with the supply held at its M9
+pins, is 2.04% (14.3 mV) on the worst rail (``VSS``) and 1.61% on ``VDD``, against the block's limit of
 3% a rail (run ``full``, an estimate). The chip's own drop to the pins comes on top of it. Both
 figures count 3 mW in each memory. A memory's clock pin draws power only in the cycles that
 access it, so the block's power follows its traffic more closely than release 1.2's did.
@@ -561,7 +585,7 @@ Scan
 Every register is a scan flop on one of sixteen chains, from ``scan_in[k]`` to ``scan_out[k]``.
 Each flop passes its inverted output along the chain.
 
-.. list-table:: Chains (``make checks`` of run 18, routed netlist)
+.. list-table:: Chains (``make checks`` of run 19, routed netlist)
    :header-rows: 1
 
    * - chains

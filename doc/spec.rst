@@ -778,12 +778,16 @@ The two gates of a macro with two ports sit side by side on one rib net and take
 of delay cells, so a read and a write of one row in one cycle see one edge at both pins, and the
 read returns the old word. Both gates hang on one net, and every delay cell ahead of them serves both. The write clock must
 reach its pin no more than 2 ps before the read clock and no more than 10 ps after it, at every
-corner, which the clock check reports. Every memory pin is clocked at the registers' mean arrival less
-40 ps, as before, on the same mean of the slow corner's late and the fast corner's early arrival
-that balances the branches. Delay cells come in steps of about 14 ps, so a pin lands within half a
-step of that. The memory pins are outside the 50 ps skew budget, which is taken over the
-registers. The read paths keep their lead and the paths into the macros keep their hold
-repair.
+corner, which the clock check reports. The clock tree stage clocks every memory pin at the
+registers' mean arrival less 40 ps, as before, on the same mean of the slow corner's late and the
+fast corner's early arrival that balances the branches. Delay cells come in steps of about 14 ps,
+so a pin lands within half a step of that. The routed balance that follows treats each memory's
+gate, or pair of gates, as one more branch and pads it into the registers' window, so the lead
+does not survive to the routed layout: at SS the memory pins are clocked at 261.6 to 277.8 ps
+against the registers' mean of 267.4 ps in release 1.4, and at 277.1 to 290.6 ps against 283.1 ps
+in release 1.3. Both layouts are timed and signed off as built. The memory pins are outside the
+50 ps skew budget, which is taken over the registers, and the paths into the macros keep their
+hold repair.
 
 Floorplan
 ---------

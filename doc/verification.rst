@@ -309,7 +309,7 @@ Figures
      - ``workload``
      - ingress bits accepted per ns from the first beat of the ninth fragment to the last beat
      - at least 1,020
-     - 1024.0
+     - 1126.5 (909 ps; 1024.0 at 1,000 ps)
    * - ``latency_cycles``
      - ``latency``
      - for each W beat, its handshake cycle minus that of the earliest ingress beat with a byte
@@ -595,6 +595,14 @@ gate only by a narrow margin: such a gate adds 2.4 to 2.5 mW, and the first rout
 gated clock edges equal them. ``make access-counts-fails`` points the monitor at a memory that
 does not exist and must fail. ``make register-holds`` counts how often the largest register
 groups keep their whole word, against their gates' enables.
+
+Release 1.4 bench
+-----------------
+
+Release 1.4 changes only the clock period and the layout, so its bench is release 1.3's, locked.
+The bench takes the period from the design's description, and the ``workload`` run measures
+1,126.5 Gb/s at 909 ps. At 1.1 GHz a held gate would add about 2.7 mW against a margin of 3.3 mW
+under the power goal of 80 mW, so the goal still would not catch it reliably.
 
 Not covered
 -----------

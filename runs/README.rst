@@ -178,3 +178,12 @@ SS in the functional mode; figures before the clock tree use ideal clocks.
      - 0 gcell edges
      - 0 router; DRC passed
      - 30,304 (core)
+   * - 19-release-1.4-speed-grade
+     - 75eca55 (release 1.4)
+     - ``clk_core`` at 909 ps, full flow to GDS, sign-off (``full``), hand-off views, release run (``release``)
+     - +29.2 (func SS, at 909 ps)
+     - 0
+     - +2.0 (FF)
+     - 0 gcell edges
+     - 0 router; DRC passed
+     - 30,304 (core)

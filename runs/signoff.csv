@@ -1,20 +1,20 @@
 name,figure,value
 chandalar_rxe,bench_aw_lag_cycles,-1
 chandalar_rxe,bench_completion_interval_cycles,1
-chandalar_rxe,bench_ingress_gbps,1024
+chandalar_rxe,bench_ingress_gbps,1126.5
 chandalar_rxe,bench_latency_cycles,8
-chandalar_rxe,cell_area_um2,11201
+chandalar_rxe,cell_area_um2,11230.3
 chandalar_rxe,core_area_um2,30303.8
 chandalar_rxe,die_area_um2,31106
 chandalar_rxe,excepted_endpoints,0
 chandalar_rxe,exceptions,4
-chandalar_rxe,hold_slack_ns,0.001813
-chandalar_rxe,period_ns,1
-chandalar_rxe,power_mw,73.0405
-chandalar_rxe,setup_slack_ns,0.010102
-chandalar_rxe,synth_cells,60435
-chandalar_rxe,timed_endpoints,69593
-chandalar_rxe,wire_length_um,784205
+chandalar_rxe,hold_slack_ns,0.001967
+chandalar_rxe,period_ns,0.909
+chandalar_rxe,power_mw,76.7231
+chandalar_rxe,setup_slack_ns,0.02915
+chandalar_rxe,synth_cells,60637
+chandalar_rxe,timed_endpoints,69609
+chandalar_rxe,wire_length_um,783133
 chandalar_rxe_eco,bench_aw_lag_cycles,-1
 chandalar_rxe_eco,bench_completion_interval_cycles,1
 chandalar_rxe_eco,bench_ingress_gbps,1024

@@ -6,25 +6,30 @@ address through a key table and a two-way page cache, rotates the payload to its
 offset and writes it to GPU memory over a 1,024-bit AXI4 write port. A scoreboard retires every
 write on its B response and advances each connection's head PSN, and a signal leaves as a set or
 add atomic once the head has passed it. It is one flat block, `chandalar_rxe`, on ASAP7 at
-1.0 GHz, with ten SRAM macros.
+1.1 GHz (909 ps), with ten SRAM macros. The same layout serves a 1.0 GHz chip.
 
 ![routed layout by unit](doc/layout.png)
 
-The picture is the routed layout of release 1.3 (commit 3aa5756, runs/18): the macro row along
+The picture is the routed layout of release 1.4 (commit 75eca55, runs/19): the macro row along
 the north edge, the ingress in the south-west, the payload band along the south half, the write
 issue along the east edge, and the scoreboard and signal units under the macros and in the
 north-west. Cells are coloured by unit; a cell whose name
 carries no unit takes the unit of the nearest register or memory that it feeds. Hold cells are
 yellow, and the clock tree above the leaf level is drawn in black with its wires.
 
-**Status: release 1.3 signed off (SIGNOFF PASS).** From a clean clone of commit 3aa5756,
-`make signoff` ended in SIGNOFF PASS with the pending list empty, and the release run
-(`signoff run signoff/chandalar_rxe.toml --release`) ended in SIGNOFF PASS, `record` included.
-The block draws 73.04 mW at the `workload` run at TT, against the goal of 75 mW that the
-specification derives from the memories' accesses (110.82 mW in release 1.2). The project's own
+**Status: release 1.4 signed off at 1.1 GHz (SIGNOFF PASS).** From a clean clone of commit
+75eca55, `make signoff` ended in SIGNOFF PASS with the pending list empty, `period_ns` 0.909 and
+76.72 mW at the `workload` run at TT, against the goal of 80 mW. The release run (`signoff run
+signoff/chandalar_rxe.toml --release`) ended in SIGNOFF PASS, `record` included. The project's own
 checks passed on the routed database: manufacturability rules, clock budgets at every corner with
 the two-port memories' write against read clock, utilization and SLVT share, scan shift through
 all 16 chains of the routed netlist and the four-state reset check.
+
+**The 1.0 GHz chip.** Release 1.4's layout and views serve a 1.0 GHz chip as they are: the pins,
+outline and abstract LEF are release 1.3's byte for byte, every setup path gains 91 ps at the
+longer period (+29.2 ps at 909 ps is about +120 ps at 1,000 ps), and hold, the clock tree and
+the port budgets do not depend on the period. Power at 1.0 GHz was not run; scaling the 1.1 GHz run's
+switching gives about 72.6 mW. Release 1.3 stays signed off at 1.0 GHz as well.
 
 **Releases.** Each was built from a clean clone with an empty `build/`: `make signoff` (with
 `--record`), `make handoff` for the views of `doc/integration.rst`, and the release run of its
@@ -32,6 +37,7 @@ configuration.
 
 | release | commit | record | what changed |
 |---|---|---|---|
+| 1.4 | 75eca55 | runs/19 | `clk_core` at 909 ps (1.1 GHz), same outline and port budgets; repairs aimed above zero, hold cells kept off the inputs' shared chains, a two-port memory's gates balanced together; RTL unchanged |
 | 1.3 | 3aa5756 | runs/18 | a clock gate in front of every memory clock pin, enabled by the access that drives the memory; release 1.2's change folded into `rtl/` and `tb/` |
 | 1.2 | 6a1819f | runs/17 | a put-with-signal whose flag address has any of bits 2:0 set is a `FLAG` fault; made as an ECO of two gates on the routed release 1.1 database. At its commit, its RTL was `rtl/` with `eco/rtl.patch` and its bench `tb/` with `eco/bench.patch` (see `eco/README.rst`) |
 | 1.1 | d46fbf4 | runs/16 | the flow only, on the frozen RTL: global route at zero overflow (straps moved into gcell columns, fewer stacks over the memories, no placement under the signal table, layer capacities), no design repair kept from global placement, hold padded only where it is missed, larger delay cells on inputs with setup slack, the scan enable repaired on the routed wires |
@@ -39,45 +45,74 @@ configuration.
 
 Each earlier release still builds from its commit: `eco/README.rst` says how for release 1.2,
 and a clean clone of 788ebac gave release 1.0's recorded 70,985 placed cells and 110.61 mW in the
-`workload` run during the work on release 1.1.
+`workload` run during the work on release 1.1. At commits before 75eca55 the block is built at
+1.0 GHz.
 
-**RTL freeze: commit ffcf8ed** for release 1.3 (commit d947108 for releases 1.0 to 1.2). The
-memory clock gates are the only RTL change since release 1.2; the bench is release 1.2's, locked,
-and `tb/` equals the locked copy. No known RTL limitation remains: the one listed at the first
+**RTL freeze: commit 75eca55** for release 1.4, with the RTL unchanged since commit ffcf8ed
+(release 1.3; commit d947108 for releases 1.0 to 1.2). The bench is release 1.3's, locked, and
+`tb/` equals the locked copy. No known RTL limitation remains: the one listed at the first
 freeze (a `CFG_OPEN` decided in the cycle of a fault of its connection) could not be made to
 happen, since the scoreboard applies an open and a fault of one connection in different cycles,
 and the `config` run sweeps an error response over every cycle round an open.
 
 ## Targets
 
-Every figure is from the release of release 1.3 at commit 3aa5756 (runs/18): sign-off run `full`
+Every figure is from the release of release 1.4 at commit 75eca55 (runs/19): sign-off run `full`
 of `make signoff`, the release run `release`, the hand-off run `handoff`, or the project's own
 checks on the same build (`make checks`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| power at the `workload` run, TT | at most 75 mW (the project's goal; 80 mW asked) | 73.04 mW, of it 33.71 mW memories and 7.68 mW clock; an estimate | `full` |
-| ingress rate, sustained 4 KiB puts with signals | at least 1,020 Gb/s | 1,024 Gb/s | bench run `workload`, `full` |
+| clock period of `clk_core` | at most 909 ps (the project's goal; 1,000 ps in the locked limits) | 909 ps | `full` |
+| power at the `workload` run, TT | at most 80 mW | 76.72 mW, of it 33.95 mW memories and 7.92 mW clock; an estimate | `full` |
+| ingress rate, sustained 4 KiB puts with signals | at least 1,020 Gb/s | 1,126.5 Gb/s | bench run `workload`, `full` |
 | west pins to W beat, no backpressure | at most 8 cycles | 8 cycles | bench run `latency`, `full` |
 | AW against the put's first W beat | no later | 1 cycle earlier | bench run `latency`, `full` |
 | back-to-back completions on one connection | one per cycle | one per cycle | bench run `completions`, `full` |
-| setup, both modes, SS to FF with 5% OCV | met | +10.1 ps (func SS) | `full` |
-| hold, both modes, SS to FF | met | +1.8 ps (func and shift FF) | `full` |
+| setup, both modes, SS to FF with 5% OCV | met | +29.2 ps (func SS, at 909 ps) | `full` |
+| hold, both modes, SS to FF | met | +2.0 ps (func and shift FF) | `full` |
 | die area | at most 31,107 um2 (the outline of RTL freeze) | 31,106 um2 | `full` |
-| SLVT share of cells | at most 35% | 1.1% (763 of 69,083) | own check (`make checks`) |
-| static IR drop per rail, 3 mW a macro | at most 3% | 1.74% (12.2 mV, VSS) and 1.35% (VDD), an estimate | `full` |
+| SLVT share of cells | at most 35% | 8.1% (5,710 of 70,101) | own check (`make checks`) |
+| static IR drop per rail, 3 mW a macro | at most 3% | 2.04% (14.3 mV, VSS) and 1.61% (VDD), an estimate | `full` |
 | manufacturability rules on the routed database | no violation | none (reserved tracks, padding, clock layers) | own check |
-| clock insertion, skew, port-register spread | 300 ps, 50 ps, 30 ps | 283.1 ps, 29.5 ps, 12.2 ps at SS | own check |
-| two-port memories, write less read clock | -2 to 10 ps at every corner | -1.5 to 1.0 ps (SS), -1.2 to 0.5 ps (TT), -1.0 to 0.2 ps (FF) | own check |
+| clock insertion, skew, port-register spread | 300 ps, 50 ps, 30 ps | 267.4 ps, 28.5 ps, 13.7 ps at SS | own check |
+| two-port memories, write less read clock | -2 to 10 ps at every corner | -0.6 to 0.0 ps (SS and TT), -0.5 to 0.0 ps (FF) | own check |
 | coverage | 90% of lines and branches | 100% lines, 98.9% branches | `full` |
 | mutants | every survivor covered or argued | 30 of 30 caught; control 19 of 20, the one left the S7 clock-gate enable, argued and not proved; a memory gate held open is a listed miss of the bench | `full`; doc/verification.rst |
 | scan shift through every chain, routed netlist | every bit | 33,280 bits through 16 chains of 1,023 to 1,024 flops | own check |
 | outputs known after reset | no X | control outputs known for 400 cycles | own check |
-| timing models against the routed design | optimistic by at most 1 ps | at most 0.17 ps at SS, TT and FF | `handoff` (`make model-compare`) |
-| placed cells | at most 67,000, hold cells under 3%; may grow by the gates only | 69,083 (no taps or fill), 1,293 of them hold cells (1.9%); the count is missed, see below | `full`, `make cell-breakdown` |
+| timing models against the routed design | optimistic by at most 1 ps | at most 0.20 ps at SS, TT and FF | `handoff` (`make model-compare`) |
+| placed cells | at most 67,000, hold cells under 3%; may grow by the gates only | 70,101 (no taps or fill), 1,645 of them hold cells (2.3%); the count is missed, see below | `full`, `make cell-breakdown` |
 
 Figures that involve the SRAM macros (their timing paths, power and IR drop) rest on typical-only
 views and are estimates.
+
+## Release 1.3 and release 1.4
+
+Release 1.3's figures are those of runs/18 (run `full`, at 1.0 GHz); release 1.4's are from run
+`full` of runs/19 (at 1.1 GHz) and the project's own checks on its build.
+
+| figure | release 1.3 | release 1.4 |
+|---|---|---|
+| period | 1,000 ps | 909 ps |
+| power at the `workload` run, TT | 73.04 mW | 76.72 mW |
+| of it: memories / registers / clock tree | 33.71 / 21.03 / 7.68 mW | 33.95 / 22.93 / 7.92 mW |
+| of it: ports / repair / hold / other logic | 1.79 / 1.31 / 0.14 / 7.38 mW | 2.08 / 1.20 / 0.24 / 8.41 mW |
+| energy of the `workload` run | 453.7 nJ | 433.6 nJ |
+| setup, func SS | +10.1 ps | +29.2 ps |
+| hold, FF | +1.8 ps (both modes) | +2.0 ps (both modes) |
+| clock insertion, skew, port-register spread at SS | 283.1, 29.5, 12.2 ps | 267.4, 28.5, 13.7 ps |
+| SLVT share | 1.1% (763 cells) | 8.1% (5,710 cells) |
+| placed cells without taps and fill | 69,083 | 70,101 |
+| of them: setup and design repair / clock tree / hold cells | 2,904 / 2,123 / 1,293 | 3,768 / 1,889 / 1,645 |
+| static IR drop, VDD / VSS | 1.35% / 1.74% | 1.61% / 2.04% |
+
+At 909 ps release 1.3's layout failed setup on 25 ends, worst -77.1 ps on the ingress ready
+decode, where a hold cell sat on the input's shared chain. Release 1.4 reached 909 ps without an
+RTL change: synthesis and the repairs aimed at the new period, hold repair kept off each input's
+shared chain, and a two-port memory's clock gates balanced together (runs/19). The speed cost
+1,018 placed cells (864 of them setup repair), 4,947 more SLVT cells and 3.68 mW, less than the
+4.16 mW that release 1.3's switching would draw at the faster clock.
 
 ## Release 1.2 and release 1.3
 
@@ -118,20 +153,23 @@ from a rebuild of 788ebac during the work on release 1.1, which gave the recorde
 
 ## Closed and open
 
-Closed in release 1.3: release 1.2's change is part of `rtl/` and `tb/`, and `tb/` equals the
-locked bench; the memories' accesses in the `workload` run were counted and the power goal of
-75 mW derived from them; the plan's review, its rows in doc/design_review.rst; a clock gate in
-front of every memory clock pin, placed beside the pin and balanced with the registers; a clock
-check of the two-port memories' write against read clock; the register groups judged for gates
-of their own (none qualified); and power at 73.04 mW.
+Closed in release 1.4: release 1.3's layout timed at 909 ps and its ends grouped by path class
+(`make budget`); the plan's review, rows R5-1 to R5-12 in doc/design_review.rst; `clk_core` at
+909 ps with every other target of release 1.3 held, and power at 76.72 mW against 80 mW; a
+two-port memory's clock gates balanced together on the routed layout.
 
 Open:
 
-- The placed count is 69,083 against the 67,000 asked for. What limits it is in runs/16: about
-  60,200 cells from synthesis, of which 11,248 are inverters behind the scan flops' inverted
-  outputs, 2,451 port buffers, 2,123 cells of clock tree, about 1,600 cells of setup repair after
-  the clock tree and about 1,400 of slew and load repair on the legal placement.
-- Hold at FF meets by 1.8 ps at sign-off, and setup at SS by 10.1 ps.
+- The placed count is 70,101 against the 67,000 asked for, 1,018 more than release 1.3, most of
+  them setup repair for the shorter period. What limits it is in runs/16: about 60,600 cells from
+  synthesis, of which about 11,200 are inverters behind the scan flops' inverted outputs, 2,451
+  port buffers, 1,889 cells of clock tree, about 2,300 cells of setup repair after the clock tree
+  and about 1,400 of slew and load repair on the legal placement.
+- Hold at FF meets by 2.0 ps at sign-off, and setup at SS by 29.2 ps at 909 ps.
+- The memory clock pins are not clocked 40 ps ahead of the registers on the routed layout, as
+  the clock tree stage places them: the routed balance pads their gates into the registers'
+  window (261.6 to 277.8 ps at SS against a mean of 267.4 ps), in release 1.3 as well. Timing is
+  signed off as built; the specification says so.
 - The S7 clock-gate mutant stays a survivor. The block alone differs from it under two resets one
   cycle apart, which the specification rules out; behind the specified 16-cycle reset the
   equivalence checker found no difference but gave no answer within 1,200 s
@@ -142,6 +180,7 @@ Open:
 - The bench does not run a flag fault inside the window in which a scoreboard fault of its
   connection reaches translation, because the reference model cannot decide it
   (doc/verification.rst).
+- Power at 1.0 GHz on the 1.4 layout was not run (about 72.6 mW by scaling).
 
 ## Layout of the repository
 
@@ -181,6 +220,7 @@ planted-fault case. It prints one line `N passed, N failed`.
 | `make s7-proof`, `make s7-proof-fails` | the sequential equivalence proof of the S7 clock-gate mutant (no answer within its budget, so it fails), and its planted-fault case |
 | `make access-counts`, `make access-counts-fails`, `make access-counts-mutant` | each memory's reads and writes in the `workload` run, checked against its gated clock edges; the check on a memory that does not exist; and the bench and the check on held memory-gate enables (the bench passes, the check fails) |
 | `make register-holds` | how often the largest register groups keep their whole word in the `workload` run; `flow/register_power.py` ranks the groups by sign-off's power |
+| `make budget` | the routed layout timed at `BUDGET_PERIOD` (909 ps by default), its setup ends under `BUDGET_MARGIN` (50 ps) grouped by path class with each class's stages |
 | `make checks` | the project's own checks on the routed database: rules, clock budgets, utilization and SLVT, scan shift through every chain, four-state reset |
 | `make layout-picture` | `doc/layout.png` from the hand-off views |
 | `make model` | the Murphi models (needs rumur; not part of CI) |

@@ -36,8 +36,8 @@ ci-early: $(FLOW_DIR)/5_stitch.odb
 	signoff run $(CONFIG) --early $(FLOW_DIR)/5_stitch.def --out $(BUILD)/signoff/early -j $(SIGNOFF_JOBS)
 
 # the project's own checks on the routed database: rules, clock budgets, utilization and SLVT,
-# scan shift through every chain, and the four-state reset check
-checks: final rules-check clock-check design-report
+# the spare cells, scan shift through every chain, and the four-state reset check
+checks: final rules-check clock-check design-report spare-check spare-check-fails memory-paths
 	@$(MAKE) --no-print-directory SCAN_STAGE=final scan-check
 	@$(MAKE) --no-print-directory xcheck
 

@@ -34,6 +34,9 @@ proc group_of {inst} {
   if {$master eq $::tap_cell} {
     return taps
   }
+  if {[string match spare_* $name]} {
+    return spares
+  }
   if {[string match TIE* $master]} {
     return ties
   }
@@ -153,9 +156,15 @@ set titles {
   repair "setup and design repair cells"
   hold_buffers "hold buffers"
   ties "tie cells"
+  spares "spare cells, tie cells included"
   taps "tap cells"
   macros "memories"
   fill "fill"
+}
+foreach group [dict keys $counts] {
+  if {![dict exists $titles $group]} {
+    error "cell breakdown: no title for the group $group"
+  }
 }
 set core [$block getCoreArea]
 set core_area [expr {[microns [expr {[$core xMax] - [$core xMin]}]] * [microns [expr {[$core yMax] - [$core yMin]}]]}]

@@ -428,6 +428,7 @@ set plain 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+  if {[string match spare_* [$inst getName]]} continue
   if {[scan_flop $inst]} {
     incr total
   } elseif {"CLOCK" in [lmap mterm [$master getMTerms] { $mterm getSigType }]} {

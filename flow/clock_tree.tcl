@@ -13,6 +13,8 @@ set core_ux [microns [$core xMax]]
 set core_uy [microns [$core yMax]]
 set spine_y [microns [expr {([$core yMin] + [$core yMax]) / 2}]]
 
+spare_flops_to_leaves
+
 # what the port drives: clock gates alone. A gate whose output reaches a memory clock pin is a
 # memory gate; the others are register gates.
 set gates {}
@@ -416,6 +418,8 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+hold_spares
 
 # repair at both corners. Hold waits for the routed wires, since buffers put in on estimated
 # wires padded many paths that the routed layout did not need padded.

@@ -1,5 +1,6 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
+source $flow_dir/spares.tcl
 
 # the memories have one view, so each corner reads the same file for them
 proc read_kit {{corners slow}} {

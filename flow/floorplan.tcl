@@ -281,9 +281,17 @@ if {[llength $unplaced]} {
   error "floorplan: ports without a side: [lrange $unplaced 0 9]"
 }
 
+# rows cut back from the macros by the halo. Placement in each pin channel ends channel_depth north
+# of its mouth, and the spare groups are placed and fixed ahead of the taps.
+cut_rows -endcap_master $tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo
+set spare_channel_blocks [block_channel_depths]
+insert_spares
+
 # taps, with rows cut back from the macros by the halo
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+check_spares_clear_of_taps
 
 # power grid
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -15,12 +15,13 @@ ROUTE_HOOK ?=
 REPAIR_HOOK ?=
 export FLOW_DIR TOP WINDOW_BITS RTL_FILES FUNC_SDC FLOW_HOME SYNTH_NETLIST ROUTE_HOOK REPAIR_HOOK
 
-FLOW_COMMON := $(FLOW_SOURCE)/settings.tcl $(FLOW_SOURCE)/common.tcl $(REPAIR_HOOK)
+FLOW_COMMON := $(FLOW_SOURCE)/settings.tcl $(FLOW_SOURCE)/common.tcl $(FLOW_SOURCE)/spares.tcl $(REPAIR_HOOK)
 FLOW_OPENROAD = $(OPENROAD) -no_init -no_splash -exit
 
 .PHONY: synth floorplan place ci-place check-floorplan check-floorplan-fails ci-floorplan-check placed-picture flow-clean
 .PHONY: clock-tree route final rules-check rules-check-fails clock-check clock-check-fails design-report routed-picture
 .PHONY: hold-classes cell-breakdown layout-picture budget
+.PHONY: spare-check spare-check-fails memory-paths
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -212,6 +213,34 @@ rules-check-fails: $(FINAL).def $(RULE_FAULTS)
 rules-check-planted:
 	$(call check_rules,$(FLOW_DIR)/rules_faults.def,$(FLOW_DIR)/check_rules_faults.log)
 
+# spare cells on the routed layout: whole fixed groups within reach of every register, inputs on
+# their tie nets and outputs open, clear of the macros and pin channels
+define check_spares
+	@CHECK_DEF=$(1) $(FLOW_OPENROAD) $(FLOW_SOURCE)/check_spares.tcl > $(2) 2>&1; \
+	  status=$$?; grep -E '^(pass|FAIL|spares|spare check)' $(2); \
+	  if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(2); then grep -v '^\[INFO' $(2) | tail -5; fi; exit $$status
+endef
+
+spare-check: $(FINAL).def
+	$(call check_spares,$(FINAL).def,$(FLOW_DIR)/check_spares.log)
+
+# the check must fail on a layout with a gate taken from a group, a spare input on the function
+# logic and a spare output with a load
+SPARE_FAULTS := tests/cases/spare_faults.tcl
+spare-check-fails: $(FINAL).def $(SPARE_FAULTS)
+	@GOOD_DEF=$(FINAL).def BAD_DEF=$(FLOW_DIR)/spare_faults.def \
+	  $(FLOW_OPENROAD) $(SPARE_FAULTS) > $(FLOW_DIR)/spare_faults.log 2>&1 || { tail -5 $(FLOW_DIR)/spare_faults.log; exit 1; }
+	@grep '^planted' $(FLOW_DIR)/spare_faults.log
+	@! $(MAKE) --no-print-directory spare-check-planted \
+	  || { echo "the spare check passed a layout with planted faults"; exit 1; }
+	@for rule in groups ties outputs; do \
+	  grep -q "^FAIL $$rule:" $(FLOW_DIR)/check_spares_faults.log || { echo "no failure under $$rule"; exit 1; }; \
+	done; echo "the spare check failed on every planted fault, as it must"
+
+.PHONY: spare-check-planted
+spare-check-planted:
+	$(call check_spares,$(FLOW_DIR)/spare_faults.def,$(FLOW_DIR)/check_spares_faults.log)
+
 # clock budgets on the routed layout at each corner, with the extracted parasitics
 CHECK_CLOCK = CHECK_SPEF=$(FINAL).spef $(FLOW_OPENROAD) $(FLOW_SOURCE)/check_clock.tcl
 define check_clock
@@ -242,8 +271,19 @@ clock-check-planted:
 # utilization, the SLVT share and the clock figures of the routed layout
 design-report: $(FINAL).def
 	@CHECK_DEF=$(FINAL).def $(FLOW_OPENROAD) $(FLOW_SOURCE)/report_design.tcl > $(FLOW_DIR)/report_design.log 2>&1; \
-	  status=$$?; grep -E '^(utilization|pass|FAIL)' $(FLOW_DIR)/report_design.log; exit $$status
+	  status=$$?; grep -E '^(utilization|placed cells|pass|FAIL)' $(FLOW_DIR)/report_design.log; exit $$status
 	$(call check_clock,$(FINAL).def,slow,$(FLOW_DIR)/check_clock)
+
+# slack out of and into the memories, setup at SS and hold at FF, and their clock pins against
+# the registers' mean arrival
+memory-paths: $(FINAL)_slow.spef $(FINAL)_fast.spef
+	@pids=""; for corner in slow fast; do \
+	  MEMORY_CORNER=$$corner MEMORY_DEF=$(FINAL).def MEMORY_SPEF=$(FINAL)_$$corner.spef \
+	    $(FLOW_OPENROAD) -threads 2 $(FLOW_SOURCE)/memory_paths.tcl > $(FLOW_DIR)/memory_paths_$$corner.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	grep -h '^memory' $(FLOW_DIR)/memory_paths_slow.log $(FLOW_DIR)/memory_paths_fast.log; \
+	if [ $$failed -ne 0 ]; then tail -5 $(FLOW_DIR)/memory_paths_*.log; exit 1; fi
 
 routed-picture: $(FINAL).def
 	@PICTURE_DEF=$(FINAL).def PICTURE_PNG=doc/routed.png PICTURE_WIDTH=480 \

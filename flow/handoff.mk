@@ -74,10 +74,18 @@ model-compare-fails: $(COMPARISON)
 	@grep 'optimistic on output late of axi_awid\[3\]' $(FLOW_DIR)/model_fault.log
 	@echo "the comparison found the planted optimism, as it must"
 
-views: final rules-check abstract-check model-compare model-compare-fails
+# every spare cell with its place and its tie net, for metal-only ECOs
+SPARE_LIST := $(FINAL_DIR)/spare_cells.tsv
+
+$(SPARE_LIST): $(FINAL).def $(FLOW_SOURCE)/list_spares.tcl
+	@echo "spare list: $(FLOW_DIR)/12_final_spares.log"
+	@SPARE_DEF=$(FINAL).def SPARE_LIST=$@ $(FLOW_OPENROAD) $(FLOW_SOURCE)/list_spares.tcl \
+	  > $(FLOW_DIR)/12_final_spares.log 2>&1 || { tail -5 $(FLOW_DIR)/12_final_spares.log; exit 1; }
+
+views: final rules-check spare-check abstract-check model-compare model-compare-fails $(SPARE_LIST)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
-	cp $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).gds $(FINAL).sdc $(HANDOFF_DIR)/
+	cp $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).gds $(FINAL).sdc $(SPARE_LIST) $(HANDOFF_DIR)/
 	cp $(foreach corner,$(VIEW_CORNERS),$(FINAL)_$(corner).spef $(FINAL)_$(corner).lib) $(HANDOFF_DIR)/
 	cp $(ABSTRACT) $(HANDOFF_DIR)/$(TOP).lef
 	cp $(MODE_SDC) $(HANDOFF_DIR)/

@@ -15,6 +15,8 @@ VIEWS = [
      "tracks open", "abstract (flow/abstract_lef.tcl)"),
     (f"{top}.sdc", "functional constraints as the router read them, written out with the port budgets resolved",
      "final (flow/final.tcl)"),
+    ("spare_cells.tsv", "spare cells for metal-only ECOs, tie cells included: instance, master, group, lower-left "
+     "corner in um, DEF orientation and tie net", "spare list (flow/list_spares.tcl)"),
     ("func.sdc", "functional mode constraints as used by the flow and sign-off", "source"),
     ("shift.sdc", "scan shift mode constraints as used by sign-off", "source"),
 ]

@@ -17,6 +17,8 @@ set used 0.0
 set cells 0
 set slvt 0
 set macros 0
+set spares 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -28,12 +30,17 @@ foreach inst [$block getInsts] {
   }
   if {$name eq $tap_cell} continue
   incr cells
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+    set spare_area [expr {$spare_area + [area [$inst getBBox]]}]
+  }
   if {[string match *_SL $name]} {
     incr slvt
   }
 }
 set share [expr {double($slvt) / $cells}]
 puts [format "utilization: %.1f%% of %.0f um2, %d cells and %d macros" [expr {100.0 * $used / $core}] $core $cells $macros]
+puts [format "placed cells: %d of the function and %d spares (%.1f um2)" [expr {$cells - $spares}] $spares $spare_area]
 if {$share > $slvt_share_max} {
   puts [format "FAIL slvt: %d of %d cells, %.1f%%, over %.0f%%" $slvt $cells [expr {100.0 * $share}] [expr {100.0 * $slvt_share_max}]]
   exit 1

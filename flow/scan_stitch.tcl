@@ -37,9 +37,10 @@ proc fed_by_port {inst} {
   expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}
 }
 
-# scan flops from west to east
+# scan flops from west to east. The spare flops stay off the chains until an ECO takes them.
 set flops {}
 foreach inst [$block getInsts] {
+  if {[is_spare $inst]} continue
   if {[[$inst getMaster] findMTerm SI] ne "NULL" && [[$inst getMaster] findMTerm SE] ne "NULL"} {
     lappend flops [list {*}[centre $inst] $inst]
   }

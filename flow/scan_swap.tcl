@@ -11,7 +11,7 @@ set swapped 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set clocked [lsearch -exact [lmap mterm [$master getMTerms] { $mterm getSigType }] CLOCK]
-  if {$clocked < 0 || [$master isBlock] || [string match ICG* [$master getName]]} continue
+  if {$clocked < 0 || [$master isBlock] || [string match ICG* [$master getName]] || [is_spare $inst]} continue
   if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive threshold]} {
     error "scan swap: [$inst getName] is a [$master getName], which has no scan twin"
   }

@@ -59,6 +59,35 @@ set table_keepout {2.0 1.0}
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
+# pin channels: placement ends this far north of each channel's mouth, so that every register
+# in a channel lies within reach of the spare group south of the mouth
+set channel_depth 16
+
+# spare cells for metal-only ECOs: the rows of one group, each a list of master and count. The
+# tie cell of each row holds every signal input of that row, at most spare_tie_loads_max of them.
+set spare_rows {
+  {SDFHx1_ASAP7_75t_L 1 TIELOx1_ASAP7_75t_L 1 SDFHx1_ASAP7_75t_L 1 INVx2_ASAP7_75t_L 1}
+  {NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 1 TIELOx1_ASAP7_75t_L 1 NOR2x1_ASAP7_75t_L 1 AND2x2_ASAP7_75t_L 1
+   AND3x1_ASAP7_75t_L 1 OR2x2_ASAP7_75t_L 1}
+  {AO21x1_ASAP7_75t_L 1 AO22x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1 TIELOx1_ASAP7_75t_L 1 XOR2x1_ASAP7_75t_L 1
+   INVx2_ASAP7_75t_L 1 BUFx2_ASAP7_75t_L 1 HB3xp67_ASAP7_75t_L 1}
+}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_tie_loads_max 16
+# every register within spare_reach (um, Manhattan, centre to centre) of a complete group. The
+# lattice leaves no point further than spare_pitch from a lattice point, and the floorplan proves
+# spare_reach less spare_margin on a 1 um grid over the area that placement may use.
+set spare_reach 25
+set spare_pitch 18
+set spare_margin 1.5
+# how far a group may move from its lattice point, and what it keeps clear of
+set spare_search 12
+set spare_halo_clear 0.5
+set spare_tap_clear 0.3
+set spare_edge_clear 1.0
+set spare_group_gap 1.0
+set spare_added_max 40
+
 # reserved tracks: counting the tracks of each layer from the die origin as 1, 2, 3 and so on,
 # tracks 5, 10, 15 and every fifth after them are left to the chip's routing
 set reserved_layers {M6 M7}
@@ -134,7 +163,9 @@ set clock_balance_window 5
 set clock_balance_rounds 3
 # every memory clock pin has a clock gate of its own, resized to drive the pin's 25 fF alone
 set memory_clock_gate_cell ICGx4_ASAP7_75t_L
-set memory_clock_lead 40
+# The memory pins are clocked at the registers' mean arrival, as the routed balance keeps them.
+# Their read and write paths have the slack without a lead (specification, 'Memory clock gates').
+set memory_clock_lead 0
 
 # repair
 # setup repair aims above zero, since sign-off has read the block a few ps either side of the flow

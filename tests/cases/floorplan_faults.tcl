@@ -27,7 +27,7 @@ $turned setPlacementStatus FIRM
 # a flop moved next to a macro, inside its keep-out
 set beside [lindex $macros 2]
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     $inst setLocation [expr {[[$beside getBBox] xMax] + 54}] [expr {[[$beside getBBox] yMin] - 270}]
     break
   }
@@ -54,6 +54,7 @@ foreach pin $pins other [lreverse $pins] {
 
 # one chain cut in two
 foreach inst [lreverse [$block getInsts]] {
+  if {[string match spare_* [$inst getName]]} continue
   set scan_input [$inst findITerm SI]
   if {$scan_input ne "NULL" && [$scan_input getNet] ne "NULL"} {
     $scan_input disconnect

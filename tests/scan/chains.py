@@ -30,6 +30,8 @@ for cell, name, body in INSTANCE.findall(text):
     if cell in ("module", "input", "output", "wire", "assign"):
         continue
     pins = {pin: net_name(net) for pin, net in PIN.findall(body)}
+    if cell.startswith("SDFH") and net_name(name).startswith("spare_"):
+        continue  # spare flops stay off the chains until an ECO takes them
     if cell.startswith("SDFH"):
         if "QN" not in pins or "SI" not in pins:
             fail(f"scan flop {name} lacks QN or SI")

@@ -5,7 +5,8 @@ The plan was reviewed before design work by working concrete cases through it: a
 against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and
 the design's own hazards. A second review of the plan and the requirements added six cases, and a
 review of the release 1.2 change, made with the requirements, the specification and the ECO plan
-alone, added nine, and a review of the release 1.3 memory clock gates added eleven. Each row gives the failing case, its severity, the fix now in the specification
+alone, added nine, and a review of the release 1.3 memory clock gates added eleven. Reviews of
+release 1.4's speed grade and release 1.5's spare cells added twelve and eleven. Each row gives the failing case, its severity, the fix now in the specification
 or the reason for none, and the bench run or layout run that covers it. Bench runs are named as in
 the verification plan, and layout runs as in runs/.
 
@@ -475,3 +476,92 @@ testbench stays locked.
      - minor
      - The specification states both, and that the figures are estimates.
      - sign-off ``power``, ``goals`` and ``ir``; ``make design-report`` (SLVT share)
+
+Release 1.5 review
+------------------
+
+The spare cells of release 1.5 were reviewed with the requirements, the specification's new
+section and the plan, with the flow step that inserts them and the logs of a trial layout beside
+it, where the spares meet the rest of the block. The trial had reached the clock tree stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R6-1
+     - The trial stopped in the clock tree stage: the spare flops were don't-touch, and the tree
+       builder moves sinks between the copies of a gate and its leaf buffers.
+     - serious
+     - The spare flops are free from the move onto their leaf nets until the tree stands, and are
+       held again before the repairs. The other spares and the tie nets stay held throughout.
+     - ``make route``; ``make spare-check`` (``ties``: 116 flops on leaf nets)
+   * - R6-2
+     - One tie cell held the 36 inputs of a group. The specification named a bound of 40 that no
+       setting held, and the placement's tie repair reports such ties as too heavily loaded.
+     - moderate
+     - One tie cell a row, with 7, 15 and 15 inputs, and ``spare_tie_loads_max`` of 16 in the
+       settings, which both the flow and the spare check enforce. The kit's Liberty gives the tie
+       cell no limit.
+     - ``make spare-check`` (``ties``); sign-off ``electrical``
+   * - R6-3
+     - The specification did not derive what the spares and the removed channel rows cost in area
+       and utilization.
+     - moderate
+     - The derived sizes give both. The starting utilization is the synthesized netlist's, which
+       holds no spares, and the placed utilization counts them.
+     - ``make check-floorplan``; ``make design-report``
+   * - R6-4
+     - Dropping the memory clock lead rested on figures not yet measured, and with no lead a
+       memory branch can land up to half a delay step after the registers' mean.
+     - serious
+     - The specification gives the slack of the routed trial: out of the memories +90.2 ps and
+       into them +89.2 ps at SS, hold into them +5.7 ps at FF, the pins at 279.1 to 293.1 ps
+       against the registers' 287.4 ps (late arrival at SS). The lead setting is 0.
+     - ``make memory-paths``; ``make clock-check`` (``memory_ports``); sign-off ``slack``
+   * - R6-5
+     - With the channels' northern rows removed, the cells at the upper memory pins, the memory
+       clock gates among them, stand up to 26 um from their pins.
+     - moderate
+     - None in the floorplan. The wires are timed and checked like any other.
+     - sign-off ``electrical`` and ``slack``; ``make memory-paths``
+   * - R6-6
+     - Leaving a used spare flop off the chains breaks full scan.
+     - moderate
+     - An ECO that uses a spare flop stitches it into the chain of its leaf net. An ECO that
+       cannot lists the register as one that scan does not reach.
+     - ``make checks`` scan trace and shift on the ECO's netlist
+   * - R6-7
+     - The specification did not say how equivalence and the structure check take spare flops
+       with unloaded outputs.
+     - moderate
+     - The proofs leave the registers free, so a spare flop that drives nothing drops out of
+       them. A spare output that drives a live net fails the spare check.
+     - ``make ci-equiv``; sign-off ``equiv``, ``rtl`` and ``structure``; ``make spare-check-fails``
+   * - R6-8
+     - The clock load of the spare flops was named but not given.
+     - minor
+     - The derived sizes give the clock load and the power of the spares.
+     - sign-off ``power`` and ``clocks``
+   * - R6-9
+     - A group serves one load-enabled register, and held no delay cell for a new path that
+       misses hold. No metal-only ECO has been tried on the layout.
+     - moderate
+     - An ``HB3xp67`` joins each group. The trial of a metal-only ECO on this layout is left to the
+       first ECO and is listed as open.
+     - open
+   * - R6-10
+     - In rows shorter than the group's footprint, a placed cell could have stood in the free
+       sites at the row's east end, beside a padded spare.
+     - minor
+     - Each row gets a hard blockage over its free sites at both ends.
+     - ``make rules-check`` (``padding`` counts the spares)
+   * - R6-11
+     - Groups in the centre gap stand where the clock trunk's buffers go.
+     - minor
+     - None. The trunk buffers are legalized round the groups, and the clock budgets hold.
+     - ``make clock-check``

@@ -15,6 +15,29 @@ run ``handoff`` is ``make handoff``, which gathers the views. The flow reports +
 slack at SS and +4.0 ps of hold slack at FF, and sign-off in run ``full`` read +29.2 ps of setup
 slack (SS, at 909 ps) and +2.0 ps of hold slack (FF, in both modes).
 
+Changes in release 1.5
+----------------------
+
+Release 1.5 is a base-layer spin of release 1.4 with spare cells for metal-only ECOs. The RTL, the
+function, the ports, the handshakes and the period of 909 ps are release 1.4's. For the chip:
+
+- The block holds 58 spare groups, 1,160 cells in all (986 spares and 174 tie cells), spread so
+  that every register lies within 25 um of a complete group. Their cells cover 131.1 um2 and their
+  footprints 157.3 um2 of the core. They leak about 1.3 uW at TT (the kit's typical tables), and
+  the 116 spare flops load the clock tree's leaf nets with about 57 fF. ``make handoff`` lists
+  every spare with its master, group, place and tie net in ``spare_cells.tsv``. A later
+  functional change can use them by changing metal and vias alone, as the specification's 'Spare
+  cells' describes.
+- The pins, their order and the outline are unchanged, and the abstract LEF is the same file
+  byte for byte as release 1.4's.
+- The layout is new from the floorplan on, so the timing models are new and must replace release
+  1.4's. At SS their ``minimum_period`` moves by up to 28.0 ps and the clock insertion at the pin by
+  up to 5.2 ps, and the setup, hold and clock-to-output arcs move by up to 185, 129 and 244 ps at
+  the tables' far ends (``flow/compare_views.py``). The models' area grows from 16,688.2 to
+  16,835.9 um2, with the spares.
+- The memory clock pins are clocked at the registers' mean arrival, as the routed layouts of
+  earlier releases already were. The specification no longer asks for them 40 ps ahead.
+
 Changes in release 1.4
 ----------------------
 

@@ -779,15 +779,18 @@ of delay cells, so a read and a write of one row in one cycle see one edge at bo
 read returns the old word. Both gates hang on one net, and every delay cell ahead of them serves both. The write clock must
 reach its pin no more than 2 ps before the read clock and no more than 10 ps after it, at every
 corner, which the clock check reports. The clock tree stage clocks every memory pin at the
-registers' mean arrival less 40 ps, as before, on the same mean of the slow corner's late and the
-fast corner's early arrival that balances the branches. Delay cells come in steps of about 14 ps,
-so a pin lands within half a step of that. The routed balance that follows treats each memory's
-gate, or pair of gates, as one more branch and pads it into the registers' window, so the lead
-does not survive to the routed layout: at SS the memory pins are clocked at 261.6 to 277.8 ps
-against the registers' mean of 267.4 ps in release 1.4, and at 277.1 to 290.6 ps against 283.1 ps
-in release 1.3. Both layouts are timed and signed off as built. The memory pins are outside the
-50 ps skew budget, which is taken over the registers, and the paths into the macros keep their
-hold repair.
+registers' mean arrival, on the same mean of the slow corner's late and the fast corner's early
+arrival that balances the branches. Delay cells come in steps of about 14 ps, so a pin lands within
+half a step of that, and the routed balance treats each memory's gate, or pair of gates, as one
+more branch in the registers' window. Releases 1.0 to 1.4 asked for the memory pins 40 ps ahead of
+the registers at the clock tree stage, but the routed balance padded them into the window, and
+release 1.4 was signed off that way (261.6 to 277.8 ps against the registers' mean of 267.4 ps at
+SS). The lead is not needed. On release 1.5's routed layout, with no lead, the paths out of the
+memories have +90.2 ps of setup slack at SS and the paths into them +89.2 ps, against +42.4 and
++53.7 ps on release 1.4's layout, and hold into the memories is met by the routed hold repair
+(+5.7 ps at FF, against +7.4). The memory pins' late arrival at SS is 279.1 to 293.1 ps against
+the registers' mean of 287.4 ps (``make memory-paths``). The memory pins are outside the 50 ps
+skew budget, which is taken over the registers.
 
 Floorplan
 ---------
@@ -890,7 +893,125 @@ and M7 carry no straps, so they are left to the clock and the long bus.
 
 Every route from the payload to the write port passes under the signal table or over it on M6. A
 soft blockage keeps placement out from under the table, from 2 um west of it to 1 um east of it,
-so that the tracks there serve those routes.
+so that the tracks there serve those routes. Placement in each pin channel ends 16 um north of the
+channel's mouth, so that every register there is within reach of a spare group (see 'Spare cells').
+
+Spare cells
+-----------
+
+Release 1.5 is a base-layer spin. Once its base layers are taped out, a functional change can only
+alter the metal and via masks, so the block carries spare cells that are already placed, powered
+and tied off. A metal-only ECO cuts a spare's inputs from its tie net and wires them, and its output,
+into the logic. No spare can change its master, drive or threshold voltage in such an ECO, since
+those are base layers.
+
+**Group.** The spares come in identical groups. The mix of one group follows from the changes that
+this block is likely to need:
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - cell (kit name)
+     - count
+     - change it serves
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - a decode or enable term, or a synchronous reset (release 1.2's flag fault took two gates)
+   * - ``AND2x2``, ``AND3x1``, ``OR2x2``
+     - 1 each
+     - a decode or enable term without an inversion (release 1.2's were an AND3 and an AND2)
+   * - ``AO22x1``
+     - 1
+     - a select on a datapath or status bit, with an inverter for the select's complement
+   * - ``AO21x1``, ``OAI21x1``
+     - 1 each
+     - a register's hold-or-load term, or a reset or enable term on a select
+   * - ``XOR2x1``
+     - 1
+     - a polarity under control, or a compare of two bits
+   * - ``INVx2``
+     - 2
+     - an inverted polarity, the true output of a spare flop, a select's complement
+   * - ``SDFHx1``
+     - 2
+     - one more register stage on a control or status bit
+   * - ``BUFx2``
+     - 1
+     - drive for a longer wire, or a split load
+   * - ``HB3xp67``
+     - 1
+     - a delay cell for a new path that misses hold at FF
+   * - ``TIELOx1``
+     - 3
+     - the tie of every signal input of one row of the group
+
+Every cell is from the kit's LVT library (``_ASAP7_75t_L``), like the block's flops and clock
+buffers, and at the smallest drive that placement allows, since the fractional drives are barred
+for pin access. The delay cell is the one that hold repair uses. A group is 17 spares and three
+tie cells.
+
+**Flops.** The spare flops are the block's own scan flop, ``SDFHx1``, which has no reset and only an
+inverted output. A register with a reset takes it through a spare gate ahead of D, as every
+register of the block does, and the group's inverters give the true output. Each spare flop's
+clock pin is on the leaf net of its nearest register, so the tree builder balances it like any
+other sink and an ECO adds no clock wire. The clock tree stage makes that connection before the tree
+is built. A spare flop clocks only while its leaf's gate is open, so an ECO whose new stage must
+load in other cycles moves the clock pin to another leaf net nearby, in metal. The other way, clock
+pins tied off, would leave the spares unclocked, which the timing checks reject, and the ECO would
+then have to join a leaf net and change its load anyway. The cost of the leaf nets is given under
+'Derived sizes and margins'.
+
+``SI`` and ``SE`` are tied low, and an unused spare flop is on no scan chain. The block has full
+scan, so an ECO that uses a spare flop stitches it into the chain of its leaf net: ``SI`` from the
+``QN`` of the chain's flop ahead of it, its own ``QN`` to the next flop's ``SI``, and ``SE`` on the
+scan enable's nearest net. That chain then has one more flop and one more inversion, which the
+scan check traces from the netlist. An ECO that cannot stitch it lists the flop as a register
+that scan does not reach.
+
+**Ties.** Each row of a group has one ``TIELOx1``, and its net ``spare_NN_tie_R`` holds every
+signal input of that row and nothing else: 7, 15 and 15 inputs. The kit's tie cell has no
+capacitance or fanout limit in its Liberty views and sign-off's constraints set none, so the flow
+bounds a tie net at 16 inputs. Each tie net stays inside the group's footprint of 3.35 um by
+0.81 um, which keeps its wire and antenna area to those of a short local net. Outputs are left
+open. An ECO cuts the tie net's branch to a pin and routes the new net to it, on metal and vias
+alone.
+
+**Placement.** Every register of the block lies within 25 um (Manhattan, centre to centre) of the
+centre of a complete group. The groups stand on a staggered lattice, a group every 36 um along a
+line and the lines 18 um apart with every second line shifted by 18 um, which leaves no point more
+than 18 um from a lattice point. A lattice point moves to the nearest place, within 12 um, where
+the group stands clear of every macro and its halo by 0.5 um, of the pin channels, of the table
+underpass, of the core's edges by 1 um and of the tap columns by 0.3 um. The floorplan then proves,
+on a 1 um grid over every point where placement may put a cell, that a group's centre is within
+23.5 um, and adds a group at any point left out. The 1.5 um kept in hand covers a register's centre
+between grid points.
+
+The memory pins face 10 um channels that reach up to 42 um north of their mouths, and no spare may
+stand in them. A group stands south of each channel's mouth, on its axis, and placement in the
+channel ends 16 um north of the mouth, so a register in the channel is at most about 2 + 16 + 4 =
+22 um from that group. The rest of each channel is left to the routes to the memory pins. The
+centre gap is no pin channel: it takes groups like the rest of the core.
+
+Inside a group the cells stand on three rows with a free site between neighbours, two where both
+are padded (the flops, and ``AO22x1`` with four inputs), and one at each end. Hard placement
+blockages on each row's free sites at both ends keep every other cell a site away, so the padding
+rule holds for the spares as for every other cell, and each spare's pins stay reachable for an
+ECO's wires.
+
+**Flow.** The floorplan cuts the rows round the macros, removes the rows in the channels' northern
+parts, and places the groups ahead of the taps, so that the taps, the placement and the fill come
+after them. The cells are named ``spare_NN_KIND_I`` (``spare_07_nand2_1``, ``spare_07_sdfh_0``,
+``spare_07_tielo_2``) and the tie nets ``spare_NN_tie_R``, with groups numbered from the south
+and then from the west. Every spare is placed ``LOCKED`` and marked don't-touch, as are the tie
+nets, so no repair, buffer removal or hold repair resizes, moves or buffers them, and the scan
+stages pass them by. The spare flops alone are free while the clock tree is built, since the tree
+builder moves sinks between the copies of a gate and its leaf buffers. ``make
+checks`` runs the spare check on the routed layout: every group complete and placed, every
+register within reach of a complete group, every spare input on its own group's tie net, every
+spare output unloaded, and the count by master. ``make handoff`` writes the list of spares.
+
+**Count.** The spares are not logic added to reach a size. The placed count gives them as a class
+of their own, apart from the function's cells.
 
 Derived sizes and margins
 -------------------------
@@ -1017,6 +1138,22 @@ memory clock gates add 15 gates to the synthesized netlist, and its new layout c
 
 Release 1.2's column is release 1.1's layout with the ECO's two gates counted as logic. In
 release 1.3 the clock tree holds the 15 memory gates in place of the 10 memory clock drivers.
+
+Release 1.5's layout counts 70,396 placed cells of the function, against release 1.4's 70,101,
+and 1,160 spare cells apart from them (58 groups of 17 spares and three tie cells). The floorplan
+places the groups before anything else, so the count follows from the reach rule and the core
+alone: 49 lattice points and a group south of each of the five channel mouths, of which 10
+lattice points fall too near another group or find no place, and 14 groups added where the proof
+of reach found a point left out.
+
+**Spares.** The spares' cells cover 131.1 um2 and their footprints, free sites included,
+157.3 um2, which is 0.5% of the core. The rows removed from the five pin channels north of 16 um
+from their mouths held about 785 um2 of sites. The starting utilization is the synthesized
+netlist's and does not change. The placed utilization, which counts the spares and the taps, is
+56.3% against 55.9% in release 1.4 and a limit of 62%. From the kit's typical tables the spares
+leak about 1.3 uW. The 116 spare flops add 116 clock pins of 0.49 fF each, about 57 fF, to the
+leaf nets of the 16,369 registers, under 1% of the leaf load, and they toggle only while their
+gates are open: at most about 0.2 mW at 1.1 GHz, under the 80 mW goal with room to spare.
 
 The scan flops have only an inverted output, and synthesis keeps each register's polarity, so
 11,248 of the synthesized inverters restore the true value behind a register. Every port takes a

@@ -17,11 +17,13 @@ groups = [
     ("u_event", "#e377c2"),
     ("u_completion", "#17becf"),
     ("hold", "#ffd92f"),
+    ("spare", "#ff1493"),
     ("clock", "#000000"),
     ("other", "#b0b0b0"),
 ]
 labels = {
     "hold": "hold buffers",
+    "spare": "spare cells",
     "clock": "clock tree",
     "other": "other cells",
 }

@@ -51,6 +51,9 @@ proc kind_of {inst} {
   if {[regexp {^hold[0-9]+$} $name]} {
     return hold
   }
+  if {[string match spare_* $name]} {
+    return spare
+  }
   if {[regexp {^(input|output)[0-9]+$} $name]} {
     return other
   }

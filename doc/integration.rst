@@ -2,18 +2,18 @@ Chandalar-RXE integration
 =========================
 
 ``chandalar_rxe`` is a hard block of 248.292 by 125.28 um on ASAP7, clocked by ``clk_core``
-at 1.1 GHz (909 ps). It holds ten SRAM macros and 70,101 placed cells without taps and fill (run
-``full``), routes its signals on M1 to M7 and takes its supply on M9. The packet pipeline abuts
+at 1.1 GHz (909 ps). It holds ten SRAM macros, 70,396 placed cells without taps and fill and
+1,160 spare cells (run ``full``), routes its signals on M1 to M7 and takes its supply on M9. The packet pipeline abuts
 it on the west edge, the host bridge connects on the east edge, and clock, reset and scan enter
 on the north edge. The functions, formats and handshakes of the ports are given in the
 Chandalar-RXE interface, and the behaviour in the Chandalar-RXE specification.
 
-These notes describe release 1.4. Figures are taken from its release, run 19 in the run table
-(commit 75eca55), and each names the part of it that made it. Run ``full`` is the sign-off in
+These notes describe release 1.5. Figures are taken from its release, run 20 in the run table
+(commit a7ae0e6), and each names the part of it that made it. Run ``full`` is the sign-off in
 ``make signoff``, which builds the layout to GDS and runs the block's own checks on it first, and
-run ``handoff`` is ``make handoff``, which gathers the views. The flow reports +18.6 ps of setup
-slack at SS and +4.0 ps of hold slack at FF, and sign-off in run ``full`` read +29.2 ps of setup
-slack (SS, at 909 ps) and +2.0 ps of hold slack (FF, in both modes).
+run ``handoff`` is ``make handoff``, which gathers the views. The flow reports +12.2 ps of setup
+slack at SS and +3.5 ps of hold slack at FF, and sign-off in run ``full`` read +8.8 ps of setup
+slack (SS, at 909 ps) and +1.2 ps of hold slack (FF, in both modes).
 
 Changes in release 1.5
 ----------------------
@@ -88,12 +88,13 @@ Views
 -----
 
 ``make handoff`` gathers the views in ``build/flow/handoff``. It builds what the routed layout
-still lacks, runs the rules check, the abstract check and the timing-model comparison with its
-planted-fault case, and stops at the first failure. The file ``files.tsv`` in the folder lists
-every view with its size, SHA-256, contents and the step that made it. In run ``handoff`` the
-target took 20 min 30 s while the sign-off ran beside it, most of it in the comparison. The
-rules check and the abstract check passed every rule, and the comparison found its planted fault
-(``axi_awid[3]``'s clock-to-output tables 5 ps early) 4.70 ps optimistic.
+still lacks, runs the rules check, the spare check, the abstract check and the timing-model
+comparison with its planted-fault case, and stops at the first failure. The file ``files.tsv`` in
+the folder lists every view with its size, SHA-256, contents and the step that made it. In run
+``handoff`` the target took 20 min 54 s while the sign-off ran beside it, most of it in the
+comparison. The rules check, the spare check and the abstract check passed every rule, and the
+comparison found its planted fault (``axi_awid[3]``'s clock-to-output tables 5 ps early) 4.80 ps
+optimistic.
 
 .. list-table::
    :header-rows: 1
@@ -122,6 +123,10 @@ rules check and the abstract check passed every rule, and the comparison found i
    * - ``chandalar_rxe_slow.lib``, ``_typical``, ``_fast``
      - timing model at SS, TT and FF
      - one session a corner, with only that corner's libraries and parasitics loaded
+   * - ``spare_cells.tsv``
+     - every spare cell, tie cells included: instance, master, group, lower-left corner in um,
+       orientation and tie net
+     - spare list, from the DEF
    * - ``func.sdc``, ``shift.sdc``
      - constraints of the two modes, as the flow and sign-off read them
      - source
@@ -136,7 +141,7 @@ rules check and the abstract check passed every rule, and the comparison found i
      - comparison
 
 The kit's extraction rules hold one model, so every corner is extracted with it, as in sign-off.
-The three SPEF files give every net the same total capacitance (146.96 pF in all, summed over
+The three SPEF files give every net the same total capacitance (146.05 pF in all, summed over
 the nets' totals, with no net apart in run ``handoff``) and differ at most in how a few nets are
 cut into RC pieces. The
 GDS holds the memories as empty cells, because the kit gives them as abstracts only. The
@@ -259,31 +264,32 @@ its own drivers and loads. In the ``shift`` mode every port has 2,000 ps outside
      - port registers, furthest from the mean
      - model, earliest to latest clock pin
    * - SS
-     - 267.4 ps
-     - 254.7 to 283.2 ps
-     - 13.7 ps
-     - 223.8 to 295.4 ps
+     - 264.0 ps
+     - 249.9 to 279.5 ps
+     - 14.4 ps
+     - 219.0 to 291.9 ps
    * - TT
-     - 202.9 ps
-     - 194.3 to 212.6 ps
-     - 9.7 ps
-     - 172.7 to 223.8 ps
+     - 200.7 ps
+     - 191.2 to 208.8 ps
+     - 7.8 ps
+     - 169.7 to 221.0 ps
    * - FF
-     - 166.7 ps
-     - 156.5 to 175.9 ps
-     - 9.8 ps
-     - 140.7 to 185.8 ps
+     - 165.2 ps
+     - 153.1 to 172.8 ps
+     - 11.4 ps
+     - 137.8 to 182.9 ps
 
 The register figures are those of the clock check, which takes each register's arrival midway
 between its early and late arrival, as the port budgets do. The model figures are the models'
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on the rising edge at zero slew, with the 5%
-OCV applied. Each memory clock pin is driven by its own clock gate beside the pin and is clocked
-at 261.6 to 277.8 ps at SS, within the registers' spread. The gates of a memory with a read and a
+OCV applied. The registers include the 116 spare flops on their leaf nets. Each memory clock pin
+is driven by its own clock gate near the pin and is clocked at the registers' mean: its late
+arrival at SS is 279.1 to 293.1 ps against the registers' 287.4 ps (``make memory-paths``). The gates of a memory with a read and a
 write clock share their delay cells, and the clock check holds the write clock to between 2 ps before
 and 10 ps after the read clock at every corner.
 
 The budgets are 300 ps of insertion at SS, and 50 ps of skew and 30 ps of port-register spread
-at every corner. At SS, sign-off in run ``full`` read 269.1 ps of insertion and 27.3 ps of
+at every corner. At SS, sign-off in run ``full`` read 264.4 ps of insertion and 27.1 ps of
 skew.
 
 Timing models
@@ -313,262 +319,262 @@ less design.
    * - SS
      - setup, west inputs
      - 1,027
-     - 162.9
-     - 161.1
-     - +7.0 (``ing_data[96]``)
+     - 180.9
+     - 180.7
+     - +5.1 (``ing_data[103]``)
    * - SS
      - hold, west inputs
      - 1,027
-     - 207.0
-     - 207.1
-     - +0.6 (``ing_data[653]``)
+     - 209.6
+     - 209.6
+     - +5.7 (``ing_data[50]``)
    * - SS
      - setup, east inputs
      - 12
-     - 56.0
-     - 54.0
-     - +4.3 (``axi_awready``)
+     - 47.0
+     - 47.1
+     - +5.1 (``axi_awready``)
    * - SS
      - hold, east inputs
      - 12
-     - 223.4
-     - 223.4
-     - +7.7 (``evt_ready``)
+     - 197.5
+     - 197.5
+     - +5.0 (``axi_awready``)
    * - SS
      - setup, north inputs
      - 17
-     - 23.5
-     - 23.5
-     - +0.1 (``scan_in[13]``)
+     - 12.1
+     - 12.2
+     - -0.2 (``scan_in[4]``)
    * - SS
      - hold, north inputs
      - 17
-     - 215.5
-     - 215.6
-     - -0.1 (``scan_in[14]``)
+     - 209.2
+     - 209.1
+     - -0.1 (``scan_in[13]``)
    * - SS
      - output late, west outputs
      - 1
-     - 485.8
-     - 485.1
-     - +0.7 (``ing_ready``)
+     - 540.0
+     - 539.5
+     - +0.5 (``ing_ready``)
    * - SS
      - output early, west outputs
      - 1
-     - 416.3
-     - 416.3
+     - 464.0
+     - 464.0
      - 0.0 (``ing_ready``)
    * - SS
      - output late, east outputs
      - 1,378
-     - 543.4
-     - 542.6
-     - +1.0 (``axi_wdata[136]``)
+     - 558.3
+     - 557.5
+     - +0.9 (``axi_wdata[926]``)
    * - SS
      - output early, east outputs
      - 1,378
-     - 321.3
-     - 321.4
-     - -0.3 (``axi_wstrb[49]``)
+     - 326.8
+     - 326.9
+     - -0.4 (``axi_awlen[3]``)
    * - SS
      - output late, north outputs
      - 16
-     - 478.9
-     - 478.4
-     - +0.8 (``scan_out[6]``)
+     - 500.2
+     - 499.7
+     - +0.9 (``scan_out[2]``)
    * - SS
      - output early, north outputs
      - 16
-     - 328.2
-     - 328.4
-     - -0.2 (``scan_out[1]``)
+     - 345.6
+     - 345.7
+     - -0.2 (``scan_out[11]``)
    * - SS
      - insertion late, clock pin
      - 1
-     - 295.4
-     - 295.5
-     - 0.0 (``clk_core``)
+     - 291.9
+     - 291.9
+     - +0.1 (``clk_core``)
    * - SS
      - insertion early, clock pin
      - 1
-     - 223.8
-     - 223.9
+     - 219.0
+     - 219.0
      - 0.0 (``clk_core``)
    * - TT
      - setup, west inputs
      - 1,027
-     - 114.0
-     - 113.4
-     - +4.9 (``ing_data[96]``)
+     - 118.5
+     - 117.1
+     - +4.7 (``ing_data[97]``)
    * - TT
      - hold, west inputs
      - 1,027
-     - 160.8
-     - 160.9
-     - +0.6 (``ing_data[640]``)
+     - 159.1
+     - 159.1
+     - +5.7 (``ing_data[50]``)
    * - TT
      - setup, east inputs
      - 12
-     - 35.1
-     - 33.7
-     - +4.1 (``axi_awready``)
+     - 26.2
+     - 26.2
+     - +3.5 (``axi_awready``)
    * - TT
      - hold, east inputs
      - 12
-     - 165.0
-     - 165.0
-     - +4.7 (``evt_ready``)
+     - 157.2
+     - 157.1
+     - +3.8 (``axi_awready``)
    * - TT
      - setup, north inputs
      - 17
-     - 0.3
-     - 0.3
-     - +0.1 (``scan_in[13]``)
+     - -1.4
+     - -1.3
+     - -0.1 (``scan_in[6]``)
    * - TT
      - hold, north inputs
      - 17
+     - 161.2
      - 161.1
-     - 161.1
-     - +0.1 (``rst_core_n``)
+     - -0.1 (``scan_in[15]``)
    * - TT
      - output late, west outputs
      - 1
-     - 356.1
-     - 355.8
+     - 392.5
+     - 392.3
      - +0.3 (``ing_ready``)
    * - TT
      - output early, west outputs
      - 1
-     - 307.2
-     - 307.2
-     - +0.1 (``ing_ready``)
+     - 339.4
+     - 339.5
+     - -0.1 (``ing_ready``)
    * - TT
      - output late, east outputs
      - 1,378
-     - 398.7
-     - 398.4
-     - +0.5 (``axi_awaddr[1]``)
+     - 407.9
+     - 407.4
+     - +0.5 (``evt_psn[14]``)
    * - TT
      - output early, east outputs
      - 1,378
-     - 241.9
-     - 242.0
-     - -0.2 (``axi_wdata[997]``)
+     - 246.0
+     - 246.1
+     - -0.4 (``axi_wvalid``)
    * - TT
      - output late, north outputs
      - 16
-     - 362.7
-     - 362.4
-     - +0.5 (``scan_out[0]``)
+     - 367.1
+     - 366.9
+     - +0.4 (``scan_out[2]``)
    * - TT
      - output early, north outputs
      - 16
-     - 243.6
-     - 243.6
-     - -0.2 (``scan_out[14]``)
+     - 255.0
+     - 255.1
+     - -0.1 (``scan_out[1]``)
    * - TT
      - insertion late, clock pin
      - 1
-     - 223.8
-     - 223.9
-     - -0.1 (``clk_core``)
+     - 221.0
+     - 220.9
+     - +0.1 (``clk_core``)
    * - TT
      - insertion early, clock pin
      - 1
-     - 172.7
-     - 172.7
-     - 0.0 (``clk_core``)
+     - 169.7
+     - 169.7
+     - +0.1 (``clk_core``)
    * - FF
      - setup, west inputs
      - 1,027
-     - 89.1
-     - 88.8
-     - +4.6 (``ing_data[106]``)
+     - 90.2
+     - 87.6
+     - +5.4 (``ing_data[96]``)
    * - FF
      - hold, west inputs
      - 1,027
-     - 134.8
-     - 134.8
-     - +0.3 (``ing_data[155]``)
+     - 135.3
+     - 135.2
+     - +3.8 (``ing_data[50]``)
    * - FF
      - setup, east inputs
      - 12
-     - 30.1
-     - 26.3
-     - +3.8 (``axi_awready``)
+     - 25.2
+     - 22.4
+     - +2.9 (``axi_awready``)
    * - FF
      - hold, east inputs
      - 12
-     - 133.9
-     - 133.8
-     - +3.6 (``evt_ready``)
+     - 134.6
+     - 134.5
+     - +3.3 (``evt_ready``)
    * - FF
      - setup, north inputs
      - 17
-     - -9.5
-     - -9.5
-     - -0.1 (``scan_in[2]``)
+     - -6.5
+     - -6.5
+     - +0.1 (``scan_in[15]``)
    * - FF
      - hold, north inputs
      - 17
-     - 132.1
-     - 132.0
-     - +0.1 (``scan_in[0]``)
+     - 134.0
+     - 133.9
+     - -0.1 (``scan_in[14]``)
    * - FF
      - output late, west outputs
      - 1
-     - 283.1
-     - 282.6
-     - +0.6 (``ing_ready``)
+     - 310.3
+     - 310.0
+     - +0.3 (``ing_ready``)
    * - FF
      - output early, west outputs
      - 1
-     - 242.4
-     - 242.5
+     - 266.4
+     - 266.5
      - -0.1 (``ing_ready``)
    * - FF
      - output late, east outputs
      - 1,378
-     - 318.6
-     - 318.3
-     - +0.5 (``evt_psn[5]``)
+     - 324.4
+     - 323.8
+     - +0.6 (``axi_awid[2]``)
    * - FF
      - output early, east outputs
      - 1,378
-     - 196.0
-     - 196.1
-     - -0.2 (``axi_wdata[782]``)
+     - 199.6
+     - 199.7
+     - -0.3 (``axi_wdata[846]``)
    * - FF
      - output late, north outputs
      - 16
-     - 297.1
-     - 296.7
-     - +0.5 (``scan_out[7]``)
+     - 292.3
+     - 291.9
+     - +0.5 (``scan_out[5]``)
    * - FF
      - output early, north outputs
      - 16
-     - 195.0
-     - 195.0
-     - -0.2 (``scan_out[13]``)
+     - 202.7
+     - 202.7
+     - -0.1 (``scan_out[10]``)
    * - FF
      - insertion late, clock pin
      - 1
-     - 185.8
-     - 185.7
-     - 0.0 (``clk_core``)
+     - 182.9
+     - 182.9
+     - +0.1 (``clk_core``)
    * - FF
      - insertion early, clock pin
      - 1
-     - 140.7
-     - 140.6
-     - 0.0 (``clk_core``)
+     - 137.8
+     - 137.7
+     - +0.1 (``clk_core``)
 
 Every port that has an arc in a model has the same path in the design, and the other way round.
 ``axi_bresp[0]``, which is never read, and the 42 constant outputs (the fixed AXI attributes, the
 upper address bits and the unused opcode bits) have neither. No arc of any model is optimistic
-by more than 0.20 ps (``evt_psn[4]``, early, SS), and the comparison fails above 1 ps. The setup
-and hold arcs are up to 7.7 ps pessimistic on single ports, and the late output arcs up to
-1.0 ps. A timer that leaves an output pin's capacitance out of the net reads the outputs early by
+by more than 0.19 ps (hold of ``ing_data[971]``, FF), and the comparison fails above 1 ps. The
+setup and hold arcs are up to 5.7 ps pessimistic on single ports, and the late output arcs up to
+0.9 ps. A timer that leaves an output pin's capacitance out of the net reads the outputs early by
 as much as that capacitance's delay, which release 1.1's notes gave as 7.5 ps before the
 comparison was corrected.
 
@@ -580,9 +586,9 @@ Power
 at x = 5.4 um. Run ``full`` fed each rail over all twelve of its straps, so the chip's grid must
 join every strap. M8 is obstructed over the whole block, where it carries the block's own straps.
 
-At the ``workload`` bench run at 1.1 GHz the block draws 76.7 mW, 34.0 mW of it in the memories
+At the ``workload`` bench run at 1.1 GHz the block draws 76.8 mW, 34.0 mW of it in the memories
 (run ``full``, an estimate). The static IR drop inside the block, with the supply held at its M9
-pins, is 2.04% (14.3 mV) on the worst rail (``VSS``) and 1.61% on ``VDD``, against the block's limit of
+pins, is 2.03% (14.2 mV) on the worst rail (``VSS``) and 1.58% on ``VDD``, against the block's limit of
 3% a rail (run ``full``, an estimate). The chip's own drop to the pins comes on top of it. Both
 figures count 3 mW in each memory. A memory's clock pin draws power only in the cycles that
 access it, so the block's power follows its traffic more closely than release 1.2's did.
@@ -606,9 +612,11 @@ Scan
 ----
 
 Every register is a scan flop on one of sixteen chains, from ``scan_in[k]`` to ``scan_out[k]``.
-Each flop passes its inverted output along the chain.
+Each flop passes its inverted output along the chain. The 116 spare flops are on no chain until an
+ECO uses one, and an ECO that does stitches it into a chain, which changes that chain's length and
+its inversion.
 
-.. list-table:: Chains (``make checks`` of run 19, routed netlist)
+.. list-table:: Chains (``make checks`` of run 20, routed netlist)
    :header-rows: 1
 
    * - chains

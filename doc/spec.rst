@@ -996,7 +996,8 @@ Inside a group the cells stand on three rows with a free site between neighbours
 are padded (the flops, and ``AO22x1`` with four inputs), and one at each end. Hard placement
 blockages on each row's free sites at both ends keep every other cell a site away, so the padding
 rule holds for the spares as for every other cell, and each spare's pins stay reachable for an
-ECO's wires.
+ECO's wires. The fill step releases these blockages, so that fill closes every row and the wells
+of the groups' rows reach their taps.
 
 **Flow.** The floorplan cuts the rows round the macros, removes the rows in the channels' northern
 parts, and places the groups ahead of the taps, so that the taps, the placement and the fill come
@@ -1007,7 +1008,7 @@ nets, so no repair, buffer removal or hold repair resizes, moves or buffers them
 stages pass them by. The spare flops alone are free while the clock tree is built, since the tree
 builder moves sinks between the copies of a gate and its leaf buffers. ``make
 checks`` runs the spare check on the routed layout: every group complete and placed, every
-register within reach of a complete group, every spare input on its own group's tie net, every
+register within reach of a complete group, every spare input on its own row's tie net, every
 spare output unloaded, and the count by master. ``make handoff`` writes the list of spares.
 
 **Count.** The spares are not logic added to reach a size. The placed count gives them as a class

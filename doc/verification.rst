@@ -671,7 +671,8 @@ fault.
 
 ``make scan-check`` traces every chain in the stitched netlist (``build/flow/5_stitch.v``, or the
 routed one with ``SCAN_STAGE=final``) from ``scan_out`` back to ``scan_in``, through buffers and
-inverters, and fails on a broken chain, a scan flop on no chain or one on two. The trace gives each
+inverters, and fails on a broken chain, a scan flop on no chain or one on two. The spare flops
+(``spare_*``) are left out, since they join a chain only when an ECO uses them. The trace gives each
 chain's length and whether its output is inverted. ASAP7's scan flops have only ``QN``, so a chain
 of odd length with no inverters inverts. The testbench ``tests/scan/scan_shift_tb.sv`` then runs
 the netlist with the kit's cell models and the macro models in ``tb/macros``, in the ``shift``
@@ -709,6 +710,15 @@ The release run did not check the stitched netlist and did not run the two compa
 On an earlier build both checks failed as intended on their planted faults. The scan check named
 chain 5 in the trace and in the shift, and ``xcheck`` reported ``evt_valid`` as X in all 400
 cycles.
+
+``make spare-check`` reads the routed DEF and checks the spare cells (see the specification's
+'Spare cells'): every group complete, with each cell of the settings' mix, and fixed; every
+register within 25 um of a complete group's centre; every spare input on its own row's tie net,
+which no other cell loads and which has at most 16 inputs, and every spare flop's clock on a leaf
+net; every spare output unloaded; no spare in a macro's halo or a pin channel. It prints the count
+by master. ``make spare-check-fails`` removes a gate from one group, puts a spare's input on a net
+of the function and gives a spare's output a load, and passes only when the check fails under
+``groups``, ``ties`` and ``outputs``.
 
 ``axi_wlast`` is loaded together with the W data but is cleared during ``reset_logic``. WLAST
 means nothing while WVALID is low, but the check requires every control output to be known after

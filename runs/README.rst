@@ -187,3 +187,12 @@ SS in the functional mode; figures before the clock tree use ideal clocks.
      - 0 gcell edges
      - 0 router; DRC passed
      - 30,304 (core)
+   * - 20-release-1.5-spare-cells
+     - a7ae0e6 (release 1.5)
+     - spare cells ahead of the taps, full flow to GDS, sign-off (``full``), hand-off views, release run (``release``)
+     - +8.8 (func SS, at 909 ps)
+     - 0
+     - +1.2 (FF)
+     - 0 gcell edges
+     - 0 router; DRC passed
+     - 30,304 (core)

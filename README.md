@@ -6,30 +6,39 @@ address through a key table and a two-way page cache, rotates the payload to its
 offset and writes it to GPU memory over a 1,024-bit AXI4 write port. A scoreboard retires every
 write on its B response and advances each connection's head PSN, and a signal leaves as a set or
 add atomic once the head has passed it. It is one flat block, `chandalar_rxe`, on ASAP7 at
-1.1 GHz (909 ps), with ten SRAM macros. The same layout serves a 1.0 GHz chip.
+1.1 GHz (909 ps), with ten SRAM macros and 58 groups of spare cells for metal-only ECOs. The
+same layout serves a 1.0 GHz chip.
 
 ![routed layout by unit](doc/layout.png)
 
-The picture is the routed layout of release 1.4 (commit 75eca55, runs/19): the macro row along
+The picture is the routed layout of release 1.5 (commit a7ae0e6, runs/20): the macro row along
 the north edge, the ingress in the south-west, the payload band along the south half, the write
 issue along the east edge, and the scoreboard and signal units under the macros and in the
 north-west. Cells are coloured by unit; a cell whose name
 carries no unit takes the unit of the nearest register or memory that it feeds. Hold cells are
-yellow, and the clock tree above the leaf level is drawn in black with its wires.
+yellow, the spare groups deep pink, and the clock tree above the leaf level is drawn in black with
+its wires. The pin channels between the memories hold no rows north of 16 um from their mouths.
 
-**Status: release 1.4 signed off at 1.1 GHz (SIGNOFF PASS).** From a clean clone of commit
-75eca55, `make signoff` ended in SIGNOFF PASS with the pending list empty, `period_ns` 0.909 and
-76.72 mW at the `workload` run at TT, against the goal of 80 mW. The release run (`signoff run
+**Status: release 1.5 signed off at 1.1 GHz (SIGNOFF PASS).** From a clean clone of commit
+a7ae0e6, `make signoff` ended in SIGNOFF PASS with the pending list empty, `period_ns` 0.909 and
+76.82 mW at the `workload` run at TT, against the goal of 80 mW. The release run (`signoff run
 signoff/chandalar_rxe.toml --release`) ended in SIGNOFF PASS, `record` included. The project's own
 checks passed on the routed database: manufacturability rules, clock budgets at every corner with
-the two-port memories' write against read clock, utilization and SLVT share, scan shift through
-all 16 chains of the routed netlist and the four-state reset check.
+the two-port memories' write against read clock, utilization and SLVT share, the spare cells
+(every group complete and fixed, every register within 25 um of a group, inputs tied, outputs
+open), scan shift through all 16 chains of the routed netlist and the four-state reset check.
 
-**The 1.0 GHz chip.** Release 1.4's layout and views serve a 1.0 GHz chip as they are: the pins,
+**Spare cells.** Release 1.5 is a base-layer spin: 58 groups of 17 spares and three tie cells
+(1,160 cells, 131.1 um2), placed ahead of the taps so that every register lies within 25 um of a
+complete group, locked and held through every stage, with their inputs on tie nets and their
+outputs open. A later functional change can use them by changing metal and vias alone; the
+specification's 'Spare cells' says how, and `make handoff` lists them in `spare_cells.tsv`.
+
+**The 1.0 GHz chip.** Release 1.5's layout and views serve a 1.0 GHz chip as they are: the pins,
 outline and abstract LEF are release 1.3's byte for byte, every setup path gains 91 ps at the
-longer period (+29.2 ps at 909 ps is about +120 ps at 1,000 ps), and hold, the clock tree and
-the port budgets do not depend on the period. Power at 1.0 GHz was not run; scaling the 1.1 GHz run's
-switching gives about 72.6 mW. Release 1.3 stays signed off at 1.0 GHz as well.
+longer period (+8.8 ps at 909 ps is about +100 ps at 1,000 ps), and hold, the clock tree and
+the port budgets do not depend on the period. Power at 1.0 GHz was not run; scaling the 1.1 GHz
+run's switching gives about 72.7 mW. Release 1.3 stays signed off at 1.0 GHz as well.
 
 **Releases.** Each was built from a clean clone with an empty `build/`: `make signoff` (with
 `--record`), `make handoff` for the views of `doc/integration.rst`, and the release run of its
@@ -37,6 +46,7 @@ configuration.
 
 | release | commit | record | what changed |
 |---|---|---|---|
+| 1.5 | a7ae0e6 | runs/20 | 58 groups of spare cells for metal-only ECOs ahead of the taps, the pin channels' northern rows removed, the memory pins clocked at the registers' mean; RTL unchanged |
 | 1.4 | 75eca55 | runs/19 | `clk_core` at 909 ps (1.1 GHz), same outline and port budgets; repairs aimed above zero, hold cells kept off the inputs' shared chains, a two-port memory's gates balanced together; RTL unchanged |
 | 1.3 | 3aa5756 | runs/18 | a clock gate in front of every memory clock pin, enabled by the access that drives the memory; release 1.2's change folded into `rtl/` and `tb/` |
 | 1.2 | 6a1819f | runs/17 | a put-with-signal whose flag address has any of bits 2:0 set is a `FLAG` fault; made as an ECO of two gates on the routed release 1.1 database. At its commit, its RTL was `rtl/` with `eco/rtl.patch` and its bench `tb/` with `eco/bench.patch` (see `eco/README.rst`) |
@@ -48,8 +58,8 @@ and a clean clone of 788ebac gave release 1.0's recorded 70,985 placed cells and
 `workload` run during the work on release 1.1. At commits before 75eca55 the block is built at
 1.0 GHz.
 
-**RTL freeze: commit 75eca55** for release 1.4, with the RTL unchanged since commit ffcf8ed
-(release 1.3; commit d947108 for releases 1.0 to 1.2). The bench is release 1.3's, locked, and
+**RTL freeze: commit a7ae0e6** for release 1.5, with the RTL unchanged since commit ffcf8ed
+(releases 1.3 and 1.4; commit d947108 for releases 1.0 to 1.2). The bench is release 1.3's, locked, and
 `tb/` equals the locked copy. No known RTL limitation remains: the one listed at the first
 freeze (a `CFG_OPEN` decided in the cycle of a fault of its connection) could not be made to
 happen, since the scoreboard applies an open and a fault of one connection in different cycles,
@@ -57,35 +67,61 @@ and the `config` run sweeps an error response over every cycle round an open.
 
 ## Targets
 
-Every figure is from the release of release 1.4 at commit 75eca55 (runs/19): sign-off run `full`
+Every figure is from the release of release 1.5 at commit a7ae0e6 (runs/20): sign-off run `full`
 of `make signoff`, the release run `release`, the hand-off run `handoff`, or the project's own
 checks on the same build (`make checks`).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | clock period of `clk_core` | at most 909 ps (the project's goal; 1,000 ps in the locked limits) | 909 ps | `full` |
-| power at the `workload` run, TT | at most 80 mW | 76.72 mW, of it 33.95 mW memories and 7.92 mW clock; an estimate | `full` |
+| power at the `workload` run, TT | at most 80 mW | 76.82 mW, of it 33.95 mW memories and 8.09 mW clock, spares included; an estimate | `full` |
 | ingress rate, sustained 4 KiB puts with signals | at least 1,020 Gb/s | 1,126.5 Gb/s | bench run `workload`, `full` |
 | west pins to W beat, no backpressure | at most 8 cycles | 8 cycles | bench run `latency`, `full` |
 | AW against the put's first W beat | no later | 1 cycle earlier | bench run `latency`, `full` |
 | back-to-back completions on one connection | one per cycle | one per cycle | bench run `completions`, `full` |
-| setup, both modes, SS to FF with 5% OCV | met | +29.2 ps (func SS, at 909 ps) | `full` |
-| hold, both modes, SS to FF | met | +2.0 ps (func and shift FF) | `full` |
+| setup, both modes, SS to FF with 5% OCV | met | +8.8 ps (func SS, at 909 ps) | `full` |
+| hold, both modes, SS to FF | met | +1.2 ps (func and shift FF) | `full` |
 | die area | at most 31,107 um2 (the outline of RTL freeze) | 31,106 um2 | `full` |
-| SLVT share of cells | at most 35% | 8.1% (5,710 of 70,101) | own check (`make checks`) |
-| static IR drop per rail, 3 mW a macro | at most 3% | 2.04% (14.3 mV, VSS) and 1.61% (VDD), an estimate | `full` |
-| manufacturability rules on the routed database | no violation | none (reserved tracks, padding, clock layers) | own check |
-| clock insertion, skew, port-register spread | 300 ps, 50 ps, 30 ps | 267.4 ps, 28.5 ps, 13.7 ps at SS | own check |
-| two-port memories, write less read clock | -2 to 10 ps at every corner | -0.6 to 0.0 ps (SS and TT), -0.5 to 0.0 ps (FF) | own check |
+| SLVT share of cells | at most 35% | 7.6% (5,425 of 71,556, spares counted) | own check (`make checks`) |
+| static IR drop per rail, 3 mW a macro | at most 3% | 2.03% (14.2 mV, VSS) and 1.58% (VDD), an estimate | `full` |
+| manufacturability rules on the routed database | no violation, spares counted | none (reserved tracks, padding of 36,951 cells, clock layers) | own check |
+| clock insertion, skew, port-register spread | 300 ps, 50 ps, 30 ps | 264.0 ps, 29.6 ps, 14.4 ps at SS | own check |
+| two-port memories, write less read clock | -2 to 10 ps at every corner | -0.5 to 0.3 ps (SS), -0.3 to 0.2 ps (TT and FF) | own check |
+| spare cells | every group complete and placed, every register within 25 um of one, inputs on tie nets, outputs unloaded | 58 groups; furthest register 22.65 um; 174 tie nets of at most 15 inputs; 986 outputs open | own check (`make spare-check`) |
 | coverage | 90% of lines and branches | 100% lines, 98.9% branches | `full` |
 | mutants | every survivor covered or argued | 30 of 30 caught; control 19 of 20, the one left the S7 clock-gate enable, argued and not proved; a memory gate held open is a listed miss of the bench | `full`; doc/verification.rst |
 | scan shift through every chain, routed netlist | every bit | 33,280 bits through 16 chains of 1,023 to 1,024 flops | own check |
 | outputs known after reset | no X | control outputs known for 400 cycles | own check |
-| timing models against the routed design | optimistic by at most 1 ps | at most 0.20 ps at SS, TT and FF | `handoff` (`make model-compare`) |
-| placed cells | at most 67,000, hold cells under 3%; may grow by the gates only | 70,101 (no taps or fill), 1,645 of them hold cells (2.3%); the count is missed, see below | `full`, `make cell-breakdown` |
+| timing models against the routed design | optimistic by at most 1 ps | at most 0.19 ps at SS, TT and FF | `handoff` (`make model-compare`) |
+| placed cells | at most 67,000, hold cells under 3%; may grow by the gates only | 70,396 of the function (no taps, fill or spares), 1,625 of them hold cells (2.3%), and 1,160 spare cells; the count is missed, see below | `full`, `make cell-breakdown` |
 
 Figures that involve the SRAM macros (their timing paths, power and IR drop) rest on typical-only
 views and are estimates.
+
+## Release 1.4 and release 1.5
+
+Release 1.4's figures are those of runs/19; release 1.5's are from run `full` of runs/20 and the
+project's own checks on its build.
+
+| figure | release 1.4 | release 1.5 |
+|---|---|---|
+| placed cells of the function, without taps and fill | 70,101 | 70,396 |
+| spare cells | none | 1,160 (58 groups), 131.1 um2 |
+| placed utilization | 55.9% | 56.3% |
+| global route overflow | 0 | 0 |
+| setup, func SS | +29.2 ps | +8.8 ps |
+| hold, FF | +2.0 ps (both modes) | +1.2 ps (both modes) |
+| slack out of / into the memories, SS | +42.4 / +53.7 ps | +90.2 / +89.2 ps |
+| power at the `workload` run, TT | 76.72 mW | 76.82 mW |
+| of it: memories / clock / leakage | 33.95 / 7.92 / 1.45 mW | 33.95 / 8.09 / 1.45 mW |
+| clock insertion, skew, port-register spread at SS | 267.4, 28.5, 13.7 ps | 264.0, 29.6, 14.4 ps |
+| static IR drop, VDD / VSS | 1.61% / 2.04% | 1.58% / 2.03% |
+
+The spares cost 0.10 mW, most of it on the leaf nets that their 116 flops join, and 0.4 points of
+utilization. Setup repair added 633 cells more than in release 1.4, and the ingress ready decode,
+release 1.4's tightest class, is again the worst end at +8.8 ps. The memory pins are now clocked
+at the registers' mean at the clock tree stage too, as the routed balance had already put them;
+the paths out of and into the memories keep over 89 ps of setup slack.
 
 ## Release 1.3 and release 1.4
 
@@ -153,23 +189,27 @@ from a rebuild of 788ebac during the work on release 1.1, which gave the recorde
 
 ## Closed and open
 
+Closed in release 1.5: the spare cells derived in the specification and reviewed (rows R6-1 to
+R6-11), inserted by the floorplan ahead of the taps and held through every stage, checked on the
+routed layout with a check that fails on planted faults, and listed in the hand-off; every target
+of release 1.4 held; the memory clock lead dropped from the specification and the flow, with the
+memory paths' slack that shows it unneeded.
+
 Closed in release 1.4: release 1.3's layout timed at 909 ps and its ends grouped by path class
 (`make budget`); the plan's review, rows R5-1 to R5-12 in doc/design_review.rst; `clk_core` at
-909 ps with every other target of release 1.3 held, and power at 76.72 mW against 80 mW; a
-two-port memory's clock gates balanced together on the routed layout.
+909 ps with every other target of release 1.3 held; a two-port memory's clock gates balanced
+together on the routed layout.
 
 Open:
 
-- The placed count is 70,101 against the 67,000 asked for, 1,018 more than release 1.3, most of
-  them setup repair for the shorter period. What limits it is in runs/16: about 60,600 cells from
-  synthesis, of which about 11,200 are inverters behind the scan flops' inverted outputs, 2,451
-  port buffers, 1,889 cells of clock tree, about 2,300 cells of setup repair after the clock tree
-  and about 1,400 of slew and load repair on the legal placement.
-- Hold at FF meets by 2.0 ps at sign-off, and setup at SS by 29.2 ps at 909 ps.
-- The memory clock pins are not clocked 40 ps ahead of the registers on the routed layout, as
-  the clock tree stage places them: the routed balance pads their gates into the registers'
-  window (261.6 to 277.8 ps at SS against a mean of 267.4 ps), in release 1.3 as well. Timing is
-  signed off as built; the specification says so.
+- The placed count is 70,396 cells of the function against the 67,000 asked for, 295 more than
+  release 1.4, and 1,160 spare cells apart from them. What limits it is in runs/16: about 60,600
+  cells from synthesis, of which about 11,200 are inverters behind the scan flops' inverted
+  outputs, 2,451 port buffers, about 1,850 cells of clock tree, about 2,300 cells of setup repair
+  after the clock tree and about 1,400 of slew and load repair on the legal placement.
+- Hold at FF meets by 1.2 ps at sign-off, and setup at SS by 8.8 ps at 909 ps.
+- No metal-only ECO has been tried with the spares on this layout; the next functional change
+  will be the first.
 - The S7 clock-gate mutant stays a survivor. The block alone differs from it under two resets one
   cycle apart, which the specification rules out; behind the specified 16-cycle reset the
   equivalence checker found no difference but gave no answer within 1,200 s
@@ -180,7 +220,7 @@ Open:
 - The bench does not run a flag fault inside the window in which a scoreboard fault of its
   connection reaches translation, because the reference model cannot decide it
   (doc/verification.rst).
-- Power at 1.0 GHz on the 1.4 layout was not run (about 72.6 mW by scaling).
+- Power at 1.0 GHz on the 1.5 layout was not run (about 72.7 mW by scaling).
 
 ## Layout of the repository
 

@@ -32,3 +32,6 @@ ROUTE_HOOK = $(TOOLS_DIR)/route_hook.tcl
 
 # options of the timing repairs that only this tool has
 REPAIR_HOOK = $(TOOLS_DIR)/repair_hook.tcl
+
+# the ECO stage counts the wiring's faults with this tool's own check
+ECO_HOOK = $(TOOLS_DIR)/eco_hook.tcl

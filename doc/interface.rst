@@ -212,7 +212,7 @@ Ports
      - in
      - 2
      - input, 500 ps
-     - response, only bit 1 is used
+     - response, both bits from release 1.6 (bit 1 alone before)
 
 .. list-table:: Atomic request channel (east edge)
    :header-rows: 1
@@ -374,13 +374,16 @@ AW order, and the beats of different bursts are never interleaved.
 
    * - ``axi_bresp``
      - outcome
-   * - 00 OKAY, 01 EXOKAY
+   * - 00 OKAY
      - the piece is written
-   * - 10 SLVERR, 11 DECERR
+   * - 01 EXOKAY, 10 SLVERR, 11 DECERR
      - ``AXI`` fault of the connection
 
 A fragment completes when every piece has had a response. An error response on either piece of
-a split put faults the connection at once.
+a split put faults the connection at once. Every burst is a normal access, so an EXOKAY can only
+come from a bridge that took it for an exclusive one, and the block takes it as an error from
+release 1.6 on. Release 1.5 and earlier read ``axi_bresp[1]`` alone and take EXOKAY as success.
+``axi_bresp`` is sampled only with the handshake, and may be unknown in every other cycle.
 
 ``axi_bready`` is high outside reset except for single cycles in which the scoreboard takes a
 pipeline slot for other work. A fault notice or an open that has waited 15 cycles for a free slot

@@ -328,7 +328,7 @@ most one event of its own:
      - outcome
    * - both OKAY, current generation
      - the put completes at the later response
-   * - SLVERR or DECERR on either piece, current generation
+   * - EXOKAY, SLVERR or DECERR on either piece, current generation
      - an ``AXI`` fault at the first error response, with the put's PSN. The head does not move,
        the put's signal is discarded with the connection's other pending signals, and the other
        piece's response, earlier or later, changes nothing and reports nothing
@@ -448,7 +448,7 @@ Faults
    * - page-cache miss on the payload
      - translation
      - ``PAGE`` event, connection error
-   * - B response SLVERR or DECERR (OKAY and EXOKAY are success)
+   * - B response other than OKAY: EXOKAY (from release 1.6), SLVERR or DECERR
      - scoreboard
      - ``AXI`` event, connection error
    * - PSN outside the window
@@ -461,6 +461,37 @@ Faults
    * - bad opcode or length
      - ingress
      - ``FORMAT`` event; the fragment is dropped
+
+The block issues normal, non-exclusive writes only, and drives no lock signal. In AXI4 an EXOKAY
+response answers an exclusive access alone, so an EXOKAY to one of the block's writes means that
+the bridge has taken the write for another kind, and the data cannot be taken as written. From
+release 1.6 every response other than OKAY is therefore an error with one outcome. Release 1.5 and
+earlier take EXOKAY as success. The response is read only in a cycle in which ``axi_bvalid`` and
+``axi_bready`` are both high, so ``axi_bresp`` may be unknown or change in any other cycle, in reset
+and in the sweep after it, when ``axi_bready`` is low. An EXOKAY takes every path that a SLVERR
+takes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - EXOKAY on
+     - outcome
+   * - the first piece of a split put, the second, or both
+     - an ``AXI`` fault at the first error response, and the other piece's response, OKAY or not,
+       changes nothing
+   * - the response that would complete a put-with-signal and release its signal
+     - an ``AXI`` fault. The put does not complete, the head does not move, and the signal is
+       discarded with the connection's other pending signals, so no atomic request leaves
+   * - a response of a connection in the error state
+     - retired without effect, with no event
+   * - a response of a piece issued before a ``CFG_OPEN`` of its connection
+     - ``STALE`` at the later response, no ``AXI`` fault, as for any response of an older
+       generation. A response taken at the same edge as the open is ahead of it
+   * - a response of the connection within a cycle or two of another scoreboard fault of it
+     - one fault event only, that of the first. The scoreboard pipeline merges the error state
+       into the operations behind it, so the later response meets the error state
+   * - a response that races a fragment of the connection on its way to its decision
+     - the rules below for a fault that the scoreboard finds, with ``b`` the EXOKAY's handshake
 
 A fragment reports one fault at most. A key fault comes before a page fault, and either one
 before a flag fault, so a fragment with a key or page fault gives no ``FLAG`` event and arms no
@@ -1010,6 +1041,19 @@ builder moves sinks between the copies of a gate and its leaf buffers. ``make
 checks`` runs the spare check on the routed layout: every group complete and placed, every
 register within reach of a complete group, every spare input on its own row's tie net, every
 spare output unloaded, and the count by master. ``make handoff`` writes the list of spares.
+
+**ECO rule.** Once the base layers are taped out, ``rtl/``, ``tb/`` and the flow's stages stay as
+they were, so that the base database still rebuilds from them. A functional change is held as an
+RTL patch and a bench patch that make applies to copies, and as a stage that runs on the routed
+base database. The stage finds the registers and the spares by query, takes the spares' inputs
+off their tie nets, connects them and routes the touched nets incrementally. It adds, removes,
+moves and resizes no instance, fill included, and a hold or drive fix is a spare too (the group's
+``HB3xp67`` or ``BUFx2``). It stops on an open or a short, on a change to any other net's wires
+and on slack below the flow's ECO margins. A spare that a change uses is listed, so that the spare
+check takes it as used and holds every other spare to the rules above, and the hand-off's spare
+list marks it. Sign-off of the change compares the result with the base layout: base layers,
+clock tree, pins, their order, outline and ports unchanged, and the change no larger than its
+plan. eco/README.rst holds each change's plan and record.
 
 **Count.** The spares are not logic added to reach a size. The placed count gives them as a class
 of their own, apart from the function's cells.

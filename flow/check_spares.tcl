@@ -15,6 +15,21 @@ read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 set failures 0
 
+# spares that a metal-only ECO has used, where a list names them: the first column of each row
+set used [dict create]
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+  set channel [open $::env(SPARE_USED)]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^(spare_[^\t ]+)[\t ]} $line -> name]} {
+      dict set used $name 1
+    }
+  }
+  close $channel
+  if {![dict size $used]} {
+    error "spare check: $::env(SPARE_USED) lists no spare"
+  }
+}
+
 # centres fall on half units
 proc um {dbu} {
   expr {$dbu / double([$::block getDbUnitsPerMicron])}
@@ -111,6 +126,11 @@ dict for {number cells} $groups {
     set whole 0
     lappend faults "$group on [dict size $rows] rows"
   }
+  foreach inst $cells {
+    if {[dict exists $used [$inst getName]]} {
+      set whole 0
+    }
+  }
   if {$whole} {
     dict set complete $number 1
   }
@@ -138,6 +158,7 @@ foreach number [dict keys $complete] {
   lappend centres [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}] spare_$number]
 }
 set reach [ord::microns_to_dbu $spare_reach]
+set reach_rows [list [join {register group distance_um} \t]]
 set faults {}
 set furthest {0 ""}
 foreach inst $registers {
@@ -159,6 +180,7 @@ foreach inst $registers {
     continue
   }
   lassign $best distance name
+  lappend reach_rows [format "%s\t%s\t%.2f" [$inst getName] $name [um $distance]]
   if {$distance > $reach} {
     lappend faults [format "%s %.2f um from %s" [$inst getName] [um $distance] $name]
   }
@@ -169,8 +191,26 @@ foreach inst $registers {
 if {![llength $registers]} {
   lappend faults "no registers"
 }
-verdict reach $faults [format "%d registers within %g um of a complete group, the furthest %.2f um (%s)" \
-  [llength $registers] $spare_reach [um [lindex $furthest 0]] [lindex $furthest 1]]
+foreach fault $faults {
+  puts "beyond reach: $fault"
+}
+if {[info exists ::env(SPARE_REACH_TABLE)] && $::env(SPARE_REACH_TABLE) ne ""} {
+  set table [open $::env(SPARE_REACH_TABLE) w]
+  puts $table [join $reach_rows \n]
+  close $table
+}
+set detail [format "%d registers within %g um of one of %d complete groups, the furthest %.2f um (%s)" \
+  [expr {[llength $registers] - [llength $faults]}] $spare_reach [llength $centres] [um [lindex $furthest 0]] \
+  [lindex $furthest 1]]
+# A used spare leaves its group incomplete, so registers round it can fall out of reach. After an
+# ECO they are listed for the next one, where the floorplan's promise was release 1.5's.
+if {[dict size $used]} {
+  set unplaced [lsearch -all -inline $faults {* unplaced}]
+  verdict reach $unplaced "$detail; after the ECO [expr {[llength $faults] - [llength $unplaced]}] registers\
+    beyond it, listed"
+} else {
+  verdict reach $faults $detail
+}
 
 # ties: each row of a group has one tie cell, whose net holds every signal input of the row and
 # nothing else
@@ -210,6 +250,7 @@ dict for {number cells} $groups {
         set net [$iterm getNet]
         switch -- [$mterm getSigType] {
           SIGNAL {
+            if {[dict exists $used [$inst getName]]} continue
             if {$tie ne "NULL" && $net ne $tie} {
               lappend faults "[pin_name $iterm] on [net_name $net], not [$tie getName]"
             }
@@ -264,7 +305,7 @@ set faults {}
 set outputs 0
 dict for {number cells} $groups {
   foreach inst $cells {
-    if {[[$inst getMaster] getName] eq $spare_tie} continue
+    if {[[$inst getMaster] getName] eq $spare_tie || [dict exists $used [$inst getName]]} continue
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       if {[$mterm getIoType] ne "OUTPUT" || [$mterm getSigType] ne "SIGNAL"} continue
@@ -283,6 +324,41 @@ dict for {number cells} $groups {
   }
 }
 verdict outputs $faults "$outputs outputs open"
+
+# used spares: off every tie net, with every signal input driven and the output loaded
+if {[dict size $used]} {
+  set faults {}
+  foreach name [dict keys $used] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend faults "$name listed, and no such spare"
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ne "SIGNAL"} continue
+      set net [$iterm getNet]
+      if {[$mterm getIoType] eq "INPUT"} {
+        if {$net eq "NULL" || [string match spare_*_tie* [$net getName]]} {
+          lappend faults "[pin_name $iterm] of a used spare on [net_name $net]"
+        }
+      } elseif {[$mterm getIoType] eq "OUTPUT"} {
+        set loads [expr {$net eq "NULL" ? 0 : [llength [$net getBTerms]]}]
+        if {$net ne "NULL"} {
+          foreach other [$net getITerms] {
+            if {$other ne $iterm} {
+              incr loads
+            }
+          }
+        }
+        if {!$loads} {
+          lappend faults "[pin_name $iterm] of a used spare drives nothing"
+        }
+      }
+    }
+  }
+  verdict used $faults "[dict size $used] spares used, each off its tie net with its output loaded"
+}
 
 # keep-outs: macro halos, and the pin channel between the two macros of each pair
 set halo [ord::microns_to_dbu $macro_halo]
@@ -338,10 +414,20 @@ foreach inst [$block getInsts] {
   incr placed
   if {[string match spare_* [$inst getName]]} {
     dict incr by_master [$master getName]
+    if {[dict exists $used [$inst getName]]} {
+      dict incr used_by_master [$master getName]
+    }
   }
 }
 foreach master [lsort [dict keys $by_master]] {
-  puts [format "spares %-22s %5d" $master [dict get $by_master $master]]
+  set taken [expr {[info exists used_by_master] && [dict exists $used_by_master $master] ?
+    [dict get $used_by_master $master] : 0}]
+  if {[dict size $used]} {
+    puts [format "spares %-22s %5d left of %5d" $master [expr {[dict get $by_master $master] - $taken}] \
+      [dict get $by_master $master]]
+  } else {
+    puts [format "spares %-22s %5d" $master [dict get $by_master $master]]
+  }
 }
 set total [tcl::mathop::+ 0 {*}[dict values $by_master]]
 verdict count {} [format "%d spares, %.2f%% of %d placed cells" $total \

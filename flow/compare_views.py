@@ -1,12 +1,14 @@
 """Differences between two releases' timing models of the block, arc by arc.
 
-usage: compare_views.py OLD.lib NEW.lib
+usage: compare_views.py OLD.lib NEW.lib [NEW_PIN ...]
 
 Each timing group is named by its pin, related pin, timing type, table and its place among
 groups of the same name, and the largest change
 of any value in its table is taken. A table that the two models tabulate on a different number
 of points is compared at its first point only, and counted. The script prints the largest change for each timing type,
-with the arc that has it, and the area of both. An arc that is in one model and not the other stops it.
+with the arc that has it, and the area of both. An arc that is in one model and not the other stops it,
+unless it is in the new model only and at a pin named after the two models, such as an input that
+gained a load. Those arcs are listed.
 """
 import re
 import sys
@@ -56,14 +58,18 @@ def arcs(path):
     return found, areas[0] if areas else "?", unit.group(1)
 
 
-def main(old_path, new_path):
+def main(old_path, new_path, new_pins=()):
     old, old_area, old_unit = arcs(old_path)
     new, new_area, new_unit = arcs(new_path)
     if old_unit != new_unit:
         sys.exit(f"compare views: time units {old_unit} and {new_unit}")
-    if set(old) != set(new):
-        missing = sorted(set(old) ^ set(new))[:3]
-        sys.exit(f"compare views: {len(set(old) ^ set(new))} arcs in one model only, such as {missing}")
+    added = sorted(key for key in set(new) - set(old) if key[0] in new_pins)
+    unmatched = sorted((set(old) ^ set(new)) - set(added))
+    if unmatched:
+        sys.exit(f"compare views: {len(unmatched)} arcs in one model only, such as {unmatched[:3]}")
+    for key in added:
+        values = new.pop(key)
+        print(f"new arc at {key[0]} from {key[1]}: {key[2]} {key[4]}, {min(values):.3f} to {max(values):.3f}")
     worst = {}
     resized = 0
     for key, values in old.items():
@@ -82,6 +88,6 @@ def main(old_path, new_path):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 3:
+    if len(sys.argv) < 3:
         sys.exit(__doc__)
-    main(*sys.argv[1:])
+    main(sys.argv[1], sys.argv[2], tuple(sys.argv[3:]))

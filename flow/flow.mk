@@ -217,7 +217,7 @@ rules-check-planted:
 # their tie nets and outputs open, clear of the macros and pin channels
 define check_spares
 	@CHECK_DEF=$(1) $(FLOW_OPENROAD) $(FLOW_SOURCE)/check_spares.tcl > $(2) 2>&1; \
-	  status=$$?; grep -E '^(pass|FAIL|spares|spare check)' $(2); \
+	  status=$$?; grep -E '^(pass|FAIL|spares|spare check|beyond reach)' $(2); \
 	  if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(2); then grep -v '^\[INFO' $(2) | tail -5; fi; exit $$status
 endef
 

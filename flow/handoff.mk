@@ -77,7 +77,7 @@ model-compare-fails: $(COMPARISON)
 # every spare cell with its place and its tie net, for metal-only ECOs
 SPARE_LIST := $(FINAL_DIR)/spare_cells.tsv
 
-$(SPARE_LIST): $(FINAL).def $(FLOW_SOURCE)/list_spares.tcl
+$(SPARE_LIST): $(FINAL).def $(FLOW_SOURCE)/list_spares.tcl $(SPARE_USED)
 	@echo "spare list: $(FLOW_DIR)/12_final_spares.log"
 	@SPARE_DEF=$(FINAL).def SPARE_LIST=$@ $(FLOW_OPENROAD) $(FLOW_SOURCE)/list_spares.tcl \
 	  > $(FLOW_DIR)/12_final_spares.log 2>&1 || { tail -5 $(FLOW_DIR)/12_final_spares.log; exit 1; }

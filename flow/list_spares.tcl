@@ -36,20 +36,48 @@ if {![llength $spares]} {
   error "no spare cells in $::env(SPARE_DEF)"
 }
 
-set rows [list [join {instance master group x_um y_um orientation tie_net} \t]]
+# after a metal-only ECO, the spares that it used are marked, and have no tie net
+set used [dict create]
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+  set channel [open $::env(SPARE_USED)]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^(spare_[^\t ]+)[\t ]} $line -> name]} {
+      if {[$block findInst $name] eq "NULL"} {
+        error "$::env(SPARE_USED) lists $name, which is no spare here"
+      }
+      dict set used $name 1
+    }
+  }
+  close $channel
+}
+
+set columns {instance master group x_um y_um orientation tie_net}
+if {[dict size $used]} {
+  lappend columns state
+}
+set rows [list [join $columns \t]]
 foreach name $spares {
   set inst [$block findInst $name]
   if {![regexp {^spare_([0-9]+)_} $name -> group]} {
     error "$name names no group"
   }
   set box [$inst getBBox]
-  lappend rows [join [list $name [[$inst getMaster] getName] $group \
+  set row [list $name [[$inst getMaster] getName] $group \
     [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}] \
-    [dict get $def_orient [$inst getOrient]] [tie_net $inst]] \t]
+    [dict get $def_orient [$inst getOrient]]]
+  if {[dict exists $used $name]} {
+    lappend row - used
+  } else {
+    lappend row [tie_net $inst]
+    if {[dict size $used]} {
+      lappend row free
+    }
+  }
+  lappend rows [join $row \t]
 }
 
 set list [open $::env(SPARE_LIST).partial w]
 puts $list [join $rows \n]
 close $list
 file rename -force $::env(SPARE_LIST).partial $::env(SPARE_LIST)
-puts "spare list: [llength $spares] cells in $::env(SPARE_LIST)"
+puts "spare list: [llength $spares] cells, [dict size $used] of them used, in $::env(SPARE_LIST)"

@@ -10,7 +10,7 @@ SCAN_STAGE ?= stitch
 SCAN_NETLIST ?= $(if $(filter final,$(SCAN_STAGE)),$(FLOW_DIR)/final/$(DESIGN).v,$(FLOW_DIR)/5_stitch.v)
 SCAN_BROKEN_CHAIN ?= 5
 
-.PHONY: scan-check scan-check-fails xcheck xcheck-fails check-cells
+.PHONY: scan-check scan-check-fails xcheck xcheck-netlist xcheck-fails check-cells
 
 # the kit ships RVT models only, so they are renamed to the flavors in the netlists, with the
 # primitives kept in the first copy alone
@@ -54,6 +54,16 @@ xcheck: check-cells
 	$(CHECK_SIM) $(CHECK_DIR)/cells_L.v $(MACRO_MODELS) $(XCHECK_RTL) tests/xcheck/xcheck_tb.sv \
 	  --top xcheck_tb > $(CHECK_DIR)/xcheck.log 2>&1 || { tail -30 $(CHECK_DIR)/xcheck.log; exit 1; }
 	tail -1 $(CHECK_DIR)/xcheck.log | grep '^XCHECK PASS'
+
+# the same on the routed netlist, with the kit's cell models and their timing checks
+XCHECK_NETLIST ?= $(FLOW_DIR)/final/$(DESIGN).v
+
+xcheck-netlist: check-cells
+	test -s $(XCHECK_NETLIST)
+	$(CHECK_SIM) $(CHECK_DIR)/cells_L.v $(CHECK_DIR)/cells_SL.v $(MACRO_MODELS) $(XCHECK_NETLIST) \
+	  tests/xcheck/xcheck_tb.sv --top xcheck_tb > $(CHECK_DIR)/xcheck_netlist.log 2>&1 \
+	  || { tail -30 $(CHECK_DIR)/xcheck_netlist.log; exit 1; }
+	tail -1 $(CHECK_DIR)/xcheck_netlist.log | grep '^XCHECK PASS'
 
 # evt_valid loses its reset in a copy of the RTL
 xcheck-fails: check-cells

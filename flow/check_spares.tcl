@@ -205,7 +205,8 @@ set detail [format "%d registers within %g um of one of %d complete groups, the 
 # A used spare leaves its group incomplete, so registers round it can fall out of reach. After an
 # ECO they are listed for the next one, where the floorplan's promise was release 1.5's.
 if {[dict size $used]} {
-  set unplaced [lsearch -all -inline $faults {* unplaced}]
+  set unplaced [concat [lsearch -all -inline $faults {* unplaced}] \
+    [lsearch -all -inline $faults {* with no complete group}]]
   verdict reach $unplaced "$detail; after the ECO [expr {[llength $faults] - [llength $unplaced]}] registers\
     beyond it, listed"
 } else {

@@ -15,6 +15,7 @@ module xcheck_tb;
   wire atom_valid;
   wire evt_valid;
 
+  // the B response is read only with the handshake, so its ID and code stay unknown throughout
   chandalar_rxe dut (
     .clk_core    (clk_core),
     .rst_core_n  (rst_core_n),
@@ -43,8 +44,8 @@ module xcheck_tb;
     .axi_wlast   (axi_wlast),
     .axi_bvalid  (1'b0),
     .axi_bready  (axi_bready),
-    .axi_bid     ('0),
-    .axi_bresp   ('0),
+    .axi_bid     ('x),
+    .axi_bresp   ('x),
     .atom_valid  (atom_valid),
     .atom_ready  (1'b1),
     .atom_addr   (),

@@ -6,7 +6,8 @@ against the floorplan, timing budgets across boundaries and corners, the clock a
 the design's own hazards. A second review of the plan and the requirements added six cases, and a
 review of the release 1.2 change, made with the requirements, the specification and the ECO plan
 alone, added nine, and a review of the release 1.3 memory clock gates added eleven. Reviews of
-release 1.4's speed grade and release 1.5's spare cells added twelve and eleven. Each row gives the failing case, its severity, the fix now in the specification
+release 1.4's speed grade and release 1.5's spare cells added twelve and eleven, and a review of
+release 1.6's metal-only ECO added sixteen. Each row gives the failing case, its severity, the fix now in the specification
 or the reason for none, and the bench run or layout run that covers it. Bench runs are named as in
 the verification plan, and layout runs as in runs/.
 
@@ -565,3 +566,136 @@ it, where the spares meet the rest of the block. The trial had reached the clock
      - minor
      - None. The trunk buffers are legalized round the groups, and the clock budgets hold.
      - ``make clock-check``
+
+Release 1.6 review
+------------------
+
+The EXOKAY change of release 1.6 was reviewed with the requirements, the specification, the
+interface and the ECO plan, with the RTL patch, the ECO stage and its sign-off configuration, and
+with a trial of the stage on release 1.5's routed layout and its final views beside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R7-1
+     - With the used spares listed, group ``spare_52`` is no longer complete, and 30 registers of
+       the atomic queue in the east strip lie beyond 25 um of a complete group (the furthest
+       28.65 um). The spare check failed on ``reach``, which stopped the ECO's checks and hand-off.
+     - serious
+     - After an ECO the check lists every register beyond reach and passes, since the 25 um was
+       release 1.5's floorplan promise and a used spare must leave its group incomplete. It still
+       fails on a register with no group at all. The list and each register's reach are written
+       for the next ECO, and the integration notes give the 30 registers.
+     - ``make eco-checks`` (``spare-check``, ``spare_reach.tsv``)
+   * - R7-2
+     - The ECO ran on the database that ``make signoff`` had just rebuilt, and the frozen check
+       compared the result with that same rebuild. A rebuild that differed from the taped-out
+       layout would have given metal that does not fit the masks, and the check would still pass.
+     - serious
+     - ``eco/base_def.sha256`` holds the digest of release 1.5's routed DEF from its release build,
+       and the ECO stage does not start on a DEF with another. ``make eco-base-check-fails`` sees a
+       copy with one row renamed refused.
+     - ``make eco-layout``; ``make eco-base-check-fails``; sign-off ``frozen``
+   * - R7-3
+     - The EXOKAY table gave ``STALE`` for every response of a piece issued before an open. The
+       generation changes only when the open is applied, so a response taken up to the edge that
+       takes the open's beat is an ``AXI`` fault, and one taken between can give either.
+     - moderate
+     - 'Faults' states the three outcomes by the response's handshake.
+     - bench ``faults`` (EXOKAY round an open)
+   * - R7-4
+     - A split put whose first piece has an error response before an open and whose second is
+       answered after it reports ``AXI`` and then ``STALE``, two events where 'Completion' promised
+       at most one. Release 1.5's RTL does the same for SLVERR.
+     - moderate
+     - 'Completion' gives the case as the one with two events, since the open starts a new
+       generation between the responses. A metal-only ECO does not change it.
+     - bench ``faults`` (EXOKAY round an open)
+   * - R7-5
+     - The four-state reset check tied ``axi_bresp`` and ``axi_bid`` to 0, ran on the RTL alone and
+       without traffic, so no four-state run saw an unknown response bit.
+     - moderate
+     - The check drives both unknown throughout, with ``axi_bvalid`` low, and runs on the routed
+       netlist of each release with the kit's cell models as well as on the RTL. A short sequence
+       of traffic after the sweep was not added.
+     - ``make xcheck``, ``make xcheck-netlist``
+   * - R7-6
+     - The integration notes still described release 1.5 and called ``axi_bresp[0]`` unread. The
+       verification plan, the run record and the README's release row were missing.
+     - moderate
+     - 'Changes in release 1.6' gives the new arcs, the pin capacitance, the moved arcs of
+       ``axi_bresp[1]``, the changed layers and the spares used. The other documents follow the
+       release.
+     - ``make handoff`` (model comparison, abstract check)
+   * - R7-7
+     - ``runs/signoff.csv`` still held release 1.2's figures under the name of the ECO's
+       configuration, which the ``record`` check would hold release 1.6 to.
+     - moderate
+     - The release records the configuration's figures anew with ``--record``. Release 1.2's stay
+       in runs/17.
+     - sign-off ``record``
+   * - R7-8
+     - The interface's port timing gave 570 and 470 ps inside the block, figures of the 1,000 ps
+       period.
+     - minor
+     - Corrected to 479 and 379 ps at 909 ps, as the specification derives.
+     - None (documents); sign-off ``sdc`` checks the constraints
+   * - R7-9
+     - The EXOKAY table said that a response in the error state gives no event, where a
+       put-with-signal written in the fault's race window still gives its ``SIGNAL_DISCARD``.
+     - minor
+     - The row gives that event.
+     - bench ``faults``
+   * - R7-10
+     - The table limited the merge to a cycle or two after another scoreboard fault, where the
+       pipeline takes gaps of one to four cycles by different paths.
+     - minor
+     - The table says that the later response meets the error state at any distance.
+     - bench ``faults`` and ``random``
+   * - R7-11
+     - The frozen table kept no layers, so the supply grid on M8 and M9 and the cuts V7 to V9 and V0
+       were not compared with release 1.5. M1 cannot be kept, since the new vias land on it.
+     - minor
+     - ``layers`` keeps V0, V7, M8, V8, M9 and V9.
+     - sign-off ``frozen``
+   * - R7-12
+     - The stage's last gate let the worst slack fall to the lower of the start's and the flow's
+       margin, less 0.5 ps.
+     - minor
+     - The stage stops when the worst setup or hold slack falls more than 0.1 ps below the start's,
+       and keeps the margins for the paths through the spares.
+     - ``make eco-layout``
+   * - R7-13
+     - The stage cleared don't-touch on the two tie nets and the two port nets and never set it
+       again, so a later repair could buffer them.
+     - minor
+     - The stage holds them again before it writes the database.
+     - ``make eco-layout``
+   * - R7-14
+     - The new port cell stands about 13 um of wire from its pin, against the rule that an input's
+       port buffer stands beside it, and the pin presents 2.17 fF against 0.7 to 0.8 fF on its
+       neighbours.
+     - minor
+     - None for the layout, since no group is nearer and the margins are wide (setup +136.5 ps at
+       SS, hold +33.7 ps at FF from the shift mode's least delay). 'Clocking and test' and the
+       integration notes state the exception.
+     - sign-off ``slack`` and ``electrical``
+   * - R7-15
+     - A response taken while ``test_mode`` is high is handled with the previous operation's rows,
+       so an error response then faults that operation's connection, and release 1.6 gives three
+       codes of four that outcome.
+     - minor
+     - 'Clocking and test' describes the outcome, and the interface asks that no write be
+       outstanding when ``test_mode`` rises.
+     - None (a rule on the host bridge)
+   * - R7-16
+     - The tools' step table named neither the ECO stage nor its hook.
+     - minor
+     - Both are in the table.
+     - None (documents)

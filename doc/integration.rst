@@ -15,6 +15,33 @@ run ``handoff`` is ``make handoff``, which gathers the views. The flow reports +
 slack at SS and +3.5 ps of hold slack at FF, and sign-off in run ``full`` read +8.8 ps of setup
 slack (SS, at 909 ps) and +1.2 ps of hold slack (FF, in both modes).
 
+Changes in release 1.6
+----------------------
+
+Release 1.6 is release 1.5 with one functional change, made as a metal-only ECO on release 1.5's
+routed layout from two of its spare cells. Every B response other than OKAY is an ``AXI`` fault of
+the connection, EXOKAY included, since the block issues normal, non-exclusive writes only (the
+interface's 'Responses'). Release 1.5 took EXOKAY as success. The ports, the handshakes and the
+period of 909 ps are unchanged. For the chip:
+
+- The base layers are release 1.5's: every cell, fill and spares included, has the same master,
+  place and orientation, and the wells, diffusion, gates and contacts up to V0 are unchanged. The
+  change is on the metal and via masks M1 to M7 and V1 to V6 alone, M1 only where five new vias
+  land on cell pins. V7, M8, V8, M9 and V9, and with them the supply pins and straps, are
+  unchanged. Six nets are routed again, four of them new or extended.
+- ``axi_bresp[0]`` is now read. Its pin drives the spare buffer ``spare_52_buf_0``, about 14 um
+  into the block, which makes its pin capacitance 2.17 fF at SS and 2.24 fF at FF in the timing
+  models (0.014 fF in release 1.5, the bare pin), against 0.78 fF for ``axi_bresp[1]`` and
+  3.58 fF for ``axi_bvalid``. The pin keeps its port budget of 500 ps.
+- The timing models gain a setup and a hold arc from ``axi_bresp[0]`` to ``clk_core`` at each
+  corner (at SS, setup -101.2 to -16.6 ps and hold 98.5 to 170.9 ps over the tables). The arcs of
+  ``axi_bresp[1]`` move by up to 39.1 ps (setup, SS), since its path now passes the OR gate. No
+  other arc moves by more than 0.2 ps, and the models' area (16,835.9 um2) is unchanged.
+- The pins, their order and the outline are unchanged. The abstract LEF is release 1.5's but for
+  ``axi_bresp[0]``, as given in ``check_abstract.log`` of the hand-off.
+- ``spare_cells.tsv`` marks the two used spares. 57 complete groups remain, and 30 registers of
+  the signal unit near group 52 are now 25.1 to 28.7 um from a complete group.
+
 Changes in release 1.5
 ----------------------
 

@@ -15,9 +15,9 @@ Port timing
 Each budget is the delay outside the block, set against ``clk_core`` as it arrives at the port
 registers (their mean arrival). Inputs have a maximum input delay for setup and a minimum of
 20 ps for hold. Outputs have a maximum output delay for setup and a
-minimum of 0 ps for hold. The ingress pins have 400 ps outside, which leaves 570 ps inside to the
-I1 register after uncertainty. Every east-edge and north-edge port has 500 ps outside, which
-leaves 470 ps inside. In the ``shift`` mode every port has 2,000 ps outside, against the 10 ns
+minimum of 0 ps for hold. The ingress pins have 400 ps outside, which leaves 479 ps inside to the
+I1 register after uncertainty at 909 ps. Every east-edge and north-edge port has 500 ps outside,
+which leaves 379 ps inside. In the ``shift`` mode every port has 2,000 ps outside, against the 10 ns
 scan clock.
 
 Ports
@@ -46,7 +46,7 @@ Ports
      - 1
      - constant 0 in ``func``
      - holds every macro's chip enable low and its clock gate open, and holds the reset sweep;
-       changes only while ``clk_core`` is stopped
+       changes only while ``clk_core`` is stopped, and rises only with no write outstanding
    * - ``scan_en``
      - in
      - 1

@@ -319,7 +319,7 @@ A response whose tag was issued under another generation of its connection is di
 ``STALE`` event. Completions of one connection can be applied one per cycle, back to back.
 
 The two pieces of a split put complete it together, so the put has one outcome and reports at
-most one event of its own:
+most one event of its own, but for an open between its responses:
 
 .. list-table::
    :header-rows: 1
@@ -337,6 +337,10 @@ most one event of its own:
        before or after the open, reports nothing
    * - an error response on a piece of a stale put
      - taken as stale, so no ``AXI`` fault
+   * - an error response on one piece before an open of the connection, and the other piece's
+       response after the open's application
+     - the ``AXI`` fault at the error, then ``STALE`` at the later response. This is the one case
+       with two events of the put's own, since the open starts a new generation between them
 
 Head reports
 ------------
@@ -483,13 +487,17 @@ takes:
      - an ``AXI`` fault. The put does not complete, the head does not move, and the signal is
        discarded with the connection's other pending signals, so no atomic request leaves
    * - a response of a connection in the error state
-     - retired without effect, with no event
+     - retired without effect, with no event of its own. A written put-with-signal whose signal
+       was armed still gives its one ``SIGNAL_DISCARD``, as the rules below say
    * - a response of a piece issued before a ``CFG_OPEN`` of its connection
-     - ``STALE`` at the later response, no ``AXI`` fault, as for any response of an older
-       generation. A response taken at the same edge as the open is ahead of it
-   * - a response of the connection within a cycle or two of another scoreboard fault of it
+     - an ``AXI`` fault of the connection as it was, when the response is taken at or before the
+       edge that takes the open's beat. ``STALE`` at the later response, and no ``AXI`` fault,
+       when it is taken after the open is applied in the scoreboard, as for any response of an
+       older generation. A response taken between the two can give either
+   * - a response of the connection after another scoreboard fault of it, in the next cycle or
+       any later one
      - one fault event only, that of the first. The scoreboard pipeline merges the error state
-       into the operations behind it, so the later response meets the error state
+       into the operations behind it, so the later response always meets the error state
    * - a response that races a fragment of the connection on its way to its decision
      - the rules below for a fault that the scoreboard finds, with ``b`` the EXOKAY's handshake
 
@@ -733,7 +741,9 @@ therefore rise only while the block is idle, and it opens the memory clock gates
 change only while ``clk_core`` is stopped. A response taken while it is high is handled with
 the tag entry and the rows that the previous scoreboard operation read, and no table is written,
 so its own completion is lost. After a completion that moved a head, such a response repeats that
-head report. In the ``func`` mode
+head report. An error response taken then (EXOKAY too from release 1.6) raises an ``AXI`` fault
+of the previous operation's connection, which is then dropped until an open. The host bridge
+must therefore have no write outstanding when ``test_mode`` rises. In the ``func`` mode
 ``test_mode`` and ``scan_en`` are 0. In the ``shift`` mode both are 1 and the scan shift clock
 ``scan_clk`` (10 ns) runs on the ``clk_core`` port. ``scan_in[15:0]`` and ``scan_out[15:0]`` are the
 heads and tails of sixteen chains that are stitched after placement.
@@ -754,7 +764,10 @@ the registers of one leaf net in a run, so that neighbours in a chain share thei
 to the leaf buffer and OCV does not open a hold gap between them. Hold is repaired once, on the
 extracted routed layout, with the kit's delay cells. Every input port takes a delay cell as its
 port buffer at placement, because scan shift gives the inputs a least delay of 0 ps, and the
-repairs before the clock tree may resize it to a plain buffer where setup needs the time. While
+repairs before the clock tree may resize it to a plain buffer where setup needs the time. The
+one exception is ``axi_bresp[0]``, which had no load in release 1.5: its port cell is the spare
+``BUFx2`` that release 1.6's ECO took, about 13 um of wire from the pin, with 33.7 ps of hold at
+FF from the shift mode's least delay. While
 hold is repaired, each input's nets up to its first fanout are held, so that hold cells go only
 on the branches that miss hold and never on a long decode path that shares the input.
 

@@ -17,7 +17,7 @@ include eco/eco.mk
 .PHONY: help ci bench ci-bench ci-early signoff checks handoff
 
 help:
-	@echo "make ci        what CI runs: bench, flow through global placement, equivalence, early sign-off, floorplan check"
+	@echo "make ci        what CI runs: bench, flow through global placement, equivalence, early sign-off, floorplan check, release 1.6 bench"
 	@echo "make bench     sign-off's lock, design and bench checks (ci-bench adds coverage and mutants)"
 	@echo "make place     the flow through detailed placement"
 	@echo "make handoff   release 1.6's hand-off views, from the ECO's database, with their list"

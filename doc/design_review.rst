@@ -608,7 +608,7 @@ with a trial of the stage on release 1.5's routed layout and its final views bes
        takes the open's beat is an ``AXI`` fault, and one taken between can give either.
      - moderate
      - 'Faults' states the three outcomes by the response's handshake.
-     - bench ``faults`` (EXOKAY round an open)
+     - bench ``faults`` (``exokay_open``)
    * - R7-4
      - A split put whose first piece has an error response before an open and whose second is
        answered after it reports ``AXI`` and then ``STALE``, two events where 'Completion' promised
@@ -616,7 +616,7 @@ with a trial of the stage on release 1.5's routed layout and its final views bes
      - moderate
      - 'Completion' gives the case as the one with two events, since the open starts a new
        generation between the responses. A metal-only ECO does not change it.
-     - bench ``faults`` (EXOKAY round an open)
+     - none by a directed case: listed as not covered in the verification plan
    * - R7-5
      - The four-state reset check tied ``axi_bresp`` and ``axi_bid`` to 0, ran on the RTL alone and
        without traffic, so no four-state run saw an unknown response bit.
@@ -651,13 +651,15 @@ with a trial of the stage on release 1.5's routed layout and its final views bes
        put-with-signal written in the fault's race window still gives its ``SIGNAL_DISCARD``.
      - minor
      - The row gives that event.
-     - bench ``faults``
+     - bench ``faults`` (fault race, ``exokay_error_state``)
    * - R7-10
      - The table limited the merge to a cycle or two after another scoreboard fault, where the
        pipeline takes gaps of one to four cycles by different paths.
      - minor
-     - The table says that the later response meets the error state at any distance.
-     - bench ``faults`` and ``random``
+     - The table says that the later response meets the error state at any distance. The bench
+       sweeps gaps of one and two cycles; longer gaps and EXOKAY on a put-with-signal in the random
+       runs are listed as not covered.
+     - bench ``faults`` (``exokay_after_fault``) and ``random``
    * - R7-11
      - The frozen table kept no layers, so the supply grid on M8 and M9 and the cuts V7 to V9 and V0
        were not compared with release 1.5. M1 cannot be kept, since the new vias land on it.

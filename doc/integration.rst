@@ -37,8 +37,12 @@ period of 909 ps are unchanged. For the chip:
   corner (at SS, setup -101.2 to -16.6 ps and hold 98.5 to 170.9 ps over the tables). The arcs of
   ``axi_bresp[1]`` move by up to 39.1 ps (setup, SS), since its path now passes the OR gate. No
   other arc moves by more than 0.2 ps, and the models' area (16,835.9 um2) is unchanged.
-- The pins, their order and the outline are unchanged. The abstract LEF is release 1.5's but for
-  ``axi_bresp[0]``, as given in ``check_abstract.log`` of the hand-off.
+- The pins, their order and the outline are unchanged, and the abstract LEF is the same file byte
+  for byte as release 1.5's. It carries no antenna figures, since the kit has no antenna rules, so
+  the gate that ``axi_bresp[0]`` now drives shows in the timing models alone.
+- ``axi_bresp[0]``'s port cell is the spare buffer, about 13 um of wire from the pin, where every
+  other input's port buffer stands beside its pin. Its setup and hold margins inside the block are
+  wide (+136.5 ps at SS and +33.7 ps at FF in the flow's timing).
 - ``spare_cells.tsv`` marks the two used spares. 57 complete groups remain, and 30 registers of
   the signal unit near group 52 are now 25.1 to 28.7 um from a complete group.
 

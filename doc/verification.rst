@@ -294,6 +294,81 @@ run ``bench_3``). The same runs pass in
 the four-state simulator (see tools/), where the ``random``, ``faults`` and ``splits`` runs end a
 few dozen cycles earlier or later.
 
+Release 1.6 bench
+-----------------
+
+Release 1.6's bench is ``tb/`` with ``eco/bench.patch``, since ``tb/`` stays the locked bench. The
+reference model takes every response other than OKAY as an error, in place of ``axi_bresp[1]``
+alone. The ``random`` runs answer about one plain put in 50 with EXOKAY, one connection at a time,
+and open the connection again once all its writes are answered (4, 3 and 4 EXOKAY faults in seeds
+1 to 3). The ``faults`` run drives ``axi_bresp[0]`` unknown or changing in every cycle in which no
+response is offered, from before its first reset to its end (16,959 cycles, 546 of them in reset or
+the sweep), and adds these cases after the flag cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - drives
+     - checks
+   * - ``exokay_split`` (4)
+     - a split put-with-signal with EXOKAY on the first piece answered, on the second after an
+       OKAY, on the second answered first, and on both across a 64 KiB page; the pieces 100 cycles
+       apart, then a put, an open and a put-with-signal
+     - ``AXI`` within 40 cycles of the first error response and none at an OKAY; exactly one
+       ``AXI``, ``SIGNAL_DISCARD`` and ``DROPPED``; both AWs and every line written, no atomic, the
+       head unmoved; after the open one write and one atomic
+   * - ``exokay_release`` (2)
+     - EXOKAY on a put-with-signal at the head, and on the put at the head while an answered
+       put-with-signal one PSN ahead waits
+     - ``AXI``, ``SIGNAL_DISCARD`` and ``DROPPED``; no atomic; the head unmoved
+   * - ``exokay_error_state`` (2)
+     - EXOKAY on a put and on a put-with-signal after a SLVERR, and after a ``KEY`` fault
+     - the fault's own events only; the EXOKAY responses give no event, write or atomic; the next
+       put dropped
+   * - ``exokay_after_fault`` (4)
+     - EXOKAY taken one or two cycles after a SLVERR or a ``WINDOW`` fault of the same connection
+     - the gap as asked; one fault event; the next put dropped
+   * - ``exokay_open`` (sweep)
+     - EXOKAY on a write issued before an open, taken from 2 cycles before the open's beat to 13
+       after it (the open is applied 10 to 11 cycles after its beat), with a put-with-signal pending
+     - ``AXI`` and ``SIGNAL_DISCARD`` at or before the beat, ``STALE`` from the application on,
+       exactly one of them between
+   * - ``exokay_stale_split`` (3)
+     - a split put answered across an open, with EXOKAY on a piece answered after the open (the
+       other OKAY before it, or both after it)
+     - no event at the first response, one ``STALE`` and no ``AXI``, the connection working
+   * - ``exokay_after_reset``
+     - the end-of-run checks, a reset, then the first write after it answered with EXOKAY in the
+       cycle after its last W beat, the first in which a response can arrive
+     - ``AXI``; the next put dropped; a put-with-signal released after an open
+
+The ``window_reorder`` run gains ``fresh_window``: an open, then 64 single-beat puts answered one
+at a time in PSN order, each advance reported within 40 cycles. It catches a mutant (a window bit
+cleared at an open) that release 1.5's seed 2 had caught by chance and that the EXOKAY traffic no
+longer reached.
+
+On the patched RTL the patched bench passes all twelve runs (1.80 s of simulation together; the
+``faults`` run takes 17,387 cycles). Coverage is 100% of lines (912 of 912) and 98.9% of branches
+(518 of 524). The mutant check caught 30 of 30 and 19 of 20 in control logic, the one left the S7
+clock-gate enable as before.
+
+On the frozen RTL (``make eco-bench-frozen``) the ``faults`` run fails at its first EXOKAY case:
+"EXOKAY on split put of conn 50 psn 300 (piece 0 answered first, responses 01 then 00): no AXI
+event within 40 cycles of the first response". The three ``random`` runs fail at the model's head
+check, where the frozen RTL completed a put that the model had faulted. The run stops at its first
+failure, so the later cases were seen to fail on the frozen RTL only in copies that put each first:
+``exokay_release`` and ``exokay_open`` failed there at the model's head check, before their own
+messages. ``exokay_error_state``, ``exokay_after_fault`` and the unknown ``axi_bresp[0]`` behave the
+same on the frozen RTL, so they cannot fail there, and were not seen to fail on a planted fault.
+The bench runs two-state in sign-off's simulator, so the unknown half of the noise means something
+only in the four-state reset check, which drives the response unknown too.
+
+Not covered by a directed case: an error response on one piece of a split put before an open and
+the other piece's response after it (two events, as 'Completion' gives), gaps of three cycles or
+more in ``exokay_after_fault``, and EXOKAY on a put-with-signal or a single piece in the random
+runs.
+
 Figures
 -------
 

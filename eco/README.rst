@@ -120,8 +120,9 @@ Timing models and abstract
 
 ``axi_bresp[0]`` gains a setup and a hold arc to ``clk_core`` in the three timing models, and its
 pin capacitance becomes that of a ``BUFx2`` input and its wire, where release 1.5 gave the bare pin.
-The abstract's pin shape is unchanged. Its antenna gate area, where the abstract gives one, now
-counts the buffer's input. doc/integration.rst ('Changes in release 1.6') gives the figures.
+The abstract's pin shape is unchanged, and the abstract carries no antenna figures, since the
+kit has no antenna rules, so the abstract stays release 1.5's file. doc/integration.rst ('Changes
+in release 1.6') gives the figures.
 
 Spares after the ECO
 ~~~~~~~~~~~~~~~~~~~~

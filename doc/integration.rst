@@ -8,10 +8,13 @@ it on the west edge, the host bridge connects on the east edge, and clock, reset
 on the north edge. The functions, formats and handshakes of the ports are given in the
 Chandalar-RXE interface, and the behaviour in the Chandalar-RXE specification.
 
-These notes describe release 1.5. Figures are taken from its release, run 20 in the run table
-(commit a7ae0e6), and each names the part of it that made it. Run ``full`` is the sign-off in
-``make signoff``, which builds the layout to GDS and runs the block's own checks on it first, and
-run ``handoff`` is ``make handoff``, which gathers the views. The flow reports +12.2 ps of setup
+These notes describe release 1.6, whose views differ from release 1.5's only as 'Changes in
+release 1.6' gives. Figures are taken from its release, run 21 in the run table (commit
+2343cd5), and each names the part of it that made it. ``make signoff`` builds release 1.5's
+layout to GDS, carries the ECO into it and runs the block's own checks on both. Run ``full`` is
+the sign-off of release 1.5 and run ``eco`` that of release 1.6, which read the same figures but
+where 'Changes in release 1.6' says otherwise. Run ``handoff`` is ``make handoff``, which gathers
+release 1.6's views. The flow reports +12.2 ps of setup
 slack at SS and +3.5 ps of hold slack at FF, and sign-off in run ``full`` read +8.8 ps of setup
 slack (SS, at 909 ps) and +1.2 ps of hold slack (FF, in both modes).
 
@@ -601,8 +604,8 @@ less design.
      - +0.1 (``clk_core``)
 
 Every port that has an arc in a model has the same path in the design, and the other way round.
-``axi_bresp[0]``, which is never read, and the 42 constant outputs (the fixed AXI attributes, the
-upper address bits and the unused opcode bits) have neither. No arc of any model is optimistic
+The 42 constant outputs (the fixed AXI attributes, the upper address bits and the unused opcode
+bits) have neither. ``axi_bresp[0]`` has both from release 1.6, and had neither before. No arc of any model is optimistic
 by more than 0.19 ps (hold of ``ing_data[971]``, FF), and the comparison fails above 1 ps. The
 setup and hold arcs are up to 5.7 ps pessimistic on single ports, and the late output arcs up to
 0.9 ps. A timer that leaves an output pin's capacitance out of the net reads the outputs early by
@@ -647,7 +650,7 @@ Each flop passes its inverted output along the chain. The 116 spare flops are on
 ECO uses one, and an ECO that does stitches it into a chain, which changes that chain's length and
 its inversion.
 
-.. list-table:: Chains (``make checks`` of run 20, routed netlist)
+.. list-table:: Chains (``make eco-checks`` of run 21, routed netlist of release 1.6; release 1.5's are the same)
    :header-rows: 1
 
    * - chains

@@ -196,3 +196,12 @@ SS in the functional mode; figures before the clock tree use ideal clocks.
      - 0 gcell edges
      - 0 router; DRC passed
      - 30,304 (core)
+   * - 21-release-1.6-exokay-eco
+     - 2343cd5 (release 1.6)
+     - metal-only ECO on release 1.5's routed database from two spares, release 1.5 and release 1.6 signed off (``full``, ``eco``), hand-off views, release runs
+     - +8.8 (func SS, at 909 ps, both releases)
+     - 0
+     - +1.2 (FF, both releases)
+     - 0 gcell edges
+     - 0 router; DRC passed
+     - 30,304 (core)

@@ -17,17 +17,17 @@ chandalar_rxe,timed_endpoints,69613
 chandalar_rxe,wire_length_um,778278
 chandalar_rxe_eco,bench_aw_lag_cycles,-1
 chandalar_rxe_eco,bench_completion_interval_cycles,1
-chandalar_rxe_eco,bench_ingress_gbps,1024
+chandalar_rxe_eco,bench_ingress_gbps,1126.5
 chandalar_rxe_eco,bench_latency_cycles,8
-chandalar_rxe_eco,cell_area_um2,11142.6
+chandalar_rxe_eco,cell_area_um2,11378
 chandalar_rxe_eco,core_area_um2,30303.8
 chandalar_rxe_eco,die_area_um2,31106
 chandalar_rxe_eco,excepted_endpoints,0
 chandalar_rxe_eco,exceptions,4
-chandalar_rxe_eco,hold_slack_ns,0.000835
-chandalar_rxe_eco,period_ns,1
-chandalar_rxe_eco,power_mw,110.821
-chandalar_rxe_eco,setup_slack_ns,0.045771
-chandalar_rxe_eco,synth_cells,60468
-chandalar_rxe_eco,timed_endpoints,70641
-chandalar_rxe_eco,wire_length_um,780510
+chandalar_rxe_eco,hold_slack_ns,0.001201
+chandalar_rxe_eco,period_ns,0.909
+chandalar_rxe_eco,power_mw,76.8199
+chandalar_rxe_eco,setup_slack_ns,0.008795
+chandalar_rxe_eco,synth_cells,60442
+chandalar_rxe_eco,timed_endpoints,69613
+chandalar_rxe_eco,wire_length_um,778309

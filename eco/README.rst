@@ -1,6 +1,13 @@
 Metal-only ECOs
 ===============
 
+The files of this folder are outside the build and CI. They ran at commit 44c72fc, where
+``rtl/`` and ``tb/`` were release 1.5's, ``eco.mk`` was included by the Makefile and the ECO's
+sign-off configuration was ``signoff/chandalar_rxe_eco.toml`` (now ``eco/chandalar_rxe_eco.toml``):
+a clean clone of that commit builds release 1.6 with ``make signoff``. From release 1.7, a
+base-layer spin, ``rtl/`` and ``tb/`` hold release 1.6's change, and the text below describes the
+tree of commit 44c72fc.
+
 Release 1.5's base layers are taken as taped out. From release 1.6 on, a functional change may
 alter only the metal and via layers, and is built from the spare cells that release 1.5 placed
 (the specification's 'Spare cells'). ``rtl/``, ``tb/`` and the flow's stage scripts stay as

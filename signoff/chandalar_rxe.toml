@@ -51,11 +51,6 @@ names = [
 ]
 reason = "the burst size, type, cache and protection attributes are fixed, physical addresses have 52 bits on 64-bit ports, and atomic opcodes use two bits"
 
-[[allow]]
-what = "unread_input"
-names = ["axi_bresp[0]"]
-reason = "OKAY and EXOKAY are both success, so bresp[1] alone tells an error response"
-
 # release 1.4: the 1.1 GHz speed grade
 [[goal]]
 figure = "period_ns"

@@ -143,6 +143,11 @@ package rxe_ref_pkg;
     return int'(difference);
   endfunction
 
+  // the block issues no exclusive access, so EXOKAY is an error like SLVERR and DECERR
+  function automatic bit error_response(logic [1:0] resp);
+    return resp != 2'b00;
+  endfunction
+
   class rxe_ref_model;
 
     int window_bits;
@@ -196,6 +201,7 @@ package rxe_ref_pkg;
     int            lost_total;
     int            guard_errors;
     int            signals_armed;
+    int            exokay_faults;
     bit            race_faults;
 
     // fragment on the stream
@@ -802,17 +808,17 @@ package rxe_ref_pkg;
       fragment = fragments[tag_fragment[tag]];
       conn = fragment.conn;
       if (open_conn == conn && fragment.generation == generation[conn] - 1)
-        return open_race && resp[1];
+        return open_race && error_response(resp);
       if (cycle - fault_cycle[conn] <= 2 * RACE_CYCLES)
         return 0;
       if (fragment.generation != applied_generation(conn) || error[conn])
         return 1;
-      if (cycle - last_arm_cycle[conn] < RACE_CYCLES && !(race_faults && resp[1]))
+      if (cycle - last_arm_cycle[conn] < RACE_CYCLES && !(race_faults && error_response(resp)))
         return 0;
       if (fragment.signal >= 0 && signals[fragment.signal].duplicate_of >= 0 &&
           signals[signals[fragment.signal].duplicate_of].state == SIG_RELEASED)
         return release_race;
-      if (resp[1] && !race_faults) begin
+      if (error_response(resp) && !race_faults) begin
         foreach (fragments[f])
           if (fragments[f].conn == conn && fragments[f].issued < fragments[f].pieces)
             return 0;
@@ -843,7 +849,7 @@ package rxe_ref_pkg;
       // old connection (AXI) or is stale, and the open leaves the connection
       // healthy either way. Its held signals were discarded at the open.
       if (open_conn == conn && fragments[f].generation == generation[conn] - 1) begin
-        if (!open_race || !resp[1]) begin
+        if (!open_race || !error_response(resp)) begin
           guard($sformatf("response on connection %0d between an open and its application", conn));
         end else begin
           expect_event(EV_AXI, conn, fragments[f].psn, 1, cycle);
@@ -859,7 +865,9 @@ package rxe_ref_pkg;
       end
       if (error[conn])
         return;
-      if (resp[1]) begin
+      if (error_response(resp)) begin
+        if (resp == 2'b01)
+          exokay_faults++;
         expect_event(EV_AXI, conn, fragments[f].psn, 0, cycle);
         connection_error(conn, 1, cycle);
         return;

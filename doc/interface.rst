@@ -386,10 +386,12 @@ release 1.6 on. Release 1.5 and earlier read ``axi_bresp[1]`` alone and take EXO
 ``axi_bresp`` is sampled only with the handshake, and may be unknown in every other cycle.
 
 ``axi_bready`` is high outside reset except for single cycles in which the scoreboard takes a
-pipeline slot for other work. A fault notice or an open that has waited 15 cycles for a free slot
-takes the next one with ``axi_bready`` low for one cycle, and is served in its 17th cycle of
-waiting. A waiting release does the same after any waiting notice. A head report can also take a
-slot, as described under 'Head reports'.
+pipeline slot for other work. A notice (a fault found in translation, an open or an ``OVERFLOW``
+drop) that has waited 15 cycles for a free slot takes the next one with ``axi_bready`` low for one
+cycle, and is served in its 17th cycle of waiting. A due release does the same after any waiting
+notice, and counts its wait while the release ahead of it is in the pipeline, so it takes the
+slot as soon as that release has left. A head report can also take a slot, as described under
+'Head reports'.
 
 Atomic requests
 ---------------
@@ -413,7 +415,7 @@ then leaves as one atomic request of 136 bits of payload:
 
 A release reaches ``atom_valid`` about 13 cycles after the response that moved the head across
 the signal. Releases go through the scoreboard pipeline one at a time. Under a response in every
-cycle they leave at about one per 17 cycles.
+cycle they leave at one per 18 cycles.
 
 A signal becomes due only when the head crosses its PSN. A signal armed behind the head is never
 released, and is discarded at its own response with a ``RESEND`` event. That response removes one
@@ -532,7 +534,12 @@ Requests that meet
    * - put-with-signal against a full overflow queue
      - The put is dropped unwritten with ``OVERFLOW`` and its PSN is not retired, so the sender
        resends it. The ``OVERFLOW`` event is never lost, because the ingress waits while the
-       event unit has no room for every drop still possible.
+       event unit has no room for every drop still possible. A drop whose PSN is the head of its
+       connection reserves the queue's spare entry for that connection and PSN, if the spare
+       entry is free and not reserved, and a resend that finds the shared entries full is then
+       armed there and written. The reservation ends when that PSN is armed, when the head
+       advances, and at an open or a fault of the connection. So the put that closes a PSN gap
+       behind which signals fill the queue is written on a resend.
    * - put against all 64 tags in use
      - The put waits at the ingress with ``ing_ready`` low until a tag is free. A put reserves its
        one or two tags when its lookups start.

@@ -67,8 +67,8 @@ writes it. The completion group retires the writes, sends the atomics and report
      - none
    * - ``rxe_write_issue``
      - datapath
-     - fragment decision and arm, AW with the 4 KiB split, tag free list, AW queue, W skid and
-       port registers, connection error and generation flops
+     - fragment decision and arm, AW with the 4 KiB split, tag free list, AW queue of five slots,
+       W skid and port registers, connection error and generation flops
      - none
    * - ``rxe_scoreboard``
      - completion
@@ -77,8 +77,8 @@ writes it. The completion group retires the writes, sends the atomics and report
      - write tags, window, heads
    * - ``rxe_signal``
      - completion
-     - arm, valid and due flops, eight-entry overflow queue, release order, signal table reads,
-       atomic queue
+     - arm, valid and due flops, eight-entry overflow queue and its spare entry, release order,
+       signal table reads, atomic queue
      - pending, signal table
    * - ``rxe_event``
      - completion
@@ -377,6 +377,18 @@ resends it. Its PSN is not retired. No ``OVERFLOW`` event is ever lost: the ingr
 ``ing_ready`` low while the event unit could not take every drop that the fragments already
 accepted could cause.
 
+Signals held behind a PSN gap can fill every entry, and the put-with-signal that closes the gap
+then finds no room. The queue therefore has a ninth, spare entry for that put alone. A drop passes
+the scoreboard pipeline as a notice, and when its PSN is the head of its connection it reserves
+the spare entry for that connection and PSN, provided the spare entry is free and not reserved. A
+put-with-signal of the reserved connection and PSN that finds the table entry in use and the eight
+shared entries full is armed in the spare entry and written. The reservation ends when a signal of
+that connection and PSN is armed, when the connection's head advances, and when the connection is
+opened or faults. An armed spare entry is held, released and discarded as a shared entry is. The
+sender's resend of a dropped put-with-signal therefore reaches the spare entry once its PSN is the
+head and the spare entry is free, so a connection whose gap is closed by a signal completes in the
+end.
+
 A signal is released when the head of its connection has passed its PSN, that is when every PSN
 up to and including it has completed. Among the signals of one connection that the head has
 passed, the one with the lowest PSN leaves first, whether it is held in the table or in the
@@ -395,11 +407,12 @@ connections may leave in any order.
 Scoreboard pipeline
 -------------------
 
-Responses, notices (translation faults and opens), signal releases and head reports share one
-pipeline. Each cycle a source arbiter passes one of them into S2: a response first, then a
-notice, then a release, and a head report only in a slot that nothing else takes. A notice or a
-release that has waited 16 cycles behind responses takes the next slot, with ``axi_bready`` low
-for one cycle.
+Responses, notices (translation faults, opens and ``OVERFLOW`` drops), signal releases and head
+reports share one pipeline. Each cycle a source arbiter passes one of them into S2: a response
+first, then a notice, then a release, and a head report only in a slot that nothing else takes. A
+notice or a release that has waited 16 cycles behind responses takes the next slot, with
+``axi_bready`` low for one cycle. A due release counts its wait while the release ahead of it is
+still in the pipeline, and takes the slot as soon as that one has left.
 
 .. list-table::
    :header-rows: 1
@@ -646,7 +659,8 @@ Pages are 64 KiB, so translation leaves the low 16 address bits alone. The rotat
 strobes, the beat count and the 4 KiB split points are therefore decoded from the header in I1,
 and only the AW address waits for the lookups (T2 read data, compares and rights, T3 hit and
 fault, T4 physical address, split and tag, then the AW queue at the east edge). The AW is
-presented at least one cycle before the first W beat of its burst.
+presented at least one cycle before the first W beat of its burst. The AW queue never holds the
+stages when the write port takes every AW and W beat, as 'Derived sizes and margins' shows.
 
 The payload starts at byte 32 of the first beat, so a destination line whose offset is below 32
 is completed by the next ingress beat, and its bytes wait one more edge in the carry-over
@@ -709,8 +723,8 @@ from the write port) come on top of these cycles. This gives the following limit
    * - ``OVERFLOW`` queue without room for every drop still possible
      - held before the first beat of each new fragment
    * - atomics
-     - one release in the pipeline at a time, about one per 17 cycles while a response arrives in
-       every cycle
+     - one release in the pipeline at a time, one per 18 cycles while a response arrives in every
+       cycle
 
 Reset
 -----
@@ -1152,6 +1166,15 @@ nets up to its first fanout, so that its hold cells go only on the branches that
 
 **Latency.** Six registered edges and one more for the carry-over give 7 cycles. The eighth
 cycle that the limit allows is taken only by a put of several beats that needs three lookups.
+
+**AW queue.** A fragment decides in the cycle of its last lookup result, at P3 with one lookup and
+at P4 otherwise, and pushes one or two pieces. Every stage moves on one registered enable, which
+is computed a cycle ahead and so keeps room for two more pieces after each edge. A split
+single-beat put costs a cycle of ``ing_ready`` low, so over any run of decisions the pieces pushed
+exceed the cycles by at most the two of a late decision that follows an early one, and three
+pieces can be queued after an edge while one AW leaves in each cycle. Five slots hold those three
+and the two of the room, so the enable never falls without backpressure. With four slots a late
+and an early split put that decide in adjacent cycles stopped every stage for one cycle.
 
 **Clock.** OCV of 5% applies to the parts of the launch and capture branches that they do not
 share, so a long insertion delay costs setup and hold margin. Holding the insertion to 300 ps at

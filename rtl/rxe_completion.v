@@ -67,6 +67,7 @@ module rxe_completion #(
 
   localparam ADVANCE_BITS = $clog2(WINDOW_BITS) + 1;
 
+  wire                    release_waiting;
   wire                    release_request;
   wire [7:0]              release_conn;
   wire                    release_grant;
@@ -82,6 +83,7 @@ module rxe_completion #(
   wire                    s6_discard;
   wire                    s6_open;
   wire                    s6_release;
+  wire                    s6_reserve;
   wire                    s6_event_valid;
   wire [3:0]              s6_event_code;
   wire                    s6_conn_error;
@@ -139,6 +141,7 @@ module rxe_completion #(
     .notice_conn         (notice_conn),
     .notice_psn          (notice_psn),
     .notice_code         (notice_code),
+    .release_waiting     (release_waiting),
     .release_request     (release_request),
     .release_conn        (release_conn),
     .release_grant       (release_grant),
@@ -157,6 +160,7 @@ module rxe_completion #(
     .s6_discard          (s6_discard),
     .s6_open             (s6_open),
     .s6_release          (s6_release),
+    .s6_reserve          (s6_reserve),
     .s6_event_valid      (s6_event_valid),
     .s6_event_code       (s6_event_code),
     .s6_conn_error       (s6_conn_error),
@@ -192,6 +196,8 @@ module rxe_completion #(
     .s6_discard          (s6_discard),
     .s6_open             (s6_open),
     .s6_release          (s6_release),
+    .s6_reserve          (s6_reserve),
+    .release_waiting     (release_waiting),
     .release_request     (release_request),
     .release_conn        (release_conn),
     .release_grant       (release_grant),

@@ -30,6 +30,7 @@ module rxe_scoreboard #(
   input  wire [23:0]                   notice_psn,
   input  wire [3:0]                    notice_code,
 
+  input  wire                          release_waiting,
   input  wire                          release_request,
   input  wire [7:0]                    release_conn,
   output wire                          release_grant,
@@ -51,6 +52,7 @@ module rxe_scoreboard #(
   output reg                           s6_discard,
   output reg                           s6_open,
   output reg                           s6_release,
+  output reg                           s6_reserve,
 
   output reg                           s6_event_valid,
   output reg  [3:0]                    s6_event_code,
@@ -83,6 +85,7 @@ module rxe_scoreboard #(
   localparam [3:0] CODE_AXI = 4'd3;
   localparam [3:0] CODE_WINDOW = 4'd4;
   localparam [3:0] CODE_STALE = 4'd9;
+  localparam [3:0] CODE_OVERFLOW = 4'd7;
 
   integer slot;
 
@@ -119,6 +122,10 @@ module rxe_scoreboard #(
   reg [3:0]  notice_code_entry [0:3];
 
   wire notice_waiting = (notice_count != 3'd0);
+
+  // a put-with-signal dropped with OVERFLOW passes as a probe of its connection's head, which
+  // reserves the spare overflow entry for its resend when its PSN is the head
+  wire notice_probe = (notice_code_entry[0] == CODE_OVERFLOW);
 
   assign notice_ready = (notice_count != 3'd4) & ~unit_reset & ~sweep_active;
 
@@ -200,12 +207,15 @@ module rxe_scoreboard #(
   end
 
   // a notice or release that has waited 16 cycles behind responses takes the next slot,
-  // so axi_bready is dropped for one cycle to leave B1 empty there
+  // so axi_bready is dropped for one cycle to leave B1 empty there. A due release counts
+  // its wait while the release ahead of it is still in the pipeline, and takes the slot as
+  // soon as it can be granted
   reg [4:0] wait_count;
 
-  wire other_waiting = notice_waiting | release_request;
+  wire other_waiting = notice_waiting | release_waiting;
+  wire other_ready = notice_waiting | release_request;
   wire other_granted = grant_notice | release_grant;
-  wire take_slot = (wait_count == 5'd15) & ~other_granted;
+  wire take_slot = (wait_count >= 5'd15) & other_ready & ~other_granted & axi_bready;
 
   // reports force a slot only after marks have waited 256 cycles
   // a due report skips the idle check, because direct reports keep the event queue busy
@@ -258,6 +268,7 @@ module rxe_scoreboard #(
   reg        s3_open;
   reg        s3_release;
   reg        s3_report;
+  reg        s3_probe;
   reg [5:0]  s3_tag;
   reg        s3_error;
   reg [7:0]  s3_conn;
@@ -279,8 +290,9 @@ module rxe_scoreboard #(
     else
       s3_valid <= s2_valid;
     s3_response <= grant_response;
-    s3_fault <= grant_notice & ~notice_open_entry[0];
+    s3_fault <= grant_notice & ~notice_open_entry[0] & ~notice_probe;
     s3_open <= grant_notice & notice_open_entry[0];
+    s3_probe <= grant_notice & ~notice_open_entry[0] & notice_probe;
     s3_release <= release_grant;
     s3_report <= grant_report;
     s3_tag <= b1_id;
@@ -437,6 +449,7 @@ module rxe_scoreboard #(
   reg        s4_open;
   reg        s4_release;
   reg        s4_report;
+  reg        s4_probe;
   reg [7:0]  s4_conn;
   reg [23:0] s4_psn;
   reg        s4_tag_generation;
@@ -467,6 +480,7 @@ module rxe_scoreboard #(
     s4_open <= s3_open;
     s4_release <= s3_release;
     s4_report <= s3_report;
+    s4_probe <= s3_probe;
     s4_conn <= s3_op_conn;
     s4_psn <= s3_op_psn;
     s4_tag_generation <= tag_generation;
@@ -550,6 +564,7 @@ module rxe_scoreboard #(
   reg                    s5_open;
   reg                    s5_release;
   reg                    s5_report;
+  reg                    s5_probe;
   reg [23:0]             s5_psn;
   reg                    s5_tag_generation;
   reg                    s5_signal;
@@ -586,6 +601,7 @@ module rxe_scoreboard #(
     s5_open <= s4_open;
     s5_release <= s4_release;
     s5_report <= s4_report;
+    s5_probe <= s4_probe;
     s5_conn <= s4_conn;
     s5_psn <= s4_psn;
     s5_tag_generation <= s4_tag_generation;
@@ -630,6 +646,7 @@ module rxe_scoreboard #(
   wire stale = s5_valid & s5_response & ~current & s5_last;
   wire error_signal = s5_valid & s5_response & current & error_in & s5_last & s5_signal;
   wire notice_fault = s5_valid & s5_fault;
+  wire probe_at_head = s5_valid & s5_probe & ~error_in & in_window & (offset == 8'd0);
   wire open = s5_valid & s5_open;
   wire fault = axi_fault | window_fault | notice_fault;
 
@@ -743,6 +760,7 @@ module rxe_scoreboard #(
       s6_discard <= 1'b0;
       s6_open <= 1'b0;
       s6_release <= 1'b0;
+      s6_reserve <= 1'b0;
       s6_report <= 1'b0;
       s6_event_valid <= 1'b0;
       s6_conn_error <= 1'b0;
@@ -753,6 +771,7 @@ module rxe_scoreboard #(
       s6_discard <= fault | error_signal;
       s6_open <= open;
       s6_release <= s5_valid & s5_release;
+      s6_reserve <= probe_at_head;
       s6_report <= s5_valid & s5_report;
       s6_event_valid <= stale | fault;
       s6_conn_error <= axi_fault | window_fault;

@@ -29,7 +29,9 @@ module rxe_signal #(
   input  wire                          s6_discard,
   input  wire                          s6_open,
   input  wire                          s6_release,
+  input  wire                          s6_reserve,
 
+  output wire                          release_waiting,
   output wire                          release_request,
   output wire [7:0]                    release_conn,
   input  wire                          release_grant,
@@ -62,6 +64,12 @@ module rxe_signal #(
 
   localparam ADVANCE_BITS = $clog2(WINDOW_BITS) + 1;
 
+  // eight shared overflow entries and a spare one, which only the put-with-signal that
+  // closes its connection's PSN gap can take, after an OVERFLOW drop at the head reserved it
+  localparam ENTRIES = 9;
+  localparam SPARE = 8;
+  localparam PAIRS = ENTRIES * (ENTRIES - 1) / 2;
+
   localparam [3:0] CODE_SIGNAL_DISCARD = 4'd6;
   localparam [3:0] CODE_RESEND = 4'd10;
   localparam [3:0] CODE_DUPLICATE = 4'd12;
@@ -75,39 +83,39 @@ module rxe_signal #(
   reg [255:0] table_due;
 
   // overflow queue
-  reg [7:0]  queue_valid;
-  reg [7:0]  queue_due;
-  reg [7:0]  queue_discard;
-  reg [3:1]  queue_code [0:7];
-  wire [63:0]  queue_conn;
-  wire [191:0] queue_psn;
-  wire [7:0]   queue_kind;
-  wire [415:0] queue_address;
-  wire [511:0] queue_operand;
+  reg [ENTRIES-1:0]    queue_valid;
+  reg [ENTRIES-1:0]    queue_due;
+  reg [ENTRIES-1:0]    queue_discard;
+  reg [3:1]            queue_code [0:ENTRIES-1];
+  wire [8*ENTRIES-1:0]  queue_conn;
+  wire [24*ENTRIES-1:0] queue_psn;
+  wire [ENTRIES-1:0]    queue_kind;
+  wire [52*ENTRIES-1:0] queue_address;
+  wire [64*ENTRIES-1:0] queue_operand;
 
   // PSN order of each pair of entries, set when the later one was armed
-  reg [27:0] pair_lower;
-  reg [27:0] pair_equal;
+  reg [PAIRS-1:0] pair_lower;
+  reg [PAIRS-1:0] pair_equal;
 
   function integer pair_index;
     input integer low;
     input integer high;
-    pair_index = low * 7 - (low * (low - 1)) / 2 + high - low - 1;
+    pair_index = low * (ENTRIES - 1) - (low * (low - 1)) / 2 + high - low - 1;
   endfunction
 
-  // bit 8*i+j: entry i has a lower (or the same) PSN than entry j
-  reg [63:0] queue_lower;
-  reg [63:0] queue_equal;
+  // bit ENTRIES*i+j: entry i has a lower (or the same) PSN than entry j
+  reg [ENTRIES*ENTRIES-1:0] queue_lower;
+  reg [ENTRIES*ENTRIES-1:0] queue_equal;
 
   always @* begin
-    queue_lower = 64'd0;
-    queue_equal = 64'd0;
-    for (entry = 0; entry < 8; entry = entry + 1)
-      for (other = entry + 1; other < 8; other = other + 1) begin
-        queue_lower[8*entry + other] = pair_lower[pair_index(entry, other)];
-        queue_lower[8*other + entry] = ~pair_lower[pair_index(entry, other)] | pair_equal[pair_index(entry, other)];
-        queue_equal[8*entry + other] = pair_equal[pair_index(entry, other)];
-        queue_equal[8*other + entry] = pair_equal[pair_index(entry, other)];
+    queue_lower = {(ENTRIES * ENTRIES){1'b0}};
+    queue_equal = {(ENTRIES * ENTRIES){1'b0}};
+    for (entry = 0; entry < ENTRIES; entry = entry + 1)
+      for (other = entry + 1; other < ENTRIES; other = other + 1) begin
+        queue_lower[ENTRIES*entry + other] = pair_lower[pair_index(entry, other)];
+        queue_lower[ENTRIES*other + entry] = ~pair_lower[pair_index(entry, other)] | pair_equal[pair_index(entry, other)];
+        queue_equal[ENTRIES*entry + other] = pair_equal[pair_index(entry, other)];
+        queue_equal[ENTRIES*other + entry] = pair_equal[pair_index(entry, other)];
       end
   end
 
@@ -117,9 +125,9 @@ module rxe_signal #(
   reg        apply_fetch;
   reg        apply_kind;
   reg [7:0]  apply_conn;
-  reg [7:0]  apply_queue_clear;
-  reg [7:0]  apply_queue_mark;
-  reg [7:0]  apply_queue_due;
+  reg [ENTRIES-1:0] apply_queue_clear;
+  reg [ENTRIES-1:0] apply_queue_mark;
+  reg [ENTRIES-1:0] apply_queue_due;
   reg [3:1]  apply_code;
   reg        apply_table_event;
   reg [23:0] apply_event_psn;
@@ -130,35 +138,42 @@ module rxe_signal #(
   reg        fetch_kind;
   reg        release_busy;
 
+  // spare entry reservation: a connection and the PSN at its head
+  reg        reserve_valid;
+  reg [7:0]  reserve_conn;
+  reg [23:0] reserve_psn;
+
+  wire reserve_match = reserve_valid & (reserve_conn == arm_conn) & (reserve_psn == arm_psn);
+
   // arm
   // an entry released from the table stays in use until its row has been read
-  wire queue_full = &queue_valid;
+  wire queue_full = &queue_valid[SPARE-1:0];
   wire arm_in_use = table_valid[arm_conn] | (fetch_valid & (fetch_conn == arm_conn));
 
-  assign arm_full = arm_in_use & queue_full;
+  assign arm_full = arm_in_use & queue_full & ~reserve_match;
 
   wire arm_take = arm_valid & ~arm_full & ~unit_reset & ~sweep_active;
   wire table_arm = arm_take & ~arm_in_use;
   wire queue_arm = arm_take & arm_in_use;
 
-  reg [2:0] free_slot;
+  reg [3:0] free_slot;
 
   always @* begin
-    free_slot = 3'd0;
-    for (entry = 7; entry >= 0; entry = entry - 1)
+    free_slot = SPARE;
+    for (entry = SPARE - 1; entry >= 0; entry = entry - 1)
       if (~queue_valid[entry])
-        free_slot = entry[2:0];
+        free_slot = entry[3:0];
   end
 
-  wire [7:0] queue_insert = queue_arm ? (8'd1 << free_slot) : 8'd0;
+  wire [ENTRIES-1:0] queue_insert = queue_arm ? ({{(ENTRIES - 1){1'b0}}, 1'b1} << free_slot) : {ENTRIES{1'b0}};
 
   // PSN order against the entries already held, for the release order
-  wire [191:0] arm_difference;
+  wire [24*ENTRIES-1:0] arm_difference;
 
   genvar compare;
 
   generate
-    for (compare = 0; compare < 8; compare = compare + 1) begin : g_arm_compare
+    for (compare = 0; compare < ENTRIES; compare = compare + 1) begin : g_arm_compare
       wire carry_unused;
 
       rxe_cia_adder #(
@@ -173,11 +188,11 @@ module rxe_signal #(
     end
   endgenerate
 
-  reg [7:0] arm_below;
-  reg [7:0] arm_same;
+  reg [ENTRIES-1:0] arm_below;
+  reg [ENTRIES-1:0] arm_same;
 
   always @* begin
-    for (entry = 0; entry < 8; entry = entry + 1) begin
+    for (entry = 0; entry < ENTRIES; entry = entry + 1) begin
       arm_below[entry] = arm_difference[24*entry + 23];
       arm_same[entry] = (arm_psn == queue_psn[24*entry +: 24]);
     end
@@ -256,12 +271,12 @@ module rxe_signal #(
 
   // release order against the table entry, one stage early: an arm in this cycle makes
   // the table entry new, and a new entry is never a release candidate
-  wire [191:0] order_difference;
-  reg  [7:0]   table_below_next;
-  reg  [7:0]   table_below;
+  wire [24*ENTRIES-1:0] order_difference;
+  reg  [ENTRIES-1:0]    table_below_next;
+  reg  [ENTRIES-1:0]    table_below;
 
   generate
-    for (compare = 0; compare < 8; compare = compare + 1) begin : g_order_compare
+    for (compare = 0; compare < ENTRIES; compare = compare + 1) begin : g_order_compare
       wire carry_unused;
 
       rxe_cia_adder #(
@@ -277,7 +292,7 @@ module rxe_signal #(
   endgenerate
 
   always @* begin
-    for (entry = 0; entry < 8; entry = entry + 1)
+    for (entry = 0; entry < ENTRIES; entry = entry + 1)
       table_below_next[entry] = ~order_difference[24*entry + 23] & (order_difference[24*entry +: 24] != 24'd0);
   end
 
@@ -319,25 +334,25 @@ module rxe_signal #(
   wire apply_hit = (apply_conn == s6_conn);
   wire table_due_now = (table_due[s6_conn] | (apply_hit & apply_table_due)) & ~(apply_hit & apply_table_clear);
   wire table_held = s6_valid & table_valid[s6_conn] & ~(apply_hit & apply_table_clear);
-  wire [7:0] queue_valid_now = queue_valid & ~apply_queue_clear;
-  wire [7:0] queue_due_now = queue_due | apply_queue_due;
-  wire [7:0] queue_discard_now = queue_discard | apply_queue_mark;
+  wire [ENTRIES-1:0] queue_valid_now = queue_valid & ~apply_queue_clear;
+  wire [ENTRIES-1:0] queue_due_now = queue_due | apply_queue_due;
+  wire [ENTRIES-1:0] queue_discard_now = queue_discard | apply_queue_mark;
 
-  reg [7:0] queue_held;
+  reg [ENTRIES-1:0] queue_held;
 
   always @* begin
-    for (entry = 0; entry < 8; entry = entry + 1)
+    for (entry = 0; entry < ENTRIES; entry = entry + 1)
       queue_held[entry] = s6_valid & queue_valid_now[entry] & ~queue_discard_now[entry] & (queue_conn[8*entry +: 8] == s6_conn);
   end
 
   // distances from the head for the crossing, and PSN matches for resends and duplicates
   wire [23:0]  match_psn = s6_release ? pending6_psn : s6_psn;
-  wire [191:0] queue_difference;
+  wire [24*ENTRIES-1:0] queue_difference;
   wire [23:0]  table_difference;
   wire         table_difference_carry_unused;
 
   generate
-    for (compare = 0; compare < 8; compare = compare + 1) begin : g_queue_compare
+    for (compare = 0; compare < ENTRIES; compare = compare + 1) begin : g_queue_compare
       wire carry_unused;
 
       rxe_cia_adder #(
@@ -365,10 +380,10 @@ module rxe_signal #(
   wire [7:0] advance_byte = {{(8 - ADVANCE_BITS){1'b0}}, s6_advance};
   wire crossing = s6_valid & (s6_advance != {ADVANCE_BITS{1'b0}});
 
-  reg [7:0] queue_zero;
-  reg [7:0] queue_passed;
+  reg [ENTRIES-1:0] queue_zero;
+  reg [ENTRIES-1:0] queue_passed;
   always @* begin
-    for (entry = 0; entry < 8; entry = entry + 1) begin
+    for (entry = 0; entry < ENTRIES; entry = entry + 1) begin
       queue_zero[entry] = (queue_psn[24*entry +: 24] == match_psn);
       queue_passed[entry] = (queue_difference[24*entry + 8 +: 16] == 16'd0) & (queue_difference[24*entry +: 8] < advance_byte);
     end
@@ -376,55 +391,55 @@ module rxe_signal #(
 
   // head crossing marks signals due
   wire table_cross = crossing & table_held & ~table_due_now & (table_difference[23:8] == 16'd0) & (table_difference[7:0] < advance_byte);
-  wire [7:0] queue_cross = {8{crossing}} & queue_held & ~queue_due_now & queue_passed;
+  wire [ENTRIES-1:0] queue_cross = {ENTRIES{crossing}} & queue_held & ~queue_due_now & queue_passed;
 
   // resend behind the head: its own signal is one that was never due
   wire resend_op = s6_valid & s6_resend;
   wire table_resend = resend_op & table_held & ~table_due_now & (pending6_psn == s6_psn);
-  wire [7:0] resend_match = {8{resend_op & ~table_resend}} & queue_held & ~queue_due_now & queue_zero;
-  wire [7:0] queue_resend = resend_match & ~(resend_match - 8'd1);
+  wire [ENTRIES-1:0] resend_match = {ENTRIES{resend_op & ~table_resend}} & queue_held & ~queue_due_now & queue_zero;
+  wire [ENTRIES-1:0] queue_resend = resend_match & ~(resend_match - {{(ENTRIES - 1){1'b0}}, 1'b1});
 
   // connection error
   wire discard_op = s6_valid & s6_discard;
   wire table_discard = discard_op & table_held;
-  wire [7:0] queue_error_discard = {8{discard_op}} & queue_held;
+  wire [ENTRIES-1:0] queue_error_discard = {ENTRIES{discard_op}} & queue_held;
 
   // open discards without events
   wire open_op = s6_valid & s6_open;
   wire table_open_clear = open_op & table_held;
-  wire [7:0] queue_open_clear = {8{open_op}} & queue_held;
+  wire [ENTRIES-1:0] queue_open_clear = {ENTRIES{open_op}} & queue_held;
 
   // release: lowest PSN among the due signals, wherever held
   wire release_op = s6_valid & s6_release;
   wire table_candidate = release_op & table_held & table_due_now;
-  wire [7:0] queue_candidate = {8{release_op}} & queue_held & queue_due_now;
+  wire [ENTRIES-1:0] queue_candidate = {ENTRIES{release_op}} & queue_held & queue_due_now;
   wire table_wins = table_candidate & ~|(queue_candidate & ~(table_below | queue_zero));
 
-  reg [7:0] queue_wins;
-  reg [7:0] queue_duplicate;
-  reg       table_duplicate;
-  reg [2:0] win_slot;
+  reg [ENTRIES-1:0] queue_wins;
+  reg [ENTRIES-1:0] queue_duplicate;
+  reg               table_duplicate;
+  reg [3:0]         win_slot;
 
   always @* begin
-    for (entry = 0; entry < 8; entry = entry + 1) begin
+    for (entry = 0; entry < ENTRIES; entry = entry + 1) begin
       queue_wins[entry] = ~table_wins & queue_candidate[entry];
-      for (other = 0; other < 8; other = other + 1)
+      for (other = 0; other < ENTRIES; other = other + 1)
         if (other != entry)
-          if (queue_candidate[other] & ~queue_lower[8*entry + other])
+          if (queue_candidate[other] & ~queue_lower[ENTRIES*entry + other])
             queue_wins[entry] = 1'b0;
-          else if (queue_candidate[other] & queue_equal[8*entry + other] & (other < entry))
+          else if (queue_candidate[other] & queue_equal[ENTRIES*entry + other] & (other < entry))
             queue_wins[entry] = 1'b0;
     end
-    win_slot = 3'd0;
+    win_slot = 4'd0;
     table_duplicate = 1'b0;
-    for (entry = 0; entry < 8; entry = entry + 1) begin
+    for (entry = 0; entry < ENTRIES; entry = entry + 1) begin
       if (queue_wins[entry]) begin
-        win_slot = entry[2:0];
+        win_slot = entry[3:0];
         table_duplicate = table_held & queue_zero[entry];
       end
       queue_duplicate[entry] = table_wins & queue_held[entry] & queue_zero[entry];
-      for (other = 0; other < 8; other = other + 1)
-        if ((other != entry) & queue_wins[other] & queue_held[entry] & queue_equal[8*entry + other])
+      for (other = 0; other < ENTRIES; other = other + 1)
+        if ((other != entry) & queue_wins[other] & queue_held[entry] & queue_equal[ENTRIES*entry + other])
           queue_duplicate[entry] = 1'b1;
     end
   end
@@ -432,23 +447,23 @@ module rxe_signal #(
   wire queue_release = |queue_wins;
 
   // discarded queue entries leave one per cycle with their event
-  reg [2:0] drain_slot;
+  reg [3:0] drain_slot;
 
   always @* begin
-    drain_slot = 3'd0;
-    for (entry = 7; entry >= 0; entry = entry - 1)
+    drain_slot = 4'd0;
+    for (entry = ENTRIES - 1; entry >= 0; entry = entry - 1)
       if (queue_valid[entry] & queue_discard[entry])
-        drain_slot = entry[2:0];
+        drain_slot = entry[3:0];
   end
 
   wire drain_any = |(queue_valid & queue_discard);
   wire table_event = table_discard | table_resend | table_duplicate;
   wire drain_take = drain_any & ~apply_table_event;
-  wire [7:0] drain_mask = drain_take ? (8'd1 << drain_slot) : 8'd0;
+  wire [ENTRIES-1:0] drain_mask = drain_take ? ({{(ENTRIES - 1){1'b0}}, 1'b1} << drain_slot) : {ENTRIES{1'b0}};
 
   // S6 decisions
   wire table_clear = table_discard | table_resend | table_duplicate | table_open_clear | table_wins;
-  wire [7:0] queue_mark = queue_resend | queue_error_discard | queue_duplicate;
+  wire [ENTRIES-1:0] queue_mark = queue_resend | queue_error_discard | queue_duplicate;
   wire apply_any = apply_table_clear | apply_table_due | apply_fetch | apply_table_event | (|apply_queue_clear) | (|apply_queue_mark) | (|apply_queue_due);
   wire apply_clock;
 
@@ -464,9 +479,9 @@ module rxe_signal #(
       apply_table_clear <= 1'b0;
       apply_table_due <= 1'b0;
       apply_fetch <= 1'b0;
-      apply_queue_clear <= 8'd0;
-      apply_queue_mark <= 8'd0;
-      apply_queue_due <= 8'd0;
+      apply_queue_clear <= {ENTRIES{1'b0}};
+      apply_queue_mark <= {ENTRIES{1'b0}};
+      apply_queue_due <= {ENTRIES{1'b0}};
       apply_table_event <= 1'b0;
     end else begin
       apply_table_clear <= table_clear;
@@ -512,6 +527,31 @@ module rxe_signal #(
     end
   end
 
+  // spare entry reservation
+  // the reserved PSN is its connection's head, so any advance of that head has passed it
+  wire reserve_hit = s6_valid & (s6_conn == reserve_conn);
+  wire reserve_end = reserve_valid & ((arm_take & reserve_match) | (reserve_hit & (crossing | open_op | discard_op)));
+  wire reserve_set = s6_valid & s6_reserve & ~reserve_valid & ~queue_valid[SPARE];
+  wire reserve_clock;
+
+  rxe_clock_gate u_reserve_gate (
+    .clk         (clk_core),
+    .enable      (reserve_set | reserve_end | unit_reset),
+    .test_enable (scan_en),
+    .gated_clk   (reserve_clock)
+  );
+
+  always @(posedge reserve_clock) begin
+    if (unit_reset)
+      reserve_valid <= 1'b0;
+    else
+      reserve_valid <= reserve_set | (reserve_valid & ~reserve_end);
+    if (reserve_set) begin
+      reserve_conn <= s6_conn;
+      reserve_psn <= s6_psn;
+    end
+  end
+
   // queue state
   wire queue_state_clock;
 
@@ -524,18 +564,18 @@ module rxe_signal #(
 
   always @(posedge queue_state_clock) begin
     if (unit_reset) begin
-      queue_valid <= 8'd0;
-      queue_due <= 8'd0;
-      queue_discard <= 8'd0;
+      queue_valid <= {ENTRIES{1'b0}};
+      queue_due <= {ENTRIES{1'b0}};
+      queue_discard <= {ENTRIES{1'b0}};
     end else begin
       queue_valid <= (queue_valid & ~apply_queue_clear & ~drain_mask) | queue_insert;
       queue_due <= (queue_due | apply_queue_due) & ~queue_insert;
       queue_discard <= (queue_discard | apply_queue_mark) & ~queue_insert;
     end
-    for (entry = 0; entry < 8; entry = entry + 1) begin
+    for (entry = 0; entry < ENTRIES; entry = entry + 1) begin
       if (apply_queue_mark[entry])
         queue_code[entry] <= apply_code;
-      for (other = entry + 1; other < 8; other = other + 1) begin
+      for (other = entry + 1; other < ENTRIES; other = other + 1) begin
         if (queue_insert[entry]) begin
           pair_lower[pair_index(entry, other)] <= arm_below[other] | arm_same[other];
           pair_equal[pair_index(entry, other)] <= arm_same[other];
@@ -551,7 +591,7 @@ module rxe_signal #(
   genvar payload;
 
   generate
-    for (payload = 0; payload < 8; payload = payload + 1) begin : g_queue_payload
+    for (payload = 0; payload < ENTRIES; payload = payload + 1) begin : g_queue_payload
       wire       payload_clock;
       reg  [7:0]  conn;
       reg  [23:0] psn;
@@ -616,12 +656,12 @@ module rxe_signal #(
   reg [1:0] atom_count;
   reg [3:0] group_pointer;
 
-  wire [7:0] queue_ready = queue_valid & ~queue_discard & queue_due;
-  reg  [7:0] queue_pick_conn;
+  wire [ENTRIES-1:0] queue_ready = queue_valid & ~queue_discard & queue_due;
+  reg  [7:0]         queue_pick_conn;
 
   always @* begin
     queue_pick_conn = 8'd0;
-    for (entry = 7; entry >= 0; entry = entry - 1)
+    for (entry = ENTRIES - 1; entry >= 0; entry = entry - 1)
       if (queue_ready[entry])
         queue_pick_conn = queue_conn[8*entry +: 8];
   end
@@ -651,11 +691,12 @@ module rxe_signal #(
   wire queue_waiting = |queue_ready;
   wire table_waiting = |group_due;
 
-  assign release_request = (queue_waiting | table_waiting) & ~release_busy & (atom_count != 2'd2) & ~unit_reset & ~sweep_active;
+  assign release_waiting = (queue_waiting | table_waiting) & ~unit_reset & ~sweep_active;
+  assign release_request = release_waiting & ~release_busy & (atom_count != 2'd2);
   assign release_conn = queue_waiting ? queue_pick_conn : {group_pick, member_pick};
 
   reg        queue_push_pending;
-  reg  [2:0] queue_push_slot;
+  reg  [3:0] queue_push_slot;
 
   reg        release_finish;
 

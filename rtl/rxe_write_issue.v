@@ -232,7 +232,9 @@ module rxe_write_issue (
   wire event_now = dropped | overflow | flag_fault | decide[C_FORMAT];
   wire [3:0] event_code = dropped ? EVENT_DROPPED : (overflow ? EVENT_OVERFLOW : (flag_fault ? EVENT_FLAG : EVENT_FORMAT));
 
-  wire notice_push = act & (key_fault | page_fault | decide[C_OPEN]);
+  // an OVERFLOW drop goes to the scoreboard as well, to reserve the spare entry for its resend
+  // if its PSN is the connection's head
+  wire notice_push = act & (key_fault | page_fault | overflow | decide[C_OPEN]);
   wire aw_push = act & write;
   wire aw_push_second = aw_push & decide_split;
 
@@ -457,6 +459,7 @@ module rxe_write_issue (
 
   // AW queue: slot 0 is the port register
   localparam AW_BITS = 107;
+  localparam AW_SLOTS = 5;
 
   wire [51:0] first_address = {first_frame, decide[C_ADDRESS_LOW +: 16]};
   wire [3:0]  second_block = decide[C_ADDRESS_LOW + 12 +: 4] + 4'd1;
@@ -465,7 +468,7 @@ module rxe_write_issue (
   wire [AW_BITS-1:0] first_piece = {tag_high, decide_split, want_arm, decide_generation, decide_psn, decide_conn, tag_low, decide[C_FIRST_LENGTH +: 8], first_address};
   wire [AW_BITS-1:0] second_piece = {tag_low, decide_split, want_arm, decide_generation, decide_psn, decide_conn, tag_high, decide[C_SECOND_LENGTH +: 8], second_address};
 
-  reg [AW_BITS-1:0] aw_slot [0:3];
+  reg [AW_BITS-1:0] aw_slot [0:AW_SLOTS-1];
   reg [2:0]         aw_count;
 
   // every result of the pop is worked out from flops for both values of
@@ -485,13 +488,13 @@ module rxe_write_issue (
   // slot contents for each result
   wire [2:0] aw_second_stay = aw_count + 3'd1;
   wire [2:0] aw_second_ready = aw_kept_ready + 3'd1;
-  wire [4*AW_BITS-1:0] aw_slot_stay;
-  wire [4*AW_BITS-1:0] aw_slot_ready;
+  wire [AW_SLOTS*AW_BITS-1:0] aw_slot_stay;
+  wire [AW_SLOTS*AW_BITS-1:0] aw_slot_ready;
 
   genvar slot;
   generate
-    for (slot = 0; slot < 4; slot = slot + 1) begin : g_aw_slot
-      wire shift_ready = axi_awvalid & (slot < 3) & (slot < aw_kept_ready);
+    for (slot = 0; slot < AW_SLOTS; slot = slot + 1) begin : g_aw_slot
+      wire shift_ready = axi_awvalid & (slot < AW_SLOTS - 1) & (slot < aw_kept_ready);
       wire first_stay = aw_count == slot;
       wire first_ready = aw_kept_ready == slot;
       wire second_stay = ~(slot < aw_count) & (aw_second_stay == slot);
@@ -500,11 +503,11 @@ module rxe_write_issue (
       wire [AW_BITS-1:0] entered_ready = second_ready ? second_piece : aw_slot[slot];
 
       assign aw_slot_stay[slot * AW_BITS +: AW_BITS] = first_stay ? first_piece : entered_stay;
-      assign aw_slot_ready[slot * AW_BITS +: AW_BITS] = shift_ready ? aw_slot[(slot + 1) % 4] : (first_ready ? first_piece : entered_ready);
+      assign aw_slot_ready[slot * AW_BITS +: AW_BITS] = shift_ready ? aw_slot[(slot + 1) % AW_SLOTS] : (first_ready ? first_piece : entered_ready);
     end
   endgenerate
 
-  wire [4*AW_BITS-1:0] aw_slot_next = axi_awready ? aw_slot_ready : aw_slot_stay;
+  wire [AW_SLOTS*AW_BITS-1:0] aw_slot_next = axi_awready ? aw_slot_ready : aw_slot_stay;
 
   wire aw_clk;
 
@@ -530,7 +533,7 @@ module rxe_write_issue (
       aw_count <= aw_count_next;
       issue_valid <= aw_new_head;
     end
-    for (slot_index = 0; slot_index < 4; slot_index = slot_index + 1)
+    for (slot_index = 0; slot_index < AW_SLOTS; slot_index = slot_index + 1)
       aw_slot[slot_index] <= aw_slot_next[slot_index * AW_BITS +: AW_BITS];
   end
 
@@ -598,11 +601,11 @@ module rxe_write_issue (
   reg         skid_last;
   reg [1023:0] skid_data;
   reg [127:0]  skid_strobe;
-  reg [2:0]   aw_credit;
+  reg [3:0]   aw_credit;
 
   wire w_pop = axi_wvalid & axi_wready;
   wire w_fill = skid_full | w_push;
-  wire credit_ready = aw_credit != 3'd0;
+  wire credit_ready = aw_credit != 4'd0;
 
   // W state for each value of axi_wready, which picks one at the end
   wire head_free_stay = ~head_full;
@@ -630,15 +633,15 @@ module rxe_write_issue (
   wire wvalid_next = axi_wready ? wvalid_ready : wvalid_stay;
 
   // credit count for each pair of late inputs
-  wire [2:0] credit_more = aw_credit + 3'd1;
-  wire [2:0] credit_less = aw_credit - 3'd1;
-  wire [2:0] credit_neither = aw_head_stay ? (used_stay ? aw_credit : credit_more) : (used_stay ? credit_less : aw_credit);
-  wire [2:0] credit_w_only = aw_head_stay ? (used_ready ? aw_credit : credit_more) : (used_ready ? credit_less : aw_credit);
-  wire [2:0] credit_aw_only = aw_any_ready ? (used_stay ? aw_credit : credit_more) : (used_stay ? credit_less : aw_credit);
-  wire [2:0] credit_both = aw_any_ready ? (used_ready ? aw_credit : credit_more) : (used_ready ? credit_less : aw_credit);
-  wire [2:0] credit_aw_wait = axi_wready ? credit_w_only : credit_neither;
-  wire [2:0] credit_aw_ready = axi_wready ? credit_both : credit_aw_only;
-  wire [2:0] credit_next = axi_awready ? credit_aw_ready : credit_aw_wait;
+  wire [3:0] credit_more = aw_credit + 4'd1;
+  wire [3:0] credit_less = aw_credit - 4'd1;
+  wire [3:0] credit_neither = aw_head_stay ? (used_stay ? aw_credit : credit_more) : (used_stay ? credit_less : aw_credit);
+  wire [3:0] credit_w_only = aw_head_stay ? (used_ready ? aw_credit : credit_more) : (used_ready ? credit_less : aw_credit);
+  wire [3:0] credit_aw_only = aw_any_ready ? (used_stay ? aw_credit : credit_more) : (used_stay ? credit_less : aw_credit);
+  wire [3:0] credit_both = aw_any_ready ? (used_ready ? aw_credit : credit_more) : (used_ready ? credit_less : aw_credit);
+  wire [3:0] credit_aw_wait = axi_wready ? credit_w_only : credit_neither;
+  wire [3:0] credit_aw_ready = axi_wready ? credit_both : credit_aw_only;
+  wire [3:0] credit_next = axi_awready ? credit_aw_ready : credit_aw_wait;
 
   wire w_data_clk;
 
@@ -701,7 +704,7 @@ module rxe_write_issue (
     if (reset_logic) begin
       head_full <= 1'b0;
       skid_full <= 1'b0;
-      aw_credit <= 3'd0;
+      aw_credit <= 4'd0;
     end else begin
       head_full <= head_full_next;
       skid_full <= skid_full_next;
@@ -715,7 +718,7 @@ module rxe_write_issue (
   reg [NOTICE_BITS-1:0] notice_slot [0:1];
   reg [1:0]             notice_count;
 
-  wire [3:0] notice_fault_code = key_fault ? EVENT_KEY : EVENT_PAGE;
+  wire [3:0] notice_fault_code = overflow ? EVENT_OVERFLOW : (key_fault ? EVENT_KEY : EVENT_PAGE);
   wire [NOTICE_BITS-1:0] notice_entry = {decide[C_OPEN], decide_conn, decide_psn, notice_fault_code};
   wire       notice_pop = notice_valid & notice_ready;
   wire [1:0] notice_kept = notice_count - {1'b0, notice_pop};
@@ -774,12 +777,14 @@ module rxe_write_issue (
   assign decision_release = act & decide[C_COUNTED] & ~overflow;
 
   // one registered enable for every stage: room for one more W beat, two
-  // more AW pieces and one more notice after this edge
+  // more AW pieces and one more notice after this edge. A late and an early
+  // split fragment deciding in adjacent cycles leave three pieces queued, so
+  // the AW queue has five slots and never stops the stages without backpressure
   wire w_room_stay = ~(head_full_stay & skid_full_stay);
   wire w_room_ready = ~(head_full_ready & skid_full_ready);
   wire w_room = axi_wready ? w_room_ready : w_room_stay;
-  wire aw_room_stay = aw_count_stay <= 3'd2;
-  wire aw_room_ready = aw_count_ready <= 3'd2;
+  wire aw_room_stay = aw_count_stay <= AW_SLOTS - 2;
+  wire aw_room_ready = aw_count_ready <= AW_SLOTS - 2;
   wire aw_room = axi_awready ? aw_room_ready : aw_room_stay;
   wire notice_room = notice_count_next <= 2'd1;
   wire advance_next = w_room & aw_room & notice_room;

@@ -220,7 +220,15 @@ module chandalar_rxe_tb;
   int     w_beats_seen = 0;
   int     b_cycle [bit [31:0]];
   int     b_stall_cycles = 0;
+  int     responses_total = 0;
   int     w_last_cycle = -1;
+
+  // handshake log of a directed case
+  bit     log_writes = 0;
+  int     aw_log [$];
+  int     w_log [$];
+  int     w_log_latency [$];
+  int     w_log_fragment [$];
 
   // atomic and event side
 
@@ -444,7 +452,8 @@ module chandalar_rxe_tb;
         if (reason != "")
           fail($sformatf("HEAD conn %0d psn %0d %s", evt_conn, evt_psn, reason));
       end else if (!model.event_seen(evt_code, evt_conn, evt_psn, cycle)) begin
-        fail($sformatf("unexpected event code %0d conn %0d psn %0d", evt_code, evt_conn, evt_psn));
+        fail($sformatf("unexpected event code %0d conn %0d psn %0d%s", evt_code, evt_conn, evt_psn,
+                       evt_code == EV_OVERFLOW ? model.overflow_note(evt_conn, evt_psn) : ""));
       end
       model.event_taken(evt_code, cycle);
       event_cycle[{evt_code, evt_conn, evt_psn}] = cycle;
@@ -532,6 +541,8 @@ module chandalar_rxe_tb;
     bursts[aw_count] = burst;
     outstanding.push_back(aw_count);
     aw_count++;
+    if (log_writes)
+      aw_log.push_back(cycle);
   endfunction
 
   function automatic void accept_w();
@@ -567,6 +578,11 @@ module chandalar_rxe_tb;
       latency_max = cycle - expected.in_cycle;
       latency_worst = expected.fragment;
     end
+    if (log_writes) begin
+      w_log.push_back(cycle);
+      w_log_latency.push_back(cycle - expected.in_cycle);
+      w_log_fragment.push_back(expected.fragment);
+    end
     if (axi_wlast) begin
       w_last_seen[w_burst] = 1;
       w_last_cycle = cycle;
@@ -588,6 +604,7 @@ module chandalar_rxe_tb;
     burst_t burst;
     burst = bursts[b_burst];
     b_cycle[{burst.conn[7:0], burst.psn[23:0]}] = cycle;
+    responses_total++;
     if (test_mode === 1'b1)
       model.response_lost(burst.tag);
     else
@@ -997,6 +1014,9 @@ module chandalar_rxe_tb;
       fail($sformatf("latency of %0d cycles above its target of 8", latency_max));
     if (aw_lag_max > 0)
       fail($sformatf("AW %0d cycles after the first W beat of its burst", aw_lag_max));
+
+    drain_checks();
+    test_aw_queue();
   endtask
 
   // completions of one connection, one per cycle
@@ -1130,6 +1150,8 @@ module chandalar_rxe_tb;
       fail($sformatf("completion interval %0.2f cycles above its target of 1", interval));
 
     marked_reports();
+    drain_checks();
+    test_release_rate();
   endtask
 
   // Heads that advance while the event queue is full are marked and reported
@@ -2820,6 +2842,8 @@ module chandalar_rxe_tb;
     queue_discard();
     arm_meets_response();
     release_meets_resend();
+    drain_checks();
+    test_overflow_gap();
   endtask
 
   // Connection 31 holds a signal in the table and its resend in the overflow queue. The
@@ -3384,6 +3408,399 @@ module chandalar_rxe_tb;
     end
   endtask
 
+  // A directed case that follows another test in its run starts from a reset, with every
+  // connection at PSN 0 and only the keys and pages loaded.
+  task automatic fresh_start();
+    apply_reset(16);
+    for (int conn = 0; conn < 256; conn++)
+      stim.next_psn[conn] = '0;
+    configure(0);
+  endtask
+
+  // AW queue
+
+  function automatic void start_write_log();
+    aw_log.delete();
+    w_log.delete();
+    w_log_latency.delete();
+    w_log_fragment.delete();
+    log_writes = 1;
+  endfunction
+
+  function automatic string cycle_list(int cycles [$], int origin);
+    string text;
+    text = "";
+    foreach (cycles[i])
+      text = {text, $sformatf(" %0d", cycles[i] - origin)};
+    return text;
+  endfunction
+
+  // Each put is taken in the cycle after the ing_ready gap that the one ahead of it owes, so
+  // the checks start by confirming the beat cycles.
+  function automatic bit beats_at(string what, int conns [$], logic [23:0] psns [$], int expected [$], int origin);
+    foreach (conns[i])
+      if (fragment_start(conns[i], psns[i]) - origin != expected[i]) begin
+        fail($sformatf("%s: conn %0d psn %0d taken at cycle %0d, expected %0d", what, conns[i], psns[i],
+                       fragment_start(conns[i], psns[i]) - origin, expected[i]));
+        return 0;
+      end
+    return 1;
+  endfunction
+
+  // Only the offset inside the 64 KiB page and the crossings set the timing, so the pages are
+  // those of key 1's region.
+  task automatic aw_queue_late_lines();
+    int conns [$] = '{1, 2, 3};
+    logic [23:0] psns [$];
+    int expected_w [$] = '{6, 7, 8, 9, 10};
+    int expected_latency [$] = '{6, 7, 6, 7, 6};
+    int origin;
+    wait_quiet();
+    foreach (conns[i])
+      psns.push_back(stim.next_psn[conns[i]]);
+    start_write_log();
+    ready_check = 1;
+
+    // a page crossing with a late last line, a 4 KiB split with a late last line, an aligned put
+    void'(stim.put(1, page_addr(3, 16'hfffd), 23));
+    void'(stim.put(2, page_addr(4, 16'h3fff), 19));
+    void'(stim.put(3, page_addr(5, 16'ha371), 2));
+    wait_quiet();
+    ready_check = 0;
+    log_writes = 0;
+
+    origin = fragment_start(1, psns[0]);
+    $display("AW queue, late lines: beats at 0 2 4, AW at%s, W at%s, latencies%s", cycle_list(aw_log, origin),
+             cycle_list(w_log, origin), cycle_list(w_log_latency, 0));
+    if (!beats_at("AW queue, late lines", conns, psns, '{0, 2, 4}, origin))
+      return;
+    if (w_log.size() != expected_w.size()) begin
+      fail($sformatf("AW queue, late lines: %0d W beats, expected %0d", w_log.size(), expected_w.size()));
+      return;
+    end
+    foreach (expected_w[i])
+      if (w_log[i] - origin != expected_w[i] || w_log_latency[i] != expected_latency[i]) begin
+        fail($sformatf("AW queue stall: W beats at%s, expected 6 7 8 9 10; W beat %0d of conn %0d psn %0d took %0d cycles, expected %0d",
+                       cycle_list(w_log, origin), i, model.fragments[w_log_fragment[i]].conn,
+                       model.fragments[w_log_fragment[i]].psn, w_log_latency[i], expected_latency[i]));
+        break;
+      end
+  endtask
+
+  // A page crossing, a 4 KiB split with a late last line, and a two-beat put-with-signal with
+  // three lookups, whose second line waits behind the pieces of the first two.
+  task automatic aw_queue_three_lookups();
+    int conns [$] = '{1, 2, 3};
+    logic [23:0] psns [$];
+    int origin;
+    int worst;
+    wait_quiet();
+
+    // page 48 lies above the pages that configure() maps
+    stim.send_page(0, page_addr(48), phys_page(48), 1);
+    wait_quiet();
+    foreach (conns[i])
+      psns.push_back(stim.next_psn[conns[i]]);
+    start_write_log();
+    ready_check = 1;
+    void'(stim.put(1, page_addr(12, 16'hffff), 46));
+    void'(stim.put(2, page_addr(48, 16'heff9), 65));
+    void'(stim.put(3, page_addr(42, 16'hff6b), 199, 1, 0, page_addr(45, 16'h0100)));
+    wait_quiet();
+    ready_check = 0;
+    log_writes = 0;
+
+    origin = fragment_start(1, psns[0]);
+    worst = 0;
+    foreach (w_log_latency[i])
+      if (w_log_latency[i] > w_log_latency[worst])
+        worst = i;
+    $display("AW queue, three lookups: W at%s, latencies%s, worst %0d cycles", cycle_list(w_log, origin),
+             cycle_list(w_log_latency, 0), w_log_latency[worst]);
+    if (!beats_at("AW queue, three lookups", conns, psns, '{0, 2, 4}, origin))
+      return;
+    if (last_beat_cycle - origin != 6)
+      fail($sformatf("AW queue, three lookups: last beat taken at cycle %0d, expected 6", last_beat_cycle - origin));
+    if (w_log_latency[worst] > 8)
+      fail($sformatf("AW queue stall: W beat %0d of conn %0d psn %0d left %0d cycles after its beat, above 8",
+                     worst, model.fragments[w_log_fragment[worst]].conn, model.fragments[w_log_fragment[worst]].psn,
+                     w_log_latency[worst]));
+  endtask
+
+  task automatic aw_queue_cases();
+    b_latency_min = 20;
+    b_latency_max = 40;
+    awready_percent = 100;
+    wready_percent = 100;
+    ing_gap_percent = 0;
+    aw_queue_late_lines();
+    aw_queue_three_lookups();
+  endtask
+
+  task automatic test_aw_queue();
+    watchdog_cycles = cycle + 4000;
+    fresh_start();
+    aw_queue_cases();
+  endtask
+
+  // OVERFLOW drop at the head
+
+  function automatic logic [47:0] gap_addr(int conn, logic [23:0] psn);
+    return page_addr(20 + conn % 8, 16'h0400 + 16'(128 * psn));
+  endfunction
+
+  function automatic logic [47:0] gap_flag(int conn, logic [23:0] psn);
+    return page_addr(20 + conn % 8, 16'hf000 + 16'(8 * psn));
+  endfunction
+
+  // Each dropped put-with-signal is sent again 200 cycles after its OVERFLOW event, at most
+  // resend_limit times, until a copy is written.
+  task automatic resend_dropped(int conns [$], logic [23:0] psn, logic [63:0] operands [$], int resend_limit,
+                                output bit written_all);
+    int dropped_at [$];
+    int sent_at [$];
+    int resends [$];
+    bit written [$];
+    int remaining;
+    foreach (conns[i]) begin
+      dropped_at.push_back(event_at(EV_OVERFLOW, conns[i], psn));
+      sent_at.push_back(-1);
+      resends.push_back(0);
+      written.push_back(0);
+      b_cycle.delete({8'(conns[i]), psn});
+    end
+    remaining = conns.size();
+    written_all = 0;
+    while (remaining > 0) begin
+      @(negedge clk_core);
+      foreach (conns[i]) begin
+        if (written[i])
+          continue;
+        if (sent_at[i] >= 0) begin
+          if (event_at(EV_OVERFLOW, conns[i], psn) > sent_at[i]) begin
+            dropped_at[i] = event_at(EV_OVERFLOW, conns[i], psn);
+            sent_at[i] = -1;
+            $display("conn %0d psn %0d: copy %0d dropped with OVERFLOW at cycle %0d", conns[i], psn, resends[i],
+                     dropped_at[i]);
+          end else if (b_cycle.exists({8'(conns[i]), psn})) begin
+            written[i] = 1;
+            remaining--;
+            $display("conn %0d psn %0d: copy %0d armed in %s, answered at cycle %0d", conns[i], psn, resends[i],
+                     model.armed_place(conns[i], psn), b_cycle[{8'(conns[i]), psn}]);
+          end else if (cycle - sent_at[i] > 300) begin
+            fail($sformatf("conn %0d psn %0d: copy %0d neither dropped nor answered within 300 cycles", conns[i], psn,
+                           resends[i]));
+            return;
+          end
+        end else if (cycle >= dropped_at[i] + 200) begin
+          if (resends[i] == resend_limit) begin
+            fail($sformatf("OVERFLOW drop at the head locks conn %0d: psn %0d dropped again at resend %0d, head stays at %0d",
+                           conns[i], psn, resends[i], model.head[conns[i]]));
+            return;
+          end
+          void'(stim.put_at(conns[i], psn, gap_addr(conns[i], psn), 64, 1, 0, gap_flag(conns[i], psn), operands[i]));
+          resends[i]++;
+          sent_at[i] = cycle;
+        end
+      end
+    end
+    written_all = 1;
+  endtask
+
+  // The head is reported past every PSN, and the atomics leave in PSN order.
+  task automatic gap_closed(int conn, int count, logic [63:0] operands [$]);
+    int start;
+    string cycles;
+    for (int psn = 0; psn < count; psn++)
+      wait_atomic(operands[psn], 1000);
+    start = cycle;
+    while (model.reported_head[conn] != 24'(count) && cycle - start < 500)
+      @(negedge clk_core);
+    if (model.reported_head[conn] != 24'(count))
+      fail($sformatf("conn %0d: last HEAD reports %0d, expected %0d", conn, model.reported_head[conn], count));
+    cycles = "";
+    for (int psn = 0; psn < count; psn++) begin
+      if (!atom_cycle.exists(operands[psn]))
+        return;
+      cycles = {cycles, $sformatf(" %0d", atom_cycle[operands[psn]])};
+      if (psn > 0 && atom_cycle[operands[psn]] <= atom_cycle[operands[psn - 1]])
+        fail($sformatf("conn %0d: atomic of psn %0d left at cycle %0d, not after psn %0d", conn, psn,
+                       atom_cycle[operands[psn]], psn - 1));
+    end
+    $display("conn %0d: head %0d reported, atomics of psn 0 to %0d at%s", conn, model.reported_head[conn], count - 1, cycles);
+  endtask
+
+  // PSN 1 in the table entry, PSNs 2 to 9 in the eight shared entries, then PSN 0.
+  task automatic overflow_at_head(output bit passed);
+    int conn;
+    int origin;
+    logic [63:0] operands [$];
+    conn = 150;
+    stim.next_psn[conn] = 24'd10;
+    b_cycle.delete({8'(conn), 24'd0});
+    operands.push_back(stim.next_operand(conn, 0));
+    edge_step();
+    for (int psn = 1; psn <= 9; psn++) begin
+      operands.push_back(stim.put_at(conn, psn, gap_addr(conn, psn), 64, 1, 0, gap_flag(conn, psn)));
+      edge_step(2);
+    end
+    origin = fragment_start(conn, 1);
+    while (cycle < origin + 116)
+      edge_step();
+    void'(stim.put_at(conn, 0, gap_addr(conn, 0), 64, 1, 0, gap_flag(conn, 0), operands[0]));
+    wait_ingress();
+    while (event_at(EV_OVERFLOW, conn, 0) < origin && cycle - origin < 400)
+      @(negedge clk_core);
+    $display("conn %0d: psn 1 to 9 taken at cycles 0 to %0d, psn 0 at %0d, OVERFLOW at %0d, spare entry reservations in the model: %0d",
+             conn, fragment_start(conn, 9) - origin, fragment_start(conn, 0) - origin,
+             event_at(EV_OVERFLOW, conn, 0) - origin, model.reservations);
+    if (event_at(EV_OVERFLOW, conn, 0) < origin) begin
+      fail($sformatf("conn %0d psn 0 was not dropped with OVERFLOW", conn));
+      passed = 0;
+      return;
+    end
+
+    resend_dropped('{conn}, 0, '{operands[0]}, 1, passed);
+    if (passed)
+      gap_closed(conn, 10, operands);
+  endtask
+
+  // Two connections each fill their table entry and half the shared entries, then both drop
+  // PSN 0. The first drop reserves the spare entry.
+  task automatic overflow_pair(output bit passed);
+    int conns [$] = '{160, 161};
+    logic [63:0] operands [2][$];
+    logic [63:0] first [$];
+    int start;
+    start = cycle;
+    for (int psn = 1; psn <= 5; psn++)
+      foreach (conns[i]) begin
+        if (operands[i].size() == 0)
+          operands[i].push_back(stim.next_operand(conns[i], 0));
+        operands[i].push_back(stim.put_at(conns[i], psn, gap_addr(conns[i], psn), 64, 1, 0, gap_flag(conns[i], psn)));
+      end
+    wait_quiet();
+    foreach (conns[i]) begin
+      stim.next_psn[conns[i]] = 24'd6;
+      void'(stim.put_at(conns[i], 0, gap_addr(conns[i], 0), 64, 1, 0, gap_flag(conns[i], 0), operands[i][0]));
+      first.push_back(operands[i][0]);
+    end
+    wait_ingress();
+    wait_cycles(60);
+    foreach (conns[i])
+      if (event_at(EV_OVERFLOW, conns[i], 0) < start) begin
+        fail($sformatf("conn %0d psn 0 was not dropped with OVERFLOW", conns[i]));
+        passed = 0;
+        return;
+      end
+
+    resend_dropped(conns, 0, first, 10, passed);
+    if (passed)
+      foreach (conns[i])
+        gap_closed(conns[i], 6, operands[i]);
+  endtask
+
+  task automatic test_overflow_gap();
+    bit passed;
+    watchdog_cycles = cycle + 8000;
+    b_latency_min = 5;
+    b_latency_max = 10;
+    b_random_order = 0;
+    fresh_start();
+    overflow_at_head(passed);
+    if (!passed)
+      return;
+    wait_quiet();
+    overflow_pair(passed);
+    wait_quiet();
+  endtask
+
+  // release rate
+
+  // Single-beat puts on connections 80 to 95 keep two beats waiting at the ingress, each
+  // answered in order 45 cycles after its W beat. Eight put-with-signals on idle connections
+  // join the stream two cycles apart, so they fall due two cycles apart while a response
+  // arrives in nearly every cycle.
+  task automatic test_release_rate();
+    logic [63:0] operands [$];
+    int signal_conns [$];
+    int atomics [$];
+    int origin;
+    int line;
+    int largest;
+    int atomics_start;
+    int responses;
+    int load_start;
+    real load;
+    string gaps;
+    string latencies;
+    watchdog_cycles = cycle + 6000;
+    b_latency_min = 45;
+    b_latency_max = 45;
+    b_random_order = 0;
+    awready_percent = 100;
+    wready_percent = 100;
+    ing_gap_percent = 0;
+    fresh_start();
+    for (int conn = 0; conn < 8; conn++) begin
+      signal_conns.push_back(130 + conn);
+      b_cycle.delete({8'(130 + conn), 24'd0});
+    end
+
+    origin = cycle;
+    line = 0;
+    atomics_start = atomics_total;
+    load_start = -1;
+    while (atomics_total - atomics_start < 8 && cycle - origin < 1400) begin
+      while (stim.queue.size() < 3) begin
+        void'(stim.put(80 + line % 16, page_addr(line / 512, 32 + 128 * (line % 512)), 64));
+        line++;
+      end
+      if (cycle - origin == 400) begin
+        load_start = cycle;
+        responses = responses_total;
+        foreach (signal_conns[i]) begin
+          operands.push_back(stim.put(signal_conns[i], page_addr(46, 16'h0020 + 16'(128 * i)), 64, 1));
+          void'(stim.put(80 + line % 16, page_addr(line / 512, 32 + 128 * (line % 512)), 64));
+          line++;
+        end
+      end
+      @(negedge clk_core);
+    end
+    load = real'(responses_total - responses) / real'(cycle - load_start);
+    wait_quiet();
+
+    $display("%0.2f responses a cycle from the first put-with-signal to the last atomic", load);
+    if (load < 0.9)
+      fail($sformatf("release rate: only %0.2f responses a cycle, so the releases were not measured under load", load));
+    foreach (operands[i])
+      if (!atom_cycle.exists(operands[i])) begin
+        fail($sformatf("no atomic for conn %0d psn 0", signal_conns[i]));
+        return;
+      end
+    foreach (operands[i])
+      atomics.push_back(atom_cycle[operands[i]]);
+    atomics.sort();
+    largest = 0;
+    gaps = "";
+    for (int i = 1; i < atomics.size(); i++) begin
+      gaps = {gaps, $sformatf(" %0d", atomics[i] - atomics[i - 1])};
+      if (atomics[i] - atomics[i - 1] > largest)
+        largest = atomics[i] - atomics[i - 1];
+    end
+    latencies = "";
+    foreach (operands[i]) begin
+      int latency;
+      latency = atom_cycle[operands[i]] - b_cycle[{8'(signal_conns[i]), 24'd0}];
+      latencies = {latencies, $sformatf(" %0d", latency)};
+    end
+    $display("releases under a response in nearly every cycle: atomics at%s, gaps%s", cycle_list(atomics, origin), gaps);
+    $display("cycles from the due response to the atomic of conn 130 to 137:%s", latencies);
+    $display("FIGURE release_interval_cycles %0d", largest);
+    if (largest > 18)
+      fail($sformatf("release wait: atomics %0d cycles apart under a response in nearly every cycle, above 18", largest));
+  endtask
+
   initial begin
     wait_cycles(2);
     case (test_name)
@@ -3397,6 +3814,9 @@ module chandalar_rxe_tb;
       "splits":         test_splits();
       "reset":          test_reset();
       "window_reorder": test_window_reorder();
+      "aw_queue":       test_aw_queue();
+      "overflow_gap":   test_overflow_gap();
+      "release_rate":   test_release_rate();
       default: begin
         $display("BENCH FAIL unknown test '%s'", test_name);
         $error("unknown test");

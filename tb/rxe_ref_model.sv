@@ -24,6 +24,10 @@ package rxe_ref_pkg;
   localparam int OVERFLOW_ENTRIES = 8;
   localparam int TAGS = 64;
 
+  // An OVERFLOW drop at the head reaches the scoreboard as a notice, which can wait behind
+  // responses, so its reservation of the spare entry is only certain this many cycles later.
+  localparam int RESERVE_CYCLES = 40;
+
   // A decision that depends on how far a request has travelled inside the
   // block is left undecided by the specification. The model refuses to
   // predict one closer than this many cycles to the request that races it.
@@ -108,7 +112,22 @@ package rxe_ref_pkg;
     bit            table_definite;
     bit            queue_definite;
     bit            queue_possible;
+    bit            spare;
   } signal_t;
+
+  // the scoreboard's reservation of the spare entry, as far as the model can tell
+  typedef enum int {
+    RESERVE_NONE,
+    RESERVE_MADE,
+    RESERVE_MAYBE
+  } reserve_state_t;
+
+  typedef struct {
+    int          conn;
+    logic [23:0] psn;
+    int          cycle;
+    bit          blocked;
+  } drop_t;
 
   typedef struct {
     logic [7:0]  opcode;
@@ -204,6 +223,17 @@ package rxe_ref_pkg;
     int            exokay_faults;
     bit            race_faults;
 
+    // spare overflow entry
+    reserve_state_t reserve_state;
+    int             reserve_conn;
+    logic [23:0]    reserve_psn;
+    int             reserve_settled;
+    int             ended_conn;
+    logic [23:0]    ended_psn;
+    int             ended_cycle;
+    drop_t          drops [$];
+    int             reservations;
+
     // fragment on the stream
     bit          rx_active;
     bit          rx_written;
@@ -272,6 +302,10 @@ package rxe_ref_pkg;
       released.delete();
       events.delete();
       lost_total = 0;
+      reserve_state = RESERVE_NONE;
+      ended_conn = -1;
+      ended_cycle = -1000000;
+      drops.delete();
       rx_active = 0;
       rx_written = 0;
       rx_line_open = 0;
@@ -325,6 +359,7 @@ package rxe_ref_pkg;
     // connection faults
 
     function void connection_error(int conn, bit scoreboard, int cycle);
+      end_reservation(conn, scoreboard, cycle);
       error[conn] = 1;
       error_scoreboard[conn] = scoreboard;
       error_cycle[conn] = cycle;
@@ -337,6 +372,8 @@ package rxe_ref_pkg;
             signals[id].state = SIG_DISCARDED;
             signals[id].end_cycle = cycle;
             expect_event(EV_SIGNAL_DISCARD, conn, signals[id].psn, 0, cycle);
+            if (scoreboard)
+              spare_left(id, cycle);
           end else if (signals[id].state == SIG_RELEASED) begin
             guard($sformatf("fault on connection %0d while its signal psn %0d is being released", conn, signals[id].psn));
           end
@@ -423,22 +460,158 @@ package rxe_ref_pkg;
       return 0;
     endfunction
 
+    // shared entries only
     function int queue_possible_count(int cycle);
       int count;
       count = 0;
       foreach (live_signals[i])
-        if (signals[live_signals[i]].queue_possible && possibly_held(live_signals[i], cycle))
+        if (signals[live_signals[i]].queue_possible && !signals[live_signals[i]].spare &&
+            possibly_held(live_signals[i], cycle))
           count++;
       return count;
     endfunction
 
+    // spare entry: 0 free, 1 in use, 2 either
+    function int spare_state(int cycle);
+      int state;
+      state = 0;
+      foreach (live_signals[i])
+        if (signals[live_signals[i]].spare) begin
+          if (signals[live_signals[i]].state == SIG_HELD)
+            return 1;
+          if (possibly_held(live_signals[i], cycle))
+            state = 2;
+        end
+      return state;
+    endfunction
+
+    // The reservation is set up to RESERVE_CYCLES after the drop, so until then a head
+    // advance, a scoreboard fault or an arm can reach the scoreboard on either side of the
+    // drop's notice. An open or a translation fault follows the notice in stream order.
+    // Returns 0 for no reservation of conn and psn, 1 for one made and 2 when undecided.
+    function int reserved_for(int conn, logic [23:0] psn, int cycle);
+      if (ended_conn == conn && ended_psn == psn && cycle - ended_cycle < RESERVE_CYCLES)
+        return 2;
+      if (reserve_state == RESERVE_NONE || reserve_conn != conn || reserve_psn != psn)
+        return 0;
+      return reserve_state == RESERVE_MADE && cycle >= reserve_settled ? 1 : 2;
+    endfunction
+
+    function void prune_drops(int cycle);
+      while (drops.size() > 0 && cycle - drops[0].cycle >= RESERVE_CYCLES)
+        void'(drops.pop_front());
+    endfunction
+
+    // A drop that found the spare entry taken, or whose PSN the head has just reached, may
+    // reserve it when the entry comes free before its notice has passed.
+    function void drops_may_reserve(int conn, logic [23:0] psn, int cycle);
+      prune_drops(cycle);
+      foreach (drops[i])
+        if ((conn < 0 && drops[i].blocked) || (drops[i].conn == conn && drops[i].psn == psn)) begin
+          if (reserve_state == RESERVE_MADE || (conn >= 0 && spare_state(cycle) == 1)) begin
+            drops[i].blocked = 1;
+          end else if (reserve_state == RESERVE_NONE) begin
+            reserve_state = RESERVE_MAYBE;
+            reserve_conn = drops[i].conn;
+            reserve_psn = drops[i].psn;
+            reserve_settled = drops[i].cycle + RESERVE_CYCLES;
+          end else if (reserve_conn != drops[i].conn || reserve_psn != drops[i].psn) begin
+            guard($sformatf("spare entry may be reserved for connection %0d psn %0d or for connection %0d psn %0d",
+                            reserve_conn, reserve_psn, drops[i].conn, drops[i].psn));
+          end
+        end
+    endfunction
+
+    // A head advance or a fault of conn, or an open, ends its reservation. Before the
+    // reservation has settled, either order leaves none behind.
+    function void end_reservation(int conn, bit unordered, int cycle);
+      if (reserve_state == RESERVE_NONE || reserve_conn != conn)
+        return;
+      reserve_state = RESERVE_NONE;
+      if (unordered) begin
+        ended_conn = conn;
+        ended_psn = reserve_psn;
+        ended_cycle = cycle;
+        drops_may_reserve(-1, '0, cycle);
+      end
+    endfunction
+
+    // An arm of the reserved PSN ends the reservation, but an arm that reaches the scoreboard
+    // ahead of the drop's notice leaves a stale one.
+    function void arm_meets_reservation(int conn, logic [23:0] psn, bit spare, int cycle);
+      if (reserve_state == RESERVE_NONE || reserve_conn != conn || reserve_psn != psn)
+        return;
+      if (cycle < reserve_settled) begin
+        reserve_state = RESERVE_MAYBE;
+        return;
+      end
+      reserve_state = RESERVE_NONE;
+      if (!spare)
+        drops_may_reserve(-1, '0, cycle);
+    endfunction
+
+    function void spare_left(int id, int cycle);
+      if (signals[id].spare)
+        drops_may_reserve(-1, '0, cycle);
+    endfunction
+
+    // An OVERFLOW drop of the head PSN reserves the spare entry when it is free and unreserved.
+    function void overflow_drop(int conn, logic [23:0] psn, int cycle);
+      drop_t drop;
+      int spare;
+      prune_drops(cycle);
+      drop.conn = conn;
+      drop.psn = psn;
+      drop.cycle = cycle;
+      drop.blocked = 0;
+      drops.push_back(drop);
+      if (psn != head[conn])
+        return;
+      spare = spare_state(cycle);
+      if (spare == 1 || reserve_state == RESERVE_MADE) begin
+        drops[$].blocked = 1;
+        return;
+      end
+      if (reserve_state == RESERVE_MAYBE) begin
+        if (reserve_conn != conn || reserve_psn != psn)
+          guard($sformatf("OVERFLOW drop of connection %0d psn %0d while the spare entry may be reserved for connection %0d psn %0d",
+                          conn, psn, reserve_conn, reserve_psn));
+        return;
+      end
+      reserve_state = spare == 2 || cycle - ended_cycle < RESERVE_CYCLES ? RESERVE_MAYBE : RESERVE_MADE;
+      reserve_conn = conn;
+      reserve_psn = psn;
+      reserve_settled = cycle + RESERVE_CYCLES;
+      if (reserve_state == RESERVE_MADE)
+        reservations++;
+    endfunction
+
+    // the place of the last signal armed for conn and psn
+    function string armed_place(int conn, int psn);
+      for (int id = signals.size() - 1; id >= 0; id--)
+        if (signals[id].conn == conn && signals[id].psn == psn)
+          return signals[id].spare ? "the spare entry" : signals[id].table_definite ? "the table" : "a shared entry";
+      return "nowhere";
+    endfunction
+
+    function string overflow_note(int conn, int psn);
+      foreach (live_signals[i])
+        if (signals[live_signals[i]].conn == conn && signals[live_signals[i]].psn == psn &&
+            signals[live_signals[i]].spare)
+          return ": a resend of the head PSN dropped again, though the spare overflow entry was reserved for it";
+      return "";
+    endfunction
+
     // Returns 1 when a new signal on conn is armed, 0 when it overflows.
-    function bit arm_decision(int conn, int cycle, output bit table_definite, output bit queue_definite);
+    function bit arm_decision(int conn, logic [23:0] psn, int cycle, output bit table_definite,
+                              output bit queue_definite, output bit spare);
       bit table_busy;
       int queue_min;
       int queue_max;
+      int reserved;
       table_definite = 0;
       queue_definite = 0;
+      spare = 0;
       prune_signals(cycle);
       if (!connection_holds_signal(conn, cycle)) begin
         table_definite = 1;
@@ -452,14 +625,19 @@ package rxe_ref_pkg;
         if (signals[id].state == SIG_HELD) begin
           if (signals[id].conn == conn && signals[id].table_definite)
             table_busy = 1;
-          if (signals[id].queue_definite)
+          if (signals[id].queue_definite && !signals[id].spare)
             queue_min++;
         end
       end
       queue_max = queue_possible_count(cycle);
       queue_definite = table_busy;
-      if (table_busy && queue_min >= OVERFLOW_ENTRIES)
-        return 0;
+      reserved = reserved_for(conn, psn, cycle);
+      if (table_busy && queue_min >= OVERFLOW_ENTRIES) begin
+        if (reserved == 2)
+          guard($sformatf("connection %0d psn %0d meets a full overflow queue while its reservation is undecided", conn, psn));
+        spare = reserved == 1;
+        return spare;
+      end
       if (queue_max < OVERFLOW_ENTRIES)
         return 1;
       guard($sformatf("overflow queue may or may not be full for connection %0d", conn));
@@ -495,6 +673,7 @@ package rxe_ref_pkg;
         id = candidates[i];
         if (cycle - signals[id].arm_cycle < RACE_CYCLES)
           guard($sformatf("release of connection %0d psn %0d too close to its arm", conn, signals[id].psn));
+        spare_left(id, cycle);
         if (i > 0 && signals[candidates[i - 1]].psn == signals[id].psn) begin
           signals[id].state = SIG_DISCARDED;
           signals[id].end_cycle = cycle;
@@ -517,6 +696,8 @@ package rxe_ref_pkg;
         head[conn] = head[conn] + 24'd1;
       end
       if (head[conn] != old_head) begin
+        end_reservation(conn, 1, cycle);
+        drops_may_reserve(conn, head[conn], cycle);
         record_head(conn);
         last_head_cycle[conn] = cycle;
         release_signals(conn, old_head, head[conn], cycle);
@@ -555,6 +736,7 @@ package rxe_ref_pkg;
               end
             end
           end
+          end_reservation(conn, 0, cycle);
           foreach (completed[key])
             if (key[31:24] == conn[7:0])
               completed.delete(key);
@@ -643,10 +825,13 @@ package rxe_ref_pkg;
         end else begin
           bit table_definite;
           bit queue_definite;
-          if (!arm_decision(conn, cycle, table_definite, queue_definite)) begin
+          bit spare;
+          if (!arm_decision(conn, header.psn, cycle, table_definite, queue_definite, spare)) begin
             expect_event(EV_OVERFLOW, conn, header.psn, 0, cycle);
+            overflow_drop(conn, header.psn, cycle);
             return;
           end
+          arm_meets_reservation(conn, header.psn, spare, cycle);
           has_signal = 1;
           begin
             signal_t signal;
@@ -664,6 +849,7 @@ package rxe_ref_pkg;
             signal.table_definite = table_definite;
             signal.queue_definite = queue_definite;
             signal.queue_possible = !table_definite;
+            signal.spare = spare;
             if (signal.behind && cycle - last_head_cycle[conn] < RACE_CYCLES)
               guard($sformatf("resent signal of connection %0d psn %0d armed as the head passes it", conn, header.psn));
             live_signals.push_back(signals.size());
@@ -883,6 +1069,7 @@ package rxe_ref_pkg;
         if (id >= 0 && signals[id].state == SIG_HELD) begin
           signals[id].state = SIG_DISCARDED;
           signals[id].end_cycle = cycle;
+          spare_left(id, cycle);
           expect_event(EV_RESEND, conn, signals[id].psn, 0, cycle);
         end else if (id >= 0 && signals[id].duplicate_of >= 0 && !release_race &&
                      signals[signals[id].duplicate_of].state == SIG_RELEASED) begin

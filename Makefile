@@ -13,7 +13,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include model/model.mk
 
-.PHONY: help ci bench ci-bench ci-early signoff checks handoff
+.PHONY: help ci bench ci-bench ci-early signoff checks handoff bench-before-repair
 
 help:
 	@echo "make ci        what CI runs: bench, flow through global placement, equivalence, early sign-off, floorplan check"
@@ -52,3 +52,28 @@ signoff: checks
 
 handoff: final
 	@$(MAKE) --no-print-directory views
+
+# The bench on release 1.6's RTL, a copy of rtl/ with the repairs taken out, where the case of each
+# repair must fail its run: the AW queue stall, the OVERFLOW drop at the head and the release wait.
+BEFORE_DIR := $(BUILD)/repairs/before
+BEFORE_PATCH ?= tests/repairs/release_1.6_rtl.patch
+BEFORE_REPORT := $(BUILD)/signoff/bench-before-repair.txt
+BEFORE_CASES := latency:AW.queue.stall signals:head.PSN.dropped.again completions:release.wait
+
+bench-before-repair:
+	@rm -rf $(BEFORE_DIR) && mkdir -p $(BEFORE_DIR) $(BUILD)/signoff
+	@cp -r rtl tb $(BEFORE_DIR)/
+	@patch -s -p1 -d $(BEFORE_DIR) --no-backup-if-mismatch -r - < $(BEFORE_PATCH) \
+	  || { echo "$(BEFORE_PATCH) does not apply"; exit 1; }
+	@python3 tests/repairs/design_json.py design.json $(BEFORE_DIR) $(BEFORE_DIR)/design.json
+	@echo "the bench on release 1.6's RTL: $(BEFORE_REPORT)"
+	@signoff run $(CONFIG) -D src=$(BEFORE_DIR) --only design,bench --out $(BUILD)/signoff/bench-before-repair \
+	  -j $(SIGNOFF_JOBS) -v > $(BEFORE_REPORT) 2>&1 || true
+	@grep -q '^PASS  design' $(BEFORE_REPORT) || { tail -5 $(BEFORE_REPORT); echo "the copy did not pass design"; exit 1; }
+	@grep -q '^FAIL  bench' $(BEFORE_REPORT) || { tail -5 $(BEFORE_REPORT); echo "the bench did not fail on release 1.6's RTL"; exit 1; }
+	@for case in $(BEFORE_CASES); do \
+	  grep -q "^        fail run/test=$${case%%:*}: .*$${case#*:}" $(BEFORE_REPORT) \
+	    || { echo "run $${case%%:*} did not fail with its case ($${case#*:})"; exit 1; }; \
+	done
+	@grep '^FAIL\|^        fail' $(BEFORE_REPORT)
+	@echo "each repair's case fails on release 1.6's RTL, as it must"

@@ -5,7 +5,8 @@ The files of this folder are outside the build and CI. They ran at commit 44c72f
 ``rtl/`` and ``tb/`` were release 1.5's, ``eco.mk`` was included by the Makefile and the ECO's
 sign-off configuration was ``signoff/chandalar_rxe_eco.toml`` (now ``eco/chandalar_rxe_eco.toml``):
 a clean clone of that commit builds release 1.6 with ``make signoff``. From release 1.7, a
-base-layer spin, ``rtl/`` and ``tb/`` hold release 1.6's change, and the text below describes the
+base-layer spin, ``rtl/`` and ``tb/`` hold release 1.6's change, ``design_json.py`` serves the
+bench on release 1.6's RTL as ``tests/repairs/design_json.py``, and the text below describes the
 tree of commit 44c72fc.
 
 Release 1.5's base layers are taken as taped out. From release 1.6 on, a functional change may

@@ -1,7 +1,8 @@
 include = "signoff/chandalar_rxe.limits.toml"
-design = "design.json"
+design = "$src/design.json"
 
 [vars]
+src = "."                            # -D src=FOLDER judges a copy of the sources (make bench-before-repair)
 flow = "build/flow"                  # -D flow=FOLDER judges another build of the flow
 
 [files]

@@ -309,10 +309,11 @@ of their burst.
 Ingress rate
 ------------
 
-``ing_ready`` is high in every cycle in which the block can take a beat. Aligned single-beat puts
-enter one per cycle, and a put of several beats enters at one beat per cycle. The ingress takes
-``ing_ready`` low in the following cases, each decoded from the beat at the pins, so no later beat
-waits in the skid.
+``ing_ready`` is high in every cycle in which the block can take a beat. A single-beat put is
+aligned when it is one piece, needs no flag lookup and its last line is not completed late.
+Aligned single-beat puts enter one per cycle, and a put of several beats enters at one beat per
+cycle. The ingress takes ``ing_ready`` low in the following cases. Those decoded from the beat at
+the pins leave no later beat waiting in the skid.
 
 .. list-table::
    :header-rows: 1
@@ -333,9 +334,9 @@ waits in the skid.
    * - ``CFG_OPEN``
      - from the beat until the scoreboard has applied the open
    * - a later ``CFG_OPEN`` while writes outstanding at the previous open are unanswered
-     - until they are all answered
-   * - all 64 tags in use
-     - until a tag is free
+     - from the open's beat, which is taken, until they are all answered
+   * - a put that finds no free tag, which waits in the west register
+     - after at most one more beat, taken into the skid, until a tag is free
    * - the ``OVERFLOW`` queue could not take every drop that accepted fragments can still cause
      - before the first beat of every new fragment, until there is room
    * - reset and the sweep
@@ -348,7 +349,7 @@ payload's first byte.
 
 Without backpressure, a payload byte leaves on W at most 8 cycles after the ingress beat that
 carries it. Single-beat aligned puts take 6 cycles, puts whose destination offset is below 32
-take 7, and a put of several beats that needs three lookups takes 8.
+take 7, and a put that needs three lookups takes 8.
 
 AXI4 writes
 -----------
@@ -413,8 +414,8 @@ then leaves as one atomic request of 136 bits of payload:
    * - ``atom_opcode``
      - 0x01 set or 0x02 add, from header bit 112
 
-A release reaches ``atom_valid`` about 13 cycles after the response that moved the head across
-the signal. Releases go through the scoreboard pipeline one at a time. Under a response in every
+A release reaches ``atom_valid`` 13 to 15 cycles after the response that moved the head across
+the signal, when nothing else waits for the scoreboard pipeline. Releases go through the scoreboard pipeline one at a time. Under a response in every
 cycle they leave at one per 18 cycles.
 
 A signal becomes due only when the head crosses its PSN. A signal armed behind the head is never
@@ -432,7 +433,8 @@ Events
 An event is one transfer of ``evt_code``, ``evt_conn`` and ``evt_psn``. The codes and the meaning
 of ``evt_psn`` for each are given in the specification's section 'Events'. Codes 0 and 14 are
 never sent. ``FORMAT`` carries header bits 15:8 in ``evt_conn`` and bits 39:16 in ``evt_psn``.
-``LOST`` carries 0 in ``evt_conn`` and the count in ``evt_psn`` bits 7:0, saturating at 255.
+``LOST`` carries 0 in ``evt_conn`` and the count in ``evt_psn`` bits 7:0, saturating at 255, bits
+23:8 zero.
 
 The event queue holds four events, counting the two output registers. An event that finds it
 full is counted, and the count leaves as one ``LOST`` event when there is room. ``OVERFLOW`` events
@@ -455,7 +457,8 @@ is a ``FLAG`` fault, so the signal is discarded and the write goes on. Since rel
 flag address with any of bits 2:0 set.
 
 A connection fault puts the connection in the error state. Its head no longer advances. Its
-responses are retired without an event, and a response there that carries a signal discards every
+responses of the current generation are retired without an event (an older generation's give
+``STALE``), and a response there that carries a signal discards every
 signal still held for the connection, each with ``SIGNAL_DISCARD``. Every later fragment of the
 connection is dropped unwritten with ``DROPPED``. The error state is cleared when an open of the
 connection is applied.
@@ -478,7 +481,8 @@ head) under these rules:
 - No report is made for a connection in the error state. Every advance is reported in the end.
 
 After reset the head of every connection is 0, and after an open it is the open's PSN, in both
-cases without a report.
+cases without a report. The open clears the connection's mark, so an advance made before the open
+is not reported after it.
 
 The packet pipeline must offer a put of PSN ``p`` on connection ``c`` only while
 ``(p - h) mod 2^24 < WINDOW_BITS``, where ``h`` is the last reported head of ``c`` (or 0 after reset,
@@ -513,8 +517,8 @@ Requests that meet
        applied, so no later fragment is armed or retired against the old state. The open
        discards the connection's held signals without an event, and a release already decided
        before it still leaves. The writes outstanding when an open is applied are recorded, and
-       any later open, on any connection, waits at the ingress until all of them have had their
-       responses.
+       any later open, on any connection, is taken and waits at the ingress until all of them
+       have had their responses.
    * - error response from before an open
      - A response of a write issued before the open may be taken by the scoreboard ahead of the
        open or after it, and either order is allowed. Ahead of it, the response is applied to the
@@ -527,6 +531,9 @@ Requests that meet
        fragment's response is retired without effect, and a written put-with-signal gives one
        ``SIGNAL_DISCARD``. A dropped fragment gives one ``DROPPED``. The specification's section
        on faults gives the cycles.
+   * - fault against a due signal of its connection
+     - The signal leaves as an atomic or is discarded with ``SIGNAL_DISCARD``, exactly one of
+       the two, so a ``HEAD`` past a PSN does not promise its atomic.
    * - put-with-signal armed while responses of its connection are in flight
      - The signal becomes due only when the head crosses its own PSN, wherever the responses
        are in the scoreboard pipeline when it is armed, so its atomic never leaves before the
@@ -541,7 +548,8 @@ Requests that meet
        advances, and at an open or a fault of the connection. So the put that closes a PSN gap
        behind which signals fill the queue is written on a resend.
    * - put against all 64 tags in use
-     - The put waits at the ingress with ``ing_ready`` low until a tag is free. A put reserves its
+     - The put waits in the west register, and one more beat may be taken into the skid before
+       ``ing_ready`` falls. The waiting put takes the first tag that is freed. A put reserves its
        one or two tags when its lookups start.
    * - response with a stale generation
      - Discarded with ``STALE``, without effect on the window or the signals. A split put reports
@@ -549,7 +557,9 @@ Requests that meet
    * - two signals of one connection passed by the head
      - The lowest PSN leaves first, whether it is held in the table or in the overflow queue.
        Every other signal held for the same connection and PSN is discarded with ``DUPLICATE``,
-       and on such a tie the table entry is the one that leaves.
+       and on such a tie the table entry is the one that leaves. Between copies in the overflow
+       queue, any one may leave. When the release meets an open of the connection, a copy that
+       the open discards may get its ``DUPLICATE`` event or none, and which of the two is free.
    * - atomics of different connections
      - Order free.
    * - events

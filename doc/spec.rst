@@ -262,8 +262,8 @@ signals (in the table and in the overflow queue) without an atomic or an event, 
 generation. A response that returns after the open for a write issued before it is discarded
 with a ``STALE`` event. The ingress holds ``ing_ready`` low after accepting an open until the open
 has been applied by the scoreboard, so no later fragment can be armed or retired against the old
-state. A later open, of any connection, is held at the ingress until every write that was outstanding when the
-previous open was applied has had its response, so a one-bit generation always tells the two
+state. A later open, of any connection, is taken and then held at the ingress until every write
+that was outstanding when the previous open was applied has had its response, so a one-bit generation always tells the two
 apart.
 
 Translation
@@ -297,11 +297,12 @@ W beat is presented only in a cycle after the one in which its AW was first pres
 A put whose payload needs more slots than it has beats (a page-crossing lookup, a flag lookup, a
 second AW, or a final destination line that is completed after its last beat) lowers
 ``ing_ready`` for one cycle for each missing slot. The section on latency and throughput gives
-the cycles. Aligned single-beat puts enter one per cycle. A single-beat put-with-signal whose
+the cycles. A single-beat put is aligned when it is one piece, needs no flag lookup and its last
+line is not completed late. Aligned single-beat puts enter one per cycle. A single-beat put-with-signal whose
 flag lies outside the payload's page enters at half rate.
 
-A put for which all 64 tags are in use waits at the ingress, with ``ing_ready`` low, until a
-tag is free.
+A put that finds no free tag waits in the west register, and one more beat may be taken into the
+skid before ``ing_ready`` falls. The waiting put takes the first tag that is freed.
 
 Completion
 ----------
@@ -316,7 +317,7 @@ PSN ``p`` completes on a connection with head ``h`` and ``d = (p - h) mod 2^24``
 - otherwise the PSN is outside the window, which is a ``WINDOW`` fault.
 
 A response whose tag was issued under another generation of its connection is discarded with a
-``STALE`` event. Completions of one connection can be applied one per cycle, back to back.
+``STALE`` event, also while the connection is in the error state. Completions of one connection can be applied one per cycle, back to back.
 
 The two pieces of a split put complete it together, so the put has one outcome and reports at
 most one event of its own, but for an open between its responses:
@@ -363,7 +364,8 @@ If no slot is free for it, it takes one with ``axi_bready`` low for one cycle.
 
 The packet pipeline must offer a put only when its PSN lies below the last reported head of its
 connection plus ``WINDOW_BITS``, in serial arithmetic. After reset the head of every connection is
-0, and after an open it is the open's PSN, without a report. A PSN beyond the window is a
+0, and after an open it is the open's PSN, without a report. The open clears the connection's
+mark, so an advance made before the open is not reported after it. A PSN beyond the window is a
 ``WINDOW`` fault at its response.
 
 Signals
@@ -393,7 +395,9 @@ A signal is released when the head of its connection has passed its PSN, that is
 up to and including it has completed. Among the signals of one connection that the head has
 passed, the one with the lowest PSN leaves first, whether it is held in the table or in the
 overflow queue. When a signal is released, every other signal held for the same connection and
-PSN is discarded with a ``DUPLICATE`` event, so a resent signal is applied once.
+PSN is discarded with a ``DUPLICATE`` event, so a resent signal is applied once. When the release
+meets an open of the connection, a copy that the open discards may get its ``DUPLICATE`` event or
+none, and which of the two is free.
 
 A put-with-signal whose PSN is already behind the head when its response arrives is a resend of
 a committed put. A signal armed behind the head is never released. It is discarded at its own
@@ -523,8 +527,11 @@ releases and discards nothing of its own, and a resent copy of the same PSN is j
 flag.
 
 A connection error writes nothing of the faulting fragment, discards the connection's pending
-signals with one ``SIGNAL_DISCARD`` event each, and puts the connection in the error state. In the
-error state, responses of the connection are retired without effect, and every later fragment of
+signals with one ``SIGNAL_DISCARD`` event each, and puts the connection in the error state. A
+signal that is already due but has not left either leaves as an atomic or is discarded with
+``SIGNAL_DISCARD``, exactly one of the two, so a ``HEAD`` event past its PSN does not promise its
+atomic. In the error state, responses of the connection's current generation are retired without
+effect (an older generation's give ``STALE``), and every later fragment of
 the connection is dropped unwritten with a ``DROPPED`` event, until a ``CFG_OPEN`` opens it again.
 A fragment counts as later when it reaches translation after the error has been recorded there. A
 translation fault is recorded in the cycle of its own decision, so every fragment behind it on the
@@ -549,7 +556,7 @@ faulting response:
 
 A written fragment is issued in full, and its response is retired without effect. A written
 put-with-signal whose signal was armed gives exactly one ``SIGNAL_DISCARD`` event for it, at the fault when the
-signal was armed before the fault's discard, else at the put's own response. A dropped fragment
+signal was armed before the fault's discard, else at the put's last response. A dropped fragment
 gives one ``DROPPED`` event, writes nothing and arms no signal. Without backpressure a fragment
 with one lookup is written when its first beat is taken up to cycle ``b + 2``, and one with a
 second lookup (a page crossing or a flag in another page) up to cycle ``b + 1``. A fragment that
@@ -615,7 +622,7 @@ Events
 Events leave in the order in which they are recorded, except that ``OVERFLOW`` events have a
 queue of their own and may pass other events. The event queue holds four events, and an event that
 finds it full is counted instead. The count is reported as one ``LOST`` event when there is room
-again, with ``evt_conn`` 0 and the count in ``evt_psn`` (eight bits, saturating at 255). A
+again, with ``evt_conn`` 0 and the count in ``evt_psn`` bits 7:0, saturating at 255, bits 23:8 zero. A
 ``FORMAT`` event carries header bits 15:8 as its connection. ``OVERFLOW`` events are never lost.
 
 Latency and throughput
@@ -665,8 +672,7 @@ stages when the write port takes every AW and W beat, as 'Derived sizes and marg
 The payload starts at byte 32 of the first beat, so a destination line whose offset is below 32
 is completed by the next ingress beat, and its bytes wait one more edge in the carry-over
 register. Without backpressure an aligned single-beat put reaches W in 6 cycles, a put whose
-destination offset is below 32 in 7, and a put of several beats that needs three lookups in 8,
-which is the limit.
+destination offset is below 32 in 7, and a put that needs three lookups in 8, which is the limit.
 
 Each cycle offers one beat, one lookup, one AW and one W beat. A put lends the slots of its body
 beats to its own lookups and pieces, and the ingress lowers ``ing_ready`` for one cycle for each
@@ -1165,7 +1171,7 @@ No class needs a change of the RTL. The repairs after the clock tree and at glob
 nets up to its first fanout, so that its hold cells go only on the branches that miss hold.
 
 **Latency.** Six registered edges and one more for the carry-over give 7 cycles. The eighth
-cycle that the limit allows is taken only by a put of several beats that needs three lookups.
+cycle that the limit allows is taken only by a put that needs three lookups.
 
 **AW queue.** A fragment decides in the cycle of its last lookup result, at P3 with one lookup and
 at P4 otherwise, and pushes one or two pieces. Every stage moves on one registered enable, which

@@ -339,6 +339,9 @@ the pins leave no later beat waiting in the skid.
      - after at most one more beat, taken into the skid, until a tag is free
    * - the ``OVERFLOW`` queue could not take every drop that accepted fragments can still cause
      - before the first beat of every new fragment, until there is room
+   * - the stages held by ``axi_awready`` or ``axi_wready`` low, or by six notices (faults found
+       in translation and ``OVERFLOW`` drops) waiting for the scoreboard
+     - once one more beat is in the skid, until the stages move
    * - reset and the sweep
      - throughout
 

@@ -699,8 +699,8 @@ slot that it still lacks. These cycles follow the beat that lacks them at once:
 
 A put's last destination line is completed late, in the beat after its last one, when
 ``((length + 31) mod 128) + ((address - 32) mod 128)`` is 128 or more. The other holds on
-``ing_ready`` (reset and sweep, an open, the tag, overflow and second-open holds, and backpressure
-from the write port) come on top of these cycles. This gives the following limits.
+``ing_ready`` (reset and sweep, an open, the tag, overflow and second-open holds, backpressure
+from the write port, and six notices waiting for the scoreboard) come on top of these cycles. This gives the following limits.
 
 .. list-table::
    :header-rows: 1

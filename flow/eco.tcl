@@ -50,6 +50,7 @@ proc route_again {before {extra {}}} {
   for {set call 1} {$call <= 3} {incr call} {
     set report $::env(FLOW_DIR)/10_eco_drc_${round}_$call.rpt
     detailed_route -output_drc $report -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1 \
+      -droute_end_iter $::eco_route_iterations \
       {*}$::detail_route_options
     set channel [open $report]
     set violations [regexp -all -line {^violation type:} [read $channel]]
@@ -130,6 +131,9 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin} {
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
   set_case_analysis 0 [get_ports $constant_ports]
   if {$setup < $eco_setup_margin} {
+    if {[llength [info procs eco_setup_settings]]} {
+      eco_setup_settings
+    }
     repair_timing -setup -setup_margin $eco_setup_margin
   }
   if {$hold < $eco_hold_margin} {
@@ -160,7 +164,8 @@ proc pin_reach {net} {
   return $boxes
 }
 
-# points where a net's wire runs below the clock layers away from its pins
+# points where a net's wire runs below the clock layers away from its pins, with the routing level
+# of the layer at each
 proc detour_points {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
@@ -187,7 +192,7 @@ proc detour_points {net} {
         }
       }
       if {!$near} {
-        lappend points [list $x $y]
+        lappend points [list $x $y $level]
       }
     }
   }
@@ -251,40 +256,50 @@ if {[llength $detours]} {
 # Where a net keeps its detour, the layers below the clock layers are blocked for a while round
 # each point, so that the router has to change tracks on M6 and M7 elsewhere. The stacks of the
 # power grid take the M6 and M7 tracks beside the reserved ones, and a clock net that meets one
-# where it changes tracks otherwise drops to M4 and M5.
+# where it changes tracks otherwise drops to M4 and M5. Only the detour's own layer and those
+# between it and the clock layers are blocked, since blockages on M3 and M4 round a jog on M5
+# crowd the cells' pins below and left the router with violations on M2. Each attempt blocks
+# round every point of the attempts before it as well, since a jog that is blocked in one place
+# tends to move a little along the same wire.
 set macros [lmap inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }]
+set seen_points {}
 for {set attempt 1} {$attempt <= $eco_detour_rounds && [llength $detours]} {incr attempt} {
   set reach [ord::microns_to_dbu [expr {$attempt * $eco_detour_block}]]
   set blocks {}
   set boxes {}
+  set blocked_layers {}
   foreach net $detours {
-    foreach point [detour_points $net] {
-      lassign $point x y
-      set box [list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
-      # the memories' pins lie on M4 at their edges, so no blockage comes near a memory
-      set clear 1
-      foreach macro $macros {
-        lassign $macro x1 y1 x2 y2
-        if {[lindex $box 2] >= $x1 - $reach && [lindex $box 0] <= $x2 + $reach &&
-            [lindex $box 3] >= $y1 - $reach && [lindex $box 1] <= $y2 + $reach} {
-          set clear 0
-          break
-        }
+    lappend seen_points {*}[detour_points $net]
+  }
+  foreach point [lsort -unique $seen_points] {
+    lassign $point x y level
+    set box [list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
+    # the memories' pins lie on M4 at their edges, so no blockage comes near a memory
+    set clear 1
+    foreach macro $macros {
+      lassign $macro x1 y1 x2 y2
+      if {[lindex $box 2] >= $x1 - $reach && [lindex $box 0] <= $x2 + $reach &&
+          [lindex $box 3] >= $y1 - $reach && [lindex $box 1] <= $y2 + $reach} {
+        set clear 0
+        break
       }
-      if {!$clear} continue
-      lappend boxes $box
-      foreach layer $eco_detour_layers {
-        lappend blocks [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$box]
-      }
+    }
+    if {!$clear} continue
+    lappend boxes $box
+    foreach layer $eco_detour_layers {
+      set tech_layer [[ord::get_db_tech] findLayer $layer]
+      if {[$tech_layer getRoutingLevel] < $level} continue
+      lappend blocks [odb::dbObstruction_create $block $tech_layer {*}$box]
+      lappend blocked_layers $layer
     }
   }
   if {![llength $boxes]} break
   # other nets' wires under the blockages go too, or they would stand in violation of them
-  set crossing [nets_through $boxes $eco_detour_layers]
+  set crossing [nets_through $boxes [lsort -unique $blocked_layers]]
   puts "eco: [llength $blocks] blockages round the detours of [llength $detours] clock nets, over [llength $crossing] other nets"
   set rerouted [lsort -unique [concat $detours $crossing]]
   global_route -start_incremental

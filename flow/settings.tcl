@@ -190,15 +190,21 @@ set rotator_first_gate *u_payload.u_gate_p2*
 set rotator_last_gate *u_payload.u_gate_p3*
 
 # eco
-set eco_setup_margin 5
+# sign-off read the enables of the W data clock gates, which the late axi_wready selects, 4 ps below
+# the flow, so the routed repair aims 8 ps above zero
+set eco_setup_margin 8
 # hold repair pads only the ends that miss this margin. Sign-off read hold up to 3 ps below the
 # flow on ends padded to 1 ps (runs/16, trial K3), so the margin covers that and a little more.
 set eco_hold_margin 4
 # percent of the slew and capacitance limits kept in hand on the routed wires
 set eco_slew_margin 5
-set eco_detour_rounds 2
+set eco_detour_rounds 3
 set eco_detour_block 0.5
 set eco_detour_layers {M3 M4 M5}
+# each detailed route of the ECO ends after this many iterations. The rounds of repair close in
+# under ten, while one round of detours could leave the router cycling on three M2 markers beside
+# its blockages, and ending it sends those nets to the route without blockages.
+set eco_route_iterations 20
 set eco_balance_rounds 2
 set eco_clock_window 15
 

@@ -240,6 +240,41 @@ proc nets_through {boxes layer_names} {
   return $found
 }
 
+# spare flops that the tree builder left on a leaf of their own join their nearest register's leaf
+set before [cells_now]
+global_route -start_incremental
+set spare_nets [spare_flops_off_spare_leaves]
+if {[llength $spare_nets]} {
+  route_again $before $spare_nets
+} else {
+  global_route -end_incremental
+}
+
+# the parts of a box outside a hole, as up to four boxes
+proc box_minus {box hole} {
+  lassign $box x1 y1 x2 y2
+  lassign $hole hx1 hy1 hx2 hy2
+  if {$hx1 >= $x2 || $hx2 <= $x1 || $hy1 >= $y2 || $hy2 <= $y1} {
+    return [list $box]
+  }
+  set parts {}
+  if {$hx1 > $x1} {
+    lappend parts [list $x1 $y1 $hx1 $y2]
+  }
+  if {$hx2 < $x2} {
+    lappend parts [list $hx2 $y1 $x2 $y2]
+  }
+  set mx1 [expr {max($x1, $hx1)}]
+  set mx2 [expr {min($x2, $hx2)}]
+  if {$hy1 > $y1} {
+    lappend parts [list $mx1 $y1 $mx2 $hy1]
+  }
+  if {$hy2 < $y2} {
+    lappend parts [list $mx1 $hy2 $mx2 $y2]
+  }
+  return $parts
+}
+
 proc detour_nets {} {
   lmap net $::clock_upper_nets { expr {[llength [detour_points $net]] ? $net : [continue]} }
 }
@@ -260,7 +295,9 @@ if {[llength $detours]} {
 # between it and the clock layers are blocked, since blockages on M3 and M4 round a jog on M5
 # crowd the cells' pins below and left the router with violations on M2. Each attempt blocks
 # round every point of the attempts before it as well, since a jog that is blocked in one place
-# tends to move a little along the same wire.
+# tends to move a little along the same wire. The blockages leave out the micron round each of the
+# net's pins where it may leave the clock layers, or a descent just beyond it could only move
+# further away.
 set macros [lmap inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
@@ -273,10 +310,12 @@ for {set attempt 1} {$attempt <= $eco_detour_rounds && [llength $detours]} {incr
   set boxes {}
   set blocked_layers {}
   foreach net $detours {
-    lappend seen_points {*}[detour_points $net]
+    foreach point [detour_points $net] {
+      lappend seen_points [list {*}$point [$net getName]]
+    }
   }
   foreach point [lsort -unique $seen_points] {
-    lassign $point x y level
+    lassign $point x y level name
     set box [list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
     # the memories' pins lie on M4 at their edges, so no blockage comes near a memory
     set clear 1
@@ -289,12 +328,18 @@ for {set attempt 1} {$attempt <= $eco_detour_rounds && [llength $detours]} {incr
       }
     }
     if {!$clear} continue
-    lappend boxes $box
-    foreach layer $eco_detour_layers {
-      set tech_layer [[ord::get_db_tech] findLayer $layer]
-      if {[$tech_layer getRoutingLevel] < $level} continue
-      lappend blocks [odb::dbObstruction_create $block $tech_layer {*}$box]
-      lappend blocked_layers $layer
+    set parts [list $box]
+    foreach hole [pin_reach [$block findNet $name]] {
+      set parts [concat {*}[lmap part $parts { box_minus $part $hole }]]
+    }
+    foreach part $parts {
+      lappend boxes $part
+      foreach layer $eco_detour_layers {
+        set tech_layer [[ord::get_db_tech] findLayer $layer]
+        if {[$tech_layer getRoutingLevel] < $level} continue
+        lappend blocks [odb::dbObstruction_create $block $tech_layer {*}$part]
+        lappend blocked_layers $layer
+      }
     }
   }
   if {![llength $boxes]} break

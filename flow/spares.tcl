@@ -536,3 +536,83 @@ proc spare_flops_to_leaves {} {
   }
   puts "spares: $moved spare flops moved onto the leaf nets of their nearest registers"
 }
+
+# on the routed layout: a leaf buffer that the tree builder gave spare flops alone clocks no
+# register, so those flops move onto the leaf net of their nearest register, and a buffer left
+# without a load goes with its net. Returns the nets whose wires must change.
+proc spare_flops_off_spare_leaves {} {
+  set block [ord::get_db_block]
+  set register_nets [dict create]
+  set registers {}
+  set spares {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match $::clock_gate_pattern [$master getName]]} continue
+    set clock_pins [lmap iterm [$inst getITerms] { if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { set iterm } else continue }]
+    if {![llength $clock_pins]} continue
+    set pin [lindex $clock_pins 0]
+    if {[is_spare $inst]} {
+      lappend spares $pin
+      continue
+    }
+    set net [$pin getNet]
+    if {$net eq "NULL"} continue
+    dict set register_nets [$net getName] 1
+    lappend registers [list {*}[centre_of $inst] $net]
+  }
+
+  set touched {}
+  set emptied {}
+  foreach pin $spares {
+    set net [$pin getNet]
+    if {$net ne "NULL" && [dict exists $register_nets [$net getName]]} continue
+    lassign [centre_of [$pin getInst]] x y
+    set best {}
+    foreach register $registers {
+      lassign $register rx ry leaf
+      set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $leaf]
+      }
+    }
+    set leaf [lindex $best 1]
+    set inst [$pin getInst]
+    $inst setDoNotTouch 0
+    $pin disconnect
+    $pin connect $leaf
+    $inst setDoNotTouch 1
+    puts [format "spares: %s moved from %s to %s" [pin_name $pin] [expr {$net eq "NULL" ? "no net" : [$net getName]}] \
+      [$leaf getName]]
+    lappend touched $leaf
+    if {$net ne "NULL"} {
+      lappend emptied $net
+    }
+  }
+
+  foreach net [lsort -unique $emptied] {
+    set driver {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads || $driver eq "" || [string match $::clock_gate_pattern [[$driver getMaster] getName]]} {
+      lappend touched $net
+      continue
+    }
+    foreach iterm [$driver getITerms] {
+      set input [$iterm getNet]
+      if {$input ne "NULL" && $input ne $net && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        lappend touched $input
+      }
+    }
+    puts "spares: [$driver getName] clocked spare flops alone and is removed"
+    $driver setDoNotTouch 0
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+  return [lsort -unique $touched]
+}

@@ -7,7 +7,8 @@ the design's own hazards. A second review of the plan and the requirements added
 review of the release 1.2 change, made with the requirements, the specification and the ECO plan
 alone, added nine, and a review of the release 1.3 memory clock gates added eleven. Reviews of
 release 1.4's speed grade and release 1.5's spare cells added twelve and eleven, and a review of
-release 1.6's metal-only ECO added sixteen. Each row gives the failing case, its severity, the fix now in the specification
+release 1.6's metal-only ECO added sixteen. Release 1.7's repairs of three faults seen at the
+ports added six. Each row gives the failing case, its severity, the fix now in the specification
 or the reason for none, and the bench run or layout run that covers it. Bench runs are named as in
 the verification plan, and layout runs as in runs/.
 
@@ -700,4 +701,82 @@ with a trial of the stage on release 1.5's routed layout and its final views bes
      - The tools' step table named neither the ECO stage nor its hook.
      - minor
      - Both are in the table.
+     - None (documents)
+
+Release 1.7 review
+------------------
+
+Release 1.7 repairs three faults of release 1.6's RTL that legal input showed at the ports. Each
+was traced to its cause in the RTL, mended there, and given a bench case that fails on release
+1.6's RTL (``make bench-before-repair``). The documents were read again against the RTL for
+outcomes that they left open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R8-1
+     - A late-deciding split put followed by an early-deciding split put pushed four pieces in two
+       cycles. With one AW leaving each cycle the four-slot AW queue reached three pieces, the
+       enable that keeps room for two more fell for a cycle, and every stage behind it stood still.
+       A payload line reached W 9 cycles after its beat, against the limit of 8.
+     - serious
+     - The AW queue has five slots and still keeps room for two pieces. 'Derived sizes and
+       margins' shows that no run of decisions queues more than three pieces without backpressure.
+       The AW credit count is one bit wider.
+     - ``latency`` (``aw_queue``)
+   * - R8-2
+     - Put-with-signals parked behind a PSN gap filled the connection's table entry and the eight
+       shared overflow entries. The put-with-signal that closes the gap was dropped with
+       ``OVERFLOW`` on every resend, so the head never moved, and a second connection could lock
+       the first through the shared queue. The message model's drain check allowed opens on the
+       way, so it could not see the state.
+     - serious
+     - A spare, ninth entry is reserved by an ``OVERFLOW`` drop whose PSN is its connection's head,
+       found by passing the drop through the scoreboard pipeline as a notice. The resend is armed
+       there. The reservation ends at an arm of that PSN, an advance of the head, an open or a
+       fault.
+     - ``signals`` (``overflow_gap``); the message model
+   * - R8-3
+     - A due release started its 16-cycle wait only when the release ahead of it had left the
+       pipeline, so under a response in every cycle releases left 26 cycles apart, not about 17.
+     - minor
+     - A due release counts its wait while the release ahead is in the pipeline and takes the
+       forced slot as soon as it can be granted: one release every 18 cycles.
+     - ``completions`` (``release_rate``)
+   * - R8-4
+     - ``OVERFLOW`` drops are notices now, and six notices waiting for the scoreboard hold every
+       stage, as a full AW queue under backpressure does. A burst of drops under a response in
+       every cycle can therefore lower ``ing_ready``.
+     - minor
+     - The interface's ingress table names the hold. A drop needs a full queue, so the hold is
+       rare.
+     - None (documents)
+   * - R8-5
+     - A ``HEAD`` event recorded before an open is applied carries the old head and can reach the
+       packet pipeline after the pipeline has sent the open's beat, since the event queue keeps it
+       until the pipeline takes it. After the open a new ``HEAD`` event of the connection can be
+       recorded behind it. No rule that the pipeline can follow at the ports tells the two apart,
+       so the sender's window can be taken from the old head and a put beyond the true window
+       faults the connection with ``WINDOW``.
+     - serious
+     - None in release 1.7, which repairs only the three faults above. The documents state that the
+       open clears the connection's mark, and nothing more. A later release could record an
+       event of its own when the open is applied, behind every event recorded before it, and the
+       sender would ignore the connection's ``HEAD`` events from the open's beat until that one.
+     - None (open)
+   * - R8-6
+     - The documents left open which puts take 8 cycles (a single-beat put-with-signal with three
+       lookups does), which beat is taken last under the tag hold, whether a later open's beat is
+       taken, a due signal against a fault, a stale response in the error state, the response that
+       reports a split put's ``SIGNAL_DISCARD``, copies of a released PSN at an open, ties in the
+       overflow queue, the word "aligned", the upper bits of ``LOST`` and the bound of the release
+       latency.
+     - minor
+     - Each is stated in the specification or the interface as the RTL behaves.
      - None (documents)

@@ -784,10 +784,7 @@ the registers of one leaf net in a run, so that neighbours in a chain share thei
 to the leaf buffer and OCV does not open a hold gap between them. Hold is repaired once, on the
 extracted routed layout, with the kit's delay cells. Every input port takes a delay cell as its
 port buffer at placement, because scan shift gives the inputs a least delay of 0 ps, and the
-repairs before the clock tree may resize it to a plain buffer where setup needs the time. The
-one exception is ``axi_bresp[0]``, which had no load in release 1.5: its port cell is the spare
-``BUFx2`` that release 1.6's ECO took, about 13 um of wire from the pin, with 33.7 ps of hold at
-FF from the shift mode's least delay. While
+repairs before the clock tree may resize it to a plain buffer where setup needs the time. While
 hold is repaired, each input's nets up to its first fanout are held, so that hold cells go only
 on the branches that miss hold and never on a long decode path that shares the input.
 
@@ -963,8 +960,8 @@ channel's mouth, so that every register there is within reach of a spare group (
 Spare cells
 -----------
 
-Release 1.5 is a base-layer spin. Once its base layers are taped out, a functional change can only
-alter the metal and via masks, so the block carries spare cells that are already placed, powered
+Releases 1.5 and 1.7 are base-layer spins. Once a spin's base layers are taped out, a functional
+change can only alter the metal and via masks, so the block carries spare cells that are already placed, powered
 and tied off. A metal-only ECO cuts a spare's inputs from its tie net and wires them, and its output,
 into the logic. No spare can change its master, drive or threshold voltage in such an ECO, since
 those are base layers.
@@ -1343,7 +1340,9 @@ The ordering rules of the completion protocol are checked by two Murphi models, 
 ``make model`` outside CI (the model checker is the Debian package ``rumur``, and its verifier is
 compiled with ``-O2 -mcx16``). Each model is cut to the smallest size at which requests still
 collide, and each run must finish within five minutes. With three tags or a window of four the
-message model does not finish in that time, so it has two tags and a window of two.
+message model does not finish in that time, so it has two tags and a window of two. The spare
+entry of the overflow queue makes the message model about thirteen times larger, so its fragment
+kinds repeat every three PSNs instead of four.
 
 .. list-table::
    :header-rows: 1
@@ -1354,12 +1353,13 @@ message model does not finish in that time, so it has two tags and a window of t
    * - messages (``model/messages.m``)
      - the packet pipeline as sender, the write issue with its error record and the second-open
        hold, the tags with the open-piece vector, the host bridge answering in any order with
-       OKAY or an error, the head words and windows, the signal table, the overflow queue, the
-       release engine, the notice queue and the scoreboard's replies to the ingress; one rule is
-       one message taking effect
-     - 2 connections, 2 tags, window of 2, overflow queue of 1, notice queue of 2, resends one PSN
-       behind the head, at most one fault (translation or error response) in a run, any number
-       of opens
+       OKAY or an error, the head words and windows, the signal table, the overflow queue with
+       its spare entry and the reservation, the release engine, the notice queue with the
+       ``OVERFLOW`` drops and the scoreboard's replies to the ingress; one rule is one message
+       taking effect
+     - 2 connections, 2 tags, window of 2, overflow queue of 1 shared entry and the spare entry,
+       notice queue of 2, resends one PSN behind the head, any number of opens. Run once with at
+       most one fault (translation or error response), and once as the drain run without faults
    * - pipeline (``model/pipeline.m``)
      - S3 to S5 cycle by cycle: the head, window and pending rows in macros that return the old
        word, the valid and due flops, the bypass, arms, releases, opens, faults and stale
@@ -1377,7 +1377,8 @@ message model does not finish in that time, so it has two tags and a window of t
    * - ownership
      - a tag is issued only when free and freed once; the pieces of a pair point at each other;
        no response from before an open enters the new window; no fragment is dropped on a
-       connection that the scoreboard holds healthy
+       connection that the scoreboard holds healthy; the spare entry is free while it is
+       reserved and holds the head of its connection or a PSN behind it
      - an update writes only its own connection's half of a row
    * - data
      - the head never passes a PSN whose pieces are not all in memory; once every response of a
@@ -1390,20 +1391,31 @@ message model does not finish in that time, so it has two tags and a window of t
      - updates take effect in pipeline order
    * - deadlock
      - no state without a move; from every state the system can drain to no write, notice or
-       reply outstanding and no committed signal unsent
+       reply outstanding, no committed signal unsent and no window bit set above the head. In
+       the drain run this must be reached without an open
      - no state without a move (the pipeline has no stall)
 
-The drain check lets opens happen on the way, so a commit lost for good is caught by the check
-that the head reaches the written data, not by the drain check.
+An open frees any connection, so a drain check that allows opens cannot see a connection that
+only an open can free. In the drain run the sender can therefore stop opening at any point, and
+from then on the system must drain without an open. An open that is already offered still
+completes. The drain also needs every window bit above the head to be clear, so each PSN below
+a written one must have been delivered. A dropped PSN with nothing written above it is not
+counted, because once the rest has drained its resend is always taken. The sender resends a
+dropped put-with-signal at any time and sends the PSNs of its window in any order. Faults are
+left out of the drain run because with one fault it takes longer than five minutes. A commit lost
+for good is caught by the check that the head reaches the written data.
 
 The message model leaves out the lookups, the payload and the AW and W channels (a write is one
 message from its issue to its response), the events (``OVERFLOW`` is taken as lossless and the
 lost-event count is not kept), the head reports (the sender reads the head and keeps its PSNs in
 the window), format and flag faults, and reset. Every PSN is held as its distance from its
 connection's head, so PSN wrap is not exercised. An open keeps the head's PSN, which loses nothing
-because every PSN of the connection is discarded or made stale by the open. The kind of a fragment
-follows its PSN modulo 4 (put, put-with-signal, split put-with-signal, put-with-signal), so that a
-resend keeps its kind.
+because every PSN of the connection is discarded or made stale by the open. Generations are held
+relative to the scoreboard's generation. The kind of a fragment follows its PSN modulo 3 (put,
+put-with-signal, split put-with-signal), so that a resend keeps its kind. A drop of a PSN behind
+the head is not passed as a notice, and a drop notice is removed when the head passes its PSN,
+since neither can reserve the spare entry. A reservation takes effect at the ingress as soon as
+its notice is applied, without the cycles of its way back.
 
 The pipeline model leaves out B1, S2 and the arbiter (operations enter S3), the tag memory (a
 response carries its entry), split pieces and the overflow queue (both in flops that are read
@@ -1428,6 +1440,8 @@ Writing the models settled these rules, which the sections above state:
 - Reads of the head, window and pending rows take every write that lands from the edge of the read
   to the use, and the rows are written by mask.
 - A pending signal's valid bit is taken at the use, together with the PSN from the merged read.
+- An ``OVERFLOW`` drop at its connection's head reserves a spare entry for the resend, or signals
+  parked behind the gap lock the connection for good.
 
 .. list-table:: Results (two threads)
    :header-rows: 1
@@ -1437,8 +1451,12 @@ Writing the models settled these rules, which the sections above state:
      - time
      - result
    * - messages
-     - 2,857,494
-     - 121 s
+     - 3,532,411
+     - 148 s
+     - no error
+   * - messages, drain run
+     - 1,979,566
+     - 106 s
      - no error
    * - pipeline, head path
      - 10,230,960
@@ -1446,7 +1464,7 @@ Writing the models settled these rules, which the sections above state:
      - no error
    * - pipeline, signal path
      - 25,624,912
-     - 106 s
+     - 116 s
      - no error
 
 ``make model-planted`` turns off one rule at a time, and every such run must end in a
@@ -1471,12 +1489,17 @@ counterexample. Each counterexample is a bench case.
        open is dropped on a healthy connection
      - ``config``
    * - lowest passed PSN released first (the table entry first instead)
-     - PSN 2 holds the table entry and PSN 1, sent after it, waits in the overflow queue; both
-       are passed, and the atomics leave as 2, 1
+     - PSN 1 is released from the table entry while PSN 2 waits in the overflow queue. PSN 4
+       then takes the free table entry, both are passed, and the atomics leave as 4, 2
      - ``signals``
    * - ``DUPLICATE`` discard
      - a signal and its resend are both passed, and both atomics leave
      - ``signals``
+   * - spare entry reserved by a drop at the head (the put-with-signal dropped again instead)
+     - PSN 1 of a connection, a put-with-signal, holds the table entry and its resend the
+       shared entry, both written while PSN 0, also a put-with-signal, is missing. The sender
+       stops opening, and every resend of PSN 0 is dropped, so the head never moves (drain run)
+     - ``overflow_gap``
    * - bypass two updates deep (one instead)
      - a response two slots behind another of its connection reads the head row on the edge of
        that one's write and works on the head word from before it

@@ -88,6 +88,10 @@ bench keeps clear of them as follows.
    * - overflow queue full or not
      - a put-with-signal is sent only when the queue is certainly not full, or certainly full
        because every response that could release a signal is held
+   * - resend against the reservation of the spare entry
+     - a put-with-signal dropped at its connection's head is sent again only once the model
+       takes the reservation as made, 40 cycles after the drop, and no decision rests on a
+       reservation that is still on its way
    * - release against the arm of a resend
      - no response of a connection that could move its head is returned within 32 cycles after a
        signal is armed on it
@@ -190,9 +194,10 @@ Runs
        puts at offsets 0, 31, 32, 33, 127 and across 4 KiB; 32 single-beat puts that must enter
        one per cycle; single-beat put-with-signals with the flag inside and outside the payload's
        page; 38 puts with every kind of missing slot and a key and a page load, with
-       ``ing_ready`` checked in each of their 249 cycles; 40 mixed fragments
-     - DR-7, DR-8, DR-15
-     - 2,350
+       ``ing_ready`` checked in each of their 249 cycles; 40 mixed fragments; ``aw_queue`` (release
+       1.7 bench)
+     - DR-7, DR-8, DR-15, R8-1
+     - 2,980
    * - ``completions``
      - 33 responses of one connection back to back, alone and while eight other connections arm
        signals; a table entry and a full overflow queue on one connection answered back to back;
@@ -201,9 +206,10 @@ Runs
        answered alone; two responses of one connection one to six slots apart, each pair ending
        with a signal; heads marked while ``evt_ready`` is low, on connections spread over slots 0
        to 255; connection 146 as the only marked head below the report pointer; a marked head
-       while another connection answers 350 responses one per cycle
-     - DR-11
-     - 3,700
+       while another connection answers 350 responses one per cycle; ``release_rate`` (release 1.7
+       bench)
+     - DR-11, R8-3
+     - 4,830
    * - ``random`` (seeds 1, 2, 3)
      - 220 mixed fragments over 12 connections (some with PSNs about to wrap), lengths 1 to
        4,096, page and 4 KiB crossings, signals, flag faults, format faults, page reloads;
@@ -248,9 +254,9 @@ Runs
        one at a time, after which the queue must hold eight signals again; a connection opened at
        the PSN that its pending row holds, with the arm of the next PSN landing zero to three
        cycles behind the response of the open PSN; a table entry released while the response of
-       its resend follows four to twelve cycles behind
-     - DR-2, DR-16
-     - 5,300
+       its resend follows four to twelve cycles behind; ``overflow_gap`` (release 1.7 bench)
+     - DR-2, DR-16, R8-2
+     - 6,760
    * - ``splits``
      - 4 KiB and 200-byte fragments split at 4 KiB, one also across 64 KiB pages, each piece
        answered first in turn with the other held for 100 cycles; split put-with-signals with
@@ -297,8 +303,8 @@ few dozen cycles earlier or later.
 Release 1.6 bench
 -----------------
 
-Release 1.6's bench is ``tb/`` with ``eco/bench.patch``, since ``tb/`` stays the locked bench. The
-reference model takes every response other than OKAY as an error, in place of ``axi_bresp[1]``
+Release 1.6's bench was ``tb/`` with ``eco/bench.patch`` at commit 44c72fc, and ``tb/`` holds it
+from release 1.7. The reference model takes every response other than OKAY as an error, in place of ``axi_bresp[1]``
 alone. The ``random`` runs answer about one plain put in 50 with EXOKAY, one connection at a time,
 and open the connection again once all its writes are answered (4, 3 and 4 EXOKAY faults in seeds
 1 to 3). The ``faults`` run drives ``axi_bresp[0]`` unknown or changing in every cycle in which no
@@ -353,7 +359,7 @@ On the patched RTL the patched bench passes all twelve runs (1.80 s of simulatio
 (518 of 524). The mutant check caught 30 of 30 and 19 of 20 in control logic, the one left the S7
 clock-gate enable as before.
 
-On the frozen RTL (``make eco-bench-frozen``) the ``faults`` run fails at its first EXOKAY case:
+On the frozen RTL (``make eco-bench-frozen`` at commit 44c72fc) the ``faults`` run fails at its first EXOKAY case:
 "EXOKAY on split put of conn 50 psn 300 (piece 0 answered first, responses 01 then 00): no AXI
 event within 40 cycles of the first response". The three ``random`` runs fail at the model's head
 check, where the frozen RTL completed a put that the model had faulted. The run stops at its first
@@ -368,6 +374,55 @@ Not covered by a directed case: an error response on one piece of a split put be
 the other piece's response after it (two events, as 'Completion' gives), gaps of three cycles or
 more in ``exokay_after_fault``, and EXOKAY on a put-with-signal or a single piece in the random
 runs.
+
+Release 1.7 bench
+-----------------
+
+Release 1.7 adds one directed case for each repair, at the end of an existing run, since sign-off
+allows twelve runs. Each case starts from a reset with the keys and pages loaded, and can run
+alone (``+test=aw_queue``, ``+test=overflow_gap``, ``+test=release_rate``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - drives
+     - checks
+   * - ``aw_queue`` (``latency``)
+     - no backpressure: a page-crossing put and a put split at 4 KiB, both with late last lines,
+       two cycles apart, then an aligned put; a page-crossing put, a late 4 KiB split and a
+       two-beat put-with-signal with three lookups (pages 12, 48, 42 and its flag in page 45)
+     - the beats taken at cycles 0, 2 and 4 (and 6); W at cycles 6, 7, 8, 9 and 10 with latencies
+       6, 7, 6, 7 and 6; in the second sequence every byte on W within 8 cycles of its beat;
+       ``ing_ready`` against the stall table in every cycle
+   * - ``overflow_gap`` (``signals``)
+     - connection 150: put-with-signals of PSN 1 to 9 every second cycle, all answered, then
+       PSN 0 at cycle 118, sent again 200 cycles after each ``OVERFLOW``; connections 160 and 161:
+       PSN 1 in each table entry and PSNs 2 to 5 of each in the shared entries, then PSN 0 of
+       both, each sent again after its ``OVERFLOW`` up to ten times
+     - PSN 0 written through the spare entry, a ``HEAD`` of 10, ten atomics in PSN order with
+       their operands; on 160 and 161 both heads at 6 and six atomics each in order
+   * - ``release_rate`` (``completions``)
+     - single-beat puts on connections 80 to 95, two always waiting, each answered in order 45
+       cycles after its W beat (0.96 responses a cycle); from cycle 400 eight single-beat
+       put-with-signals on connections 130 to 137, two cycles apart
+     - at least 0.9 responses a cycle; every gap between the eight atomics at most 18 cycles
+       (``FIGURE release_interval_cycles``)
+
+The reference model follows the spare entry: an ``OVERFLOW`` drop at its connection's head makes
+the reservation once the spare entry is free and not reserved, and the model takes it as made 40
+cycles after the drop and guards in between. The reservation ends at an arm of the PSN, an advance
+of the head, an open or a fault.
+
+``make bench-before-repair`` runs the bench on release 1.6's RTL (``rtl/`` with
+``tests/repairs/release_1.6_rtl.patch``) and passes only when the three runs fail with their cases.
+They fail with "AW queue stall: W beats at 6 8 9 10 11, expected 6 7 8 9 10", with "a resend of
+the head PSN dropped again, though the spare overflow entry was reserved for it", and with "release
+wait: atomics 26 cycles apart under a response in nearly every cycle, above 18"; the other nine
+runs pass. The run stops at its first failure, so the two-connection part of ``overflow_gap`` is not
+reached on release 1.6's RTL. On the repaired RTL the W beats of the second ``aw_queue`` sequence
+have latencies 6, 7, 6, 7, 7, 8 and 7 (9 at worst before), and the atomics leave 18 cycles apart
+(26 before).
 
 Figures
 -------

@@ -6,7 +6,7 @@
 --
 -- Every PSN is held as its distance from its connection's head, so a head
 -- advance renumbers the connection's entries. This removes the rotation of
--- the PSN space from the state count. Only the head modulo 4 is kept,
+-- the PSN space from the state count. Only the head modulo KINDS is kept,
 -- because it sets the fragment kinds.
 
 const
@@ -14,12 +14,18 @@ const
   TAGS: 2;
   WINDOW: 2;
   QUEUE: 1;
+  SPARE: QUEUE;
   NOTICES: 2;
   REPLIES: 2;
   BEHIND: 1;
   LOWEST: -4;
   HIGHEST: 2;
   FAULTS: 1;
+  KINDS: 3;
+
+  -- the drain run stops opens at some point and must then drain without
+  -- one; with a fault as well it takes longer than five minutes
+  DRAIN_WITHOUT_OPENS: false;
 
   -- rules that a planted fault turns off
   SECOND_OPEN_HOLD: true;
@@ -27,17 +33,19 @@ const
   ERROR_CLEARED_AT_OPEN_DONE: true;
   RELEASE_LOWEST_FIRST: true;
   DUPLICATE_DISCARD: true;
+  SPARE_ENTRY: true;
 
 type
   conn_t: scalarset(CONNS);
   tag_t: scalarset(TAGS);
   offset_t: LOWEST..HIGHEST;
+  notice_psn_t: 0..WINDOW-1;
   window_t: 0..WINDOW-1;
-  phase_t: 0..3;
+  phase_t: 0..KINDS-1;
   piece_t: 0..1;
   notice_count_t: 0..NOTICES;
   reply_count_t: 0..REPLIES;
-  queue_index_t: 0..QUEUE-1;
+  queue_index_t: 0..SPARE;
 
   tag_phase_t: enum { TAG_FREE, TAG_WRITING };
 
@@ -57,7 +65,6 @@ type
   head_word_t: record
     phase: phase_t;
     window: array[window_t] of boolean;
-    generation: boolean;
     faulted: boolean;
   end;
 
@@ -74,11 +81,12 @@ type
     psn: offset_t;
   end;
 
-  notice_kind_t: enum { NOTICE_OPEN, NOTICE_FAULT };
+  notice_kind_t: enum { NOTICE_OPEN, NOTICE_FAULT, NOTICE_DROP };
 
   notice_t: record
     kind: notice_kind_t;
     conn: conn_t;
+    psn: notice_psn_t;
   end;
 
   reply_kind_t: enum { REPLY_ERROR, REPLY_OPEN_DONE };
@@ -90,6 +98,10 @@ type
 
 var
   faults_left: 0..FAULTS;
+
+  -- Generations are held relative to the scoreboard's, which is never stored.
+  -- A state and its copy with every generation bit of a connection flipped
+  -- are then one state.
 
   -- write issue and ingress
   issue_generation: array[conn_t] of boolean;
@@ -105,6 +117,10 @@ var
   table: array[conn_t] of table_entry_t;
   queue: array[queue_index_t] of queue_entry_t;
 
+  -- the reserved PSN is always the head, because an advance ends the reservation
+  reserved: boolean;
+  reserved_conn: conn_t;
+
   -- ordered channels between the groups
   notices: array[0..NOTICES-1] of notice_t;
   notice_count: notice_count_t;
@@ -117,10 +133,13 @@ var
   owed: array[conn_t] of array[offset_t] of boolean;
   last_applied: array[conn_t] of offset_t;
 
--- fragment kinds repeat every four PSNs, so a resend carries its kind
+  -- no opens or faults from here on
+  settled: boolean;
+
+-- fragment kinds repeat every KINDS PSNs, so a resend carries its kind
 function kind_of(c: conn_t; psn: offset_t): phase_t;
 begin
-  return (heads[c].phase + psn + 8) % 4;
+  return (heads[c].phase + psn - LOWEST * KINDS) % KINDS;
 end;
 
 function is_signal(c: conn_t; psn: offset_t): boolean;
@@ -173,9 +192,14 @@ begin
   return true;
 end;
 
-function queue_full(): boolean;
+function shared_full(): boolean;
 begin
-  return forall i: queue_index_t do queue[i].valid end;
+  return forall i: 0..QUEUE-1 do queue[i].valid end;
+end;
+
+function spare_reserved(c: conn_t; psn: offset_t): boolean;
+begin
+  return SPARE_ENTRY & reserved & psn = 0 & reserved_conn = c;
 end;
 
 function open_queued(c: conn_t): boolean;
@@ -254,6 +278,53 @@ begin
   notice_count := notice_count + 1;
 end;
 
+procedure push_drop(c: conn_t; psn: notice_psn_t);
+begin
+  push_notice(NOTICE_DROP, c);
+  notices[notice_count - 1].psn := psn;
+end;
+
+procedure remove_notice(index: 0..NOTICES-1);
+begin
+  for i: 0..NOTICES-2 do
+    if i >= index then
+      notices[i] := notices[i + 1];
+    end;
+  end;
+  undefine notices[NOTICES - 1];
+  notice_count := notice_count - 1;
+end;
+
+-- a drop that the head has passed can never reserve, so its notice goes at once
+procedure pass_drops(c: conn_t);
+var
+  index: 0..NOTICES;
+begin
+  index := 0;
+  while index < notice_count do
+    if notices[index].kind = NOTICE_DROP & notices[index].conn = c then
+      if notices[index].psn = 0 then
+        remove_notice(index);
+      else
+        notices[index].psn := notices[index].psn - 1;
+        index := index + 1;
+      end;
+    else
+      index := index + 1;
+    end;
+  end;
+end;
+
+procedure end_reservation(c: conn_t);
+begin
+  if reserved then
+    if reserved_conn = c then
+      reserved := false;
+      undefine reserved_conn;
+    end;
+  end;
+end;
+
 procedure push_reply(kind: reply_kind_t; c: conn_t);
 begin
   assert reply_count < REPLIES "reply channel overrun";
@@ -282,6 +353,7 @@ procedure enter_error(c: conn_t);
 begin
   heads[c].faulted := true;
   discard_signals(c);
+  end_reservation(c);
 
   -- nothing below is read again before the next open
   for i: window_t do
@@ -352,7 +424,10 @@ begin
     heads[c].window[i] := heads[c].window[i + 1];
   end;
   heads[c].window[WINDOW - 1] := false;
-  heads[c].phase := (heads[c].phase + 1) % 4;
+  heads[c].phase := (heads[c].phase + 1) % KINDS;
+
+  end_reservation(c);
+  pass_drops(c);
 
   assert true_head[c] > 0 "head passed a PSN whose data is not in memory";
   true_head[c] := true_head[c] - 1;
@@ -436,7 +511,6 @@ begin
     for i: window_t do
       heads[c].window[i] := false;
     end;
-    heads[c].generation := false;
     heads[c].faulted := false;
     clear_table(c);
     true_head[c] := 0;
@@ -453,6 +527,9 @@ begin
   for i: queue_index_t do
     clear_queue(i);
   end;
+  reserved := false;
+  undefine reserved_conn;
+  settled := false;
 
   open_waiting := false;
   undefine notices;
@@ -486,8 +563,13 @@ ruleset c: conn_t; offset: -BEHIND..WINDOW-1; translation_fault: boolean do
       issue_error[c] := true;
       push_notice(NOTICE_FAULT, c);
 
-    elsif is_signal(c, offset) & table[c].valid & queue_full() then
-      -- OVERFLOW, dropped unwritten for the sender to resend
+    elsif is_signal(c, offset) & table[c].valid & shared_full()
+          & !spare_reserved(c, offset) then
+      -- OVERFLOW, dropped unwritten for the sender to resend. A drop behind
+      -- the head can never reserve, so its notice is left out.
+      if SPARE_ENTRY & offset >= 0 then
+        push_drop(c, offset);
+      end;
 
     else
       -- arm
@@ -498,9 +580,9 @@ ruleset c: conn_t; offset: -BEHIND..WINDOW-1; translation_fault: boolean do
           table[c].valid := true;
           table[c].due := false;
           table[c].psn := offset;
-        else
+        elsif !shared_full() then
           found := 0;
-          for i: queue_index_t do
+          for i: 0..QUEUE-1 do
             if found = 0 & !queue[i].valid then
               queue[i].valid := true;
               queue[i].due := false;
@@ -509,7 +591,15 @@ ruleset c: conn_t; offset: -BEHIND..WINDOW-1; translation_fault: boolean do
               found := 1;
             end;
           end;
-          assert found = 1 "overflow queue has no room after arm_full was low";
+        else
+          assert !queue[SPARE].valid "spare entry armed while in use";
+          queue[SPARE].valid := true;
+          queue[SPARE].due := false;
+          queue[SPARE].conn := c;
+          queue[SPARE].psn := offset;
+        end;
+        if spare_reserved(c, offset) then
+          end_reservation(c);
         end;
       end;
 
@@ -556,7 +646,7 @@ end;
 -- packet pipeline offers an open
 ruleset c: conn_t do
   rule "open"
-    !open_waiting & notice_count < NOTICES
+    !open_waiting & notice_count < NOTICES & !settled
     & (!SECOND_OPEN_HOLD | forall t: tag_t do !open_snapshot[t] end)
   ==>
   begin
@@ -592,7 +682,7 @@ ruleset t: tag_t; failed: boolean do
       end;
     end;
 
-    if entry.generation != heads[c].generation then
+    if entry.generation then
       -- STALE
       assert entry.stale "current response taken for a stale one";
 
@@ -634,11 +724,7 @@ var
   c: conn_t;
 begin
   item := notices[0];
-  for i: 0..NOTICES-2 do
-    notices[i] := notices[i + 1];
-  end;
-  undefine notices[NOTICES - 1];
-  notice_count := notice_count - 1;
+  remove_notice(0);
   c := item.conn;
 
   switch item.kind
@@ -656,15 +742,17 @@ begin
     for i: window_t do
       heads[c].window[i] := false;
     end;
-    heads[c].generation := !heads[c].generation;
+    issue_generation[c] := !issue_generation[c];
     heads[c].faulted := false;
     discard_signals(c);
+    end_reservation(c);
     push_reply(REPLY_OPEN_DONE, c);
 
     for t: tag_t do
       if tags[t].phase != TAG_FREE then
         if tags[t].conn = c then
           -- only the generation of a stale write is read again
+          tags[t].generation := !tags[t].generation;
           tags[t].stale := true;
           undefine tags[t].psn;
           undefine tags[t].signal;
@@ -681,6 +769,13 @@ begin
       written[c][i][1] := false;
     end;
     undefine last_applied[c];
+
+  -- OVERFLOW drop, which claims the spare entry if it holds up the head
+  case NOTICE_DROP:
+    if item.psn = 0 & !heads[c].faulted & !reserved & !queue[SPARE].valid then
+      reserved := true;
+      reserved_conn := c;
+    end;
   end;
 end;
 
@@ -766,6 +861,15 @@ ruleset c: conn_t do
   end;
 end;
 
+-- sender stops opening, and no fault is injected after this
+rule "settle"
+  DRAIN_WITHOUT_OPENS & !settled
+==>
+begin
+  settled := true;
+  faults_left := 0;
+end;
+
 invariant "head word keeps its first bit clear"
   forall c: conn_t do !heads[c].window[0] end;
 
@@ -779,6 +883,12 @@ invariant "committed signal still held"
     owed[c][p] -> signal_held(c, p)
   end end;
 
+invariant "spare entry free while reserved"
+  reserved -> !queue[SPARE].valid;
+
+invariant "spare entry holds the head or a PSN behind it"
+  queue[SPARE].valid -> queue[SPARE].psn <= 0;
+
 invariant "pair pieces point at each other"
   forall t: tag_t do
     (tags[t].phase != TAG_FREE & PAIR_WAITING_BIT)
@@ -787,6 +897,10 @@ invariant "pair pieces point at each other"
   end;
 
 liveness "drains"
-  notice_count = 0 & reply_count = 0 & !open_waiting
+  (settled | !DRAIN_WITHOUT_OPENS)
+  & notice_count = 0 & reply_count = 0 & !open_waiting
   & (forall t: tag_t do tags[t].phase = TAG_FREE end)
-  & (forall c: conn_t do forall p: offset_t do !owed[c][p] end end);
+  & (forall c: conn_t do
+       (forall i: window_t do !heads[c].window[i] end)
+       & forall p: offset_t do !owed[c][p] end
+     end);

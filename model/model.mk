@@ -5,17 +5,24 @@ RUMUR ?= rumur
 MODEL_CC ?= cc
 MODEL_CFLAGS := -std=gnu11 -O2 -mcx16 -pthread
 
-MODEL_RUNS := messages pipeline_head pipeline_signals
+MODEL_RUNS := messages messages_drain pipeline_head pipeline_signals
 
 .PHONY: model model-planted model-tool
 
 model-tool:
 	@command -v $(RUMUR) >/dev/null || { echo "model: $(RUMUR) not found (Debian package rumur)"; exit 1; }
 
-# the pipeline model runs once for the head word and once for the pending signal
+# the message model runs once with a fault and once draining without opens,
+# and the pipeline model once for the head word and once for the pending signal
 $(MODEL_BUILD)/messages.m: model/messages.m
 	mkdir -p $(@D)
-	cp $< $@
+	sed 's/^  DRAIN_WITHOUT_OPENS: .*;/  DRAIN_WITHOUT_OPENS: false;/' $< > $@
+	grep -q '^  DRAIN_WITHOUT_OPENS: false;' $@
+
+$(MODEL_BUILD)/messages_drain.m: model/messages.m
+	mkdir -p $(@D)
+	sed 's/^  DRAIN_WITHOUT_OPENS: .*;/  DRAIN_WITHOUT_OPENS: true;/;s/^  FAULTS: .*;/  FAULTS: 0;/' $< > $@
+	grep -q '^  DRAIN_WITHOUT_OPENS: true;' $@ && grep -q '^  FAULTS: 0;' $@
 
 $(MODEL_BUILD)/pipeline_head.m: model/pipeline.m
 	mkdir -p $(@D)
@@ -46,7 +53,7 @@ model: $(foreach run,$(MODEL_RUNS),$(MODEL_BUILD)/$(run).log)
 
 # each planted fault turns off one rule, and its run must end in a counterexample
 MODEL_PLANTED := second_open pair_check error_clear release_order duplicate \
-  bypass_depth head_mask pending_read pending_valid
+  spare_entry bypass_depth head_mask pending_read pending_valid
 
 planted_second_open_base := messages
 planted_second_open_edit := s/^  SECOND_OPEN_HOLD: true;/  SECOND_OPEN_HOLD: false;/
@@ -58,6 +65,8 @@ planted_release_order_base := messages
 planted_release_order_edit := s/^  RELEASE_LOWEST_FIRST: true;/  RELEASE_LOWEST_FIRST: false;/
 planted_duplicate_base := messages
 planted_duplicate_edit := s/^  DUPLICATE_DISCARD: true;/  DUPLICATE_DISCARD: false;/
+planted_spare_entry_base := messages_drain
+planted_spare_entry_edit := s/^  SPARE_ENTRY: true;/  SPARE_ENTRY: false;/
 planted_bypass_depth_base := pipeline_head
 planted_bypass_depth_edit := s/^  BYPASS_DEPTH: 2;/  BYPASS_DEPTH: 1;/
 planted_head_mask_base := pipeline_head
@@ -82,7 +91,9 @@ $(MODEL_BUILD)/planted/%.found: $(MODEL_BUILD)/planted/%.verifier
 
 model-planted: $(foreach name,$(MODEL_PLANTED),$(MODEL_BUILD)/planted/$(name).found)
 	@for name in $(MODEL_PLANTED); do \
-	  printf '%-16s %s\n' $$name "$$(grep -A2 'error trace for the error' $(MODEL_BUILD)/planted/$$name.found | tail -1 | sed 's/^[[:space:]]*//')"; \
+	  found=$(MODEL_BUILD)/planted/$$name.found; \
+	  printf '%-16s %s\n' $$name "$$( { grep -A2 'error trace for the error' $$found | tail -1; \
+	    grep -o 'liveness property .* violated' $$found; } | sed 's/^[[:space:]]*//')"; \
 	done
 
 .PRECIOUS: $(MODEL_BUILD)/%.m $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.verifier

@@ -151,6 +151,7 @@ module chandalar_rxe_tb;
 
   int  ing_gap_percent = 0;
   int  awready_percent = 100;
+  bit  awready_plan [$];         // taken ahead of awready_percent, one a cycle
   int  wready_percent = 100;
   int  atom_ready_percent = 100;
   int  evt_ready_percent = 100;
@@ -636,7 +637,10 @@ module chandalar_rxe_tb;
       ing_last = stim.queue[0].last;
     end
 
-    axi_awready = stim.chance(awready_percent);
+    if (awready_plan.size() > 0)
+      axi_awready = awready_plan.pop_front();
+    else
+      axi_awready = stim.chance(awready_percent);
     axi_wready = stim.chance(wready_percent);
     atom_ready = stim.chance(atom_ready_percent);
     evt_ready = stim.chance(evt_ready_percent);
@@ -1017,6 +1021,8 @@ module chandalar_rxe_tb;
 
     drain_checks();
     test_aw_queue();
+    drain_checks();
+    test_aw_queue_backpressure();
   endtask
 
   // completions of one connection, one per cycle
@@ -2844,6 +2850,8 @@ module chandalar_rxe_tb;
     release_meets_resend();
     drain_checks();
     test_overflow_gap();
+    drain_checks();
+    test_queue_copies();
   endtask
 
   // Connection 31 holds a signal in the table and its resend in the overflow queue. The
@@ -3543,6 +3551,60 @@ module chandalar_rxe_tb;
     aw_queue_cases();
   endtask
 
+  // AW queue under backpressure
+
+  function automatic void check_aw_cycles(string what, int expected [$], int origin);
+    string text;
+    text = cycle_list(aw_log, origin);
+    $display("%s: AW at%s, W at%s", what, text, cycle_list(w_log, origin));
+    if (aw_log.size() != expected.size()) begin
+      fail($sformatf("%s: %0d AW handshakes at%s, expected %0d", what, aw_log.size(), text, expected.size()));
+      return;
+    end
+    foreach (expected[i])
+      if (aw_log[i] - origin != expected[i]) begin
+        fail($sformatf("%s: AW handshakes at%s, expected%s", what, text, cycle_list(expected, 0)));
+        return;
+      end
+  endfunction
+
+  // A page crossing decided late, an aligned put and a 4 KiB split decided early in the
+  // next two cycles push two, one and two pieces with axi_awready low, so the second
+  // piece of the split fills the last slot. The five pieces leave one a cycle from the
+  // first cycle with axi_awready high.
+  task automatic aw_queue_full();
+    int conns [$] = '{1, 3, 2};
+    logic [23:0] psns [$];
+    int origin;
+    wait_quiet();
+    foreach (conns[i])
+      psns.push_back(stim.next_psn[conns[i]]);
+    start_write_log();
+    repeat (20)
+      awready_plan.push_back(0);
+    void'(stim.put(1, page_addr(3, 16'hfffd), 23));
+    void'(stim.put(3, page_addr(5, 16'ha371), 2));
+    void'(stim.put(2, page_addr(4, 16'h3fff), 19));
+    wait_quiet();
+    log_writes = 0;
+
+    origin = fragment_start(1, psns[0]);
+    if (!beats_at("AW queue full", conns, psns, '{0, 2, 3}, origin))
+      return;
+    check_aw_cycles("AW queue full", '{20, 21, 22, 23, 24}, origin);
+  endtask
+
+  task automatic test_aw_queue_backpressure();
+    watchdog_cycles = cycle + 4000;
+    fresh_start();
+    b_latency_min = 20;
+    b_latency_max = 40;
+    awready_percent = 100;
+    wready_percent = 100;
+    ing_gap_percent = 0;
+    aw_queue_full();
+  endtask
+
   // OVERFLOW drop at the head
 
   function automatic logic [47:0] gap_addr(int conn, logic [23:0] psn);
@@ -3715,6 +3777,75 @@ module chandalar_rxe_tb;
     wait_quiet();
   endtask
 
+  // overflow queue copies
+
+  function automatic bit queue_empty(string what);
+    if (model.queue_possible_count(cycle) != 0) begin
+      fail($sformatf("%s: the overflow queue still holds %0d signals", what, model.queue_possible_count(cycle)));
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  // The table entry holds psn 0 and shared entries 0 to 6 hold psns 1 to 7, so a copy of
+  // the psn in the given entry lands in entry 7 and is discarded with DUPLICATE. Then psn 8
+  // takes the table entry and psns 9 to 16 fill entries 0 to 7 again, so that entry 7 and
+  // the given entry hold different psns and both must be released.
+  task automatic queue_copies_round(int conn, int entry);
+    logic [63:0] operands [$];
+    logic [47:0] addresses [$];
+    logic [23:0] copy;
+    int start;
+    string what;
+    what = $sformatf("conn %0d, copy of entry %0d in entry 7", conn, entry);
+    copy = 24'(entry + 1);
+    if (!queue_empty(what))
+      return;
+    start = cycle;
+    hold_fragment(conn, 0);
+    for (int psn = 0; psn < 8; psn++) begin
+      addresses.push_back(page_addr(20 + entry, 128 * psn));
+      operands.push_back(stim.put_at(conn, psn, addresses[psn], 64, 1));
+    end
+    void'(stim.put_at(conn, copy, addresses[copy], 64, 1, 0, stim.default_flag(addresses[copy]), operands[copy]));
+    stim.next_psn[conn] = 24'd8;
+    wait_quiet();
+    release_fragment(conn, 0);
+    wait_quiet();
+    foreach (operands[psn])
+      if (!atom_cycle.exists(operands[psn]))
+        fail($sformatf("%s: no atomic for psn %0d", what, psn));
+    if (event_at(EV_DUPLICATE, conn, copy) < start)
+      fail($sformatf("%s: no DUPLICATE for the copy of psn %0d", what, copy));
+
+    if (!queue_empty(what))
+      return;
+    start = cycle;
+    hold_fragment(conn, 8);
+    for (int psn = 8; psn < 17; psn++)
+      operands.push_back(stim.put(conn, page_addr(20 + entry, 16'h2000 + 128 * psn), 64, 1));
+    wait_quiet();
+    release_fragment(conn, 8);
+    wait_quiet();
+    for (int psn = 8; psn < 17; psn++) begin
+      if (!atom_cycle.exists(operands[psn]))
+        fail($sformatf("%s: no atomic for psn %0d", what, psn));
+      if (event_at(EV_DUPLICATE, conn, psn) >= start)
+        fail($sformatf("%s: psn %0d discarded with DUPLICATE though no copy was held", what, psn));
+    end
+    $display("%s: atomics of psn 0 to 16, DUPLICATE for the copy of psn %0d", what, copy);
+  endtask
+
+  task automatic test_queue_copies();
+    watchdog_cycles = cycle + 8000;
+    b_latency_min = 5;
+    b_latency_max = 10;
+    b_random_order = 0;
+    fresh_start();
+    for (int entry = 0; entry < 7; entry++)
+      queue_copies_round(170 + entry, entry);
+  endtask
+
   // release rate
 
   // Single-beat puts on connections 80 to 95 keep two beats waiting at the ingress, each
@@ -3815,6 +3946,8 @@ module chandalar_rxe_tb;
       "reset":          test_reset();
       "window_reorder": test_window_reorder();
       "aw_queue":       test_aw_queue();
+      "aw_queue_backpressure": test_aw_queue_backpressure();
+      "queue_copies":   test_queue_copies();
       "overflow_gap":   test_overflow_gap();
       "release_rate":   test_release_rate();
       default: begin

@@ -21,8 +21,8 @@ help:
 	@echo "make place     the flow through detailed placement"
 	@echo "make handoff   the hand-off views, from the flow's routed database, with their list"
 	@echo "make model     the Murphi models (not in CI)"
-	@echo "make signoff   both releases from a clean checkout to GDS, the own checks, and both sign-off runs"
-	@echo "make eco-bench-frozen  release 1.6's bench on the frozen RTL, which must fail"
+	@echo "make signoff   a clean checkout to GDS, the own checks, and the sign-off run"
+	@echo "make bench-before-repair  the bench on release 1.6's RTL, where each repair's case must fail"
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench -j $(SIGNOFF_JOBS)

@@ -2,52 +2,83 @@ Chandalar-RXE integration
 =========================
 
 ``chandalar_rxe`` is a hard block of 248.292 by 125.28 um on ASAP7, clocked by ``clk_core``
-at 1.1 GHz (909 ps). It holds ten SRAM macros, 70,396 placed cells without taps and fill and
-1,160 spare cells (run ``full``), routes its signals on M1 to M7 and takes its supply on M9. The packet pipeline abuts
-it on the west edge, the host bridge connects on the east edge, and clock, reset and scan enter
-on the north edge. The functions, formats and handshakes of the ports are given in the
-Chandalar-RXE interface, and the behaviour in the Chandalar-RXE specification.
+at 1.1 GHz (909 ps). It holds ten SRAM macros, 72,719 placed cells without taps and fill and
+1,160 spare cells (own check), routes its signals on M1 to M7 and takes its supply on M9. The
+packet pipeline abuts it on the west edge, the host bridge connects on the east edge, and clock,
+reset and scan enter on the north edge. The functions, formats and handshakes of the ports are
+given in the Chandalar-RXE interface, and the behaviour in the Chandalar-RXE specification.
 
-These notes describe release 1.6, whose views differ from release 1.5's only as 'Changes in
-release 1.6' gives. Figures are taken from its release, run 21 in the run table (commit
-2343cd5), and each names the part of it that made it. ``make signoff`` builds release 1.5's
-layout to GDS, carries the ECO into it and runs the block's own checks on both. Run ``full`` is
-the sign-off of release 1.5 and run ``eco`` that of release 1.6, which read the same figures but
-where 'Changes in release 1.6' says otherwise. Run ``handoff`` is ``make handoff``, which gathers
-release 1.6's views. The flow reports +12.2 ps of setup
-slack at SS and +3.5 ps of hold slack at FF, and sign-off in run ``full`` read +8.8 ps of setup
-slack (SS, at 909 ps) and +1.2 ps of hold slack (FF, in both modes).
+These notes describe release 1.7. Figures are taken from its release, recorded in runs/22 (commit
+279528b), and each names the part of it that made it. ``make signoff`` builds the block to GDS,
+runs the block's own checks on the routed layout and then the sign-off, which is run ``full``.
+Run ``handoff`` is ``make handoff``, which gathers the views from the same layout. The flow's
+final stage reports +6.8 ps of setup slack at SS and +2.5 ps of hold slack at FF, and sign-off
+in run ``full`` read +1.1 ps of setup slack (SS, at 909 ps) and +1.4 ps of hold slack (FF, in
+both modes).
+
+Changes in release 1.7
+----------------------
+
+Release 1.7 mends three faults of release 1.6's RTL that legal traffic showed at the ports, and is
+laid out anew from its RTL. Release 1.6's function (EXOKAY as an ``AXI`` fault) is kept, now in
+the RTL. The ports, the handshakes, the port budgets and the period of 909 ps are unchanged. At
+the ports:
+
+- Without backpressure, a payload byte leaves on W at most 8 cycles after its ingress beat. In
+  release 1.6 a late-deciding and an early-deciding split put that decided in adjacent cycles
+  filled the four-slot AW queue and held every stage for a cycle, so a line behind them could
+  leave 9 cycles after its beat. The AW queue now has five slots (interface, 'Ingress rate').
+- An ``OVERFLOW`` drop whose PSN is the head of its connection reserves a spare, ninth overflow
+  entry for its resend, so the put-with-signal that closes a PSN gap is written on a resend. In
+  release 1.6 it could be dropped on every resend and its connection never moved again. A drop
+  now passes the scoreboard pipeline as a notice, so it can take ``axi_bready`` low for one cycle
+  as a fault notice or an open does (interface, 'AXI4 writes' and 'Requests that meet', and the
+  specification's 'Signals').
+- Under a response in every cycle, releases leave one per 18 cycles (26 in release 1.6), because a
+  due release counts its 16-cycle wait while the release ahead of it is in the pipeline (interface,
+  'Atomic requests', and the specification's 'Scoreboard pipeline').
+
+The bench runs of run ``full`` measured 8 cycles from the west pins to W and one release per 18
+cycles.
+
+For the chip:
+
+- The base layers and every mask are new. The pins, their layers, shapes and order and the die
+  area are release 1.6's, since runs/22 found the two floorplans identical.
+- The abstract LEF is written from this layout. In run ``handoff`` the abstract check passed it
+  against the routed DEF, and the hand-off's ``chandalar_rxe.lef`` is the abstract script's file
+  byte for byte. It was not compared with release 1.6's abstract. It carries no antenna figures,
+  since the kit has no antenna rules.
+- ``axi_bresp[0]`` is an ordinary input with its own port buffer beside its pin (about 2 um
+  away), as ``axi_bresp[1]`` has. In the timing models of run ``handoff`` its pin capacitance is
+  0.74 fF at SS and 0.81 fF at FF, against 0.80 fF for ``axi_bresp[1]`` and 4.39 fF for
+  ``axi_bvalid`` at SS (2.17 and 2.24 fF in release 1.6, through a spare buffer about 14 um into
+  the block). Its arcs at SS span -190.2 to -89.7 ps (setup) and 180.4 to 277.0 ps (hold) over
+  the tables, against -101.2 to -16.6 ps and 98.5 to 170.9 ps in release 1.6, and are now close
+  to those of ``axi_bresp[1]``.
+- The timing models of run ``handoff`` are new and must replace release 1.6's. The clock
+  insertion at the pin moves later, at SS from 219.0 to 242.7 ps early and from 291.9 to 315.9 ps
+  late. Of the port groups' worst figures at SS in the two releases' model comparisons, the
+  setup of the west inputs falls from 180.9 to 146.5 ps and that of the north inputs from 12.1 to
+  -30.1 ps, the hold of the east inputs rises from 197.5 to 236.6 ps, the latest east output
+  moves from 558.3 to 584.5 ps and ``ing_ready`` from 540.0 to 507.7 ps. The models'
+  ``minimum_period`` at SS is 894.2 ps, and their area grows from 16,835.9 to 17,177.0 um2.
+- The repairs add registers, so the 16 scan chains hold 16,690 flops, 1,043 or 1,044 each, and
+  chain 7's output is now true (own check, see 'Scan').
+- The block holds 58 complete spare groups again, none of them used, and every register lies
+  within 25 um of one, the furthest at 22.71 um (own check). ``spare_cells.tsv`` marks no spare as
+  used.
+- Power at the ``workload`` bench run rises from 76.8 to 77.4 mW, and the static IR drop on the
+  worst rail falls from 2.03% to 1.92% (run ``full``, estimates).
 
 Changes in release 1.6
 ----------------------
 
-Release 1.6 is release 1.5 with one functional change, made as a metal-only ECO on release 1.5's
-routed layout from two of its spare cells. Every B response other than OKAY is an ``AXI`` fault of
-the connection, EXOKAY included, since the block issues normal, non-exclusive writes only (the
-interface's 'Responses'). Release 1.5 took EXOKAY as success. The ports, the handshakes and the
-period of 909 ps are unchanged. For the chip:
-
-- The base layers are release 1.5's: every cell, fill and spares included, has the same master,
-  place and orientation, and the wells, diffusion, gates and contacts up to V0 are unchanged. The
-  change is on the metal and via masks M1 to M7 and V1 to V6 alone, M1 only where five new vias
-  land on cell pins. V7, M8, V8, M9 and V9, and with them the supply pins and straps, are
-  unchanged. Six nets are routed again, four of them new or extended.
-- ``axi_bresp[0]`` is now read. Its pin drives the spare buffer ``spare_52_buf_0``, about 14 um
-  into the block, which makes its pin capacitance 2.17 fF at SS and 2.24 fF at FF in the timing
-  models (0.014 fF in release 1.5, the bare pin), against 0.78 fF for ``axi_bresp[1]`` and
-  3.58 fF for ``axi_bvalid``. The pin keeps its port budget of 500 ps.
-- The timing models gain a setup and a hold arc from ``axi_bresp[0]`` to ``clk_core`` at each
-  corner (at SS, setup -101.2 to -16.6 ps and hold 98.5 to 170.9 ps over the tables). The arcs of
-  ``axi_bresp[1]`` move by up to 39.1 ps (setup, SS), since its path now passes the OR gate. No
-  other arc moves by more than 0.2 ps, and the models' area (16,835.9 um2) is unchanged.
-- The pins, their order and the outline are unchanged, and the abstract LEF is the same file byte
-  for byte as release 1.5's. It carries no antenna figures, since the kit has no antenna rules, so
-  the gate that ``axi_bresp[0]`` now drives shows in the timing models alone.
-- ``axi_bresp[0]``'s port cell is the spare buffer, about 13 um of wire from the pin, where every
-  other input's port buffer stands beside its pin. Its setup and hold margins inside the block are
-  wide (+136.5 ps at SS and +33.7 ps at FF in the flow's timing).
-- ``spare_cells.tsv`` marks the two used spares. 57 complete groups remain, and 30 registers of
-  the signal unit near group 52 are now 25.1 to 28.7 um from a complete group.
+Release 1.6 made every B response other than OKAY an ``AXI`` fault of the connection, EXOKAY
+included, where release 1.5 took EXOKAY as success. It was a metal-only ECO on release 1.5's
+routed layout, on M1 to M7 and V1 to V6, which used two spare cells to read ``axi_bresp[0]``. Its
+pins, outline and base layers were release 1.5's, and its timing models gained the setup and hold
+arcs of ``axi_bresp[0]``.
 
 Changes in release 1.5
 ----------------------
@@ -125,9 +156,9 @@ Views
 still lacks, runs the rules check, the spare check, the abstract check and the timing-model
 comparison with its planted-fault case, and stops at the first failure. The file ``files.tsv`` in
 the folder lists every view with its size, SHA-256, contents and the step that made it. In run
-``handoff`` the target took 20 min 54 s while the sign-off ran beside it, most of it in the
+``handoff`` the target took 13 min 48 s while the sign-off ran beside it, most of it in the
 comparison. The rules check, the spare check and the abstract check passed every rule, and the
-comparison found its planted fault (``axi_awid[3]``'s clock-to-output tables 5 ps early) 4.80 ps
+comparison found its planted fault (``axi_awid[3]``'s clock-to-output tables 5 ps early) 4.71 ps
 optimistic.
 
 .. list-table::
@@ -175,12 +206,11 @@ optimistic.
      - comparison
 
 The kit's extraction rules hold one model, so every corner is extracted with it, as in sign-off.
-The three SPEF files give every net the same total capacitance (146.05 pF in all, summed over
-the nets' totals, with no net apart in run ``handoff``) and differ at most in how a few nets are
-cut into RC pieces. The
-GDS holds the memories as empty cells, because the kit gives them as abstracts only. The
-constraint files source the sign-off command's port-budget procedures (``at_mean_arrival``), so
-a chip that reads them needs those too.
+The three SPEF files give every net the same total capacitance (151.09 pF in all, summed over
+the nets' totals, with no net apart in run ``handoff``) and differ only in the last digit of a
+few hundred resistances and capacitances. The GDS holds the memories as empty cells, because the
+kit gives them as abstracts only. The constraint files source the sign-off command's port-budget
+procedures (``at_mean_arrival``), so a chip that reads them needs those too.
 
 The timing models are written from the functional constraints without ``set_driving_cell``. A
 driver on the clock port would otherwise be counted into every arc. They carry no clock
@@ -230,8 +260,8 @@ after them are reserved. They lie at 0.272 um plus a multiple of 0.32 um, horizo
 tracks) and vertically on M7 (776 tracks), and run across the whole block. The block's own
 wires, vias and straps keep 0.048 um (half a wire width and one spacing) from the centre line of
 each. The abstract script checks this on every M6 and M7 shape before it writes the abstract
-(295,645 shapes in run ``handoff``), and it refused a copy of the layout with one wire 0.040 um
-beside a reserved track.
+(273,118 shapes in run ``handoff``). On an earlier layout it refused a copy with one wire
+0.040 um beside a reserved track.
 
 The abstract obstructs M1 to M8 over the whole block, except for an opening of 0.096 um around
 each reserved track on M6 and M7. Its obstructions take the spacing rules of a minimum-width wire
@@ -289,7 +319,7 @@ was closed with every input driven by ``BUFx4_ASAP7_75t_L`` and every output loa
 its own drivers and loads. In the ``shift`` mode every port has 2,000 ps outside against the
 10 ns scan clock.
 
-.. list-table:: Clock insertion from the ``clk_core`` pin (run ``full`` and its clock check, routed parasitics)
+.. list-table:: Clock insertion from the ``clk_core`` pin (own clock check and the timing models of run ``handoff``, routed parasitics)
    :header-rows: 1
 
    * - corner
@@ -298,32 +328,34 @@ its own drivers and loads. In the ``shift`` mode every port has 2,000 ps outside
      - port registers, furthest from the mean
      - model, earliest to latest clock pin
    * - SS
-     - 264.0 ps
-     - 249.9 to 279.5 ps
-     - 14.4 ps
-     - 219.0 to 291.9 ps
+     - 287.6 ps
+     - 273.0 to 300.8 ps
+     - 12.7 ps
+     - 242.7 to 315.9 ps
    * - TT
-     - 200.7 ps
-     - 191.2 to 208.8 ps
-     - 7.8 ps
-     - 169.7 to 221.0 ps
+     - 219.0 ps
+     - 208.7 to 229.0 ps
+     - 8.4 ps
+     - 187.5 to 241.6 ps
    * - FF
-     - 165.2 ps
-     - 153.1 to 172.8 ps
-     - 11.4 ps
-     - 137.8 to 182.9 ps
+     - 180.2 ps
+     - 167.4 to 189.2 ps
+     - 9.4 ps
+     - 151.0 to 200.0 ps
 
 The register figures are those of the clock check, which takes each register's arrival midway
 between its early and late arrival, as the port budgets do. The model figures are the models'
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on the rising edge at zero slew, with the 5%
-OCV applied. The registers include the 116 spare flops on their leaf nets. Each memory clock pin
-is driven by its own clock gate near the pin and is clocked at the registers' mean: its late
-arrival at SS is 279.1 to 293.1 ps against the registers' 287.4 ps (``make memory-paths``). The gates of a memory with a read and a
-write clock share their delay cells, and the clock check holds the write clock to between 2 ps before
-and 10 ps after the read clock at every corner.
+OCV applied. The registers include the 116 spare flops on their leaf nets. In run ``handoff``'s
+model comparison the earliest and the latest clock pin are registers at every corner. Each memory
+clock pin is driven by its own clock gate near the pin and is clocked at the registers' mean. Its
+late arrival at SS is 306.6 to 321.4 ps against the registers' 311.7 ps, and its early arrival at
+FF 155.7 to 169.9 ps against their 165.7 ps (own check, ``make memory-paths``, estimates). The
+gates of a memory with a read and a write clock share their delay cells, and the clock check
+holds the write clock to between 2 ps before and 10 ps after the read clock at every corner.
 
 The budgets are 300 ps of insertion at SS, and 50 ps of skew and 30 ps of port-register spread
-at every corner. At SS, sign-off in run ``full`` read 264.4 ps of insertion and 27.1 ps of
+at every corner. At SS, sign-off in run ``full`` read 289.3 ps of insertion and 27.1 ps of
 skew.
 
 Timing models
@@ -353,264 +385,264 @@ less design.
    * - SS
      - setup, west inputs
      - 1,027
-     - 180.9
-     - 180.7
-     - +5.1 (``ing_data[103]``)
+     - 146.5
+     - 145.9
+     - +5.0 (``ing_data[107]``)
    * - SS
      - hold, west inputs
      - 1,027
-     - 209.6
-     - 209.6
-     - +5.7 (``ing_data[50]``)
+     - 230.2
+     - 230.3
+     - +5.7 (``ing_data[101]``)
    * - SS
      - setup, east inputs
-     - 12
-     - 47.0
-     - 47.1
-     - +5.1 (``axi_awready``)
+     - 13
+     - 56.2
+     - 55.3
+     - +4.9 (``atom_ready``)
    * - SS
      - hold, east inputs
-     - 12
-     - 197.5
-     - 197.5
-     - +5.0 (``axi_awready``)
+     - 13
+     - 236.6
+     - 236.6
+     - +5.6 (``evt_ready``)
    * - SS
      - setup, north inputs
      - 17
-     - 12.1
-     - 12.2
-     - -0.2 (``scan_in[4]``)
+     - -30.1
+     - -30.1
+     - +0.1 (``scan_in[9]``)
    * - SS
      - hold, north inputs
      - 17
-     - 209.2
-     - 209.1
-     - -0.1 (``scan_in[13]``)
+     - 228.1
+     - 228.1
+     - +0.1 (``scan_in[11]``)
    * - SS
      - output late, west outputs
      - 1
-     - 540.0
-     - 539.5
+     - 507.7
+     - 507.2
      - +0.5 (``ing_ready``)
    * - SS
      - output early, west outputs
      - 1
-     - 464.0
-     - 464.0
+     - 435.1
+     - 435.1
      - 0.0 (``ing_ready``)
    * - SS
      - output late, east outputs
      - 1,378
-     - 558.3
-     - 557.5
-     - +0.9 (``axi_wdata[926]``)
+     - 584.5
+     - 584.3
+     - +1.0 (``evt_psn[14]``)
    * - SS
      - output early, east outputs
      - 1,378
-     - 326.8
-     - 326.9
-     - -0.4 (``axi_awlen[3]``)
+     - 336.8
+     - 336.9
+     - -0.7 (``axi_awaddr[49]``)
    * - SS
      - output late, north outputs
      - 16
-     - 500.2
-     - 499.7
-     - +0.9 (``scan_out[2]``)
+     - 501.7
+     - 501.0
+     - +0.8 (``scan_out[5]``)
    * - SS
      - output early, north outputs
      - 16
-     - 345.6
-     - 345.7
-     - -0.2 (``scan_out[11]``)
+     - 374.0
+     - 374.0
+     - -0.4 (``scan_out[12]``)
    * - SS
      - insertion late, clock pin
      - 1
-     - 291.9
-     - 291.9
-     - +0.1 (``clk_core``)
+     - 315.9
+     - 315.9
+     - 0.0 (``clk_core``)
    * - SS
      - insertion early, clock pin
      - 1
-     - 219.0
-     - 219.0
+     - 242.7
+     - 242.8
      - 0.0 (``clk_core``)
    * - TT
      - setup, west inputs
      - 1,027
-     - 118.5
-     - 117.1
-     - +4.7 (``ing_data[97]``)
+     - 92.2
+     - 92.0
+     - +3.4 (``ing_data[107]``)
    * - TT
      - hold, west inputs
      - 1,027
-     - 159.1
-     - 159.1
-     - +5.7 (``ing_data[50]``)
+     - 178.8
+     - 178.8
+     - +3.6 (``ing_data[101]``)
    * - TT
      - setup, east inputs
-     - 12
-     - 26.2
-     - 26.2
-     - +3.5 (``axi_awready``)
+     - 13
+     - 36.0
+     - 35.2
+     - +4.4 (``atom_ready``)
    * - TT
      - hold, east inputs
-     - 12
-     - 157.2
-     - 157.1
-     - +3.8 (``axi_awready``)
+     - 13
+     - 175.6
+     - 175.6
+     - +3.6 (``axi_awready``)
    * - TT
      - setup, north inputs
      - 17
-     - -1.4
-     - -1.3
-     - -0.1 (``scan_in[6]``)
+     - -32.9
+     - -32.9
+     - +0.1 (``scan_in[1]``)
    * - TT
      - hold, north inputs
      - 17
-     - 161.2
-     - 161.1
-     - -0.1 (``scan_in[15]``)
+     - 176.9
+     - 176.9
+     - +0.1 (``scan_in[7]``)
    * - TT
      - output late, west outputs
      - 1
-     - 392.5
-     - 392.3
-     - +0.3 (``ing_ready``)
+     - 377.8
+     - 377.7
+     - +0.2 (``ing_ready``)
    * - TT
      - output early, west outputs
      - 1
-     - 339.4
-     - 339.5
-     - -0.1 (``ing_ready``)
+     - 324.0
+     - 324.2
+     - -0.2 (``ing_ready``)
    * - TT
      - output late, east outputs
      - 1,378
-     - 407.9
-     - 407.4
-     - +0.5 (``evt_psn[14]``)
+     - 425.8
+     - 425.7
+     - +0.5 (``axi_awid[4]``)
    * - TT
      - output early, east outputs
      - 1,378
-     - 246.0
-     - 246.1
-     - -0.4 (``axi_wvalid``)
+     - 255.2
+     - 255.3
+     - -0.4 (``axi_awaddr[19]``)
    * - TT
      - output late, north outputs
      - 16
-     - 367.1
-     - 366.9
-     - +0.4 (``scan_out[2]``)
+     - 372.7
+     - 372.8
+     - +0.4 (``scan_out[3]``)
    * - TT
      - output early, north outputs
      - 16
-     - 255.0
-     - 255.1
-     - -0.1 (``scan_out[1]``)
+     - 273.4
+     - 273.5
+     - -0.3 (``scan_out[12]``)
    * - TT
      - insertion late, clock pin
      - 1
-     - 221.0
-     - 220.9
-     - +0.1 (``clk_core``)
+     - 241.6
+     - 241.6
+     - 0.0 (``clk_core``)
    * - TT
      - insertion early, clock pin
      - 1
-     - 169.7
-     - 169.7
+     - 187.5
+     - 187.4
      - +0.1 (``clk_core``)
    * - FF
      - setup, west inputs
      - 1,027
-     - 90.2
-     - 87.6
-     - +5.4 (``ing_data[96]``)
+     - 65.9
+     - 65.8
+     - +2.8 (``ing_data[59]``)
    * - FF
      - hold, west inputs
      - 1,027
-     - 135.3
-     - 135.2
-     - +3.8 (``ing_data[50]``)
+     - 153.1
+     - 153.1
+     - +3.0 (``ing_data[101]``)
    * - FF
      - setup, east inputs
-     - 12
-     - 25.2
-     - 22.4
-     - +2.9 (``axi_awready``)
+     - 13
+     - 31.9
+     - 31.9
+     - +3.3 (``atom_ready``)
    * - FF
      - hold, east inputs
-     - 12
-     - 134.6
-     - 134.5
-     - +3.3 (``evt_ready``)
+     - 13
+     - 143.6
+     - 143.6
+     - +3.1 (``axi_awready``)
    * - FF
      - setup, north inputs
      - 17
-     - -6.5
-     - -6.5
-     - +0.1 (``scan_in[15]``)
+     - -31.2
+     - -31.2
+     - 0.0 (``scan_in[7]``)
    * - FF
      - hold, north inputs
      - 17
-     - 134.0
-     - 133.9
-     - -0.1 (``scan_in[14]``)
+     - 149.3
+     - 149.3
+     - 0.0 (``scan_in[6]``)
    * - FF
      - output late, west outputs
      - 1
-     - 310.3
-     - 310.0
+     - 304.5
+     - 304.2
      - +0.3 (``ing_ready``)
    * - FF
      - output early, west outputs
      - 1
-     - 266.4
-     - 266.5
+     - 259.9
+     - 260.0
      - -0.1 (``ing_ready``)
    * - FF
      - output late, east outputs
      - 1,378
-     - 324.4
-     - 323.8
-     - +0.6 (``axi_awid[2]``)
+     - 338.4
+     - 338.1
+     - +0.6 (``evt_psn[1]``)
    * - FF
      - output early, east outputs
      - 1,378
-     - 199.6
-     - 199.7
-     - -0.3 (``axi_wdata[846]``)
+     - 207.9
+     - 208.0
+     - -0.3 (``axi_awid[5]``)
    * - FF
      - output late, north outputs
      - 16
-     - 292.3
-     - 291.9
-     - +0.5 (``scan_out[5]``)
+     - 303.4
+     - 303.4
+     - +0.5 (``scan_out[11]``)
    * - FF
      - output early, north outputs
      - 16
-     - 202.7
-     - 202.7
-     - -0.1 (``scan_out[10]``)
+     - 215.7
+     - 215.7
+     - -0.2 (``scan_out[2]``)
    * - FF
      - insertion late, clock pin
      - 1
-     - 182.9
-     - 182.9
-     - +0.1 (``clk_core``)
+     - 200.0
+     - 200.0
+     - 0.0 (``clk_core``)
    * - FF
      - insertion early, clock pin
      - 1
-     - 137.8
-     - 137.7
-     - +0.1 (``clk_core``)
+     - 151.0
+     - 151.0
+     - 0.0 (``clk_core``)
 
 Every port that has an arc in a model has the same path in the design, and the other way round.
 The 42 constant outputs (the fixed AXI attributes, the upper address bits and the unused opcode
-bits) have neither. ``axi_bresp[0]`` has both from release 1.6, and had neither before. No arc of any model is optimistic
-by more than 0.19 ps (hold of ``ing_data[971]``, FF), and the comparison fails above 1 ps. The
-setup and hold arcs are up to 5.7 ps pessimistic on single ports, and the late output arcs up to
-0.9 ps. A timer that leaves an output pin's capacitance out of the net reads the outputs early by
-as much as that capacitance's delay, which release 1.1's notes gave as 7.5 ps before the
-comparison was corrected.
+bits) have neither. ``axi_bresp[0]`` has both since release 1.6. No arc of any model is
+optimistic by more than 0.29 ps (late output of ``evt_conn[7]``, TT), and the comparison fails
+above 1 ps. The setup and hold arcs are up to 5.7 ps pessimistic on single ports, and the late
+output arcs up to 1.0 ps. A timer that leaves an output pin's capacitance out of the net reads
+the outputs early by as much as that capacitance's delay, which release 1.1's notes gave as
+7.5 ps before the comparison was corrected.
 
 Power
 -----
@@ -620,11 +652,11 @@ Power
 at x = 5.4 um. Run ``full`` fed each rail over all twelve of its straps, so the chip's grid must
 join every strap. M8 is obstructed over the whole block, where it carries the block's own straps.
 
-At the ``workload`` bench run at 1.1 GHz the block draws 76.8 mW, 34.0 mW of it in the memories
+At the ``workload`` bench run at 1.1 GHz the block draws 77.4 mW, 34.0 mW of it in the memories
 (run ``full``, an estimate). The static IR drop inside the block, with the supply held at its M9
-pins, is 2.03% (14.2 mV) on the worst rail (``VSS``) and 1.58% on ``VDD``, against the block's limit of
-3% a rail (run ``full``, an estimate). The chip's own drop to the pins comes on top of it. Both
-figures count 3 mW in each memory. A memory's clock pin draws power only in the cycles that
+pins, is 1.92% (13.5 mV) on the worst rail (``VSS``) and 1.44% on ``VDD``, against the block's
+limit of 3% a rail (run ``full``, an estimate). The chip's own drop to the pins comes on top of
+it. Both figures count 3 mW in each memory. A memory's clock pin draws power only in the cycles that
 access it, so the block's power follows its traffic more closely than release 1.2's did.
 
 Reset
@@ -650,17 +682,17 @@ Each flop passes its inverted output along the chain. The 116 spare flops are on
 ECO uses one, and an ECO that does stitches it into a chain, which changes that chain's length and
 its inversion.
 
-.. list-table:: Chains (``make eco-checks`` of run 21, routed netlist of release 1.6; release 1.5's are the same)
+.. list-table:: Chains (own scan check, routed netlist)
    :header-rows: 1
 
    * - chains
      - flops each
      - ``scan_out`` against ``scan_in``
-   * - 0 to 14
-     - 1,023
+   * - 0 to 6, 8 to 14
+     - 1,043
      - inverted
-   * - 15
-     - 1,024
+   * - 7, 15
+     - 1,044
      - true
 
 Both modes hold ``test_mode`` and ``scan_en`` by case analysis, so no path from them is timed.
@@ -690,7 +722,7 @@ Estimates
 
 The kit gives the SRAM macros a typical timing view only, which every corner reads, with twice
 the cells' derate. Every figure that rests on them is an estimate: the timing of paths into and
-out of the memories, the earliest clock-pin arrival in the clock table (a memory clock pin), the
-power at the workload and the IR drop. The port budgets, the timing models' port arcs and the
+out of the memories, the clock arrival at the memory clock pins, the power at the workload and
+the IR drop. The port budgets, the timing models' port arcs and the
 register insertion delays do not rest on them, because every port is registered in cells and no
 port path reaches a memory.

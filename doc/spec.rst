@@ -1230,6 +1230,11 @@ alone: 49 lattice points and a group south of each of the five channel mouths, o
 lattice points fall too near another group or find no place, and 14 groups added where the proof
 of reach found a point left out.
 
+Release 1.7's repairs add 321 registers, most of them a fifth AW slot of 107 bits, a spare overflow
+entry of 149 and its reservation of 33, and bring synthesis to 62,874 cells. Its layout counts 72,719 placed cells of the function, 2,452 of them port buffers, 2,225
+clock tree cells, 4,120 setup and design repair cells and 1,370 hold cells, and the same 1,160
+spares (``make cell-breakdown``).
+
 **Spares.** The spares' cells cover 131.1 um2 and their footprints, free sites included,
 157.3 um2, which is 0.5% of the core. The rows removed from the five pin channels north of 16 um
 from their mouths held about 785 um2 of sites. The starting utilization is the synthesized

@@ -197,7 +197,7 @@ Runs
        ``ing_ready`` checked in each of their 249 cycles; 40 mixed fragments; ``aw_queue`` (release
        1.7 bench)
      - DR-7, DR-8, DR-15, R8-1
-     - 2,980
+     - 3,480
    * - ``completions``
      - 33 responses of one connection back to back, alone and while eight other connections arm
        signals; a table entry and a full overflow queue on one connection answered back to back;
@@ -254,9 +254,10 @@ Runs
        one at a time, after which the queue must hold eight signals again; a connection opened at
        the PSN that its pending row holds, with the arm of the next PSN landing zero to three
        cycles behind the response of the open PSN; a table entry released while the response of
-       its resend follows four to twelve cycles behind; ``overflow_gap`` (release 1.7 bench)
+       its resend follows four to twelve cycles behind; ``overflow_gap`` and ``queue_copies``
+       (release 1.7 bench)
      - DR-2, DR-16, R8-2
-     - 6,760
+     - 9,480
    * - ``splits``
      - 4 KiB and 200-byte fragments split at 4 KiB, one also across 64 KiB pages, each piece
        answered first in turn with the other held for 100 cycles; split put-with-signals with
@@ -378,9 +379,11 @@ runs.
 Release 1.7 bench
 -----------------
 
-Release 1.7 adds one directed case for each repair, at the end of an existing run, since sign-off
-allows twelve runs. Each case starts from a reset with the keys and pages loaded, and can run
-alone (``+test=aw_queue``, ``+test=overflow_gap``, ``+test=release_rate``).
+Release 1.7 adds one directed case for each repair, and two for mutants that the first cases left
+alive, each at the end of an existing run, since sign-off allows twelve runs. Each case starts from
+a reset with the keys and pages loaded, and can run alone (``+test=aw_queue``,
+``+test=aw_queue_backpressure``, ``+test=overflow_gap``, ``+test=queue_copies``,
+``+test=release_rate``).
 
 .. list-table::
    :header-rows: 1
@@ -402,6 +405,16 @@ alone (``+test=aw_queue``, ``+test=overflow_gap``, ``+test=release_rate``).
        both, each sent again after its ``OVERFLOW`` up to ten times
      - PSN 0 written through the spare entry, a ``HEAD`` of 10, ten atomics in PSN order with
        their operands; on 160 and 161 both heads at 6 and six atomics each in order
+   * - ``aw_queue_backpressure`` (``latency``)
+     - a late-deciding page crossing, an aligned put and an early-deciding 4 KiB split taken at
+       cycles 0, 2 and 3 with ``axi_awready`` held low for 20 cycles by a plan of the case's own
+     - the beats at 0, 2 and 3; the five AWs at cycles 20 to 24, the last from the AW queue's fifth
+       slot, with the model's addresses and lengths and every W beat
+   * - ``queue_copies`` (``signals``)
+     - for each shared overflow entry 0 to 6 on connections 170 to 176: PSN 0 in the table entry,
+       PSNs 1 to 7 in entries 0 to 6 and a copy of that entry's PSN in entry 7, then PSN 0
+       released; then PSN 8 in the table entry and PSNs 9 to 16 in entries 0 to 7, PSN 8 released
+     - eight atomics and one ``DUPLICATE`` for the copy; then nine atomics and no ``DUPLICATE``
    * - ``release_rate`` (``completions``)
      - single-beat puts on connections 80 to 95, two always waiting, each answered in order 45
        cycles after its W beat (0.96 responses a cycle); from cycle 400 eight single-beat
@@ -423,6 +436,14 @@ runs pass. The run stops at its first failure, so the two-connection part of ``o
 reached on release 1.6's RTL. On the repaired RTL the W beats of the second ``aw_queue`` sequence
 have latencies 6, 7, 6, 7, 7, 8 and 7 (9 at worst before), and the atomics leave 18 cycles apart
 (26 before).
+
+On release 1.7's RTL the bench passes all twelve runs (run ``full`` of the release at commit
+279528b). Coverage is 100% of lines (924 of 924) and 98.9% of branches (524 of 530). The mutant
+check caught 30 of 30 and 18 of 20 in control logic. A first release build, before
+``aw_queue_backpressure`` and ``queue_copies``, left four more survivors: an address bit of the
+AW queue's fifth slot write, the second piece's entry into the fifth slot, the PSN-equality update
+of overflow entry 7 (each now caught, and each seen to fail its case on a hand-made copy of the RTL
+with the mutation) and the AW room test with ``axi_awready`` high (see 'Listed misses').
 
 Figures
 -------
@@ -746,9 +767,14 @@ Not covered
 Listed misses
 -------------
 
-No run fails, and every figure meets its target. Two mutants survive the bench: the S7 clock-gate
-enable stuck at 1 (argued above, not proved) and, from release 1.3, a memory clock gate held open,
-which changes only power (release 1.3 bench, above).
+No run fails, and every figure meets its target. Three mutants survive the bench: the S7 clock-gate
+enable stuck at 1 (argued above, not proved); from release 1.3, a memory clock gate held open, which
+changes only power (release 1.3 bench, above); and from release 1.7, the AW queue's room test with
+``axi_awready`` high stuck at room (``aw_room_ready``, sign-off's survivor 108). That mutant lets
+the stages move while the queue already holds four pieces after the edge. About 1,160 sequences of
+puts and ``axi_awready`` patterns built to reach that state found the W port register and its skid
+full at the same time, waiting for the AWs of their bursts, so the W room test stopped the stages
+as well and the mutant changed nothing. This is argued from those trials and not proved.
 
 Planted rules
 -------------

@@ -205,3 +205,12 @@ SS in the functional mode; figures before the clock tree use ideal clocks.
      - 0 gcell edges
      - 0 router; DRC passed
      - 30,304 (core)
+   * - 22-release-1.7-repairs
+     - 279528b (release 1.7)
+     - three RTL repairs laid out as a base-layer spin, signed off (``full``), hand-off views, release run
+     - +1.14 (func SS, at 909 ps)
+     - 0
+     - +1.35 (FF)
+     - 0 gcell edges
+     - 0 router; DRC passed
+     - 30,304 (core)

@@ -878,10 +878,13 @@ frozen from it:
    * - core
      - 246.132 by 123.12 um, 1.08 um inside the die on every side
    * - starting utilization
-     - 48.0%, at most 48.5% for a later netlist
+     - 48.0% at RTL freeze; 49.0% for release 1.7's netlist, at most 49.5% for a later one
 
 The floorplan takes these numbers from its settings, and the floorplan check fails when a netlist
-fills the core beyond 48.5%.
+fills the core beyond 49.5%. The plan allowed 48.5% up to release 1.6. Release 1.7's repairs add
+321 registers and fill the frozen core to 49.0%, above the 48% that the outline was sized for,
+and the outline is kept so that the pins and the die stay those of the releases before it; the
+layout still closed with every check passing (runs/22).
 
 The macros stand in one row along the north edge, as high as the pin grid allows. The four key
 and page macros form the translation group west of a centre gap of 8 um, which takes the clock

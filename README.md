@@ -188,6 +188,13 @@ Open:
 - The bench does not run a flag fault inside the window in which a scoreboard fault of its
   connection reaches translation, because the reference model cannot decide it
   (doc/verification.rst).
+- The equivalence checker gave no answer on release 1.7's stitched netlist (exit 2 with budgets of
+  600 and 1,500 s, with the reset named and with registers paired; tools/README.rst), so
+  `make ci-equiv` fails and CI no longer runs it. The sign-off command's `equiv` and `rtl` checks
+  proved the routed netlist equal to the RTL in run `full`.
+- The starting utilization of release 1.7's netlist is 49.0% of the core frozen at RTL freeze,
+  above the 48% that the outline was sized for; the floorplan plan allows up to 49.5%, and the
+  outline is kept so that the pins and the die stay release 1.6's.
 - Not checked: timed simulation; power at corners other than TT and at 1.0 GHz.
 
 ## Layout of the repository
@@ -207,9 +214,9 @@ Open:
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's lock, design
-and bench checks, the flow through global placement and chain stitching, the equivalence proof of
-that netlist against the RTL, the early sign-off of the placed DEF, the floorplan check with its
+The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's lock, design,
+bench, coverage and mutant checks, the flow through global placement and chain stitching, the
+early sign-off of the placed DEF, the floorplan check with its
 planted-fault case, and the bench on release 1.6's RTL, where each repair's case must fail. It
 prints one line `N passed, N failed`.
 

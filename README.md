@@ -230,7 +230,7 @@ prints one line `N passed, N failed`.
 | `make bench-before-repair` | the bench on release 1.6's RTL (`rtl/` with `tests/repairs/release_1.6_rtl.patch`), which passes only when each repair's case fails its run |
 | `make bench` | sign-off's lock, design and bench checks |
 | `make place` | synthesis and the layout stages through detailed placement, then the floorplan check |
-| `make ci-equiv` | the equivalence proof of the stitched placement netlist |
+| `make ci-equiv` | the equivalence proof of the stitched placement netlist (no answer on release 1.7's netlist, see Open) |
 | `make scan-check`, `make xcheck`, `make xcheck-netlist` | the scan shift simulation through every chain, and the four-state reset check on the RTL and on the routed netlist |
 | `make rules-check`, `make clock-check` | the manufacturability rules and the clock budgets on the routed database |
 | `make -j2 hold-classes`, `make cell-breakdown` | the hold buffers by the path they delay, and the placed cells by origin and by the stage that put them in, on the hand-off views; `flow/power_groups.py` adds sign-off's power up by the same groups |

@@ -441,8 +441,8 @@ never sent. ``FORMAT`` carries header bits 15:8 in ``evt_conn`` and bits 39:16 i
 
 The event queue holds four events, counting the two output registers. An event that finds it
 full is counted, and the count leaves as one ``LOST`` event when there is room. ``OVERFLOW`` events
-have a lossless queue of their own and leave ahead of the other events. ``HEAD`` events are never
-counted as lost.
+have a lossless queue of their own and leave ahead of every event that is not yet in the two
+output registers. ``HEAD`` events are never counted as lost.
 
 Events enter the queue in the order in which they are recorded. Within one cycle a ``LOST`` event
 is recorded first, then events of the scoreboard, of the signal unit and of the datapath. The
@@ -566,8 +566,8 @@ Requests that meet
    * - atomics of different connections
      - Order free.
    * - events
-     - Order of recording. ``OVERFLOW`` events may pass other events, and several advances of
-       one head may be reported by one ``HEAD`` event.
+     - Order of recording, except that ``OVERFLOW`` events pass every event not yet in the two
+       output registers. Several advances of one head may be reported by one ``HEAD`` event.
    * - writes of two puts to one address
      - AW and W follow stream order. Their IDs differ, so the order of completion in memory is
        free unless the host bridge orders the writes itself.

@@ -619,11 +619,12 @@ Events
      - ``LOST``
      - number of events lost, saturating
 
-Events leave in the order in which they are recorded, except that ``OVERFLOW`` events have a
-queue of their own and may pass other events. The event queue holds four events, and an event that
-finds it full is counted instead. The count is reported as one ``LOST`` event when there is room
-again, with ``evt_conn`` 0 and the count in ``evt_psn`` bits 7:0, saturating at 255, bits 23:8 zero. A
-``FORMAT`` event carries header bits 15:8 as its connection. ``OVERFLOW`` events are never lost.
+Events leave in the order in which they are recorded, except that ``OVERFLOW`` events have a queue
+of their own and leave ahead of every event that is not yet in the two output registers. The event
+queue holds four events, and an event that finds it full is counted instead. The count is reported
+as one ``LOST`` event when there is room again, with ``evt_conn`` 0 and the count in ``evt_psn``
+bits 7:0, saturating at 255, bits 23:8 zero. A ``FORMAT`` event carries header bits 15:8 as its
+connection. ``OVERFLOW`` events are never lost.
 
 Latency and throughput
 ----------------------

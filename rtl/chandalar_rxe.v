@@ -75,6 +75,7 @@ module chandalar_rxe #(
   wire [3:0]  notice_code;
   wire        notice_ready;
   wire        open_done;
+  wire        open_clear;
   wire        conn_error_valid;
   wire [7:0]  conn_error_conn;
 
@@ -140,6 +141,7 @@ module chandalar_rxe #(
     .notice_code         (notice_code),
     .notice_ready        (notice_ready),
     .open_done           (open_done),
+    .open_clear          (open_clear),
     .conn_error_valid    (conn_error_valid),
     .conn_error_conn     (conn_error_conn),
     .arm_valid           (arm_valid),
@@ -198,6 +200,7 @@ module chandalar_rxe #(
     .notice_code         (notice_code),
     .notice_ready        (notice_ready),
     .open_done           (open_done),
+    .open_clear          (open_clear),
     .conn_error_valid    (conn_error_valid),
     .conn_error_conn     (conn_error_conn),
     .arm_valid           (arm_valid),

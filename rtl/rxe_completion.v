@@ -61,6 +61,7 @@ module rxe_completion #(
   output wire        tag_free_valid,
   output wire [5:0]  tag_free,
   output wire        open_done,
+  output wire        open_clear,
   output wire        conn_error_valid,
   output wire [7:0]  conn_error_conn
 );
@@ -99,6 +100,32 @@ module rxe_completion #(
   wire [23:0]             signal_event_psn;
 
   assign open_done = s6_open;
+
+  // an applied open frees the ingress only once no HEAD event of its connection, recorded
+  // before the open, waits in the event unit, so that none leaves after ing_ready rises again
+  reg        open_hold;
+  reg  [7:0] open_hold_conn;
+  wire [7:0] open_conn = s6_open ? s6_conn : open_hold_conn;
+  wire       open_pending = s6_open | open_hold;
+  wire       open_head_waiting;
+  wire       open_hold_clock;
+
+  assign open_clear = open_pending & ~open_head_waiting;
+
+  rxe_clock_gate u_open_hold_gate (
+    .clk         (clk_core),
+    .enable      (open_pending | reset_logic),
+    .test_enable (scan_en),
+    .gated_clk   (open_hold_clock)
+  );
+
+  always @(posedge open_hold_clock) begin
+    if (reset_logic)
+      open_hold <= 1'b0;
+    else
+      open_hold <= open_pending & open_head_waiting;
+    open_hold_conn <= open_conn;
+  end
   assign conn_error_valid = s6_conn_error;
   assign conn_error_conn = s6_conn;
 
@@ -141,6 +168,8 @@ module rxe_completion #(
     .notice_conn         (notice_conn),
     .notice_psn          (notice_psn),
     .notice_code         (notice_code),
+    .overflow_mark_valid (devent_valid & (devent_code == 4'd7)),
+    .overflow_mark_pair  (devent_conn[7:1]),
     .release_waiting     (release_waiting),
     .release_request     (release_request),
     .release_conn        (release_conn),
@@ -234,6 +263,8 @@ module rxe_completion #(
     .head_event_psn      (head_event_psn),
     .head_event_taken    (head_event_taken),
     .event_idle          (event_idle),
+    .open_conn           (open_conn),
+    .open_head_waiting   (open_head_waiting),
     .evt_valid           (evt_valid),
     .evt_ready           (evt_ready),
     .evt_code            (evt_code),

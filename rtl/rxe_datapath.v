@@ -61,6 +61,7 @@ module rxe_datapath (
   input  wire          tag_free_valid,
   input  wire [5:0]    tag_free,
   input  wire          open_done,
+  input  wire          open_clear,
   input  wire          conn_error_valid,
   input  wire [7:0]    conn_error_conn
 );
@@ -147,7 +148,7 @@ module rxe_datapath (
     .tags_spare          (tags_spare),
     .tag_reserve         (tag_reserve),
     .snapshot_busy       (snapshot_busy),
-    .open_done           (open_done),
+    .open_clear          (open_clear),
     .overflow_event_room (overflow_event_room),
     .overflow_presented  (overflow_presented),
     .decision_release    (decision_release),

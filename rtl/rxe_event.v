@@ -25,6 +25,9 @@ module rxe_event (
   output wire        head_event_taken,
   output wire        event_idle,
 
+  input  wire [7:0]  open_conn,
+  output wire        open_head_waiting,
+
   output reg         evt_valid,
   input  wire        evt_ready,
   output reg  [3:0]  evt_code,
@@ -96,6 +99,10 @@ module rxe_event (
   // a head report comes last and enters only a queue that is otherwise empty; one that is
   // refused is not counted, because the scoreboard keeps its connection marked and reports it again
   assign head_event_taken = head_event_valid & (lossy_fill == 3'd0) & ~|candidate_valid;
+  // a HEAD event waits only in the first lossy entry, the spare output register or at the pins
+  assign open_head_waiting = (evt_valid & (evt_code == CODE_HEAD) & (evt_conn == open_conn))
+                           | ((output_count == 2'd2) & (output_spare[35:32] == CODE_HEAD) & (output_spare[31:24] == open_conn))
+                           | ((lossy_count != 3'd0) & (lossy_entry[0][35:32] == CODE_HEAD) & (lossy_entry[0][31:24] == open_conn));
   assign event_idle = (lossy_count == 3'd0) & (overflow_count == 3'd0) & (output_count == 2'd0) & (lost_count == 8'd0);
 
   always @* begin

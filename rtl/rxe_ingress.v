@@ -15,7 +15,7 @@ module rxe_ingress (
   input  wire [6:0]    tags_spare,
   output wire [1:0]    tag_reserve,
   input  wire          snapshot_busy,
-  input  wire          open_done,
+  input  wire          open_clear,
   input  wire [2:0]    overflow_event_room,
   input  wire          overflow_presented,
   input  wire          decision_release,
@@ -481,7 +481,7 @@ module rxe_ingress (
   wire [1:0] ready_hold_next = accept ? hold_accept : ready_hold_quiet;
   wire       in_fragment_next = accept ? ~ing_last : in_fragment;
   wire       frag_gap_next = (accept & ing_first) ? pin_gap : pin_frag_gap;
-  wire       open_still = open_busy & ~open_done;
+  wire       open_still = open_busy & ~open_clear;
   wire       open_busy_next = (accept & ing_first & pin_open) | open_still;
 
   // the overflow exposure falls when a counted fragment passes its decision
@@ -518,7 +518,7 @@ module rxe_ingress (
 
   // while ready is high and no beat is offered, only the counters can move
   wire port_reset = reset_port | reset_logic;
-  wire port_active = ing_valid | ~ing_ready | (ready_hold != 2'd0) | open_done | overflow_presented | decision_release;
+  wire port_active = ing_valid | ~ing_ready | (ready_hold != 2'd0) | open_clear | overflow_presented | decision_release;
   wire port_clk;
 
   rxe_clock_gate u_gate_port (

@@ -30,6 +30,9 @@ module rxe_scoreboard #(
   input  wire [23:0]                   notice_psn,
   input  wire [3:0]                    notice_code,
 
+  input  wire                          overflow_mark_valid,
+  input  wire [6:0]                    overflow_mark_pair,
+
   input  wire                          release_waiting,
   input  wire                          release_request,
   input  wire [7:0]                    release_conn,
@@ -85,7 +88,6 @@ module rxe_scoreboard #(
   localparam [3:0] CODE_AXI = 4'd3;
   localparam [3:0] CODE_WINDOW = 4'd4;
   localparam [3:0] CODE_STALE = 4'd9;
-  localparam [3:0] CODE_OVERFLOW = 4'd7;
 
   integer slot;
 
@@ -122,10 +124,6 @@ module rxe_scoreboard #(
   reg [3:0]  notice_code_entry [0:3];
 
   wire notice_waiting = (notice_count != 3'd0);
-
-  // a put-with-signal dropped with OVERFLOW passes as a probe of its connection's head, which
-  // reserves the spare overflow entry for its resend when its PSN is the head
-  wire notice_probe = (notice_code_entry[0] == CODE_OVERFLOW);
 
   assign notice_ready = (notice_count != 3'd4) & ~unit_reset & ~sweep_active;
 
@@ -166,13 +164,69 @@ module rxe_scoreboard #(
   wire         report_due;
   wire         report_request = pick_any[8] & (event_idle | report_due) & ~unit_reset & ~sweep_active;
 
-  // source arbiter: responses first, then notices, then signal releases, then head reports
-  // in free slots only
+  // probes: a put-with-signal dropped with OVERFLOW marks its connection's pair (the two
+  // connections of a memory row), and the marks are scanned one pair a cycle. A marked pair
+  // is probed one connection after the other, and a probe reserves the spare overflow entry
+  // for its connection and head PSN
+  reg [127:0] probe_marked;
+  reg [6:0]   probe_scan;
+  reg         probe_waiting;
+  reg [6:0]   probe_pair;
+  reg         probe_odd;
+
+  // source arbiter: responses first, then notices, then signal releases, then probes, then
+  // head reports in free slots only
   wire grant_response = b1_valid;
   wire grant_notice = ~b1_valid & notice_waiting;
   assign release_grant = ~b1_valid & ~notice_waiting & release_request;
-  wire grant_report = ~b1_valid & ~notice_waiting & ~release_request & report_request;
-  wire s2_valid = grant_response | grant_notice | release_grant | grant_report;
+  wire grant_probe = ~b1_valid & ~notice_waiting & ~release_request & probe_waiting;
+  wire grant_report = ~b1_valid & ~notice_waiting & ~release_request & ~probe_waiting & report_request;
+  wire s2_valid = grant_response | grant_notice | release_grant | grant_probe | grant_report;
+
+  wire [7:0] probe_conn = {probe_pair, probe_odd};
+  wire probe_free = ~probe_waiting | (grant_probe & probe_odd);
+  wire probe_pick = probe_free & probe_marked[probe_scan];
+  wire [127:0] probe_set = overflow_mark_valid ? (128'd1 << overflow_mark_pair) : 128'd0;
+  wire [127:0] probe_clear = probe_pick ? (128'd1 << probe_scan) : 128'd0;
+  wire probe_mark_clock;
+  wire probe_scan_clock;
+
+  rxe_clock_gate u_probe_mark_gate (
+    .clk         (clk_core),
+    .enable      (overflow_mark_valid | probe_pick | unit_reset),
+    .test_enable (scan_en),
+    .gated_clk   (probe_mark_clock)
+  );
+
+  // a mark set in the cycle of its pair's pick stays for the next scan
+  always @(posedge probe_mark_clock) begin
+    if (unit_reset)
+      probe_marked <= 128'd0;
+    else
+      probe_marked <= (probe_marked & ~probe_clear) | probe_set;
+  end
+
+  rxe_clock_gate u_probe_scan_gate (
+    .clk         (clk_core),
+    .enable      ((|probe_marked) | probe_waiting | unit_reset),
+    .test_enable (scan_en),
+    .gated_clk   (probe_scan_clock)
+  );
+
+  always @(posedge probe_scan_clock) begin
+    if (unit_reset) begin
+      probe_scan <= 7'd0;
+      probe_waiting <= 1'b0;
+    end else begin
+      if (probe_free)
+        probe_scan <= probe_scan + 7'd1;
+      probe_waiting <= probe_pick | (probe_waiting & ~(grant_probe & probe_odd));
+    end
+    if (probe_pick)
+      probe_pair <= probe_scan;
+    if (probe_pick | grant_probe)
+      probe_odd <= ~probe_pick;
+  end
 
   wire notice_push = notice_valid & notice_ready;
   wire [2:0] notice_base = notice_count - {2'd0, grant_notice};
@@ -212,9 +266,9 @@ module rxe_scoreboard #(
   // soon as it can be granted
   reg [4:0] wait_count;
 
-  wire other_waiting = notice_waiting | release_waiting;
-  wire other_ready = notice_waiting | release_request;
-  wire other_granted = grant_notice | release_grant;
+  wire other_waiting = notice_waiting | release_waiting | probe_waiting;
+  wire other_ready = notice_waiting | release_request | probe_waiting;
+  wire other_granted = grant_notice | release_grant | grant_probe;
   wire take_slot = (wait_count >= 5'd15) & other_ready & ~other_granted & axi_bready;
 
   // reports force a slot only after marks have waited 256 cycles
@@ -290,9 +344,9 @@ module rxe_scoreboard #(
     else
       s3_valid <= s2_valid;
     s3_response <= grant_response;
-    s3_fault <= grant_notice & ~notice_open_entry[0] & ~notice_probe;
+    s3_fault <= grant_notice & ~notice_open_entry[0];
     s3_open <= grant_notice & notice_open_entry[0];
-    s3_probe <= grant_notice & ~notice_open_entry[0] & notice_probe;
+    s3_probe <= grant_probe;
     s3_release <= release_grant;
     s3_report <= grant_report;
     s3_tag <= b1_id;
@@ -301,6 +355,8 @@ module rxe_scoreboard #(
       s3_conn <= notice_conn_entry[0];
     else if (release_request)
       s3_conn <= release_conn;
+    else if (probe_waiting)
+      s3_conn <= probe_conn;
     else
       s3_conn <= report_conn;
     s3_psn <= notice_psn_entry[0];
@@ -646,7 +702,7 @@ module rxe_scoreboard #(
   wire stale = s5_valid & s5_response & ~current & s5_last;
   wire error_signal = s5_valid & s5_response & current & error_in & s5_last & s5_signal;
   wire notice_fault = s5_valid & s5_fault;
-  wire probe_at_head = s5_valid & s5_probe & ~error_in & in_window & (offset == 8'd0);
+  wire probe_reserve = s5_valid & s5_probe & ~error_in;
   wire open = s5_valid & s5_open;
   wire fault = axi_fault | window_fault | notice_fault;
 
@@ -771,7 +827,7 @@ module rxe_scoreboard #(
       s6_discard <= fault | error_signal;
       s6_open <= open;
       s6_release <= s5_valid & s5_release;
-      s6_reserve <= probe_at_head;
+      s6_reserve <= probe_reserve;
       s6_report <= s5_valid & s5_report;
       s6_event_valid <= stale | fault;
       s6_conn_error <= axi_fault | window_fault;

@@ -64,8 +64,8 @@ module rxe_signal #(
 
   localparam ADVANCE_BITS = $clog2(WINDOW_BITS) + 1;
 
-  // eight shared overflow entries and a spare one, which only the put-with-signal that
-  // closes its connection's PSN gap can take, after an OVERFLOW drop at the head reserved it
+  // eight shared overflow entries and a spare one, which only the put-with-signal at its
+  // connection's head can take, after a probe of a connection with an OVERFLOW drop reserved it
   localparam ENTRIES = 9;
   localparam SPARE = 8;
   localparam PAIRS = ENTRIES * (ENTRIES - 1) / 2;
@@ -531,7 +531,7 @@ module rxe_signal #(
   // the reserved PSN is its connection's head, so any advance of that head has passed it
   wire reserve_hit = s6_valid & (s6_conn == reserve_conn);
   wire reserve_end = reserve_valid & ((arm_take & reserve_match) | (reserve_hit & (crossing | open_op | discard_op)));
-  wire reserve_set = s6_valid & s6_reserve & ~reserve_valid & ~queue_valid[SPARE];
+  wire reserve_set = s6_reserve & table_held & ~reserve_valid & ~queue_valid[SPARE];
   wire reserve_clock;
 
   rxe_clock_gate u_reserve_gate (
@@ -548,7 +548,7 @@ module rxe_signal #(
       reserve_valid <= reserve_set | (reserve_valid & ~reserve_end);
     if (reserve_set) begin
       reserve_conn <= s6_conn;
-      reserve_psn <= s6_psn;
+      reserve_psn <= s6_head;
     end
   end
 

@@ -232,9 +232,9 @@ module rxe_write_issue (
   wire event_now = dropped | overflow | flag_fault | decide[C_FORMAT];
   wire [3:0] event_code = dropped ? EVENT_DROPPED : (overflow ? EVENT_OVERFLOW : (flag_fault ? EVENT_FLAG : EVENT_FORMAT));
 
-  // an OVERFLOW drop goes to the scoreboard as well, to reserve the spare entry for its resend
-  // if its PSN is the connection's head
-  wire notice_push = act & (key_fault | page_fault | overflow | decide[C_OPEN]);
+  // translation faults and opens go to the scoreboard as notices; an OVERFLOW drop reaches it
+  // only as a mark of its connection, taken from the registered event, and never holds the stages
+  wire notice_push = act & (key_fault | page_fault | decide[C_OPEN]);
   wire aw_push = act & write;
   wire aw_push_second = aw_push & decide_split;
 
@@ -718,7 +718,7 @@ module rxe_write_issue (
   reg [NOTICE_BITS-1:0] notice_slot [0:1];
   reg [1:0]             notice_count;
 
-  wire [3:0] notice_fault_code = overflow ? EVENT_OVERFLOW : (key_fault ? EVENT_KEY : EVENT_PAGE);
+  wire [3:0] notice_fault_code = key_fault ? EVENT_KEY : EVENT_PAGE;
   wire [NOTICE_BITS-1:0] notice_entry = {decide[C_OPEN], decide_conn, decide_psn, notice_fault_code};
   wire       notice_pop = notice_valid & notice_ready;
   wire [1:0] notice_kept = notice_count - {1'b0, notice_pop};

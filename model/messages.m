@@ -39,7 +39,6 @@ type
   conn_t: scalarset(CONNS);
   tag_t: scalarset(TAGS);
   offset_t: LOWEST..HIGHEST;
-  notice_psn_t: 0..WINDOW-1;
   window_t: 0..WINDOW-1;
   phase_t: 0..KINDS-1;
   piece_t: 0..1;
@@ -81,12 +80,11 @@ type
     psn: offset_t;
   end;
 
-  notice_kind_t: enum { NOTICE_OPEN, NOTICE_FAULT, NOTICE_DROP };
+  notice_kind_t: enum { NOTICE_OPEN, NOTICE_FAULT };
 
   notice_t: record
     kind: notice_kind_t;
     conn: conn_t;
-    psn: notice_psn_t;
   end;
 
   reply_kind_t: enum { REPLY_ERROR, REPLY_OPEN_DONE };
@@ -120,6 +118,10 @@ var
   -- the reserved PSN is always the head, because an advance ends the reservation
   reserved: boolean;
   reserved_conn: conn_t;
+
+  -- OVERFLOW drop marks, each cleared by its probe. A drop marks its connection's pair, and the
+  -- two connections of the model are one pair
+  drop_mark: array[conn_t] of boolean;
 
   -- ordered channels between the groups
   notices: array[0..NOTICES-1] of notice_t;
@@ -278,43 +280,6 @@ begin
   notice_count := notice_count + 1;
 end;
 
-procedure push_drop(c: conn_t; psn: notice_psn_t);
-begin
-  push_notice(NOTICE_DROP, c);
-  notices[notice_count - 1].psn := psn;
-end;
-
-procedure remove_notice(index: 0..NOTICES-1);
-begin
-  for i: 0..NOTICES-2 do
-    if i >= index then
-      notices[i] := notices[i + 1];
-    end;
-  end;
-  undefine notices[NOTICES - 1];
-  notice_count := notice_count - 1;
-end;
-
--- a drop that the head has passed can never reserve, so its notice goes at once
-procedure pass_drops(c: conn_t);
-var
-  index: 0..NOTICES;
-begin
-  index := 0;
-  while index < notice_count do
-    if notices[index].kind = NOTICE_DROP & notices[index].conn = c then
-      if notices[index].psn = 0 then
-        remove_notice(index);
-      else
-        notices[index].psn := notices[index].psn - 1;
-        index := index + 1;
-      end;
-    else
-      index := index + 1;
-    end;
-  end;
-end;
-
 procedure end_reservation(c: conn_t);
 begin
   if reserved then
@@ -427,7 +392,6 @@ begin
   heads[c].phase := (heads[c].phase + 1) % KINDS;
 
   end_reservation(c);
-  pass_drops(c);
 
   assert true_head[c] > 0 "head passed a PSN whose data is not in memory";
   true_head[c] := true_head[c] - 1;
@@ -513,6 +477,7 @@ begin
     end;
     heads[c].faulted := false;
     clear_table(c);
+    drop_mark[c] := false;
     true_head[c] := 0;
     for i: window_t do
       written[c][i][0] := false;
@@ -565,10 +530,11 @@ ruleset c: conn_t; offset: -BEHIND..WINDOW-1; translation_fault: boolean do
 
     elsif is_signal(c, offset) & table[c].valid & shared_full()
           & !spare_reserved(c, offset) then
-      -- OVERFLOW, dropped unwritten for the sender to resend. A drop behind
-      -- the head can never reserve, so its notice is left out.
-      if SPARE_ENTRY & offset >= 0 then
-        push_drop(c, offset);
+      -- OVERFLOW, dropped unwritten for the sender to resend
+      if SPARE_ENTRY then
+        for d: conn_t do
+          drop_mark[d] := true;
+        end;
       end;
 
     else
@@ -724,7 +690,11 @@ var
   c: conn_t;
 begin
   item := notices[0];
-  remove_notice(0);
+  for i: 0..NOTICES-2 do
+    notices[i] := notices[i + 1];
+  end;
+  undefine notices[NOTICES - 1];
+  notice_count := notice_count - 1;
   c := item.conn;
 
   switch item.kind
@@ -769,10 +739,20 @@ begin
       written[c][i][1] := false;
     end;
     undefine last_applied[c];
+  end;
+end;
 
-  -- OVERFLOW drop, which claims the spare entry if it holds up the head
-  case NOTICE_DROP:
-    if item.psn = 0 & !heads[c].faulted & !reserved & !queue[SPARE].valid then
+-- scoreboard probes a marked connection and claims the spare entry for its
+-- head of that moment, if the connection holds a signal in its table entry.
+-- The scan waits for a free slot, so a probe can come
+-- at any time.
+ruleset c: conn_t do
+  rule "probe"
+    drop_mark[c]
+  ==>
+  begin
+    drop_mark[c] := false;
+    if !heads[c].faulted & table[c].valid & !reserved & !queue[SPARE].valid then
       reserved := true;
       reserved_conn := c;
     end;
@@ -899,6 +879,7 @@ invariant "pair pieces point at each other"
 liveness "drains"
   (settled | !DRAIN_WITHOUT_OPENS)
   & notice_count = 0 & reply_count = 0 & !open_waiting
+  & (forall c: conn_t do !drop_mark[c] end)
   & (forall t: tag_t do tags[t].phase = TAG_FREE end)
   & (forall c: conn_t do
        (forall i: window_t do !heads[c].window[i] end)

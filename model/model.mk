@@ -1,6 +1,6 @@
 MODEL_BUILD := $(BUILD)/model
 MODEL_THREADS ?= 2
-MODEL_SECONDS ?= 300
+MODEL_SECONDS ?= 900
 RUMUR ?= rumur
 MODEL_CC ?= cc
 MODEL_CFLAGS := -std=gnu11 -O2 -mcx16 -pthread

@@ -142,9 +142,12 @@ module chandalar_rxe_tb;
     forever #(period_ns / 2.0) clk_core = ~clk_core;
   end
 
+  // a directed case names itself in every failure while it runs
+  string case_name = "";
+
   function automatic void fail(string message);
     errors++;
-    $error("%0d: %s", cycle, message);
+    $error("%0d: %s%s", cycle, case_name == "" ? "" : {case_name, ": "}, message);
   endfunction
 
   // bench policies, set by each test
@@ -198,6 +201,10 @@ module chandalar_rxe_tb;
   int    window_wait_cycles = 0;
   int    open_taken_cycle [int];
   int    open_applied_cycle [int];
+
+  // the last HEAD of each connection, or the PSN of its last open, as a packet pipeline keeps them
+  // for its window. A HEAD taken while ing_ready has stayed low since the open's beat does not count.
+  logic [23:0] port_head [256];
 
   // cycles of ing_ready low owed by the beats taken, checked while ready_check is set
   bit    ready_check = 0;
@@ -262,6 +269,8 @@ module chandalar_rxe_tb;
 
   function automatic void bench_reset();
     model.reset();
+    foreach (port_head[i])
+      port_head[i] = '0;
     ing_taken = 0;
     bursts.delete();
     outstanding.delete();
@@ -415,8 +424,10 @@ module chandalar_rxe_tb;
         first_beat_cycle[{ing_data[15:8], ing_data[39:16]}] = cycle;
       if (ing_first && ing_data[7:0] == OP_PUT_SIGNAL)
         stim.signal_taken();
-      if (ing_first && ing_data[7:0] == OP_CFG_OPEN)
+      if (ing_first && ing_data[7:0] == OP_CFG_OPEN) begin
         open_taken_cycle[ing_data[15:8]] = cycle;
+        port_head[ing_data[15:8]] = ing_data[39:16];
+      end
       model.ingress_beat(ing_data, ing_first, ing_last, cycle);
     end
 
@@ -449,6 +460,8 @@ module chandalar_rxe_tb;
         fail("event with unknown bits");
       if (evt_code == EV_HEAD) begin
         string reason;
+        if (evt_conn != model.open_conn)
+          port_head[evt_conn] = evt_psn;
         reason = model.head_seen(evt_conn, evt_psn, cycle);
         if (reason != "")
           fail($sformatf("HEAD conn %0d psn %0d %s", evt_conn, evt_psn, reason));
@@ -456,7 +469,6 @@ module chandalar_rxe_tb;
         fail($sformatf("unexpected event code %0d conn %0d psn %0d%s", evt_code, evt_conn, evt_psn,
                        evt_code == EV_OVERFLOW ? model.overflow_note(evt_conn, evt_psn) : ""));
       end
-      model.event_taken(evt_code, cycle);
       event_cycle[{evt_code, evt_conn, evt_psn}] = cycle;
       events_total++;
       event_count[evt_code]++;
@@ -2616,6 +2628,118 @@ module chandalar_rxe_tb;
     open_meets_error();
     bounds_sweep();
     flag_sweep();
+    drain_checks();
+    case_name = "head after open";
+    head_after_open();
+    case_name = "";
+  endtask
+
+  // HEAD events from before an open
+
+  // The bench acts as the packet pipeline. Once ing_ready is high and no event waits, it offers
+  // the highest PSN of conn that the window from the ports allows. The HEAD of stale, recorded
+  // before the open whose beat was taken at cycle beat, must have left while ing_ready was still
+  // low, and the put must be written with no WINDOW fault.
+  task automatic window_after_open(string what, int conn, logic [23:0] stale, int beat, logic [47:0] addr);
+    logic [23:0] psn;
+    int start;
+    int head_at;
+    int risen;
+    string outcome;
+    start = cycle;
+    while ((ing_ready !== 1'b1 || evt_valid === 1'b1) && cycle - start < 200)
+      @(negedge clk_core);
+    psn = port_head[conn] + 24'd63;
+    b_cycle.delete({8'(conn), psn});
+    event_cycle.delete({4'(EV_WINDOW), 8'(conn), psn});
+    stim.beyond_window = 1;
+    void'(stim.put_at(conn, psn, addr, 64));
+    stim.beyond_window = 0;
+    wait_ingress();
+    start = cycle;
+    while (!b_cycle.exists({8'(conn), psn}) && cycle - start < 200)
+      @(negedge clk_core);
+    wait_cycles(20);
+
+    head_at = event_at(EV_HEAD, conn, stale);
+    risen = open_applied_cycle.exists(conn) ? open_applied_cycle[conn] : -1;
+    outcome = "written";
+    if (event_at(EV_WINDOW, conn, psn) >= beat)
+      outcome = "WINDOW fault";
+    $display("%s: HEAD %0d taken at cycle %0d, ing_ready high again from cycle %0d, put of psn %0d from a window at %0d, %s",
+             what, stale, head_at - beat, risen - beat, psn, port_head[conn], outcome);
+    if (head_at <= beat)
+      fail($sformatf("%s: the HEAD of psn %0d did not wait for the open's beat (taken at cycle %0d)", what, stale,
+                     head_at - beat));
+    else if (risen <= beat)
+      fail($sformatf("%s: ing_ready did not rise after the open's beat", what));
+    else if (head_at >= risen)
+      fail($sformatf("%s: HEAD conn %0d psn %0d from before the open taken at cycle %0d, after ing_ready rose again at cycle %0d",
+                     what, conn, stale, head_at - beat, risen - beat));
+    if (!b_cycle.exists({8'(conn), psn}))
+      fail($sformatf("%s: put of conn %0d psn %0d not answered", what, conn, psn));
+    if (event_at(EV_WINDOW, conn, psn) >= beat || model.error[conn])
+      fail($sformatf("%s: put of conn %0d psn %0d, the highest that the window from the ports allowed, faulted with WINDOW",
+                     what, conn, psn));
+  endtask
+
+  // Connection 30 is opened at 200, and its put of PSN 200 is answered 32 cycles before it is
+  // opened again at 190, while evt_ready is low until cycle 20 after that open's beat. Then five
+  // rounds with evt_ready high, the open's beat taken 0 to 4 cycles after the response that
+  // moves the head.
+  task automatic head_after_open();
+    int conn;
+    int beat;
+    int answered;
+    logic [23:0] base;
+    conn = 30;
+    watchdog_cycles = cycle + 5000;
+    b_latency_min = 4;
+    b_latency_max = 4;
+    b_random_order = 0;
+    evt_ready_percent = 100;
+    fresh_start();
+
+    stim.send_open(conn, 24'd200);
+    wait_ingress();
+    wait_open_applied();
+    wait_cycles(10);
+    evt_ready_percent = 0;
+    void'(stim.put(conn, page_addr(30, 32), 64));
+    wait_response(conn, 200, 200);
+    answered = b_cycle[{8'(conn), 24'd200}];
+    while (cycle < answered + 31)
+      edge_step();
+    stim.send_open(conn, 24'd190);
+    wait_ingress();
+    beat = open_taken_cycle[conn];
+    while (cycle < beat + 18)
+      edge_step();
+    evt_ready_percent = 100;
+    window_after_open("evt_ready low until cycle 20", conn, 24'd201, beat, page_addr(30, 16'h1000 + 32));
+    wait_quiet();
+
+    for (int offset = 0; offset <= 4; offset++) begin
+      string what;
+      what = $sformatf("open %0d cycles after the response", offset);
+      base = 24'd1000 + 24'(100 * offset);
+      stim.send_open(conn, base);
+      hold_fragment(conn, base);
+      void'(stim.put(conn, page_addr(30, 16'h2000 + 16'(256 * offset) + 32), 64));
+      wait_quiet();
+      wait_cycles(40);
+      edge_step();
+      release_fragment(conn, base);
+      edge_step(offset);
+      stim.send_open(conn, base - 24'd10);
+      wait_ingress();
+      beat = open_taken_cycle[conn];
+      answered = b_cycle.exists({8'(conn), base}) ? b_cycle[{8'(conn), base}] : -1;
+      if (beat - answered != offset)
+        fail($sformatf("%s: the open's beat was taken %0d cycles after the response", what, beat - answered));
+      window_after_open(what, conn, base + 24'd1, beat, page_addr(30, 16'h2000 + 16'(256 * offset) + 160));
+      wait_quiet();
+    end
   endtask
 
   // An error response of connection 11 is released from nine cycles before its
@@ -2850,6 +2974,10 @@ module chandalar_rxe_tb;
     release_meets_resend();
     drain_checks();
     test_overflow_gap();
+    drain_checks();
+    case_name = "overflow stream";
+    overflow_stream();
+    case_name = "";
     drain_checks();
     test_queue_copies();
   endtask
@@ -3775,6 +3903,126 @@ module chandalar_rxe_tb;
     wait_quiet();
     overflow_pair(passed);
     wait_quiet();
+  endtask
+
+  // OVERFLOW drops under a response stream
+
+  function automatic logic [47:0] stream_addr(int line);
+    return page_addr(line / 512, 32 + 128 * (line % 512));
+  endfunction
+
+  // Connection 150 holds PSN 1 in the table and PSNs 2 to 9 in the shared entries, with PSN 0
+  // late. Single-beat puts on connections 80 to 95 are offered in every cycle and answered in
+  // order 45 cycles after their W beat. Once a response arrives in nearly every cycle, 24
+  // put-with-signals of connection 150 join the stream back to back and are dropped with
+  // OVERFLOW. The last line of each completes after its beat, so each leaves one cycle with
+  // ing_ready low, and the OVERFLOW queue then always has room. No other row of the ingress
+  // table applies, so ing_ready is never low in two adjacent cycles, the drops are taken within
+  // 48 cycles, and the 300 cycles from the first take 276 fragments, of which 270 are required.
+  task automatic overflow_stream();
+    int conn;
+    int line;
+    int start;
+    int origin;
+    int span;
+    int taken;
+    int lows;
+    int adjacent;
+    int longest;
+    int run;
+    int low_cycles [$];
+    logic [63:0] operands [$];
+    logic [63:0] signal_operands [$];
+    watchdog_cycles = cycle + 6000;
+    b_latency_min = 45;
+    b_latency_max = 45;
+    b_random_order = 0;
+    awready_percent = 100;
+    wready_percent = 100;
+    atom_ready_percent = 100;
+    evt_ready_percent = 100;
+    ing_gap_percent = 0;
+    fresh_start();
+
+    conn = 150;
+    operands.push_back(stim.next_operand(conn, 0));
+    for (int psn = 1; psn <= 9; psn++)
+      operands.push_back(stim.put_at(conn, psn, gap_addr(conn, psn), 64, 1, 0, gap_flag(conn, psn)));
+    wait_quiet();
+
+    line = 0;
+    start = cycle;
+    origin = -1;
+    while (origin < 0 || cycle < origin + 300) begin
+      if (cycle - start == 400)
+        for (int psn = 10; psn <= 33; psn++)
+          signal_operands.push_back(stim.put_at(conn, psn, gap_addr(conn, psn), 64, 1, 0, gap_flag(conn, psn)));
+      while (stim.queue.size() < 3) begin
+        void'(stim.put(stim.random_range(80, 95), stream_addr(line), 64));
+        line++;
+      end
+      if (ing_ready !== 1'b1)
+        low_cycles.push_back(cycle + 1);
+      @(negedge clk_core);
+      if (origin < 0 && fragment_start(conn, 10) >= 0)
+        origin = fragment_start(conn, 10);
+      if (cycle - start > 1200) begin
+        fail("the put-with-signals of conn 150 were not taken");
+        return;
+      end
+    end
+
+    span = fragment_start(conn, 33) - origin + 1;
+    taken = 0;
+    foreach (first_beat_cycle[key])
+      if (first_beat_cycle[key] >= origin && first_beat_cycle[key] < origin + 300)
+        taken++;
+    lows = 0;
+    adjacent = 0;
+    longest = 0;
+    run = 0;
+    foreach (low_cycles[i]) begin
+      if (low_cycles[i] < origin || low_cycles[i] >= origin + 300)
+        continue;
+      lows++;
+      run = i > 0 && low_cycles[i - 1] == low_cycles[i] - 1 && low_cycles[i - 1] >= origin ? run + 1 : 1;
+      if (run > 1)
+        adjacent++;
+      if (run > longest)
+        longest = run;
+    end
+    $display("overflow stream: 24 drops of conn 150 taken in %0d cycles; in the 300 cycles from the first, ing_ready low in %0d, %0d in a row at most, %0d fragments taken",
+             span, lows, longest, taken);
+    if (adjacent > 0)
+      fail($sformatf("ing_ready low in %0d cycles that follow a low one, %0d in a row at most, while 24 OVERFLOW drops met a response stream",
+                     adjacent, longest));
+    if (span > 48)
+      fail($sformatf("24 OVERFLOW drops taken in %0d cycles, above 48", span));
+    if (taken < 270)
+      fail($sformatf("%0d fragments taken in 300 cycles, below 270", taken));
+    wait_quiet();
+    for (int psn = 10; psn <= 33; psn++)
+      if (event_at(EV_OVERFLOW, conn, psn) < origin)
+        fail($sformatf("conn %0d psn %0d was not dropped with OVERFLOW", conn, psn));
+
+    // the put that closes the gap takes the spare entry that a probe of conn 150 reserved
+    b_cycle.delete({8'(conn), 24'd0});
+    start = cycle;
+    void'(stim.put_at(conn, 0, gap_addr(conn, 0), 64, 1, 0, gap_flag(conn, 0), operands[0]));
+    while (!b_cycle.exists({8'(conn), 24'd0}) && event_at(EV_OVERFLOW, conn, 0) < start && cycle - start < 300)
+      @(negedge clk_core);
+    if (event_at(EV_OVERFLOW, conn, 0) >= start) begin
+      fail($sformatf("psn 0 of conn %0d, which closes the gap, was dropped with OVERFLOW", conn));
+      return;
+    end
+    if (!b_cycle.exists({8'(conn), 24'd0})) begin
+      fail($sformatf("psn 0 of conn %0d, which closes the gap, was not answered", conn));
+      return;
+    end
+    gap_closed(conn, 10, operands);
+    foreach (signal_operands[i])
+      if (atom_seen.exists(signal_operands[i]))
+        fail($sformatf("conn %0d psn %0d left an atomic though it was dropped", conn, 10 + i));
   endtask
 
   // overflow queue copies

@@ -24,9 +24,31 @@ package rxe_ref_pkg;
   localparam int OVERFLOW_ENTRIES = 8;
   localparam int TAGS = 64;
 
-  // An OVERFLOW drop at the head reaches the scoreboard as a notice, which can wait behind
-  // responses, so its reservation of the spare entry is only certain this many cycles later.
-  localparam int RESERVE_CYCLES = 40;
+  // An OVERFLOW drop only marks its connection's pair (the two connections of a head row). The
+  // scoreboard scans the 128 pair marks one a cycle, and picks a marked pair one cycle after the
+  // scan reaches it. Its even connection is then probed first, each probe in a slot of its own,
+  // and the scan waits for both. A probe reserves the spare entry for its connection and head
+  // PSN at S6 when the connection is healthy and holds a signal in the table, and the entry is
+  // neither reserved nor in use. From the drop's beat that takes at most PROBE_MARK_CYCLES to
+  // the mark, SCAN_PAIRS to the pick (the scan may have just passed the pair), a slot of
+  // PROBE_SLOT_CYCLES for each probe under a response in every cycle and PROBE_PIPE_CYCLES from
+  // the slot to the reservation register, so RESERVE_CYCLES is 8 + 128 + 2 * 17 + 4 = 174. Each
+  // pair picked first adds its two slots, and each release or notice one. The mark comes 4
+  // cycles after the beat without backpressure, and 8 allows for AW or W held a few cycles.
+  // Where the scan stands is known from reset until marks of two pairs race it, and the model
+  // then counts the distance from there instead of SCAN_PAIRS.
+  localparam int PROBE_MARK_MIN    = 4;
+  localparam int PROBE_MARK_CYCLES = 8;
+  localparam int PROBE_SLOT_CYCLES = 17;
+  localparam int PROBE_PIPE_CYCLES = 4;
+  localparam int SCAN_PAIRS        = 128;
+  localparam int RESERVE_CYCLES    = PROBE_MARK_CYCLES + SCAN_PAIRS + 2 * PROBE_SLOT_CYCLES + PROBE_PIPE_CYCLES;
+
+  // A head advance, an arm, an open or a fault ends a reservation in the scoreboard or the signal
+  // unit up to this many cycles from the cycle at which the model applies it.
+  localparam int RESERVE_SKEW = 24;
+
+  localparam int NEVER = 1 << 30;
 
   // A decision that depends on how far a request has travelled inside the
   // block is left undecided by the specification. The model refuses to
@@ -34,11 +56,10 @@ package rxe_ref_pkg;
   localparam int RACE_CYCLES = 32;
 
   // A head report recorded before an open or a connection fault can still
-  // leave the event queue after it. After an open it is accepted among the
-  // first few events, which covers the queue and its output register. In
-  // the error state it is accepted until the fault's own event has left,
-  // within a cycle bound in case that event was lost.
-  localparam int HEAD_GRACE_EVENTS = 6;
+  // leave the event queue after it. After an open it may leave only while
+  // ing_ready has stayed low since the open's beat, and it does not count as
+  // reported. In the error state it is accepted until the fault's own event
+  // has left, within a cycle bound in case that event was lost.
   localparam int HEAD_GRACE_CYCLES = 500;
 
   // outcome of a fragment caught by a fault of its connection in flight
@@ -115,19 +136,18 @@ package rxe_ref_pkg;
     bit            spare;
   } signal_t;
 
-  // the scoreboard's reservation of the spare entry, as far as the model can tell
-  typedef enum int {
-    RESERVE_NONE,
-    RESERVE_MADE,
-    RESERVE_MAYBE
-  } reserve_state_t;
-
+  // the pick of a marked pair: its place in the scan (-1 when unknown), whether its mark may
+  // have joined the pick before it instead, the first and last cycle of the pick, and from them
+  // the first cycle of a reservation by the even connection and the last of one by the odd one
   typedef struct {
-    int          conn;
-    logic [23:0] psn;
-    int          cycle;
-    bit          blocked;
-  } drop_t;
+    int pair;
+    int order;
+    bit joined;
+    int pick_first;
+    int pick_last;
+    int first;
+    int last;
+  } probe_t;
 
   typedef struct {
     logic [7:0]  opcode;
@@ -195,8 +215,6 @@ package rxe_ref_pkg;
 
     // head reports
     logic [23:0] reported_head     [256];
-    int          grace_start       [256];
-    int          grace_events      [256];
     bit          fault_reported    [256];
     int          head_serial;
     int          head_order      [bit [31:0]];
@@ -223,16 +241,21 @@ package rxe_ref_pkg;
     int            exokay_faults;
     bit            race_faults;
 
-    // spare overflow entry
-    reserve_state_t reserve_state;
-    int             reserve_conn;
-    logic [23:0]    reserve_psn;
-    int             reserve_settled;
-    int             ended_conn;
-    logic [23:0]    ended_psn;
-    int             ended_cycle;
-    drop_t          drops [$];
-    int             reservations;
+    // spare overflow entry: the connections that may hold its reservation, each for its own
+    // head, and with one of them the cycle from which it surely does
+    int          holders [$];
+    int          holder_settled;
+    int          reservations;
+    probe_t      probes [$];
+
+    // scan of the OVERFLOW marks
+    bit          scan_known;
+    int          scan_rest;
+    int          scan_from;
+    int          scan_start;
+    int          scan_stall;
+    int          scan_last;
+    int          scan_last_order;
 
     // fragment on the stream
     bit          rx_active;
@@ -275,8 +298,6 @@ package rxe_ref_pkg;
         last_arm_cycle[i] = -1000000;
         last_head_cycle[i] = -1000000;
         reported_head[i] = '0;
-        grace_start[i] = -1000000;
-        grace_events[i] = HEAD_GRACE_EVENTS;
         fault_reported[i] = 0;
       end
       completed.delete();
@@ -302,10 +323,13 @@ package rxe_ref_pkg;
       released.delete();
       events.delete();
       lost_total = 0;
-      reserve_state = RESERVE_NONE;
-      ended_conn = -1;
-      ended_cycle = -1000000;
-      drops.delete();
+      holders.delete();
+      holder_settled = NEVER;
+      reservations = 0;
+      probes.delete();
+      scan_known = 1;
+      scan_rest = 0;
+      scan_last = -1;
       rx_active = 0;
       rx_written = 0;
       rx_line_open = 0;
@@ -359,11 +383,11 @@ package rxe_ref_pkg;
     // connection faults
 
     function void connection_error(int conn, bit scoreboard, int cycle);
-      end_reservation(conn, scoreboard, cycle);
       error[conn] = 1;
       error_scoreboard[conn] = scoreboard;
       error_cycle[conn] = cycle;
       fault_reported[conn] = 0;
+      end_reservation(conn, cycle);
       foreach (live_signals[i]) begin
         int id;
         id = live_signals[i];
@@ -485,105 +509,269 @@ package rxe_ref_pkg;
       return state;
     endfunction
 
-    // The reservation is set up to RESERVE_CYCLES after the drop, so until then a head
-    // advance, a scoreboard fault or an arm can reach the scoreboard on either side of the
-    // drop's notice. An open or a translation fault follows the notice in stream order.
-    // Returns 0 for no reservation of conn and psn, 1 for one made and 2 when undecided.
-    function int reserved_for(int conn, logic [23:0] psn, int cycle);
-      if (ended_conn == conn && ended_psn == psn && cycle - ended_cycle < RESERVE_CYCLES)
-        return 2;
-      if (reserve_state == RESERVE_NONE || reserve_conn != conn || reserve_psn != psn)
-        return 0;
-      return reserve_state == RESERVE_MADE && cycle >= reserve_settled ? 1 : 2;
-    endfunction
-
-    function void prune_drops(int cycle);
-      while (drops.size() > 0 && cycle - drops[0].cycle >= RESERVE_CYCLES)
-        void'(drops.pop_front());
-    endfunction
-
-    // A drop that found the spare entry taken, or whose PSN the head has just reached, may
-    // reserve it when the entry comes free before its notice has passed.
-    function void drops_may_reserve(int conn, logic [23:0] psn, int cycle);
-      prune_drops(cycle);
-      foreach (drops[i])
-        if ((conn < 0 && drops[i].blocked) || (drops[i].conn == conn && drops[i].psn == psn)) begin
-          if (reserve_state == RESERVE_MADE || (conn >= 0 && spare_state(cycle) == 1)) begin
-            drops[i].blocked = 1;
-          end else if (reserve_state == RESERVE_NONE) begin
-            reserve_state = RESERVE_MAYBE;
-            reserve_conn = drops[i].conn;
-            reserve_psn = drops[i].psn;
-            reserve_settled = drops[i].cycle + RESERVE_CYCLES;
-          end else if (reserve_conn != drops[i].conn || reserve_psn != drops[i].psn) begin
-            guard($sformatf("spare entry may be reserved for connection %0d psn %0d or for connection %0d psn %0d",
-                            reserve_conn, reserve_psn, drops[i].conn, drops[i].psn));
-          end
+    // 1 when conn surely holds a signal in the table, 0 when it surely holds none there
+    function int table_state(int conn, int cycle);
+      int state;
+      state = 0;
+      foreach (live_signals[i]) begin
+        int id;
+        id = live_signals[i];
+        if (signals[id].conn == conn && !signals[id].queue_definite && possibly_held(id, cycle)) begin
+          if (signals[id].table_definite && signals[id].state == SIG_HELD)
+            return 1;
+          state = 2;
         end
+      end
+      return state;
     endfunction
 
-    // A head advance or a fault of conn, or an open, ends its reservation. Before the
-    // reservation has settled, either order leaves none behind.
-    function void end_reservation(int conn, bit unordered, int cycle);
-      if (reserve_state == RESERVE_NONE || reserve_conn != conn)
+    function int eligible(int conn, int cycle);
+      return error[conn] ? 0 : table_state(conn, cycle);
+    endfunction
+
+    function bit holding(int conn);
+      foreach (holders[i])
+        if (holders[i] == conn)
+          return 1;
+      return 0;
+    endfunction
+
+    // conn may hold the reservation from now on, and surely holds it from cycle sure
+    function void add_holder(int conn, int sure);
+      if (holding(conn)) begin
+        if (holders.size() == 1 && sure < holder_settled)
+          holder_settled = sure;
         return;
-      reserve_state = RESERVE_NONE;
-      if (unordered) begin
-        ended_conn = conn;
-        ended_psn = reserve_psn;
-        ended_cycle = cycle;
-        drops_may_reserve(-1, '0, cycle);
+      end
+      holders.push_back(conn);
+      holder_settled = holders.size() == 1 ? sure : NEVER;
+      if (holder_settled != NEVER)
+        reservations++;
+    endfunction
+
+    function bit sure_holder();
+      return holders.size() == 1 && holder_settled != NEVER;
+    endfunction
+
+    // Returns 0 for no reservation of conn and psn, 1 for one made and 2 when undecided. A
+    // reservation is always for its connection's head, since an advance ends it.
+    function int reserved_for(int conn, logic [23:0] psn, int cycle);
+      if (!holding(conn))
+        return 0;
+      if (cycle - last_head_cycle[conn] < RESERVE_SKEW)
+        return 2;
+      if (psn != head[conn])
+        return 0;
+      return holders.size() == 1 && cycle >= holder_settled ? 1 : 2;
+    endfunction
+
+    // Probes whose last cycle has passed are done. The scan then stands two pairs past the last
+    // one it picked, one step for the pick and one for the odd connection's slot.
+    function void prune_probes(int cycle);
+      probe_t keep [$];
+      foreach (probes[i])
+        if (probes[i].last >= cycle)
+          keep.push_back(probes[i]);
+      probes = keep;
+      if (probes.size() == 0 && scan_known && scan_last >= 0) begin
+        scan_rest = (scan_last + 2) % SCAN_PAIRS;
+        scan_last = -1;
       end
     endfunction
 
-    // An arm of the reserved PSN ends the reservation, but an arm that reaches the scoreboard
-    // ahead of the drop's notice leaves a stale one.
+    // pairs other than pair with a probe still to come, each of which may hold the scan first
+    function int pairs_ahead(int pair);
+      int seen [int];
+      foreach (probes[i])
+        if (probes[i].pair != pair)
+          seen[probes[i].pair] = 1;
+      return seen.num();
+    endfunction
+
+    function void set_pick(ref probe_t probe, input int pick_first, input int pick_last);
+      probe.pick_first = pick_first;
+      probe.pick_last = pick_last;
+      probe.first = pick_first + 1 + PROBE_PIPE_CYCLES;
+      probe.last = pick_last + 2 * PROBE_SLOT_CYCLES + PROBE_PIPE_CYCLES;
+    endfunction
+
+    // A drop at cycle marks pair. Returns 0 when the mark surely comes before a pick of the
+    // pair still to come, and so joins it. A mark that may come after the last pick makes one
+    // more, a sweep later.
+    function bit add_probe(int pair, int cycle, output probe_t probe);
+      int distance;
+      int reach_first;
+      int reach_last;
+      int same;
+      int stall;
+      int mark_first;
+      int mark_last;
+      mark_first = cycle + PROBE_MARK_MIN;
+      mark_last = cycle + PROBE_MARK_CYCLES;
+      stall = 2 * PROBE_SLOT_CYCLES * pairs_ahead(pair);
+      probe.pair = pair;
+      probe.order = -1;
+      probe.joined = 0;
+      set_pick(probe, mark_first + 1, cycle + RESERVE_CYCLES - 2 * PROBE_SLOT_CYCLES - PROBE_PIPE_CYCLES + stall);
+      same = -1;
+      foreach (probes[i])
+        if (probes[i].pair == pair && (same < 0 || probes[i].pick_last > probes[same].pick_last))
+          same = i;
+      if (same >= 0) begin
+        // a pick that may not come at all is one that this mark starts
+        if (mark_last < probes[same].pick_first) begin
+          if (probes[same].joined && probe.pick_last > probes[same].pick_last) begin
+            if (sure_holder() && holders[0] / 2 == pair && holder_settled == probes[same].last)
+              holder_settled = probe.last;
+            set_pick(probes[same], probes[same].pick_first, probe.pick_last);
+          end
+          return 0;
+        end
+        // the scan comes back to the pair a whole sweep after that pick at the soonest
+        probe.order = probes[same].order >= 0 ? probes[same].order + SCAN_PAIRS : -1;
+        probe.joined = mark_first <= probes[same].pick_last;
+        set_pick(probe, probes[same].pick_first + SCAN_PAIRS > mark_first ? probes[same].pick_first + SCAN_PAIRS : mark_first + 1,
+                 (mark_last > probes[same].pick_last ? mark_last : probes[same].pick_last + 2 * PROBE_SLOT_CYCLES) +
+                 SCAN_PAIRS + stall);
+      end else if (scan_known && probes.size() == 0) begin
+        scan_from = scan_rest;
+        scan_start = cycle;
+        scan_stall = 0;
+        scan_last_order = -1;
+        distance = (pair - scan_from + SCAN_PAIRS) % SCAN_PAIRS;
+        probe.order = distance;
+        set_pick(probe, mark_first + distance + 1, mark_last + distance + 1);
+      end else if (scan_known && scan_last_order < SCAN_PAIRS) begin
+        // the scan left scan_from after the first mark, and has stood for at most scan_stall since
+        distance = (pair - scan_from + SCAN_PAIRS) % SCAN_PAIRS;
+        reach_first = scan_start + PROBE_MARK_MIN + distance + 1;
+        reach_last = scan_start + PROBE_MARK_CYCLES + distance + 1 + scan_stall;
+        if (mark_last < reach_first) begin
+          probe.order = distance;
+          set_pick(probe, reach_first, reach_last);
+        end else if (mark_first > reach_last) begin
+          probe.order = distance + SCAN_PAIRS;
+        end else begin
+          scan_known = 0;
+        end
+      end else begin
+        scan_known = 0;
+      end
+      if (probe.order > scan_last_order) begin
+        scan_last_order = probe.order;
+        scan_last = pair;
+      end
+      scan_stall += 2 * PROBE_SLOT_CYCLES;
+      probes.push_back(probe);
+      return 1;
+    endfunction
+
+    // A release or a notice can take a slot ahead of a waiting probe, and holds the scan too.
+    function void slot_taken(int cycle);
+      prune_probes(cycle);
+      if (probes.size() == 0)
+        return;
+      foreach (probes[i])
+        set_pick(probes[i], probes[i].pick_first, probes[i].pick_last + PROBE_SLOT_CYCLES);
+      scan_stall += PROBE_SLOT_CYCLES;
+      if (holder_settled != NEVER && holder_settled > cycle)
+        holder_settled += PROBE_SLOT_CYCLES;
+    endfunction
+
+    // Whether the holder's probe surely comes before the probe of conn in the scan.
+    function bit probe_before(int conn, probe_t probe);
+      foreach (probes[i])
+        if (probes[i].pair == holders[0] / 2 && probes[i].last <= holder_settled &&
+            ((probes[i].order >= 0 && probe.order >= 0 && probes[i].order < probe.order) ||
+             (probes[i].pair == probe.pair && probes[i].order == probe.order && holders[0] < conn)))
+          return 1;
+      return 0;
+    endfunction
+
+    // The probe of conn in probe, with the entry as it is at cycle. It surely reserves the entry
+    // only when nothing else can, and when it comes well after from, the cycle at which the
+    // entry came free.
+    function void probe_reserves(int conn, probe_t probe, int cycle, int from);
+      int spare;
+      int state;
+      int sure;
+      state = eligible(conn, cycle);
+      spare = spare_state(cycle);
+      if (state == 0 || spare == 1 || holding(conn) && holders.size() > 1)
+        return;
+      sure = spare == 0 && state == 1 && probe.first > from + RESERVE_SKEW ? probe.last : NEVER;
+      if (holding(conn) || holders.size() == 0) begin
+        add_holder(conn, sure);
+        return;
+      end
+      if (sure_holder() && (cycle >= holder_settled || probe_before(conn, probe)))
+        return;
+      add_holder(conn, NEVER);
+    endfunction
+
+    // Once the spare entry is free and unreserved at cycle, any probe still to come may reserve it.
+    function void probes_may_reserve(int cycle, int from);
+      prune_probes(cycle);
+      foreach (probes[i])
+        for (int conn = 2 * probes[i].pair; conn <= 2 * probes[i].pair + 1; conn++)
+          if (!holding(conn))
+            probe_reserves(conn, probes[i], cycle, from);
+    endfunction
+
+    // A head advance, an open or a fault of conn ends its reservation, and a probe still to
+    // come makes a new one for the head that it finds. An open can wait at the ingress for
+    // older writes, so a probe may pass the scoreboard on either side of it.
+    function void end_reservation(int conn, int cycle, bit ordered = 1);
+      int keep [$];
+      foreach (holders[i])
+        if (holders[i] != conn)
+          keep.push_back(holders[i]);
+      if (keep.size() != holders.size()) begin
+        holders = keep;
+        holder_settled = NEVER;
+        probes_may_reserve(cycle, ordered ? cycle : NEVER);
+      end else if (!ordered) begin
+        prune_probes(cycle);
+        foreach (probes[i])
+          if (probes[i].pair == conn / 2)
+            probe_reserves(conn, probes[i], cycle, NEVER);
+      end
+    endfunction
+
+    // An arm of the reserved PSN ends the reservation. An arm in the spare entry leaves it in
+    // use, so no probe can reserve it until that signal is gone.
     function void arm_meets_reservation(int conn, logic [23:0] psn, bit spare, int cycle);
-      if (reserve_state == RESERVE_NONE || reserve_conn != conn || reserve_psn != psn)
+      if (!holding(conn) || psn != head[conn])
         return;
-      if (cycle < reserve_settled) begin
-        reserve_state = RESERVE_MAYBE;
+      if (!spare) begin
+        end_reservation(conn, cycle);
         return;
       end
-      reserve_state = RESERVE_NONE;
-      if (!spare)
-        drops_may_reserve(-1, '0, cycle);
+      holders.delete();
+      holder_settled = NEVER;
+    endfunction
+
+    // a signal armed in the table makes its connection eligible for a probe still to come
+    function void table_armed(int conn, int cycle);
+      prune_probes(cycle);
+      foreach (probes[i])
+        if (probes[i].pair == conn / 2 && !holding(conn))
+          probe_reserves(conn, probes[i], cycle, NEVER);
     endfunction
 
     function void spare_left(int id, int cycle);
       if (signals[id].spare)
-        drops_may_reserve(-1, '0, cycle);
+        probes_may_reserve(cycle, cycle);
     endfunction
 
-    // An OVERFLOW drop of the head PSN reserves the spare entry when it is free and unreserved.
+    // Any OVERFLOW drop leads to probes of both connections of its pair, the even one first.
     function void overflow_drop(int conn, logic [23:0] psn, int cycle);
-      drop_t drop;
-      int spare;
-      prune_drops(cycle);
-      drop.conn = conn;
-      drop.psn = psn;
-      drop.cycle = cycle;
-      drop.blocked = 0;
-      drops.push_back(drop);
-      if (psn != head[conn])
+      probe_t probe;
+      prune_probes(cycle);
+      if (!add_probe(conn / 2, cycle, probe))
         return;
-      spare = spare_state(cycle);
-      if (spare == 1 || reserve_state == RESERVE_MADE) begin
-        drops[$].blocked = 1;
-        return;
-      end
-      if (reserve_state == RESERVE_MAYBE) begin
-        if (reserve_conn != conn || reserve_psn != psn)
-          guard($sformatf("OVERFLOW drop of connection %0d psn %0d while the spare entry may be reserved for connection %0d psn %0d",
-                          conn, psn, reserve_conn, reserve_psn));
-        return;
-      end
-      reserve_state = spare == 2 || cycle - ended_cycle < RESERVE_CYCLES ? RESERVE_MAYBE : RESERVE_MADE;
-      reserve_conn = conn;
-      reserve_psn = psn;
-      reserve_settled = cycle + RESERVE_CYCLES;
-      if (reserve_state == RESERVE_MADE)
-        reservations++;
+      probe_reserves(2 * probe.pair, probe, cycle, -NEVER);
+      probe_reserves(2 * probe.pair + 1, probe, cycle, -NEVER);
     endfunction
 
     // the place of the last signal armed for conn and psn
@@ -684,6 +872,7 @@ package rxe_ref_pkg;
           signals[id].state = SIG_RELEASED;
           signals[id].end_cycle = cycle;
           released.push_back(id);
+          slot_taken(cycle);
         end
       end
     endfunction
@@ -696,8 +885,7 @@ package rxe_ref_pkg;
         head[conn] = head[conn] + 24'd1;
       end
       if (head[conn] != old_head) begin
-        end_reservation(conn, 1, cycle);
-        drops_may_reserve(conn, head[conn], cycle);
+        end_reservation(conn, cycle);
         record_head(conn);
         last_head_cycle[conn] = cycle;
         release_signals(conn, old_head, head[conn], cycle);
@@ -736,7 +924,6 @@ package rxe_ref_pkg;
               end
             end
           end
-          end_reservation(conn, 0, cycle);
           foreach (completed[key])
             if (key[31:24] == conn[7:0])
               completed.delete(key);
@@ -746,10 +933,10 @@ package rxe_ref_pkg;
           generation[conn]++;
           record_head(conn);
           reported_head[conn] = header.psn;
-          grace_start[conn] = 1 << 30;
-          grace_events[conn] = 0;
           open_conn = conn;
           open_cycle = cycle;
+          slot_taken(cycle);
+          end_reservation(conn, cycle, 0);
         end
         default: ;
       endcase
@@ -856,6 +1043,8 @@ package rxe_ref_pkg;
             signals.push_back(signal);
             last_arm_cycle[conn] = cycle;
             signals_armed++;
+            if (!queue_definite)
+              table_armed(conn, cycle);
           end
         end
       end
@@ -906,6 +1095,7 @@ package rxe_ref_pkg;
         guard($sformatf("translation fault on connection %0d just after one of its responses", conn));
       fault_cycle[conn] = cycle;
       expect_event(code, conn, psn, 0, cycle);
+      slot_taken(cycle);
       connection_error(conn, 0, cycle);
     endfunction
 
@@ -962,10 +1152,8 @@ package rxe_ref_pkg;
 
     // an open is applied once ing_ready has risen after it
     function void ready_sample(logic ready, int cycle);
-      if (open_conn >= 0 && ready && cycle > open_cycle) begin
-        grace_start[open_conn] = cycle;
+      if (open_conn >= 0 && ready && cycle > open_cycle)
         open_conn = -1;
-      end
     endfunction
 
     function int applied_generation(int conn);
@@ -1134,27 +1322,18 @@ package rxe_ref_pkg;
       return distance < window_bits || distance >= (1 << 23);
     endfunction
 
-    // counts every event but OVERFLOW against the grace of each connection
-    function void event_taken(int code, int cycle);
-      if (code == EV_OVERFLOW)
-        return;
-      for (int conn = 0; conn < 256; conn++)
-        if (cycle >= grace_start[conn] && grace_events[conn] < HEAD_GRACE_EVENTS)
-          grace_events[conn]++;
-    endfunction
-
     // Returns an empty string when the report is a head that the connection
-    // had at or after its last report, else the reason.
+    // had at or after its last report, else the reason. A head from before the
+    // open that is still being applied leaves the last report as it is.
     function string head_seen(int conn, logic [23:0] psn, int cycle);
       bit [31:0] key;
-      bit        grace;
       key = {conn[7:0], psn};
-      grace = cycle < grace_start[conn] || grace_events[conn] < HEAD_GRACE_EVENTS;
       head_events++;
       if (!head_order.exists(key))
         return $sformatf("was never the head (head %0d, last report %0d)", head[conn], reported_head[conn]);
       if (head_generation[key] != generation[conn])
-        return grace ? "" : $sformatf("is a head from before the last open (head %0d)", head[conn]);
+        return open_conn == conn ? "" :
+               $sformatf("is from before the connection's last open, taken after ing_ready rose again (head %0d)", head[conn]);
       if (error[conn] && (fault_reported[conn] || cycle - error_cycle[conn] > HEAD_GRACE_CYCLES))
         return $sformatf("reports a connection in the error state (fault at cycle %0d)", error_cycle[conn]);
       if (head_order[key] < head_order[{conn[7:0], reported_head[conn]}])

@@ -737,10 +737,9 @@ outcomes that they left open.
        the first through the shared queue. The message model's drain check allowed opens on the
        way, so it could not see the state.
      - serious
-     - A spare, ninth entry is reserved by an ``OVERFLOW`` drop whose PSN is its connection's head,
-       found by passing the drop through the scoreboard pipeline as a notice. The resend is armed
-       there. The reservation ends at an arm of that PSN, an advance of the head, an open or a
-       fault.
+     - A spare, ninth entry is reserved for a connection's head PSN and armed by the resend. The
+       reservation ends at an arm of that PSN, an advance of the head, an open or a fault. Release
+       1.8 reaches it by a probe of a marked pair, not by a notice (R9-1).
      - ``signals`` (``overflow_gap``); the message model
    * - R8-3
      - A due release started its 16-cycle wait only when the release ahead of it had left the
@@ -753,10 +752,9 @@ outcomes that they left open.
      - ``OVERFLOW`` drops are notices now, and six notices waiting for the scoreboard hold every
        stage, as a full AW queue under backpressure does. A burst of drops under a response in
        every cycle can therefore lower ``ing_ready``.
-     - minor
-     - The interface's ingress table names the hold. A drop needs a full queue, so the hold is
-       rare.
-     - None (documents)
+     - serious (R9-1)
+     - Mended in release 1.8 (R9-1): a drop no longer holds the stages.
+     - ``signals`` (``overflow_stream``)
    * - R8-5
      - A ``HEAD`` event recorded before an open is applied carries the old head and can reach the
        packet pipeline after the pipeline has sent the open's beat, since the event queue keeps it
@@ -765,11 +763,8 @@ outcomes that they left open.
        so the sender's window can be taken from the old head and a put beyond the true window
        faults the connection with ``WINDOW``.
      - serious
-     - None in release 1.7, which repairs only the three faults above. The documents state that the
-       open clears the connection's mark, and nothing more. A later release could record an
-       event of its own when the open is applied, behind every event recorded before it, and the
-       sender would ignore the connection's ``HEAD`` events from the open's beat until that one.
-     - None (open)
+     - Mended in release 1.8 (R9-2).
+     - ``config`` (``head_after_open``)
    * - R8-6
      - The documents left open which puts take 8 cycles (a single-beat put-with-signal with three
        lookups does), which beat is taken last under the tag hold, whether a later open's beat is
@@ -780,3 +775,45 @@ outcomes that they left open.
      - minor
      - Each is stated in the specification or the interface as the RTL behaves.
      - None (documents)
+
+Release 1.8 review
+------------------
+
+Release 1.8 repairs two faults of release 1.7's RTL that legal input showed at the ports. Each is
+mended at its cause and has a bench case that fails on release 1.7's RTL
+(``make bench-before-repair``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R9-1
+     - Every ``OVERFLOW`` drop passed the scoreboard as a notice, and six waiting notices held every
+       stage. Under a response in nearly every cycle the scoreboard serves a notice once in 17
+       cycles, so 24 drops in a row held the ingress for about 45 cycles after the overflow hold:
+       237 fragments were taken in 300 cycles, where the overflow hold alone allows 276. R8-4 had
+       accepted the hold and written it into the ingress table.
+     - serious
+     - A drop marks its connection's pair. The scoreboard scans the 128 marks one a cycle and
+       probes both connections of a marked pair in free slots or after a 16-cycle wait. A probe
+       reserves the spare entry for its connection's head PSN when the connection holds a signal
+       in its table entry and is healthy and the spare entry is free. The ingress table lists the
+       overflow hold alone for drops again.
+     - ``signals`` (``overflow_stream``); the message model
+   * - R9-2
+     - R8-5: a ``HEAD`` event recorded before an open reached the packet pipeline after the open's
+       beat, so a pipeline that followed the window rule faulted the connection with ``WINDOW``.
+       The event at the pins cannot be withdrawn once valid, and the open's beat is taken before
+       the block can decode it, so no design keeps such an event from leaving after the beat.
+     - serious
+     - ``ing_ready`` stays low after the open's beat until the open is applied and no ``HEAD``
+       event of its connection recorded before it waits in the event unit. The window rule says
+       that a ``HEAD`` event taken while ``ing_ready`` has stayed low since the open's beat does
+       not count as reported, in the interface and in the integration notes.
+     - ``config`` (``head_after_open``)
+

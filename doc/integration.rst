@@ -712,8 +712,11 @@ The sender's window
 
 The packet pipeline must offer a put of PSN ``p`` on connection ``c`` only while
 ``(p - h) mod 2^24 < WINDOW_BITS``, where ``h`` is the head of ``c`` last reported in a ``HEAD``
-event, 0 after reset, or the PSN of the last ``CFG_OPEN`` of ``c``. The open clears the
-connection's mark, so an advance made before the open is not reported after it. The block is built with
+event, 0 after reset, or the PSN of the last ``CFG_OPEN`` of ``c``. A ``HEAD`` event of ``c``
+transferred after the beat of an open of ``c`` while ``ing_ready`` has stayed low since that beat
+carries a head from before the open and does not count as reported: the pipeline keeps the open's
+PSN as ``h``. The block keeps ``ing_ready`` low after an open's beat until no such event is left,
+so every ``HEAD`` event of ``c`` that follows reports a head after the open. The block is built with
 ``WINDOW_BITS`` at 64. A resend behind the head is always allowed. A put beyond the window is
 written, and its response is a ``WINDOW`` fault that puts the connection in the error state.
 

@@ -332,15 +332,16 @@ the pins leave no later beat waiting in the skid.
    * - ``CFG_KEY``
      - one cycle after the beat
    * - ``CFG_OPEN``
-     - from the beat until the scoreboard has applied the open
+     - from the beat until the scoreboard has applied the open and no ``HEAD`` event of its
+       connection recorded before the open waits in the event unit
    * - a later ``CFG_OPEN`` while writes outstanding at the previous open are unanswered
      - from the open's beat, which is taken, until they are all answered
    * - a put that finds no free tag, which waits in the west register
      - after at most one more beat, taken into the skid, until a tag is free
    * - the ``OVERFLOW`` queue could not take every drop that accepted fragments can still cause
      - before the first beat of every new fragment, until there is room
-   * - the stages held by ``axi_awready`` or ``axi_wready`` low, or by six notices (faults found
-       in translation and ``OVERFLOW`` drops) waiting for the scoreboard
+   * - the stages held by ``axi_awready`` or ``axi_wready`` low, or by translation faults of six
+       connections waiting for the scoreboard
      - once one more beat is in the skid, until the stages move
    * - reset and the sweep
      - throughout
@@ -390,12 +391,13 @@ release 1.6 on. Release 1.5 and earlier read ``axi_bresp[1]`` alone and take EXO
 ``axi_bresp`` is sampled only with the handshake, and may be unknown in every other cycle.
 
 ``axi_bready`` is high outside reset except for single cycles in which the scoreboard takes a
-pipeline slot for other work. A notice (a fault found in translation, an open or an ``OVERFLOW``
-drop) that has waited 15 cycles for a free slot takes the next one with ``axi_bready`` low for one
-cycle, and is served in its 17th cycle of waiting. A due release does the same after any waiting
-notice, and counts its wait while the release ahead of it is in the pipeline, so it takes the
-slot as soon as that release has left. A head report can also take a slot, as described under
-'Head reports'.
+pipeline slot for other work. A notice (a fault found in translation or an open) that has waited
+15 cycles for a free slot takes the next one with ``axi_bready`` low for one cycle, and is served
+in its 17th cycle of waiting. A due release does the same after any waiting notice, and counts its
+wait while the release ahead of it is in the pipeline, so it takes the slot as soon as that
+release has left. A probe of a connection with an ``OVERFLOW`` drop does the same after any
+waiting notice and release. A head report can also take a slot, as described under 'Head
+reports'.
 
 Atomic requests
 ---------------
@@ -476,7 +478,7 @@ head) under these rules:
   other event is recorded in that cycle and the event queue holds nothing beyond its two output
   registers.
 - Otherwise the connection is marked. A marked connection is reported in a scoreboard slot that
-  no response, fault, open or release uses, and only while the event queue is empty. The report
+  no response, fault, open, release or probe uses, and only while the event queue is empty. The report
   carries the head at the time of the report, so one event can cover several advances.
 - Once marked connections have waited 256 cycles without a report, the next report no longer
   waits for an empty queue and follows the first rule. When no slot is free it takes one with
@@ -489,8 +491,11 @@ is not reported after it.
 
 The packet pipeline must offer a put of PSN ``p`` on connection ``c`` only while
 ``(p - h) mod 2^24 < WINDOW_BITS``, where ``h`` is the last reported head of ``c`` (or 0 after reset,
-or the PSN of the last open). A resend behind the head is always allowed. A put beyond this rule
-is written, and its response is a ``WINDOW`` fault.
+or the PSN of the last open). After the beat of an open of ``c``, ``ing_ready`` stays low until the
+open is applied and no ``HEAD`` event of ``c`` recorded before it waits in the event unit. A
+``HEAD`` event of ``c`` transferred after the open's beat while ``ing_ready`` has stayed low since
+that beat reports a head from before the open and does not count as reported. A resend behind the
+head is always allowed. A put beyond this rule is written, and its response is a ``WINDOW`` fault.
 
 Requests that meet
 ------------------
@@ -544,12 +549,15 @@ Requests that meet
    * - put-with-signal against a full overflow queue
      - The put is dropped unwritten with ``OVERFLOW`` and its PSN is not retired, so the sender
        resends it. The ``OVERFLOW`` event is never lost, because the ingress waits while the
-       event unit has no room for every drop still possible. A drop whose PSN is the head of its
-       connection reserves the queue's spare entry for that connection and PSN, if the spare
-       entry is free and not reserved, and a resend that finds the shared entries full is then
-       armed there and written. The reservation ends when that PSN is armed, when the head
-       advances, and at an open or a fault of the connection. So the put that closes a PSN gap
-       behind which signals fill the queue is written on a resend.
+       event unit has no room for every drop still possible. A drop marks its connection's pair
+       (connections ``2k`` and ``2k+1``), and the scoreboard probes both connections of a marked
+       pair within its scan of 128 cycles and the slot waits. A probe reserves the queue's spare
+       entry for its connection and head PSN, if the connection holds a signal in its table
+       entry and is not in the error state and the spare entry is free and not reserved. A
+       put-with-signal of that PSN that finds the shared entries full is then armed there and
+       written. The reservation ends when that PSN is armed, when the head advances, and at an
+       open or a fault of the connection. So the put that closes a PSN gap behind which signals
+       fill the queue is written on a resend. A drop never holds the stages.
    * - put against all 64 tags in use
      - The put waits in the west register, and one more beat may be taken into the skid before
        ``ing_ready`` falls. The waiting put takes the first tag that is freed. A put reserves its

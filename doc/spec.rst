@@ -351,7 +351,7 @@ The head of every connection is reported to the packet pipeline on the event cha
 ``HEAD`` event is recorded in the cycle of the advance, provided that no other event is recorded
 in that cycle and the event queue holds no events besides the two in its output registers.
 Otherwise the connection is marked. A marked connection is reported in a scoreboard pipeline
-slot that no response, fault, open or signal release uses, and only when the event queue is
+slot that no response, fault, open, signal release or probe uses, and only when the event queue is
 empty. A report carries the head as it is when the report is made, so several advances of one
 connection can be reported by one event, and every advance is reported in the end. A ``HEAD``
 event is never lost or counted as ``LOST``, and it is never reported for a connection in the
@@ -365,7 +365,11 @@ If no slot is free for it, it takes one with ``axi_bready`` low for one cycle.
 The packet pipeline must offer a put only when its PSN lies below the last reported head of its
 connection plus ``WINDOW_BITS``, in serial arithmetic. After reset the head of every connection is
 0, and after an open it is the open's PSN, without a report. The open clears the connection's
-mark, so an advance made before the open is not reported after it. A PSN beyond the window is a
+mark, so an advance made before the open is not reported after it. A ``HEAD`` event recorded
+before the open can still wait in the event unit, so after the open's beat ``ing_ready`` stays low
+until the open is applied and no such event of the connection waits. A ``HEAD`` event of the
+connection taken after the open's beat while ``ing_ready`` has stayed low since that beat reports
+a head from before the open and does not count as reported. A PSN beyond the window is a
 ``WINDOW`` fault at its response.
 
 Signals
@@ -380,16 +384,20 @@ resends it. Its PSN is not retired. No ``OVERFLOW`` event is ever lost: the ingr
 accepted could cause.
 
 Signals held behind a PSN gap can fill every entry, and the put-with-signal that closes the gap
-then finds no room. The queue therefore has a ninth, spare entry for that put alone. A drop passes
-the scoreboard pipeline as a notice, and when its PSN is the head of its connection it reserves
-the spare entry for that connection and PSN, provided the spare entry is free and not reserved. A
+then finds no room. The queue therefore has a ninth, spare entry for that put alone. A drop marks
+its connection's pair, the two connections that share a row of the memories. The scoreboard scans
+the 128 pair marks one a cycle, clears a mark when it reaches it and passes both connections of
+the pair through its pipeline as probes, the even one first. A probe reserves the spare entry for
+its connection and the connection's head PSN, provided the connection holds a signal in its table
+entry and is not in the error state, and the spare entry is free and not reserved. A
 put-with-signal of the reserved connection and PSN that finds the table entry in use and the eight
 shared entries full is armed in the spare entry and written. The reservation ends when a signal of
 that connection and PSN is armed, when the connection's head advances, and when the connection is
 opened or faults. An armed spare entry is held, released and discarded as a shared entry is. The
-sender's resend of a dropped put-with-signal therefore reaches the spare entry once its PSN is the
-head and the spare entry is free, so a connection whose gap is closed by a signal completes in the
-end.
+put-with-signal that closes a gap is at its connection's head, so once a drop of the connection
+has been probed while the spare entry is free, it is armed in the spare entry at its next arrival,
+and a connection whose gap is closed by a signal completes in the end. A drop never holds the
+stages of the datapath.
 
 A signal is released when the head of its connection has passed its PSN, that is when every PSN
 up to and including it has completed. Among the signals of one connection that the head has
@@ -411,10 +419,10 @@ connections may leave in any order.
 Scoreboard pipeline
 -------------------
 
-Responses, notices (translation faults, opens and ``OVERFLOW`` drops), signal releases and head
-reports share one pipeline. Each cycle a source arbiter passes one of them into S2: a response
-first, then a notice, then a release, and a head report only in a slot that nothing else takes. A
-notice or a release that has waited 16 cycles behind responses takes the next slot, with
+Responses, notices (translation faults and opens), signal releases, probes and head reports share
+one pipeline. Each cycle a source arbiter passes one of them into S2: a response first, then a
+notice, then a release, then a probe, and a head report only in a slot that nothing else takes. A
+notice, a release or a probe that has waited 16 cycles behind responses takes the next slot, with
 ``axi_bready`` low for one cycle. A due release counts its wait while the release ahead of it is
 still in the pipeline, and takes the slot as soon as that one has left.
 
@@ -701,7 +709,8 @@ slot that it still lacks. These cycles follow the beat that lacks them at once:
 A put's last destination line is completed late, in the beat after its last one, when
 ``((length + 31) mod 128) + ((address - 32) mod 128)`` is 128 or more. The other holds on
 ``ing_ready`` (reset and sweep, an open, the tag, overflow and second-open holds, backpressure
-from the write port, and six notices waiting for the scoreboard) come on top of these cycles. This gives the following limits.
+from the write port, and translation faults of six connections waiting for the scoreboard) come on
+top of these cycles. This gives the following limits.
 
 .. list-table::
    :header-rows: 1
@@ -718,7 +727,8 @@ from the write port, and six notices waiting for the scoreboard) come on top of 
      - one per cycle, back to back
    * - ``CFG_OPEN``
      - ``ing_ready`` low until the scoreboard has applied the open, which can wait 16 cycles
-       behind responses for its slot
+       behind responses for its slot, and until no ``HEAD`` event of its connection recorded
+       before the open waits in the event unit
    * - a later ``CFG_OPEN``
      - held until the writes outstanding at the previous open have had their responses, up to one
        response round trip
@@ -879,13 +889,15 @@ frozen from it:
    * - core
      - 246.132 by 123.12 um, 1.08 um inside the die on every side
    * - starting utilization
-     - 48.0% at RTL freeze; 49.0% for release 1.7's netlist, at most 49.5% for a later one
+     - 48.0% at RTL freeze; 49.0% for release 1.7's netlist and 49.4% for release 1.8's, at most
+       49.5% for a later one
 
 The floorplan takes these numbers from its settings, and the floorplan check fails when a netlist
 fills the core beyond 49.5%. The plan allowed 48.5% up to release 1.6. Release 1.7's repairs add
 321 registers and fill the frozen core to 49.0%, above the 48% that the outline was sized for,
 and the outline is kept so that the pins and the die stay those of the releases before it; the
-layout still closed with every check passing (runs/22).
+layout still closed with every check passing (runs/22). Release 1.8's repairs add 153 registers and
+fill it to 49.4% (runs/23).
 
 The macros stand in one row along the north edge, as high as the pin grid allows. The four key
 and page macros form the translation group west of a centre gap of 8 um, which takes the clock
@@ -1348,10 +1360,11 @@ Protocol models
 The ordering rules of the completion protocol are checked by two Murphi models, run with
 ``make model`` outside CI (the model checker is the Debian package ``rumur``, and its verifier is
 compiled with ``-O2 -mcx16``). Each model is cut to the smallest size at which requests still
-collide, and each run must finish within five minutes. With three tags or a window of four the
-message model does not finish in that time, so it has two tags and a window of two. The spare
-entry of the overflow queue makes the message model about thirteen times larger, so its fragment
-kinds repeat every three PSNs instead of four.
+collide, and each run must finish within fifteen minutes. With three tags or a window of four the
+message model did not finish within five minutes, so it has two tags and a window of two. The
+spare entry of the overflow queue and the drop marks make the message model about twenty times
+larger (390,828 states without them), so its fragment kinds repeat every three PSNs instead of
+four.
 
 .. list-table::
    :header-rows: 1
@@ -1363,9 +1376,9 @@ kinds repeat every three PSNs instead of four.
      - the packet pipeline as sender, the write issue with its error record and the second-open
        hold, the tags with the open-piece vector, the host bridge answering in any order with
        OKAY or an error, the head words and windows, the signal table, the overflow queue with
-       its spare entry and the reservation, the release engine, the notice queue with the
-       ``OVERFLOW`` drops and the scoreboard's replies to the ingress; one rule is one message
-       taking effect
+       its spare entry and the reservation, the ``OVERFLOW`` drop marks and their probes, the
+       release engine, the notice queue with translation faults and opens, and the scoreboard's
+       replies to the ingress; one rule is one message taking effect
      - 2 connections, 2 tags, window of 2, overflow queue of 1 shared entry and the spare entry,
        notice queue of 2, resends one PSN behind the head, any number of opens. Run once with at
        most one fault (translation or error response), and once as the drain run without faults
@@ -1399,9 +1412,9 @@ kinds repeat every three PSNs instead of four.
      - atomics of one connection leave in PSN order, each once
      - updates take effect in pipeline order
    * - deadlock
-     - no state without a move; from every state the system can drain to no write, notice or
-       reply outstanding, no committed signal unsent and no window bit set above the head. In
-       the drain run this must be reached without an open
+     - no state without a move; from every state the system can drain to no write, notice,
+       drop mark or reply outstanding, no committed signal unsent and no window bit set above
+       the head. In the drain run this must be reached without an open
      - no state without a move (the pipeline has no stall)
 
 An open frees any connection, so a drain check that allows opens cannot see a connection that
@@ -1421,10 +1434,11 @@ the window), format and flag faults, and reset. Every PSN is held as its distanc
 connection's head, so PSN wrap is not exercised. An open keeps the head's PSN, which loses nothing
 because every PSN of the connection is discarded or made stale by the open. Generations are held
 relative to the scoreboard's generation. The kind of a fragment follows its PSN modulo 3 (put,
-put-with-signal, split put-with-signal), so that a resend keeps its kind. A drop of a PSN behind
-the head is not passed as a notice, and a drop notice is removed when the head passes its PSN,
-since neither can reserve the spare entry. A reservation takes effect at the ingress as soon as
-its notice is applied, without the cycles of its way back.
+put-with-signal, split put-with-signal), so that a resend keeps its kind. The two connections are
+one pair, so a drop marks both. The scan of the pair marks, the order of a pair's two probes and
+their wait for a free scoreboard slot are not modelled, so a marked connection can be probed at
+any time after the drop. A reservation takes effect at the ingress as soon as its probe is
+applied, without the cycles of its way back.
 
 The pipeline model leaves out B1, S2 and the arbiter (operations enter S3), the tag memory (a
 response carries its entry), split pieces and the overflow queue (both in flops that are read
@@ -1449,8 +1463,9 @@ Writing the models settled these rules, which the sections above state:
 - Reads of the head, window and pending rows take every write that lands from the edge of the read
   to the use, and the rows are written by mask.
 - A pending signal's valid bit is taken at the use, together with the PSN from the merged read.
-- An ``OVERFLOW`` drop at its connection's head reserves a spare entry for the resend, or signals
-  parked behind the gap lock the connection for good.
+- An ``OVERFLOW`` drop marks its connection's pair, and a later probe of a marked connection that
+  holds a signal in its table entry reserves the spare entry for its head. Without the
+  reservation, signals parked behind the gap lock the connection for good.
 
 .. list-table:: Results (two threads)
    :header-rows: 1
@@ -1460,12 +1475,12 @@ Writing the models settled these rules, which the sections above state:
      - time
      - result
    * - messages
-     - 3,532,411
-     - 148 s
+     - 7,714,652
+     - 415 s
      - no error
    * - messages, drain run
-     - 1,979,566
-     - 106 s
+     - 3,526,460
+     - 202 s
      - no error
    * - pipeline, head path
      - 10,230,960
@@ -1473,7 +1488,7 @@ Writing the models settled these rules, which the sections above state:
      - no error
    * - pipeline, signal path
      - 25,624,912
-     - 116 s
+     - 115 s
      - no error
 
 ``make model-planted`` turns off one rule at a time, and every such run must end in a
@@ -1504,7 +1519,8 @@ counterexample. Each counterexample is a bench case.
    * - ``DUPLICATE`` discard
      - a signal and its resend are both passed, and both atomics leave
      - ``signals``
-   * - spare entry reserved by a drop at the head (the put-with-signal dropped again instead)
+   * - spare entry reserved by the probe of a marked connection (the put-with-signal dropped
+       again instead)
      - PSN 1 of a connection, a put-with-signal, holds the table entry and its resend the
        shared entry, both written while PSN 0, also a put-with-signal, is missing. The sender
        stops opening, and every resend of PSN 0 is dropped, so the head never moves (drain run)

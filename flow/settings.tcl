@@ -41,8 +41,8 @@ set synth_dont_use [concat $place_dont_use SDF*]
 
 # floorplan
 # The outline was frozen with the RTL: the core of the 2:1 die held the synthesized cells and
-# macros at 48%. Release 1.7's repairs start at 49.0% of the same core, which the plan allows up to
-# 49.5% so that the pins and the die stay those of the releases before it.
+# macros at 48%. Release 1.7's repairs start at 49.0% of the same core and release 1.8's at 49.4%,
+# which the plan allows up to 49.5% so that the pins and the die stay those of the releases before it.
 set die_area {0 0 248.292 125.28}
 set core_area {1.08 1.08 247.212 124.2}
 set utilization 0.48

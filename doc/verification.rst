@@ -89,9 +89,11 @@ bench keeps clear of them as follows.
      - a put-with-signal is sent only when the queue is certainly not full, or certainly full
        because every response that could release a signal is held
    * - resend against the reservation of the spare entry
-     - a put-with-signal dropped at its connection's head is sent again only once the model
-       takes the reservation as made, 40 cycles after the drop, and no decision rests on a
-       reservation that is still on its way
+     - a put-with-signal dropped with ``OVERFLOW`` is sent again only once the model takes the
+       probes of its pair as made, at most 174 cycles after the drop (8 to the mark, a sweep of
+       128 pairs, two probe slots of 17 cycles under a response in every cycle, 4 to the
+       reservation), plus 34 cycles for each pair picked first and 17 for each release or notice
+       served ahead; no decision rests on a reservation that is still on its way
    * - release against the arm of a resend
      - no response of a connection that could move its head is returned within 32 cycles after a
        signal is armed on it
@@ -110,10 +112,10 @@ events are kept apart from the other events, so they take no part in the ``LOST`
 ``LOST`` count that includes them leaves more events counted than missing.
 
 A report recorded before an open or a connection fault can still be in the event queue when the
-model applies the open or the fault. A report of the previous generation is accepted until six
-events other than ``OVERFLOW`` have left after the open was applied. A report for a connection in
-the error state is accepted only before the fault's own event has left, and within 500 cycles of
-the fault. At the end of every run, once the traffic has drained, the last report of every
+model applies the open or the fault. A report of the previous generation is accepted only while
+``ing_ready`` has stayed low since the open's beat, and it does not count as reported; one taken
+after ``ing_ready`` has risen again fails the run. A report for a connection in the error state is
+accepted only before the fault's own event has left, and within 500 cycles of the fault. At the end of every run, once the traffic has drained, the last report of every
 connection that is not in the error state must equal its head.
 
 The ``completions`` run also holds ``evt_ready`` low while puts on many connections complete, so
@@ -128,7 +130,8 @@ The bench is also the packet pipeline's sender. The ingress driver offers the fi
 of PSN ``p`` on connection ``c`` only while ``p`` lies below the last reported head of ``c`` plus 64,
 in serial arithmetic, and otherwise holds ``ing_valid`` low. A PSN behind the head (a resend) is
 always allowed. The last reported head is set to the open's PSN when the open is taken, and to 0
-at reset. Only ``window_reorder`` breaks the rule, for one marked put. A put that the rule holds for
+at reset, and a ``HEAD`` event taken while ``ing_ready`` has stayed low since the open's beat leaves
+it there. Only ``window_reorder`` breaks the rule, for one marked put. A put that the rule holds for
 2,000 cycles fails the run with the connection's head and last report.
 
 Checks
@@ -422,20 +425,15 @@ a reset with the keys and pages loaded, and can run alone (``+test=aw_queue``,
      - at least 0.9 responses a cycle; every gap between the eight atomics at most 18 cycles
        (``FIGURE release_interval_cycles``)
 
-The reference model follows the spare entry: an ``OVERFLOW`` drop at its connection's head makes
-the reservation once the spare entry is free and not reserved, and the model takes it as made 40
-cycles after the drop and guards in between. The reservation ends at an arm of the PSN, an advance
-of the head, an open or a fault.
-
-``make bench-before-repair`` runs the bench on release 1.6's RTL (``rtl/`` with
-``tests/repairs/release_1.6_rtl.patch``) and passes only when the three runs fail with their cases.
-They fail with "AW queue stall: W beats at 6 8 9 10 11, expected 6 7 8 9 10", with "a resend of
-the head PSN dropped again, though the spare overflow entry was reserved for it", and with "release
-wait: atomics 26 cycles apart under a response in nearly every cycle, above 18"; the other nine
-runs pass. The run stops at its first failure, so the two-connection part of ``overflow_gap`` is not
-reached on release 1.6's RTL. On the repaired RTL the W beats of the second ``aw_queue`` sequence
-have latencies 6, 7, 6, 7, 7, 8 and 7 (9 at worst before), and the atomics leave 18 cycles apart
-(26 before).
+At commit 279528b ``make bench-before-repair`` ran the bench on release 1.6's RTL (``rtl/`` with
+``tests/repairs/release_1.6_rtl.patch`` of that commit) and passed only when the three runs failed
+with their cases. They failed with "AW queue stall: W beats at 6 8 9 10 11, expected 6 7 8 9 10",
+with "a resend of the head PSN dropped again, though the spare overflow entry was reserved for it",
+and with "release wait: atomics 26 cycles apart under a response in nearly every cycle, above 18";
+the other nine runs passed. The run stops at its first failure, so the two-connection part of
+``overflow_gap`` was not reached on release 1.6's RTL. On the repaired RTL the W beats of the
+second ``aw_queue`` sequence have latencies 6, 7, 6, 7, 7, 8 and 7 (9 at worst before), and the
+atomics leave 18 cycles apart (26 before).
 
 On release 1.7's RTL the bench passes all twelve runs (run ``full`` of the release at commit
 279528b). Coverage is 100% of lines (924 of 924) and 98.9% of branches (524 of 530). The mutant
@@ -444,6 +442,87 @@ check caught 30 of 30 and 18 of 20 in control logic. A first release build, befo
 AW queue's fifth slot write, the second piece's entry into the fifth slot, the PSN-equality update
 of overflow entry 7 (each now caught, and each seen to fail its case on a hand-made copy of the RTL
 with the mutation) and the AW room test with ``axi_awready`` high (see 'Listed misses').
+
+Release 1.8 bench
+-----------------
+
+Release 1.8 adds one directed case for each repair, at the end of an existing run, each from a
+reset with the keys and pages loaded. While a case runs, every failure message starts with its
+name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - drives
+     - checks
+   * - ``overflow_stream`` (``signals``)
+     - connection 150: put-with-signals of PSN 1 to 9, all answered, PSN 0 held back; then
+       single-beat puts on connections 80 to 95 in every cycle, answered in order 45 cycles after
+       W; at cycle 0, 24 put-with-signals of connection 150, PSN 10 to 33, back to back, with the
+       puts right behind them; then PSN 0
+     - every one of the 24 dropped with ``OVERFLOW``; the 24 taken within 48 cycles, ``ing_ready``
+       never low in two adjacent cycles of the 300 from the first drop, and at least 270
+       fragments taken in them; PSN 0 armed and written, a ``HEAD`` of 10 and the atomics of PSN 0
+       to 9 in order
+   * - ``head_after_open`` (``config``)
+     - connection 30 opened at PSN 200, ``evt_ready`` low, a put of PSN 200 answered so that
+       ``HEAD`` 201 waits; the open of connection 30 at PSN 190 at cycle 0; ``evt_ready`` high from
+       cycle 20. Then five rounds with ``evt_ready`` high, the open's beat 0 to 4 cycles after the
+       response that moves the head
+     - the stale ``HEAD`` taken after the open's beat and before ``ing_ready`` rises again; the
+       bench, as the packet pipeline, keeps the window from the ports under the interface's rule
+       and then puts the highest PSN that it allows (the open's PSN plus 63), which must be
+       written and answered with no ``WINDOW`` fault
+
+The reference model follows the new reservation. Any ``OVERFLOW`` drop leads to probes of both
+connections of its pair, and a probe reserves the spare entry for its connection's head of that
+moment when the connection holds a signal in its table entry and the entry is free and
+unreserved. The model knows where the scan stands from reset until the marks of two pairs race,
+and takes a reservation as certain only after the bound given under 'Reference model'. Where it
+cannot decide, its existing error for a full overflow queue met while a reservation is undecided
+still fires. A ``HEAD`` of the previous generation is accepted only while ``ing_ready`` has stayed
+low since the open's beat, in place of the six events that release 1.7's model allowed.
+
+``make bench-before-repair`` runs the bench on release 1.7's RTL (``rtl/`` with
+``tests/repairs/release_1.7_rtl.patch``) and passes only when the two runs fail with their cases.
+On release 1.7's RTL they fail with "overflow stream: ing_ready low in 38 cycles that follow a low
+one, 17 in a row at most, while 24 OVERFLOW drops met a response stream" and with "head after
+open: HEAD conn 30 psn 201 is from before the connection's last open, taken after ing_ready rose
+again (head 190)"; the other ten runs pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.7
+     - release 1.8
+   * - cycles to take the 24 drops
+     - 85
+     - 47
+   * - cycles of ``ing_ready`` low in the 300, longest run
+     - 63, 17
+     - 24, 1
+   * - fragments taken in the 300 cycles
+     - 237
+     - 276
+   * - ``HEAD`` 201 taken, ``ing_ready`` high again (cycles after the open's beat)
+     - 20, 10
+     - 20, 22
+   * - put offered by the pipeline, outcome
+     - PSN 264 from a window at 201, ``WINDOW`` fault (under the simulator alone, since the
+       sign-off run stops at the first error)
+     - PSN 253 from a window at 190, written
+
+In the five rounds with ``evt_ready`` high, the stale ``HEAD`` left 7, 6, 5, 4 and 3 cycles after
+the open's beat and ``ing_ready`` rose at cycle 10 on both RTLs, so both wrote the put.
+
+On release 1.8's RTL the bench passes all twelve runs (``make ci-bench``). Coverage is 100% of
+lines (950 of 950) and 98.9% of branches (541 of 547). The mutant check caught 30 of 30 and 18 of
+20 in control logic, the survivors being the S7 clock-gate enable and ``aw_room_ready`` (see
+'Listed misses'). A sign-off run with release 1.7's bench on the repaired RTL left one more
+survivor, the open's hold register loaded with ``open_pending`` inverted, which holds the ingress
+for good once a ``HEAD`` of the open's connection waits at the open; ``head_after_open`` catches it.
 
 Figures
 -------
@@ -768,13 +847,14 @@ Listed misses
 -------------
 
 No run fails, and every figure meets its target. Three mutants survive the bench: the S7 clock-gate
-enable stuck at 1 (argued above, not proved); from release 1.3, a memory clock gate held open, which
-changes only power (release 1.3 bench, above); and from release 1.7, the AW queue's room test with
-``axi_awready`` high stuck at room (``aw_room_ready``, sign-off's survivor 108). That mutant lets
-the stages move while the queue already holds four pieces after the edge. About 1,160 sequences of
-puts and ``axi_awready`` patterns built to reach that state found the W port register and its skid
-full at the same time, waiting for the AWs of their bursts, so the W room test stopped the stages
-as well and the mutant changed nothing. This is argued from those trials and not proved.
+enable stuck at 1 (argued above, not proved); from release 1.3, a memory clock gate held open,
+which changes only power (release 1.3 bench, above); and from release 1.7, the AW queue's room test
+with ``axi_awready`` high stuck at room (``aw_room_ready``, sign-off's survivor 110 in release
+1.8). That mutant lets the stages move while the queue already holds four pieces after the edge.
+About 1,160 sequences of puts and ``axi_awready`` patterns built to reach that state found the W
+port register and its skid full at the same time, waiting for the AWs of their bursts, so the W
+room test stopped the stages as well and the mutant changed nothing. This is argued from those
+trials and not proved.
 
 Planted rules
 -------------

@@ -2,19 +2,65 @@ Chandalar-RXE integration
 =========================
 
 ``chandalar_rxe`` is a hard block of 248.292 by 125.28 um on ASAP7, clocked by ``clk_core``
-at 1.1 GHz (909 ps). It holds ten SRAM macros, 72,719 placed cells without taps and fill and
+at 1.1 GHz (909 ps). It holds ten SRAM macros, 73,746 placed cells without taps and fill and
 1,160 spare cells (own check), routes its signals on M1 to M7 and takes its supply on M9. The
 packet pipeline abuts it on the west edge, the host bridge connects on the east edge, and clock,
 reset and scan enter on the north edge. The functions, formats and handshakes of the ports are
 given in the Chandalar-RXE interface, and the behaviour in the Chandalar-RXE specification.
 
-These notes describe release 1.7. Figures are taken from its release, recorded in runs/22 (commit
-279528b), and each names the part of it that made it. ``make signoff`` builds the block to GDS,
+These notes describe release 1.8. Figures are taken from its release, recorded in runs/23 (commit
+39ad4bd), and each names the part of it that made it. ``make signoff`` builds the block to GDS,
 runs the block's own checks on the routed layout and then the sign-off, which is run ``full``.
 Run ``handoff`` is ``make handoff``, which gathers the views from the same layout. The flow's
-final stage reports +6.8 ps of setup slack at SS and +2.5 ps of hold slack at FF, and sign-off
-in run ``full`` read +1.1 ps of setup slack (SS, at 909 ps) and +1.4 ps of hold slack (FF, in
+final stage reports +33.8 ps of setup slack at SS and +3.2 ps of hold slack at FF, and sign-off
+in run ``full`` read +33.2 ps of setup slack (SS, at 909 ps) and +1.3 ps of hold slack (FF, in
 both modes).
+
+Changes in release 1.8
+----------------------
+
+Release 1.8 mends two faults of release 1.7's RTL that legal traffic showed at the ports, and is
+laid out anew from its RTL. The ports, the handshakes, the port budgets and the period of 909 ps
+are unchanged. At the ports:
+
+- An ``OVERFLOW`` drop no longer holds the stages. In release 1.7 every drop was a notice to the
+  scoreboard, and six waiting notices held every stage, so under a stream of responses a burst of
+  drops lowered ``ing_ready`` far beyond the overflow hold. A drop now marks its connection's
+  pair, and the scoreboard probes the marked pairs in free slots or, after 16 cycles of waiting,
+  in a slot taken with ``axi_bready`` low for one cycle. The put-with-signal that closes a PSN gap
+  is still written on a resend (interface, 'Ingress rate', 'AXI4 writes' and 'Requests that
+  meet', and the specification's 'Signals').
+- After an open's beat, ``ing_ready`` stays low until no ``HEAD`` event of the open's connection
+  recorded before the open waits in the block, and such an event taken in that time does not
+  count as reported. The packet pipeline must follow this rule for its window (see 'The sender's
+  window'). In release 1.7 such an event could leave after ``ing_ready`` rose again, and a
+  pipeline that took it as the head could fault the connection with ``WINDOW``.
+
+The bench runs of run ``full`` measured 8 cycles from the west pins to W and one release per 18
+cycles, as in release 1.7.
+
+For the chip:
+
+- The base layers and every mask are new. The pins, their layers, shapes and order and the die
+  area are release 1.7's, since runs/23 found the two floorplans identical.
+- The abstract LEF is written from this layout. In run ``handoff`` the abstract check passed it
+  against the routed DEF, and the hand-off's ``chandalar_rxe.lef`` is byte for byte release 1.7's
+  file, since the outline, the pins, the straps and the obstructions are the same. It carries no
+  antenna figures, since the kit has no antenna rules.
+- The timing models of run ``handoff`` are new and must replace release 1.7's. At SS the clock
+  insertion at the pin is 243.4 ps early and 317.0 ps late (242.7 and 315.9 ps in release 1.7).
+  Of the port groups' worst figures at SS in the two releases' model comparisons, the setup of
+  the west inputs falls from 146.5 to 137.6 ps and that of the east inputs from 56.2 to 30.3 ps,
+  that of the north inputs rises from -30.1 to -3.9 ps, the hold of the east inputs rises from
+  236.6 to 241.2 ps, the latest east output moves from 584.5 to 581.7 ps and ``ing_ready`` from
+  507.7 to 513.7 ps. The models' ``minimum_period`` at SS is 869.3 ps (894.2 ps), and their area
+  grows from 17,177.0 to 17,319.3 um2.
+- The repairs add 153 registers, so the 16 scan chains hold 16,843 flops, 1,052 or 1,053 each
+  (own check, see 'Scan').
+- The block holds 58 complete spare groups, none of them used, and every register lies within
+  25 um of one, the furthest at 22.71 um (own check).
+- Power at the ``workload`` bench run rises from 77.4 to 77.8 mW, and the static IR drop on the
+  worst rail from 1.92% to 2.05% (run ``full``, estimates).
 
 Changes in release 1.7
 ----------------------
@@ -156,9 +202,9 @@ Views
 still lacks, runs the rules check, the spare check, the abstract check and the timing-model
 comparison with its planted-fault case, and stops at the first failure. The file ``files.tsv`` in
 the folder lists every view with its size, SHA-256, contents and the step that made it. In run
-``handoff`` the target took 13 min 48 s while the sign-off ran beside it, most of it in the
+``handoff`` the target took 13 min 50 s while the release run ran beside it, most of it in the
 comparison. The rules check, the spare check and the abstract check passed every rule, and the
-comparison found its planted fault (``axi_awid[3]``'s clock-to-output tables 5 ps early) 4.71 ps
+comparison found its planted fault (``axi_awid[3]``'s clock-to-output tables 5 ps early) 4.75 ps
 optimistic.
 
 .. list-table::
@@ -206,7 +252,7 @@ optimistic.
      - comparison
 
 The kit's extraction rules hold one model, so every corner is extracted with it, as in sign-off.
-The three SPEF files give every net the same total capacitance (151.09 pF in all, summed over
+The three SPEF files give every net the same total capacitance (152.44 pF in all, summed over
 the nets' totals, with no net apart in run ``handoff``) and differ only in the last digit of a
 few hundred resistances and capacitances. The GDS holds the memories as empty cells, because the
 kit gives them as abstracts only. The constraint files source the sign-off command's port-budget
@@ -260,7 +306,7 @@ after them are reserved. They lie at 0.272 um plus a multiple of 0.32 um, horizo
 tracks) and vertically on M7 (776 tracks), and run across the whole block. The block's own
 wires, vias and straps keep 0.048 um (half a wire width and one spacing) from the centre line of
 each. The abstract script checks this on every M6 and M7 shape before it writes the abstract
-(273,118 shapes in run ``handoff``). On an earlier layout it refused a copy with one wire
+(277,925 shapes in run ``handoff``). On an earlier layout it refused a copy with one wire
 0.040 um beside a reserved track.
 
 The abstract obstructs M1 to M8 over the whole block, except for an opening of 0.096 um around
@@ -328,34 +374,33 @@ its own drivers and loads. In the ``shift`` mode every port has 2,000 ps outside
      - port registers, furthest from the mean
      - model, earliest to latest clock pin
    * - SS
-     - 287.6 ps
-     - 273.0 to 300.8 ps
-     - 12.7 ps
-     - 242.7 to 315.9 ps
+     - 287.0 ps
+     - 274.4 to 303.8 ps
+     - 15.6 ps
+     - 243.4 to 317.0 ps
    * - TT
-     - 219.0 ps
-     - 208.7 to 229.0 ps
-     - 8.4 ps
-     - 187.5 to 241.6 ps
+     - 217.6 ps
+     - 208.6 to 227.9 ps
+     - 7.6 ps
+     - 187.7 to 240.1 ps
    * - FF
-     - 180.2 ps
-     - 167.4 to 189.2 ps
-     - 9.4 ps
-     - 151.0 to 200.0 ps
+     - 178.2 ps
+     - 166.3 to 189.9 ps
+     - 8.9 ps
+     - 150.1 to 200.4 ps
 
 The register figures are those of the clock check, which takes each register's arrival midway
 between its early and late arrival, as the port budgets do. The model figures are the models'
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on the rising edge at zero slew, with the 5%
-OCV applied. The registers include the 116 spare flops on their leaf nets. In run ``handoff``'s
-model comparison the earliest and the latest clock pin are registers at every corner. Each memory
+OCV applied. The registers include the 116 spare flops on their leaf nets. Each memory
 clock pin is driven by its own clock gate near the pin and is clocked at the registers' mean. Its
-late arrival at SS is 306.6 to 321.4 ps against the registers' 311.7 ps, and its early arrival at
-FF 155.7 to 169.9 ps against their 165.7 ps (own check, ``make memory-paths``, estimates). The
+late arrival at SS is 307.7 to 323.0 ps against the registers' 311.0 ps, and its early arrival at
+FF 156.4 to 169.4 ps against their 163.9 ps (own check, ``make memory-paths``, estimates). The
 gates of a memory with a read and a write clock share their delay cells, and the clock check
 holds the write clock to between 2 ps before and 10 ps after the read clock at every corner.
 
 The budgets are 300 ps of insertion at SS, and 50 ps of skew and 30 ps of port-register spread
-at every corner. At SS, sign-off in run ``full`` read 289.3 ps of insertion and 27.1 ps of
+at every corner. At SS, sign-off in run ``full`` read 287.8 ps of insertion and 31.4 ps of
 skew.
 
 Timing models
@@ -385,262 +430,262 @@ less design.
    * - SS
      - setup, west inputs
      - 1,027
-     - 146.5
-     - 145.9
-     - +5.0 (``ing_data[107]``)
+     - 137.6
+     - 136.3
+     - +8.5 (``ing_last``)
    * - SS
      - hold, west inputs
      - 1,027
-     - 230.2
-     - 230.3
-     - +5.7 (``ing_data[101]``)
+     - 224.1
+     - 224.2
+     - +0.8 (``ing_data[51]``)
    * - SS
      - setup, east inputs
      - 13
-     - 56.2
-     - 55.3
-     - +4.9 (``atom_ready``)
+     - 30.3
+     - 30.3
+     - +6.3 (``evt_ready``)
    * - SS
      - hold, east inputs
      - 13
-     - 236.6
-     - 236.6
-     - +5.6 (``evt_ready``)
+     - 241.2
+     - 241.2
+     - +6.3 (``axi_wready``)
    * - SS
      - setup, north inputs
      - 17
-     - -30.1
-     - -30.1
-     - +0.1 (``scan_in[9]``)
+     - -3.9
+     - -3.9
+     - -0.2 (``scan_in[12]``)
    * - SS
      - hold, north inputs
      - 17
-     - 228.1
-     - 228.1
-     - +0.1 (``scan_in[11]``)
+     - 217.1
+     - 217.1
+     - +0.1 (``scan_in[7]``)
    * - SS
      - output late, west outputs
      - 1
-     - 507.7
-     - 507.2
-     - +0.5 (``ing_ready``)
+     - 513.7
+     - 513.0
+     - +0.7 (``ing_ready``)
    * - SS
      - output early, west outputs
      - 1
-     - 435.1
-     - 435.1
-     - 0.0 (``ing_ready``)
+     - 443.9
+     - 444.0
+     - -0.1 (``ing_ready``)
    * - SS
      - output late, east outputs
      - 1,378
-     - 584.5
-     - 584.3
-     - +1.0 (``evt_psn[14]``)
+     - 581.7
+     - 581.1
+     - +0.9 (``evt_psn[21]``)
    * - SS
      - output early, east outputs
      - 1,378
-     - 336.8
-     - 336.9
-     - -0.7 (``axi_awaddr[49]``)
+     - 342.2
+     - 342.4
+     - -0.3 (``axi_wdata[757]``)
    * - SS
      - output late, north outputs
      - 16
-     - 501.7
-     - 501.0
-     - +0.8 (``scan_out[5]``)
+     - 517.3
+     - 516.6
+     - +0.9 (``scan_out[14]``)
    * - SS
      - output early, north outputs
      - 16
-     - 374.0
-     - 374.0
-     - -0.4 (``scan_out[12]``)
+     - 369.4
+     - 369.5
+     - -0.2 (``scan_out[10]``)
    * - SS
      - insertion late, clock pin
      - 1
-     - 315.9
-     - 315.9
-     - 0.0 (``clk_core``)
+     - 317.0
+     - 317.0
+     - +0.1 (``clk_core``)
    * - SS
      - insertion early, clock pin
      - 1
-     - 242.7
-     - 242.8
+     - 243.4
+     - 243.4
      - 0.0 (``clk_core``)
    * - TT
      - setup, west inputs
      - 1,027
-     - 92.2
-     - 92.0
-     - +3.4 (``ing_data[107]``)
+     - 94.5
+     - 94.5
+     - +6.1 (``ing_data[99]``)
    * - TT
      - hold, west inputs
      - 1,027
-     - 178.8
-     - 178.8
-     - +3.6 (``ing_data[101]``)
+     - 173.9
+     - 173.9
+     - +1.1 (``ing_data[101]``)
    * - TT
      - setup, east inputs
      - 13
-     - 36.0
-     - 35.2
-     - +4.4 (``atom_ready``)
+     - 12.3
+     - 12.3
+     - +3.7 (``evt_ready``)
    * - TT
      - hold, east inputs
      - 13
-     - 175.6
-     - 175.6
-     - +3.6 (``axi_awready``)
+     - 177.5
+     - 177.4
+     - +4.1 (``axi_wready``)
    * - TT
      - setup, north inputs
      - 17
-     - -32.9
-     - -32.9
-     - +0.1 (``scan_in[1]``)
+     - -14.1
+     - -14.1
+     - +0.1 (``scan_in[0]``)
    * - TT
      - hold, north inputs
      - 17
-     - 176.9
-     - 176.9
-     - +0.1 (``scan_in[7]``)
+     - 166.9
+     - 166.9
+     - +0.1 (``scan_in[12]``)
    * - TT
      - output late, west outputs
      - 1
-     - 377.8
-     - 377.7
-     - +0.2 (``ing_ready``)
+     - 380.7
+     - 380.6
+     - +0.1 (``ing_ready``)
    * - TT
      - output early, west outputs
      - 1
-     - 324.0
-     - 324.2
-     - -0.2 (``ing_ready``)
+     - 328.6
+     - 328.9
+     - -0.3 (``ing_ready``)
    * - TT
      - output late, east outputs
      - 1,378
-     - 425.8
-     - 425.7
-     - +0.5 (``axi_awid[4]``)
+     - 424.0
+     - 423.8
+     - +0.5 (``evt_psn[0]``)
    * - TT
      - output early, east outputs
      - 1,378
-     - 255.2
-     - 255.3
-     - -0.4 (``axi_awaddr[19]``)
+     - 258.4
+     - 258.5
+     - -0.3 (``axi_awid[0]``)
    * - TT
      - output late, north outputs
      - 16
-     - 372.7
-     - 372.8
-     - +0.4 (``scan_out[3]``)
+     - 380.5
+     - 380.3
+     - +0.4 (``scan_out[9]``)
    * - TT
      - output early, north outputs
      - 16
-     - 273.4
-     - 273.5
-     - -0.3 (``scan_out[12]``)
+     - 269.7
+     - 269.8
+     - -0.2 (``scan_out[11]``)
    * - TT
      - insertion late, clock pin
      - 1
-     - 241.6
-     - 241.6
-     - 0.0 (``clk_core``)
+     - 240.1
+     - 240.1
+     - +0.1 (``clk_core``)
    * - TT
      - insertion early, clock pin
      - 1
-     - 187.5
-     - 187.4
+     - 187.7
+     - 187.6
      - +0.1 (``clk_core``)
    * - FF
      - setup, west inputs
      - 1,027
-     - 65.9
-     - 65.8
-     - +2.8 (``ing_data[59]``)
+     - 70.9
+     - 70.9
+     - +5.0 (``ing_data[99]``)
    * - FF
      - hold, west inputs
      - 1,027
-     - 153.1
-     - 153.1
-     - +3.0 (``ing_data[101]``)
+     - 145.9
+     - 145.9
+     - +0.3 (``ing_data[925]``)
    * - FF
      - setup, east inputs
      - 13
-     - 31.9
-     - 31.9
-     - +3.3 (``atom_ready``)
+     - 5.7
+     - 5.4
+     - +2.8 (``evt_ready``)
    * - FF
      - hold, east inputs
      - 13
-     - 143.6
-     - 143.6
-     - +3.1 (``axi_awready``)
+     - 145.1
+     - 145.0
+     - +3.1 (``axi_wready``)
    * - FF
      - setup, north inputs
      - 17
-     - -31.2
-     - -31.2
-     - 0.0 (``scan_in[7]``)
+     - -16.9
+     - -16.8
+     - +0.1 (``scan_in[15]``)
    * - FF
      - hold, north inputs
      - 17
-     - 149.3
-     - 149.3
-     - 0.0 (``scan_in[6]``)
+     - 141.9
+     - 141.9
+     - +0.1 (``scan_in[6]``)
    * - FF
      - output late, west outputs
      - 1
-     - 304.5
-     - 304.2
-     - +0.3 (``ing_ready``)
+     - 303.9
+     - 303.5
+     - +0.4 (``ing_ready``)
    * - FF
      - output early, west outputs
      - 1
-     - 259.9
-     - 260.0
+     - 261.4
+     - 261.5
      - -0.1 (``ing_ready``)
    * - FF
      - output late, east outputs
      - 1,378
-     - 338.4
-     - 338.1
-     - +0.6 (``evt_psn[1]``)
+     - 333.0
+     - 332.7
+     - +0.5 (``evt_psn[16]``)
    * - FF
      - output early, east outputs
      - 1,378
-     - 207.9
-     - 208.0
-     - -0.3 (``axi_awid[5]``)
+     - 208.8
+     - 208.9
+     - -0.2 (``axi_wdata[906]``)
    * - FF
      - output late, north outputs
      - 16
-     - 303.4
-     - 303.4
-     - +0.5 (``scan_out[11]``)
+     - 310.4
+     - 310.0
+     - +0.5 (``scan_out[6]``)
    * - FF
      - output early, north outputs
      - 16
-     - 215.7
-     - 215.7
+     - 213.2
+     - 213.3
      - -0.2 (``scan_out[2]``)
    * - FF
      - insertion late, clock pin
      - 1
-     - 200.0
-     - 200.0
+     - 200.4
+     - 200.4
      - 0.0 (``clk_core``)
    * - FF
      - insertion early, clock pin
      - 1
-     - 151.0
-     - 151.0
+     - 150.1
+     - 150.1
      - 0.0 (``clk_core``)
 
 Every port that has an arc in a model has the same path in the design, and the other way round.
 The 42 constant outputs (the fixed AXI attributes, the upper address bits and the unused opcode
 bits) have neither. ``axi_bresp[0]`` has both since release 1.6. No arc of any model is
-optimistic by more than 0.29 ps (late output of ``evt_conn[7]``, TT), and the comparison fails
-above 1 ps. The setup and hold arcs are up to 5.7 ps pessimistic on single ports, and the late
-output arcs up to 1.0 ps. A timer that leaves an output pin's capacitance out of the net reads
+optimistic by more than 0.17 ps (early output of ``evt_conn[5]``, SS), and the comparison fails
+above 1 ps. The setup and hold arcs are up to 8.5 ps pessimistic on single ports, and the late
+output arcs up to 0.9 ps. A timer that leaves an output pin's capacitance out of the net reads
 the outputs early by as much as that capacitance's delay, which release 1.1's notes gave as
 7.5 ps before the comparison was corrected.
 
@@ -652,9 +697,9 @@ Power
 at x = 5.4 um. Run ``full`` fed each rail over all twelve of its straps, so the chip's grid must
 join every strap. M8 is obstructed over the whole block, where it carries the block's own straps.
 
-At the ``workload`` bench run at 1.1 GHz the block draws 77.4 mW, 34.0 mW of it in the memories
+At the ``workload`` bench run at 1.1 GHz the block draws 77.8 mW, 34.0 mW of it in the memories
 (run ``full``, an estimate). The static IR drop inside the block, with the supply held at its M9
-pins, is 1.92% (13.5 mV) on the worst rail (``VSS``) and 1.44% on ``VDD``, against the block's
+pins, is 2.05% (14.4 mV) on the worst rail (``VSS``) and 1.62% on ``VDD``, against the block's
 limit of 3% a rail (run ``full``, an estimate). The chip's own drop to the pins comes on top of
 it. Both figures count 3 mW in each memory. A memory's clock pin draws power only in the cycles that
 access it, so the block's power follows its traffic more closely than release 1.2's did.
@@ -688,12 +733,12 @@ its inversion.
    * - chains
      - flops each
      - ``scan_out`` against ``scan_in``
-   * - 0 to 6, 8 to 14
-     - 1,043
-     - inverted
-   * - 7, 15
-     - 1,044
+   * - 0, 3, 6, 9, 12
+     - 1,052
      - true
+   * - 1, 2, 4, 5, 7, 8, 10, 11, 13, 14, 15
+     - 1,053
+     - inverted
 
 Both modes hold ``test_mode`` and ``scan_en`` by case analysis, so no path from them is timed.
 They must change only while ``clk_core`` is stopped, in this order:

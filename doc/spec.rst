@@ -1247,9 +1247,13 @@ lattice points fall too near another group or find no place, and 14 groups added
 of reach found a point left out.
 
 Release 1.7's repairs add 321 registers, most of them a fifth AW slot of 107 bits, a spare overflow
-entry of 149 and its reservation of 33, and bring synthesis to 62,874 cells. Its layout counts 72,719 placed cells of the function, 2,452 of them port buffers, 2,225
-clock tree cells, 4,120 setup and design repair cells and 1,370 hold cells, and the same 1,160
-spares (``make cell-breakdown``).
+entry of 149 and its reservation of 33, and bring synthesis to 62,874 cells. Its layout counts
+72,719 placed cells of the function, 2,452 of them port buffers, 2,225 clock tree cells, 4,120
+setup and design repair cells and 1,370 hold cells, and the same 1,160 spares (``make
+cell-breakdown``). Release 1.8's repairs add 153 registers, most of them the 128 pair marks and the
+probe's scan, and bring synthesis to 63,786 cells. Its layout counts 73,746 placed cells of the
+function, 2,452 of them port buffers, 2,279 clock tree cells, 4,204 setup and design repair cells
+and 1,420 hold cells, and the same 1,160 spares.
 
 **Spares.** The spares' cells cover 131.1 um2 and their footprints, free sites included,
 157.3 um2, which is 0.5% of the core. The rows removed from the five pin channels north of 16 um

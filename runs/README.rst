@@ -214,3 +214,21 @@ SS in the functional mode; figures before the clock tree use ideal clocks.
      - 0 gcell edges
      - 0 router; DRC passed
      - 30,304 (core)
+   * - 23-release-1.8-repairs (marks for 256 connections, ``flow-37a``)
+     - working tree before 313eca3 (not committed)
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 4 gcell edges
+     - n/a
+     - 30,304 (core)
+   * - 23-release-1.8-repairs
+     - 39ad4bd (release 1.8)
+     - two RTL repairs laid out as a base-layer spin, signed off (``full``), hand-off views, release run
+     - +33.2 (func SS, at 909 ps)
+     - 0
+     - +1.30 (FF)
+     - 0 gcell edges
+     - 0 router; DRC passed
+     - 30,304 (core)

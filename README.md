@@ -36,9 +36,9 @@ R9-2):
 - every `OVERFLOW` drop went to the scoreboard as a notice, and six waiting notices held every
   stage, so under a stream of responses 24 drops held the ingress for 85 cycles and 237 fragments
   entered in 300 cycles, against 276 under the overflow hold alone. A drop now marks its
-  connection's pair, and the scoreboard probes the marked pairs in free slots; a probe reserves
-  the spare overflow entry for its connection's head, so the put-with-signal that closes a PSN gap
-  is still written on a resend;
+  connection's pair, and the scoreboard probes the marked pairs in free slots or after 16 cycles
+  of waiting; a probe reserves the spare overflow entry for its connection's head, so the
+  put-with-signal that closes a PSN gap is still written on a resend;
 - a `HEAD` event recorded before an open could leave after the open's beat and after `ing_ready`
   rose again, so a packet pipeline that followed the window rule could fault the connection with
   `WINDOW`. `ing_ready` now stays low after an open's beat until no such event waits, and the

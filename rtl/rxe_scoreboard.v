@@ -166,8 +166,8 @@ module rxe_scoreboard #(
 
   // probes: a put-with-signal dropped with OVERFLOW marks its connection's pair (the two
   // connections of a memory row), and the marks are scanned one pair a cycle. A marked pair
-  // is probed one connection after the other, and a probe reserves the spare overflow entry
-  // for its connection and head PSN
+  // is probed one connection after the other, and the signal unit decides at S6 whether a
+  // probe reserves the spare overflow entry for its connection and head PSN
   reg [127:0] probe_marked;
   reg [6:0]   probe_scan;
   reg         probe_waiting;

@@ -65,7 +65,8 @@ module rxe_signal #(
   localparam ADVANCE_BITS = $clog2(WINDOW_BITS) + 1;
 
   // eight shared overflow entries and a spare one, which only the put-with-signal at its
-  // connection's head can take, after a probe of a connection with an OVERFLOW drop reserved it
+  // connection's head can take, after a probe reserved it for a connection that dropped a
+  // put-with-signal while its table signal was held and whose head lies below that signal
   localparam ENTRIES = 9;
   localparam SPARE = 8;
   localparam PAIRS = ENTRIES * (ENTRIES - 1) / 2;
@@ -153,6 +154,7 @@ module rxe_signal #(
   assign arm_full = arm_in_use & queue_full & ~reserve_match;
 
   wire arm_take = arm_valid & ~arm_full & ~unit_reset & ~sweep_active;
+  wire arm_drop = arm_valid & arm_full & ~unit_reset & ~sweep_active;
   wire table_arm = arm_take & ~arm_in_use;
   wire queue_arm = arm_take & arm_in_use;
 
@@ -198,10 +200,13 @@ module rxe_signal #(
     end
   end
 
-  // pending macro: PSN and kind, two connections a row, written at arm
-  wire [31:0] pending_write_word = {7'd0, arm_kind, arm_psn};
+  // pending macro: PSN and kind, two connections a row, written at arm. Bit 25 is the drop
+  // bit: an OVERFLOW drop sets it alone, in a cycle in which no arm writes, and the next arm
+  // of the table entry clears it with the rest of the word
+  wire [31:0] pending_write_word = {6'd0, arm_drop, arm_kind, arm_psn};
+  wire [31:0] pending_half_mask = arm_drop ? 32'h0200_0000 : 32'hffff_ffff;
   wire [63:0] pending_write_data = sweep_active ? 64'd0 : {pending_write_word, pending_write_word};
-  wire [63:0] pending_write_mask = (sweep_active | arm_conn[0]) ? {{32{1'b1}}, {32{sweep_active}}} : {32'd0, {32{1'b1}}};
+  wire [63:0] pending_write_mask = sweep_active ? {64{1'b1}} : (arm_conn[0] ? {pending_half_mask, 32'd0} : {32'd0, pending_half_mask});
   wire [63:0] pending_row;
 
   rxe_sram_1r1w #(
@@ -212,7 +217,7 @@ module rxe_signal #(
     .read_enable   (pending_read_enable),
     .read_address  (pending_read_conn[7:1]),
     .read_data     (pending_row),
-    .write_enable  (sweep_active | table_arm),
+    .write_enable  (sweep_active | table_arm | arm_drop),
     .write_address (sweep_active ? sweep_row : arm_conn[7:1]),
     .write_data    (pending_write_data),
     .write_mask    (pending_write_mask)
@@ -240,9 +245,10 @@ module rxe_signal #(
   reg [7:0]  pending4_conn;
   reg        pending5_valid;
   reg [7:0]  pending5_conn;
-  reg [24:0] pending5_word;
+  reg [25:0] pending5_word;
   reg [23:0] pending6_psn;
   reg        pending6_kind;
+  reg        pending6_drop;
   reg        history1_valid;
   reg [7:0]  history1_conn;
   reg [24:0] history1_word;
@@ -251,20 +257,22 @@ module rxe_signal #(
   reg [24:0] history2_word;
 
   wire [31:0] pending_half = pending4_conn[0] ? pending_row[63:32] : pending_row[31:0];
-  wire [6:0]  pending_spare_unused = pending_half[31:25];
+  wire [5:0]  pending_spare_unused = pending_half[31:26];
 
-  reg [24:0] pending5_early;
-  reg [24:0] pending5_merged;
+  // an arm after the read clears the drop bit; a drop after the read is missed here, and its
+  // pair mark, set after this probe's pick, brings another probe
+  reg [25:0] pending5_early;
+  reg [25:0] pending5_merged;
 
   always @* begin
     if (history1_valid & (history1_conn == pending5_conn))
-      pending5_early = history1_word;
+      pending5_early = {1'b0, history1_word};
     else if (history2_valid & (history2_conn == pending5_conn))
-      pending5_early = history2_word;
+      pending5_early = {1'b0, history2_word};
     else
       pending5_early = pending5_word;
     if (table_arm & (arm_conn == pending5_conn))
-      pending5_merged = {arm_kind, arm_psn};
+      pending5_merged = {1'b0, arm_kind, arm_psn};
     else
       pending5_merged = pending5_early;
   end
@@ -319,9 +327,10 @@ module rxe_signal #(
     end
     pending4_conn <= pending_read_conn;
     pending5_conn <= pending4_conn;
-    pending5_word <= pending_half[24:0];
+    pending5_word <= pending_half[25:0];
     pending6_psn <= pending5_merged[23:0];
     pending6_kind <= pending5_merged[24];
+    pending6_drop <= pending5_merged[25];
     table_below <= table_below_next;
     history1_conn <= arm_conn;
     history1_word <= {arm_kind, arm_psn};
@@ -528,10 +537,14 @@ module rxe_signal #(
   end
 
   // spare entry reservation
-  // the reserved PSN is its connection's head, so any advance of that head has passed it
+  // the reserved PSN is its connection's head, so any advance of that head has passed it.
+  // A probe reserves only for a connection that dropped a put-with-signal while its table
+  // signal was held, and whose head lies below that signal: the put at the head was sent
+  // before the table signal's and is still to arrive
   wire reserve_hit = s6_valid & (s6_conn == reserve_conn);
   wire reserve_end = reserve_valid & ((arm_take & reserve_match) | (reserve_hit & (crossing | open_op | discard_op)));
-  wire reserve_set = s6_reserve & table_held & ~reserve_valid & ~queue_valid[SPARE];
+  wire head_below_table = ~table_difference[23] & (table_difference != 24'd0);
+  wire reserve_set = s6_reserve & table_held & pending6_drop & head_below_table & ~reserve_valid & ~queue_valid[SPARE];
   wire reserve_clock;
 
   rxe_clock_gate u_reserve_gate (

@@ -362,6 +362,25 @@ for {set attempt 1} {$attempt <= $eco_detour_rounds && [llength $detours]} {incr
   puts "eco: [llength $detours] such clock nets after routing them round the blockages"
 }
 
+# the detour rounds route clock nets again, and a clock arrival moved there can take a short path,
+# such as a scan shift between units, below the hold margin. Hold is repaired once more on the
+# final clock wires.
+if {$round && [worst_slack -min] < $eco_hold_margin} {
+  set before [cells_now]
+  global_route -start_incremental
+  set port_nets [input_port_nets]
+  hold_nets $port_nets 1
+  repair_hold $eco_hold_margin
+  hold_nets $port_nets 0
+  detailed_placement
+  global_connect
+  check_placement
+  route_again $before
+  set detours [detour_nets]
+  puts [format "eco: hold %.1f ps after its repair on the final clock wires, %d clock nets with a detour" \
+    [worst_slack -min] [llength $detours]]
+}
+
 if {!$round} {
   puts "eco: timing and clock are met, nothing to mend"
 }

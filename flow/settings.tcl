@@ -147,7 +147,10 @@ set clock_gate_pattern ICG*
 set clock_trunk_cells {BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_rib_cell BUFx16f_ASAP7_75t_L
 set clock_ribs 8
-set clock_gate_span 100
+# a gate's registers spread wider than this (width plus height, um) take copies of the gate. At 100
+# um a branch across three ribs kept a dive below M6 at a stack column through every detour round
+# of the ECO (runs/24), so no branch spans more than two ribs.
+set clock_gate_span 60
 set clock_tree_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_wire_layer M5
 set clock_max_skew 20

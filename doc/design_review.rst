@@ -800,10 +800,9 @@ mended at its cause and has a bench case that fails on release 1.7's RTL
        accepted the hold and written it into the ingress table.
      - serious
      - A drop marks its connection's pair. The scoreboard scans the 128 marks one a cycle and
-       probes both connections of a marked pair in free slots or after a 16-cycle wait. A probe
-       reserves the spare entry for its connection's head PSN when the connection holds a signal
-       in its table entry and is healthy and the spare entry is free. The ingress table lists the
-       overflow hold alone for drops again.
+       probes both connections of a marked pair in free slots or after a 16-cycle wait. Which
+       probe reserves the spare entry is given in R10-1. The ingress table lists the overflow
+       hold alone for drops again.
      - ``signals`` (``overflow_stream``); the message model
    * - R9-2
      - R8-5: a ``HEAD`` event recorded before an open reached the packet pipeline after the open's
@@ -817,3 +816,33 @@ mended at its cause and has a bench case that fails on release 1.7's RTL
        not count as reported, in the interface and in the integration notes.
      - ``config`` (``head_after_open``)
 
+Release 1.9 review
+------------------
+
+Release 1.9 repairs one fault of release 1.8's RTL that legal input showed at the ports. It is
+mended at its cause and has a bench case that fails on release 1.8's RTL
+(``make bench-before-repair``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R10-1
+     - A probe reserved the spare entry for either connection of a marked pair that held a table
+       signal, the even one first, so the reservation could go to the connection that dropped
+       nothing. With ``atom_ready`` low, connection 150 held a due table signal and its head was
+       past every PSN it had sent. The drop of 151's gap-closing PSN 0 marked the pair, the probe
+       of 150 reserved the spare entry for 150's head, and that reservation ended only when 150
+       sent again. Every resend of 151's PSN 0 was dropped, 11 times over 3,590 cycles. Without
+       backpressure the same came in 10 of 16 spacings of 41 responses.
+     - serious
+     - A drop sets its connection's drop bit in the pending macro, which the next arm of the
+       table entry clears. A probe reserves the spare entry only for a connection whose drop bit
+       is set and whose table signal lies beyond its head, so the put at the head was sent and
+       must still come.
+     - ``signals`` (the spare partner case); the message model

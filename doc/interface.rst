@@ -550,14 +550,18 @@ Requests that meet
      - The put is dropped unwritten with ``OVERFLOW`` and its PSN is not retired, so the sender
        resends it. The ``OVERFLOW`` event is never lost, because the ingress waits while the
        event unit has no room for every drop still possible. A drop marks its connection's pair
-       (connections ``2k`` and ``2k+1``), and the scoreboard probes both connections of a marked
+       (connections ``2k`` and ``2k+1``) and sets its connection's drop bit, which the next arm of
+       the connection's table entry clears. The scoreboard probes both connections of a marked
        pair within its scan of 128 cycles and the slot waits. A probe reserves the queue's spare
-       entry for its connection and head PSN, if the connection holds a signal in its table
-       entry and is not in the error state and the spare entry is free and not reserved. A
-       put-with-signal of that PSN that finds the shared entries full is then armed there and
-       written. The reservation ends when that PSN is armed, when the head advances, and at an
-       open or a fault of the connection. So the put that closes a PSN gap behind which signals
-       fill the queue is written on a resend. A drop never holds the stages.
+       entry for its connection and head PSN only if the connection's drop bit is set, it holds a
+       signal in its table entry whose PSN lies beyond the head, it is not in the error state, and
+       the spare entry is free and not reserved. The put at the head was then sent before that
+       signal's put and must still come. A put-with-signal of that PSN that finds the shared
+       entries full is then armed there and written. The reservation ends when that PSN is
+       armed, when the head advances, and at an open or a fault of the connection. So the put
+       that closes a PSN gap behind which signals fill the queue is written on a resend, and a
+       connection that dropped nothing never holds the spare entry. A drop never holds the
+       stages.
    * - put against all 64 tags in use
      - The put waits in the west register, and one more beat may be taken into the skid before
        ``ing_ready`` falls. The waiting put takes the first tag that is freed. A put reserves its

@@ -384,20 +384,34 @@ resends it. Its PSN is not retired. No ``OVERFLOW`` event is ever lost: the ingr
 accepted could cause.
 
 Signals held behind a PSN gap can fill every entry, and the put-with-signal that closes the gap
-then finds no room. The queue therefore has a ninth, spare entry for that put alone. A drop marks
-its connection's pair, the two connections that share a row of the memories. The scoreboard scans
-the 128 pair marks one a cycle, clears a mark when it reaches it and passes both connections of
-the pair through its pipeline as probes, the even one first. A probe reserves the spare entry for
-its connection and the connection's head PSN, provided the connection holds a signal in its table
-entry and is not in the error state, and the spare entry is free and not reserved. A
+then finds no room. The queue therefore has a ninth, spare entry for that put alone. A drop sets
+its connection's drop bit, which is kept in the pending macro beside the table signal's PSN and
+cleared when the table entry is next armed. It also marks the connection's pair, the two
+connections that share a row of the memories. The scoreboard scans the 128 pair marks one a
+cycle, clears a mark when it reaches it and passes both connections of the pair through its
+pipeline as probes, the even one first. A probe reserves the spare entry for its connection and
+the connection's head PSN when all of these hold:
+
+- the connection's drop bit is set
+- the connection holds a signal in its table entry whose PSN lies beyond the head
+- the connection is not in the error state
+- the spare entry is free and not reserved
+
+The put at the head was then sent before the table signal's put, which has arrived, so it must
+still come. A connection that dropped nothing, or whose table signal is due or lies behind its
+head, never takes the reservation. A connection that has sent all it had, or that waits behind a
+gap of its own without a drop, therefore never holds the spare entry from another. A
 put-with-signal of the reserved connection and PSN that finds the table entry in use and the eight
 shared entries full is armed in the spare entry and written. The reservation ends when a signal of
 that connection and PSN is armed, when the connection's head advances, and when the connection is
-opened or faults. An armed spare entry is held, released and discarded as a shared entry is. The
-put-with-signal that closes a gap is at its connection's head, so once a drop of the connection
-has been probed while the spare entry is free, it is armed in the spare entry at its next arrival,
-and a connection whose gap is closed by a signal completes in the end. A drop never holds the
-stages of the datapath.
+opened or faults. An armed spare entry is held, released and discarded as a shared entry is.
+
+The put-with-signal that closes a gap is at its connection's head. A table signal that is due
+leaves, and one that lies behind the head is discarded at its response, and either frees the table
+entry for the resend. Otherwise the table signal lies beyond the head, and once a drop of the
+connection has been probed while the spare entry is free, the resend is armed in the spare entry
+at its next arrival. A connection whose gap is closed by a signal therefore completes in the end.
+A drop never holds the stages of the datapath.
 
 A signal is released when the head of its connection has passed its PSN, that is when every PSN
 up to and including it has completed. Among the signals of one connection that the head has
@@ -1366,9 +1380,9 @@ The ordering rules of the completion protocol are checked by two Murphi models, 
 compiled with ``-O2 -mcx16``). Each model is cut to the smallest size at which requests still
 collide, and each run must finish within fifteen minutes. With three tags or a window of four the
 message model did not finish within five minutes, so it has two tags and a window of two. The
-spare entry of the overflow queue and the drop marks make the message model about twenty times
-larger (390,828 states without them), so its fragment kinds repeat every three PSNs instead of
-four.
+spare entry of the overflow queue, the drop bits and the drop marks make the message model about
+eight and a half times larger (390,828 states without them), so its fragment kinds repeat every
+three PSNs instead of four.
 
 .. list-table::
    :header-rows: 1
@@ -1380,9 +1394,9 @@ four.
      - the packet pipeline as sender, the write issue with its error record and the second-open
        hold, the tags with the open-piece vector, the host bridge answering in any order with
        OKAY or an error, the head words and windows, the signal table, the overflow queue with
-       its spare entry and the reservation, the ``OVERFLOW`` drop marks and their probes, the
-       release engine, the notice queue with translation faults and opens, and the scoreboard's
-       replies to the ingress; one rule is one message taking effect
+       its spare entry and the reservation, the ``OVERFLOW`` drops with the drop bits, the pair
+       marks and their probes, the release engine, the notice queue with translation faults and
+       opens, and the scoreboard's replies to the ingress; one rule is one message taking effect
      - 2 connections, 2 tags, window of 2, overflow queue of 1 shared entry and the spare entry,
        notice queue of 2, resends one PSN behind the head, any number of opens. Run once with at
        most one fault (translation or error response), and once as the drain run without faults
@@ -1439,7 +1453,9 @@ connection's head, so PSN wrap is not exercised. An open keeps the head's PSN, w
 because every PSN of the connection is discarded or made stale by the open. Generations are held
 relative to the scoreboard's generation. The kind of a fragment follows its PSN modulo 3 (put,
 put-with-signal, split put-with-signal), so that a resend keeps its kind. The two connections are
-one pair, so a drop marks both. The scan of the pair marks, the order of a pair's two probes and
+one pair, so a drop marks both. A connection's drop bit is cleared when its table entry is cleared
+or its table signal reaches the head, not at the next arm of the table entry, because no probe can
+reserve with it from then on. The scan of the pair marks, the order of a pair's two probes and
 their wait for a free scoreboard slot are not modelled, so a marked connection can be probed at
 any time after the drop. A reservation takes effect at the ingress as soon as its probe is
 applied, without the cycles of its way back.
@@ -1451,7 +1467,12 @@ the first copy of its PSN, since resent signals are checked in the message model
 lie at most one PSN ahead of the head, so a window fault is represented by the fault operation.
 The model follows the stages of the plan, with the write at the end of S5 and a bypass two
 updates deep. The RTL writes back at S6, so it merges three updates and three edges of arms under
-the same rule. That arrangement itself is not modelled.
+the same rule. That arrangement itself is not modelled. The drop bit in the pending row and the
+probes are left out too. An arm written after a probe's read replaces the whole pending word in the
+merge, drop bit included, and the merge is checked here for the PSN and the valid bit. A drop
+written after the read is missed, which loses nothing because its pair mark is set after the
+probe's pick and brings another probe. With drops and probes added, the signal path run had passed
+100 million states after 411 s without finishing, against 25,624,912 states in all without them.
 
 Writing the models settled these rules, which the sections above state:
 
@@ -1467,9 +1488,10 @@ Writing the models settled these rules, which the sections above state:
 - Reads of the head, window and pending rows take every write that lands from the edge of the read
   to the use, and the rows are written by mask.
 - A pending signal's valid bit is taken at the use, together with the PSN from the merged read.
-- An ``OVERFLOW`` drop marks its connection's pair, and a later probe of a marked connection that
-  holds a signal in its table entry reserves the spare entry for its head. Without the
-  reservation, signals parked behind the gap lock the connection for good.
+- An ``OVERFLOW`` drop sets its connection's drop bit and marks its pair. A later probe of a
+  marked connection reserves the spare entry for its head only if the connection's drop bit is set
+  and its table signal lies beyond the head. Without the reservation, signals parked behind the
+  gap lock the connection for good. The drain run still passes under these conditions.
 
 .. list-table:: Results (two threads)
    :header-rows: 1
@@ -1479,16 +1501,16 @@ Writing the models settled these rules, which the sections above state:
      - time
      - result
    * - messages
-     - 7,714,652
-     - 415 s
+     - 3,333,316
+     - 160 s
      - no error
    * - messages, drain run
-     - 3,526,460
-     - 202 s
+     - 1,492,796
+     - 79 s
      - no error
    * - pipeline, head path
      - 10,230,960
-     - 34 s
+     - 33 s
      - no error
    * - pipeline, signal path
      - 25,624,912

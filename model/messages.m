@@ -123,6 +123,9 @@ var
   -- two connections of the model are one pair
   drop_mark: array[conn_t] of boolean;
 
+  -- drop bit kept with each connection's table signal, set by its own OVERFLOW drops
+  drop_bit: array[conn_t] of boolean;
+
   -- ordered channels between the groups
   notices: array[0..NOTICES-1] of notice_t;
   notice_count: notice_count_t;
@@ -249,11 +252,14 @@ begin
   return false;
 end;
 
+-- The RTL keeps the drop bit until the next arm of the table entry rewrites the word. It is
+-- cleared here instead, because a probe never reserves without a held table signal.
 procedure clear_table(c: conn_t);
 begin
   table[c].valid := false;
   undefine table[c].due;
   undefine table[c].psn;
+  drop_bit[c] := false;
 end;
 
 procedure clear_queue(i: queue_index_t);
@@ -363,6 +369,11 @@ begin
     end;
     assert table[c].psn > LOWEST "model range exceeded by a signal";
     table[c].psn := table[c].psn - 1;
+
+    -- a table signal at or behind the head never lies beyond it again
+    if table[c].psn <= 0 then
+      drop_bit[c] := false;
+    end;
   end;
   for i: queue_index_t do
     if queue[i].valid then
@@ -532,6 +543,9 @@ ruleset c: conn_t; offset: -BEHIND..WINDOW-1; translation_fault: boolean do
           & !spare_reserved(c, offset) then
       -- OVERFLOW, dropped unwritten for the sender to resend
       if SPARE_ENTRY then
+        if table[c].psn > 0 then
+          drop_bit[c] := true;
+        end;
         for d: conn_t do
           drop_mark[d] := true;
         end;
@@ -743,16 +757,17 @@ begin
 end;
 
 -- scoreboard probes a marked connection and claims the spare entry for its
--- head of that moment, if the connection holds a signal in its table entry.
--- The scan waits for a free slot, so a probe can come
--- at any time.
+-- head of that moment, if the connection has dropped a signal since its table
+-- entry was armed and the table signal lies beyond the head. The scan waits
+-- for a free slot, so a probe can come at any time.
 ruleset c: conn_t do
   rule "probe"
     drop_mark[c]
   ==>
   begin
     drop_mark[c] := false;
-    if !heads[c].faulted & table[c].valid & !reserved & !queue[SPARE].valid then
+    if !heads[c].faulted & table[c].valid & drop_bit[c] & table[c].psn > 0
+       & !reserved & !queue[SPARE].valid then
       reserved := true;
       reserved_conn := c;
     end;

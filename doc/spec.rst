@@ -1378,11 +1378,11 @@ Protocol models
 The ordering rules of the completion protocol are checked by two Murphi models, run with
 ``make model`` outside CI (the model checker is the Debian package ``rumur``, and its verifier is
 compiled with ``-O2 -mcx16``). Each model is cut to the smallest size at which requests still
-collide, and each run must finish within fifteen minutes. With three tags or a window of four the
+collide, and each run must finish within five minutes. With three tags or a window of four the
 message model did not finish within five minutes, so it has two tags and a window of two. The
 spare entry of the overflow queue, the drop bits and the drop marks make the message model about
-eight and a half times larger (390,828 states without them), so its fragment kinds repeat every
-three PSNs instead of four.
+three times larger (390,828 states without them). Its fragment kinds repeat every three PSNs
+instead of four, which halves the message run (2,460,449 states with four).
 
 .. list-table::
    :header-rows: 1
@@ -1398,8 +1398,8 @@ three PSNs instead of four.
        marks and their probes, the release engine, the notice queue with translation faults and
        opens, and the scoreboard's replies to the ingress; one rule is one message taking effect
      - 2 connections, 2 tags, window of 2, overflow queue of 1 shared entry and the spare entry,
-       notice queue of 2, resends one PSN behind the head, any number of opens. Run once with at
-       most one fault (translation or error response), and once as the drain run without faults
+       notice queue of 2, resends one PSN behind the head, any number of opens. Run twice with at
+       most one fault (translation or error response), the second time as the drain run
    * - pipeline (``model/pipeline.m``)
      - S3 to S5 cycle by cycle: the head, window and pending rows in macros that return the old
        word, the valid and due flops, the bypass, arms, releases, opens, faults and stale
@@ -1441,9 +1441,9 @@ from then on the system must drain without an open. An open that is already offe
 completes. The drain also needs every window bit above the head to be clear, so each PSN below
 a written one must have been delivered. A dropped PSN with nothing written above it is not
 counted, because once the rest has drained its resend is always taken. The sender resends a
-dropped put-with-signal at any time and sends the PSNs of its window in any order. Faults are
-left out of the drain run because with one fault it takes longer than five minutes. A commit lost
-for good is caught by the check that the head reaches the written data.
+dropped put-with-signal at any time and sends the PSNs of its window in any order. A fault can
+come before the sender stops opening, and a connection left in the error state must drain as well.
+A commit lost for good is caught by the check that the head reaches the written data.
 
 The message model leaves out the lookups, the payload and the AW and W channels (a write is one
 message from its issue to its response), the events (``OVERFLOW`` is taken as lossless and the
@@ -1455,10 +1455,12 @@ relative to the scoreboard's generation. The kind of a fragment follows its PSN 
 put-with-signal, split put-with-signal), so that a resend keeps its kind. The two connections are
 one pair, so a drop marks both. A connection's drop bit is cleared when its table entry is cleared
 or its table signal reaches the head, not at the next arm of the table entry, because no probe can
-reserve with it from then on. The scan of the pair marks, the order of a pair's two probes and
-their wait for a free scoreboard slot are not modelled, so a marked connection can be probed at
-any time after the drop. A reservation takes effect at the ingress as soon as its probe is
-applied, without the cycles of its way back.
+reserve with it from then on. For the same reason a drop marks the other connection only while
+that connection's drop bit is set, and a mark is cleared with its drop bit, which loses no
+behaviour because a probe of a connection whose drop bit is clear does nothing. The scan of the
+pair marks, the order of a pair's two probes and their wait for a free scoreboard slot are not
+modelled, so a marked connection can be probed at any time after the drop. A reservation takes
+effect at the ingress as soon as its probe is applied, without the cycles of its way back.
 
 The pipeline model leaves out B1, S2 and the arbiter (operations enter S3), the tag memory (a
 response carries its entry), split pieces and the overflow queue (both in flops that are read
@@ -1501,20 +1503,20 @@ Writing the models settled these rules, which the sections above state:
      - time
      - result
    * - messages
-     - 3,333,316
-     - 160 s
+     - 1,178,848
+     - 48 s
      - no error
    * - messages, drain run
-     - 1,492,796
-     - 79 s
+     - 2,089,379
+     - 92 s
      - no error
    * - pipeline, head path
      - 10,230,960
-     - 33 s
+     - 27 s
      - no error
    * - pipeline, signal path
      - 25,624,912
-     - 115 s
+     - 101 s
      - no error
 
 ``make model-planted`` turns off one rule at a time, and every such run must end in a

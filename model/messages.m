@@ -23,8 +23,7 @@ const
   FAULTS: 1;
   KINDS: 3;
 
-  -- the drain run stops opens at some point and must then drain without
-  -- one; with a fault as well it takes longer than five minutes
+  -- the drain run stops opens at some point and must then drain without one
   DRAIN_WITHOUT_OPENS: false;
 
   -- rules that a planted fault turns off
@@ -120,7 +119,8 @@ var
   reserved_conn: conn_t;
 
   -- OVERFLOW drop marks, each cleared by its probe. A drop marks its connection's pair, and the
-  -- two connections of the model are one pair
+  -- two connections of the model are one pair. A probe of a connection whose drop bit is clear
+  -- does nothing, so such a mark is not kept.
   drop_mark: array[conn_t] of boolean;
 
   -- drop bit kept with each connection's table signal, set by its own OVERFLOW drops
@@ -260,6 +260,7 @@ begin
   undefine table[c].due;
   undefine table[c].psn;
   drop_bit[c] := false;
+  drop_mark[c] := false;
 end;
 
 procedure clear_queue(i: queue_index_t);
@@ -373,6 +374,7 @@ begin
     -- a table signal at or behind the head never lies beyond it again
     if table[c].psn <= 0 then
       drop_bit[c] := false;
+      drop_mark[c] := false;
     end;
   end;
   for i: queue_index_t do
@@ -488,7 +490,6 @@ begin
     end;
     heads[c].faulted := false;
     clear_table(c);
-    drop_mark[c] := false;
     true_head[c] := 0;
     for i: window_t do
       written[c][i][0] := false;
@@ -547,7 +548,9 @@ ruleset c: conn_t; offset: -BEHIND..WINDOW-1; translation_fault: boolean do
           drop_bit[c] := true;
         end;
         for d: conn_t do
-          drop_mark[d] := true;
+          if drop_bit[d] then
+            drop_mark[d] := true;
+          end;
         end;
       end;
 

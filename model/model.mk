@@ -1,6 +1,6 @@
 MODEL_BUILD := $(BUILD)/model
 MODEL_THREADS ?= 2
-MODEL_SECONDS ?= 900
+MODEL_SECONDS ?= 300
 RUMUR ?= rumur
 MODEL_CC ?= cc
 MODEL_CFLAGS := -std=gnu11 -O2 -mcx16 -pthread
@@ -12,8 +12,8 @@ MODEL_RUNS := messages messages_drain pipeline_head pipeline_signals
 model-tool:
 	@command -v $(RUMUR) >/dev/null || { echo "model: $(RUMUR) not found (Debian package rumur)"; exit 1; }
 
-# the message model runs once with a fault and once draining without opens,
-# and the pipeline model once for the head word and once for the pending signal
+# the message model runs once with opens to the end and once draining without
+# them, and the pipeline model once for the head word and once for the pending signal
 $(MODEL_BUILD)/messages.m: model/messages.m
 	mkdir -p $(@D)
 	sed 's/^  DRAIN_WITHOUT_OPENS: .*;/  DRAIN_WITHOUT_OPENS: false;/' $< > $@
@@ -21,8 +21,8 @@ $(MODEL_BUILD)/messages.m: model/messages.m
 
 $(MODEL_BUILD)/messages_drain.m: model/messages.m
 	mkdir -p $(@D)
-	sed 's/^  DRAIN_WITHOUT_OPENS: .*;/  DRAIN_WITHOUT_OPENS: true;/;s/^  FAULTS: .*;/  FAULTS: 0;/' $< > $@
-	grep -q '^  DRAIN_WITHOUT_OPENS: true;' $@ && grep -q '^  FAULTS: 0;' $@
+	sed 's/^  DRAIN_WITHOUT_OPENS: .*;/  DRAIN_WITHOUT_OPENS: true;/' $< > $@
+	grep -q '^  DRAIN_WITHOUT_OPENS: true;' $@
 
 $(MODEL_BUILD)/pipeline_head.m: model/pipeline.m
 	mkdir -p $(@D)

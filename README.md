@@ -170,8 +170,8 @@ Open:
   then waits until that reservation ends at the other's next advance, arm, open or fault. A
   connection whose sender never closes its gap can therefore hold the spare entry from its pair
   partner, as it can from any connection in release 1.7's design once it reserved.
-- The message model's drain run has no faults, its fragment kinds repeat every three PSNs, and
-  it probes a marked connection at any time rather than by the scan; the case of nine parked PSNs,
+- The message model's fragment kinds repeat every three PSNs, and it probes a marked connection
+  at any time rather than by the scan; the case of nine parked PSNs,
   the lock of two connections through the shared queue and the timing of the scan are in the
   bench, not in the model.
 - The bench has no directed case for an error response on one piece of a split put before an open

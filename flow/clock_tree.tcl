@@ -83,7 +83,9 @@ proc span_of {sinks} {
   list [expr {[lindex $xs end] - [lindex $xs 0]}] [expr {[lindex $ys end] - [lindex $ys 0]}]
 }
 
-# registers in groups of at most the gate span, halved across the longer side at the median
+# registers in groups of at most the gate span, cut across the longer side. The cut goes at the
+# widest gap between neighbours where that gap is half the span or more, and at the median
+# otherwise, so that a few registers far from the rest take a copy of their own.
 proc split_sinks {sinks} {
   lassign [span_of $sinks] width height
   if {$width + $height <= $::clock_gate_span || [llength $sinks] < 2} {
@@ -92,6 +94,17 @@ proc split_sinks {sinks} {
   set axis [expr {$width >= $height ? 0 : 1}]
   set sorted [lsort -real -index 0 [lmap sink $sinks { list [lindex [centre_of [$sink getInst]] $axis] $sink }]]
   set half [expr {[llength $sorted] / 2}]
+  set widest 0.0
+  for {set index 1} {$index < [llength $sorted]} {incr index} {
+    set gap [expr {[lindex $sorted $index 0] - [lindex $sorted [expr {$index - 1}] 0]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $index
+    }
+  }
+  if {$widest >= $::clock_gate_span / 2.0} {
+    set half $cut
+  }
   set first [lmap entry [lrange $sorted 0 [expr {$half - 1}]] { lindex $entry 1 }]
   set second [lmap entry [lrange $sorted $half end] { lindex $entry 1 }]
   concat [split_sinks $first] [split_sinks $second]

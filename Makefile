@@ -22,7 +22,7 @@ help:
 	@echo "make handoff   the hand-off views, from the flow's routed database, with their list"
 	@echo "make model     the Murphi models (not in CI)"
 	@echo "make signoff   a clean checkout to GDS, the own checks, and the sign-off run"
-	@echo "make bench-before-repair  the bench on release 1.7's RTL, where each repair's case must fail"
+	@echo "make bench-before-repair  the bench on release 1.8's RTL, where the repair's case must fail"
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench -j $(SIGNOFF_JOBS)
@@ -53,13 +53,12 @@ signoff: checks
 handoff: final
 	@$(MAKE) --no-print-directory views
 
-# The bench on release 1.7's RTL, a copy of rtl/ with the repairs taken out, where the case of each
-# repair must fail its run: the OVERFLOW drops that held the ingress, and the HEAD event from
-# before an open that left after ing_ready rose again.
+# The bench on release 1.8's RTL, a copy of rtl/ with the repair taken out, where the repair's case
+# must fail its run: the spare overflow entry reserved for the other connection of a marked pair.
 BEFORE_DIR := $(BUILD)/repairs/before
-BEFORE_PATCH ?= tests/repairs/release_1.7_rtl.patch
+BEFORE_PATCH ?= tests/repairs/release_1.8_rtl.patch
 BEFORE_REPORT := $(BUILD)/signoff/bench-before-repair.txt
-BEFORE_CASES := signals:overflow.stream: config:head.after.open:
+BEFORE_CASES := signals:spare.partner:
 
 bench-before-repair:
 	@rm -rf $(BEFORE_DIR) && mkdir -p $(BEFORE_DIR) $(BUILD)/signoff
@@ -67,14 +66,14 @@ bench-before-repair:
 	@patch -s -p1 -d $(BEFORE_DIR) --no-backup-if-mismatch -r - < $(BEFORE_PATCH) \
 	  || { echo "$(BEFORE_PATCH) does not apply"; exit 1; }
 	@python3 tests/repairs/design_json.py design.json $(BEFORE_DIR) $(BEFORE_DIR)/design.json
-	@echo "the bench on release 1.7's RTL: $(BEFORE_REPORT)"
+	@echo "the bench on release 1.8's RTL: $(BEFORE_REPORT)"
 	@signoff run $(CONFIG) -D src=$(BEFORE_DIR) --only design,bench --out $(BUILD)/signoff/bench-before-repair \
 	  -j $(SIGNOFF_JOBS) -v > $(BEFORE_REPORT) 2>&1 || true
 	@grep -q '^PASS  design' $(BEFORE_REPORT) || { tail -5 $(BEFORE_REPORT); echo "the copy did not pass design"; exit 1; }
-	@grep -q '^FAIL  bench' $(BEFORE_REPORT) || { tail -5 $(BEFORE_REPORT); echo "the bench did not fail on release 1.7's RTL"; exit 1; }
+	@grep -q '^FAIL  bench' $(BEFORE_REPORT) || { tail -5 $(BEFORE_REPORT); echo "the bench did not fail on release 1.8's RTL"; exit 1; }
 	@for case in $(BEFORE_CASES); do \
 	  grep -q "^        fail run/test=$${case%%:*}: .*$${case#*:}" $(BEFORE_REPORT) \
 	    || { echo "run $${case%%:*} did not fail with its case ($${case#*:})"; exit 1; }; \
 	done
 	@grep '^FAIL\|^        fail' $(BEFORE_REPORT)
-	@echo "each repair's case fails on release 1.7's RTL, as it must"
+	@echo "the repair's case fails on release 1.8's RTL, as it must"

@@ -780,8 +780,8 @@ Release 1.8 review
 ------------------
 
 Release 1.8 repairs two faults of release 1.7's RTL that legal input showed at the ports. Each is
-mended at its cause and has a bench case that fails on release 1.7's RTL
-(``make bench-before-repair``).
+mended at its cause and has a bench case that fails on release 1.7's RTL (``make
+bench-before-repair`` at commit 39ad4bd).
 
 .. list-table::
    :header-rows: 1

@@ -484,9 +484,9 @@ cannot decide, its existing error for a full overflow queue met while a reservat
 still fires. A ``HEAD`` of the previous generation is accepted only while ``ing_ready`` has stayed
 low since the open's beat, in place of the six events that release 1.7's model allowed.
 
-``make bench-before-repair`` runs the bench on release 1.7's RTL (``rtl/`` with
-``tests/repairs/release_1.7_rtl.patch``) and passes only when the two runs fail with their cases.
-On release 1.7's RTL they fail with "overflow stream: ing_ready low in 38 cycles that follow a low
+At commit 39ad4bd ``make bench-before-repair`` ran the bench on release 1.7's RTL (``rtl/`` with
+that commit's ``tests/repairs/release_1.7_rtl.patch``), where the two runs failed with their
+cases. They failed with "overflow stream: ing_ready low in 38 cycles that follow a low
 one, 17 in a row at most, while 24 OVERFLOW drops met a response stream" and with "head after
 open: HEAD conn 30 psn 201 is from before the connection's last open, taken after ing_ready rose
 again (head 190)"; the other ten runs pass.
@@ -523,6 +523,73 @@ lines (950 of 950) and 98.9% of branches (541 of 547). The mutant check caught 3
 'Listed misses'). A sign-off run with release 1.7's bench on the repaired RTL left one more
 survivor, the open's hold register loaded with ``open_pending`` inverted, which holds the ingress
 for good once a ``HEAD`` of the open's connection waits at the open; ``head_after_open`` catches it.
+
+Release 1.9 bench
+-----------------
+
+Release 1.9 adds one directed case for its repair, ``spare_partner``, at the end of the
+``signals`` run. While it runs, every failure message starts with "spare partner". Connection 151
+holds PSN 1 in its table entry and PSNs 2 to 9 in the eight shared entries, all written and
+answered, with PSN 0 late. Connections 150 and 151 are one pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - drives
+     - checks
+   * - ``atom_ready`` low
+     - ``atom_ready`` low; put-with-signals of PSN 0 on connections 20 and 21 fill the atomic port;
+       connection 150's put-with-signal of PSN 0 is answered, so its signal is due and waits, and
+       150 sends nothing more; then 151's PSN 0, dropped; ``atom_ready`` high 300 cycles later;
+       151 resends PSN 0 300 cycles after each ``OVERFLOW``, at most six times
+     - a resend of 151's PSN 0 is armed in the spare entry and written; 151's head reaches 10 and
+       its ten atomics leave; no reservation is left at the end
+   * - 150 dropped, its table signal at the head
+     - 150 has dropped PSN 1 while its table signal, PSN 0, is at its head; then 151's PSN 0
+     - as above: 150's drop bit alone does not take the reservation
+   * - 150 dropped, its table signal behind the head
+     - 150 has dropped PSN 1 while its table entry holds a resend of PSN 0 behind its head
+     - as above
+   * - no backpressure
+     - every ready high; 40 other connections and then 150 each put PSN 0 with a signal, and the
+       host bridge answers the 41 writes one a cycle in order, 150's last, while the drop of 151's
+       PSN 0 waits for its probe; 16 spacings of the answers, 150's from cycle 44 to 165 after the
+       drop
+     - in every spacing a resend of 151's PSN 0 is written
+
+The reference model follows the repaired rule. It keeps, for each connection, whether an
+``OVERFLOW`` drop has come since its table entry was last armed (surely, surely not, or either),
+and a probe makes a connection eligible only if it holds a table signal whose PSN lies beyond the
+head that the probe finds, where an advance within the reservation skew leaves the old and the new
+head both possible. A signal armed behind the head never counts.
+
+``make bench-before-repair`` runs the bench on release 1.8's RTL (``rtl/`` with
+``tests/repairs/release_1.8_rtl.patch``, the reverse of the repair's commit) and passes only when
+the ``signals`` run fails with the case. On release 1.8's RTL it fails with "spare partner:
+unexpected event code 7 conn 151 psn 0: a resend of the head PSN dropped again, though the spare
+overflow entry was reserved for it", where the model, following the repaired rule, takes the
+reservation as 151's; the other eleven runs pass. Under the simulator alone, with the run carried
+on past that error:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.8
+     - release 1.9
+   * - ``atom_ready`` low: drops of 151's PSN 0, outcome
+     - 7 drops until cycle 1,855 (the six resends), head 0, none of its ten atomics
+     - 1 drop at cycle 7, armed in the spare entry and answered at cycle 341
+   * - no backpressure: spacings in which 151's resend is written
+     - 8 of 16, within six resends
+     - 16 of 16, the last answered by cycle 941
+
+On release 1.9's RTL the bench passes all twelve runs. Coverage is 100% of lines (952 of 952) and
+99.3% of branches (547 of 551). The mutant check caught 30 of 30 and 19 of 20 in control logic
+with one more proved equivalent; the survivor is the S7 clock-gate enable (see 'Listed misses'). Its
+draw holds a mutant of the new condition, the sign of the table signal's distance from the head
+stuck, which ``spare_partner`` catches.
 
 Figures
 -------

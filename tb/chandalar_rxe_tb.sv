@@ -2979,6 +2979,10 @@ module chandalar_rxe_tb;
     overflow_stream();
     case_name = "";
     drain_checks();
+    case_name = "spare partner";
+    spare_partner();
+    case_name = "";
+    drain_checks();
     test_queue_copies();
   endtask
 
@@ -4023,6 +4027,296 @@ module chandalar_rxe_tb;
     foreach (signal_operands[i])
       if (atom_seen.exists(signal_operands[i]))
         fail($sformatf("conn %0d psn %0d left an atomic though it was dropped", conn, 10 + i));
+  endtask
+
+  // spare entry against the partner of a dropping connection
+
+  function automatic logic [47:0] partner_addr(int conn, logic [23:0] psn);
+    return page_addr(30 + conn % 8, 16'(2048 * (conn % 16)) + 16'(128 * psn));
+  endfunction
+
+  function automatic logic [47:0] partner_flag(int conn, logic [23:0] psn);
+    return page_addr(38 + conn % 8, 16'h8000 + 16'(256 * (conn % 64)) + 16'(8 * psn));
+  endfunction
+
+  // Connection 151 holds PSN 1 in its table entry and PSNs 2 to 9 in the eight shared entries,
+  // all written and answered, with PSN 0 late.
+  task automatic partner_fill(output logic [63:0] operands [$]);
+    operands.delete();
+    fresh_start();
+    stim.send_key(1, 48'h0, 64'h1_0000_0000_0000, 1, 1, 1);
+    operands.push_back(stim.next_operand(151, 0));
+    for (int psn = 1; psn <= 9; psn++)
+      operands.push_back(stim.put_at(151, psn, partner_addr(151, psn), 64, 1, 0, partner_flag(151, psn)));
+    wait_quiet();
+    b_cycle.delete({8'd150, 24'd0});
+    b_cycle.delete({8'd151, 24'd0});
+  endtask
+
+  function automatic logic [63:0] partner_put(int conn, logic [23:0] psn, logic [63:0] operand = '0);
+    return stim.put_at(conn, psn, partner_addr(conn, psn), 64, 1, 0, partner_flag(conn, psn), operand);
+  endfunction
+
+  task automatic writes_done();
+    wait_ingress();
+    while (model.aw_queue.size() > 0 || model.w_queue.size() > 0)
+      @(negedge clk_core);
+  endtask
+
+  // From origin, the beat of the first copy of PSN 0 of connection 151, the sender sends that
+  // copy again gap cycles after each OVERFLOW event, at most limit times, until one is answered.
+  // atom_ready rises at cycle open_at from origin. Returns the number of copies dropped and the
+  // cycle of the answer, or -1.
+  task automatic partner_resend(int origin, logic [63:0] operand, int gap, int limit, int open_at,
+                                output int drops, output int answered);
+    int sent_at;
+    int dropped_at;
+    int resends;
+    drops = 0;
+    answered = -1;
+    sent_at = origin;
+    dropped_at = -1;
+    resends = 0;
+    while (answered < 0) begin
+      @(negedge clk_core);
+      if (open_at >= 0 && cycle >= origin + open_at)
+        atom_ready_percent = 100;
+      if (sent_at >= 0) begin
+        if (event_at(EV_OVERFLOW, 151, 0) >= sent_at) begin
+          drops++;
+          dropped_at = event_at(EV_OVERFLOW, 151, 0);
+          sent_at = -1;
+        end else if (b_cycle.exists({8'd151, 24'd0}) && b_cycle[{8'd151, 24'd0}] >= sent_at) begin
+          answered = b_cycle[{8'd151, 24'd0}];
+        end else if (cycle - sent_at > 400) begin
+          fail($sformatf("copy %0d of conn 151 psn 0 neither dropped nor answered within 400 cycles", resends));
+          return;
+        end
+      end else if (cycle >= dropped_at + gap) begin
+        if (resends == limit)
+          return;
+        void'(partner_put(151, 0, operand));
+        resends++;
+        sent_at = cycle;
+      end
+    end
+  endtask
+
+  function automatic int atomics_of(logic [63:0] operands [$]);
+    int count;
+    count = 0;
+    foreach (operands[i])
+      if (atom_seen.exists(operands[i]))
+        count++;
+    return count;
+  endfunction
+
+  function automatic void reservation_clear(string what);
+    if (model.holders.size() != 0 || model.spare_state(cycle) != 0)
+      fail($sformatf("%s: the spare entry is still reserved or in use", what));
+  endfunction
+
+  // Connection 150, the partner of 151, holds a due signal in its table entry that waits for the
+  // atomic port, and its head is past every PSN that it sent. The drop of PSN 0 of 151 must
+  // reserve the spare entry for 151, so that its resend is written.
+  task automatic partner_backpressure(output bit passed);
+    logic [63:0] operands [$];
+    logic [63:0] others [$];
+    int origin;
+    int answered;
+    int drops;
+    int last_drop;
+    passed = 0;
+    partner_fill(operands);
+
+    atom_ready_percent = 0;
+    others.push_back(partner_put(20, 0));
+    others.push_back(partner_put(21, 0));
+    wait_response(20, 0);
+    wait_response(21, 0);
+    wait_cycles(60);
+
+    hold_fragment(150, 0);
+    others.push_back(partner_put(150, 0));
+    writes_done();
+    wait_cycles(RACE_CYCLES);
+    release_fragment(150, 0);
+    wait_response(150, 0);
+    edge_step(20);
+    void'(partner_put(151, 0, operands[0]));
+    wait_ingress();
+    origin = fragment_start(151, 0);
+
+    partner_resend(origin, operands[0], 300, 6, 300, drops, answered);
+    last_drop = event_at(EV_OVERFLOW, 151, 0) - origin;
+    $display("spare partner, atom_ready low: conn 150 answered at cycle %0d, conn 151 psn 0 dropped %0d times until cycle %0d, %s",
+             b_cycle[{8'd150, 24'd0}] - origin, drops, last_drop,
+             answered >= 0 ? $sformatf("then armed in %s and answered at cycle %0d", model.armed_place(151, 0), answered - origin)
+                           : $sformatf("head %0d, %0d of its ten atomics", model.head[151], atomics_of(operands)));
+    if (answered < 0) begin
+      fail($sformatf("conn 151 psn 0 dropped with OVERFLOW at each of %0d copies over %0d cycles, head stays at %0d, %0d of its ten atomics",
+                     drops, last_drop, model.head[151], atomics_of(operands)));
+      return;
+    end
+    if (drops > 1)
+      fail($sformatf("conn 151 psn 0 dropped %0d times, written only at resend %0d", drops, drops));
+    gap_closed(151, 10, operands);
+    wait_quiet();
+    foreach (others[i])
+      if (!atom_seen.exists(others[i]))
+        fail($sformatf("no atomic for psn 0 of conn %0d", i < 2 ? 20 + i : 150));
+    reservation_clear("atom_ready low");
+    passed = 1;
+  endtask
+
+  // Every ready high. Connections 40 to 79 and then 150 each have PSN 0 written, and the host
+  // bridge answers the 41 writes one a cycle in order while the drop of PSN 0 of 151 waits for
+  // its probe. The answer of 150 lands at offset cycles from the drop's beat.
+  task automatic partner_stream(int offset, int gap, output bit passed, output int answered_150, output int answered_151);
+    logic [63:0] operands [$];
+    logic [63:0] others [$];
+    int conns [$];
+    int origin;
+    int drops;
+    passed = 0;
+    answered_151 = -1;
+    partner_fill(operands);
+    for (int conn = 40; conn < 80; conn++)
+      conns.push_back(conn);
+    conns.push_back(150);
+    foreach (conns[i]) begin
+      hold_fragment(conns[i], 0);
+      b_cycle.delete({8'(conns[i]), 24'd0});
+      others.push_back(partner_put(conns[i], 0));
+    end
+    writes_done();
+    wait_cycles(RACE_CYCLES);
+    edge_step();
+    void'(partner_put(151, 0, operands[0]));
+    wait_ingress();
+    origin = fragment_start(151, 0);
+
+    while (cycle < origin + offset - conns.size() - 3)
+      edge_step();
+    foreach (conns[i])
+      release_fragment(conns[i], 0);
+    partner_resend(origin, operands[0], gap, 2, -1, drops, answered_151);
+    answered_150 = b_cycle.exists({8'd150, 24'd0}) ? b_cycle[{8'd150, 24'd0}] - origin : -1;
+    if (answered_151 < 0) begin
+      fail($sformatf("150 answered at cycle %0d: conn 151 psn 0 dropped with OVERFLOW at each of %0d copies, head stays at %0d",
+                     answered_150, drops, model.head[151]));
+      return;
+    end
+    answered_151 -= origin;
+    if (drops > 1)
+      fail($sformatf("150 answered at cycle %0d: conn 151 psn 0 dropped %0d times, written only at resend %0d",
+                     answered_150, drops, drops));
+    gap_closed(151, 10, operands);
+    wait_quiet();
+    foreach (others[i])
+      if (!atom_seen.exists(others[i]))
+        fail($sformatf("no atomic for psn 0 of conn %0d", conns[i]));
+    reservation_clear($sformatf("150 answered at cycle %0d", answered_150));
+    passed = 1;
+  endtask
+
+  // Connection 150 drops PSN 1 too, while its table entry holds PSN 0 at its head with the
+  // response held back, or a resend of PSN 0 behind its head. Neither lies beyond the head, so
+  // the drop of PSN 0 of 151 must still reserve the spare entry for 151.
+  task automatic partner_dropped(bit behind, output bit passed);
+    logic [63:0] operands [$];
+    logic [63:0] partner [$];
+    string what;
+    int origin;
+    int answered;
+    int drops;
+    passed = 0;
+    what = behind ? "a resend of psn 0 behind the head" : "psn 0 at the head";
+    partner_fill(operands);
+    partner.push_back(partner_put(150, 0));
+    if (behind) begin
+      wait_atomic(partner[0], 400);
+      wait_quiet();
+      b_cycle.delete({8'd150, 24'd0});
+      void'(partner_put(150, 0));
+    end
+    hold_fragment(150, 0);
+    writes_done();
+    wait_cycles(RACE_CYCLES);
+    partner.push_back(partner_put(150, 1));
+    wait_ingress();
+    while (event_at(EV_OVERFLOW, 150, 1) < fragment_start(150, 1) && cycle - fragment_start(150, 1) < 100)
+      @(negedge clk_core);
+    if (event_at(EV_OVERFLOW, 150, 1) < fragment_start(150, 1)) begin
+      fail($sformatf("conn 150 psn 1 was not dropped with OVERFLOW while its table entry held %s", what));
+      return;
+    end
+    edge_step();
+    void'(partner_put(151, 0, operands[0]));
+    wait_ingress();
+    origin = fragment_start(151, 0);
+
+    partner_resend(origin, operands[0], 300, 2, -1, drops, answered);
+    $display("spare partner, conn 150 dropped psn 1 holding %s: conn 151 psn 0 dropped %0d times, %s", what, drops,
+             answered >= 0 ? $sformatf("then armed in %s and answered at cycle %0d", model.armed_place(151, 0), answered - origin)
+                           : "never written");
+    if (answered < 0) begin
+      fail($sformatf("conn 150 dropped psn 1 holding %s: conn 151 psn 0 dropped with OVERFLOW at each of %0d copies", what, drops));
+      return;
+    end
+    if (drops > 1)
+      fail($sformatf("conn 150 dropped psn 1 holding %s: conn 151 psn 0 dropped %0d times", what, drops));
+    gap_closed(151, 10, operands);
+
+    release_fragment(150, 0);
+    wait_quiet();
+    if (behind && event_at(EV_RESEND, 150, 0) < origin)
+      fail("the resend of psn 0 of conn 150 behind its head gave no RESEND");
+    void'(partner_put(150, 1, partner[1]));
+    wait_atomic(partner[1], 400);
+    wait_quiet();
+    foreach (partner[i])
+      if (!atom_seen.exists(partner[i]))
+        fail($sformatf("no atomic for psn %0d of conn 150", i));
+    reservation_clear(what);
+    passed = 1;
+  endtask
+
+  task automatic spare_partner();
+    bit passed;
+    int written;
+    int latest;
+    int answered_150;
+    int answered_151;
+    string spread;
+    watchdog_cycles = cycle + 60000;
+    b_latency_min = 4;
+    b_latency_max = 8;
+    b_random_order = 0;
+    awready_percent = 100;
+    wready_percent = 100;
+    atom_ready_percent = 100;
+    evt_ready_percent = 100;
+    ing_gap_percent = 0;
+    partner_backpressure(passed);
+    partner_dropped(0, passed);
+    partner_dropped(1, passed);
+
+    written = 0;
+    latest = 0;
+    spread = "";
+    for (int step = 0; step < 16; step++) begin
+      partner_stream(45 + 8 * step, 900, passed, answered_150, answered_151);
+      spread = {spread, $sformatf(" %0d", answered_150)};
+      if (passed) begin
+        written++;
+        if (answered_151 > latest)
+          latest = answered_151;
+      end
+    end
+    $display("spare partner, 41 answers one a cycle: conn 150 answered at cycles%s; resend of conn 151 psn 0 written in %0d of 16, answered by cycle %0d at the latest",
+             spread, written, latest);
+    atom_ready_percent = 100;
   endtask
 
   // overflow queue copies

@@ -28,7 +28,8 @@ package rxe_ref_pkg;
   // scoreboard scans the 128 pair marks one a cycle, and picks a marked pair one cycle after the
   // scan reaches it. Its even connection is then probed first, each probe in a slot of its own,
   // and the scan waits for both. A probe reserves the spare entry for its connection and head
-  // PSN at S6 when the connection is healthy and holds a signal in the table, and the entry is
+  // PSN at S6 when the connection is healthy, holds a signal in the table whose PSN lies beyond
+  // the head, and has had an OVERFLOW drop since that signal was armed, and the entry is
   // neither reserved nor in use. From the drop's beat that takes at most PROBE_MARK_CYCLES to
   // the mark, SCAN_PAIRS to the pick (the scan may have just passed the pair), a slot of
   // PROBE_SLOT_CYCLES for each probe under a response in every cycle and PROBE_PIPE_CYCLES from
@@ -244,6 +245,11 @@ package rxe_ref_pkg;
     // spare overflow entry: the connections that may hold its reservation, each for its own
     // head, and with one of them the cycle from which it surely does
     int          holders [$];
+
+    // a connection's OVERFLOW drop since its table entry was last armed (0 none, 1 surely, 2
+    // either), and its head before the last advance or open
+    int          dropped [256];
+    logic [23:0] head_before [256];
     int          holder_settled;
     int          reservations;
     probe_t      probes [$];
@@ -299,6 +305,8 @@ package rxe_ref_pkg;
         last_head_cycle[i] = -1000000;
         reported_head[i] = '0;
         fault_reported[i] = 0;
+        dropped[i] = 0;
+        head_before[i] = '0;
       end
       completed.delete();
       head_order.delete();
@@ -509,24 +517,44 @@ package rxe_ref_pkg;
       return state;
     endfunction
 
-    // 1 when conn surely holds a signal in the table, 0 when it surely holds none there
-    function int table_state(int conn, int cycle);
+    // 1 when psn lies beyond the head that the probe finds, 0 when it does not, and 2 when the
+    // probe may still find the head from before the last advance and the two heads disagree
+    function int beyond_head(int conn, logic [23:0] psn, probe_t probe);
+      int distance;
+      bit present;
+      bit past;
+      distance = psn_distance(psn, head[conn]);
+      present = distance > 0 && distance < (1 << 23);
+      if (probe.first >= last_head_cycle[conn] + RESERVE_SKEW)
+        return present;
+      distance = psn_distance(psn, head_before[conn]);
+      past = distance > 0 && distance < (1 << 23);
+      return present == past ? present : 2;
+    endfunction
+
+    // Whether the probe of conn finds it eligible for the spare entry: 1 surely, 0 surely not,
+    // 2 either. A signal that the head has passed, or that was armed behind the head, is never
+    // beyond it, and a signal that may still be in the table counts as either.
+    function int eligible(int conn, probe_t probe, int cycle);
       int state;
+      if (error[conn] || dropped[conn] == 0)
+        return 0;
       state = 0;
       foreach (live_signals[i]) begin
         int id;
+        int beyond;
         id = live_signals[i];
-        if (signals[id].conn == conn && !signals[id].queue_definite && possibly_held(id, cycle)) begin
-          if (signals[id].table_definite && signals[id].state == SIG_HELD)
-            return 1;
+        if (signals[id].conn != conn || signals[id].queue_definite || !possibly_held(id, cycle))
+          continue;
+        if (signals[id].behind || signals[id].duplicate_of >= 0)
+          continue;
+        beyond = signals[id].state == SIG_DISCARDED ? 2 : beyond_head(conn, signals[id].psn, probe);
+        if (signals[id].table_definite && signals[id].state == SIG_HELD)
+          return beyond == 1 && dropped[conn] == 1 ? 1 : beyond == 0 ? 0 : 2;
+        if (beyond != 0)
           state = 2;
-        end
       end
       return state;
-    endfunction
-
-    function int eligible(int conn, int cycle);
-      return error[conn] ? 0 : table_state(conn, cycle);
     endfunction
 
     function bit holding(int conn);
@@ -695,7 +723,7 @@ package rxe_ref_pkg;
       int spare;
       int state;
       int sure;
-      state = eligible(conn, cycle);
+      state = eligible(conn, probe, cycle);
       spare = spare_state(cycle);
       if (state == 0 || spare == 1 || holding(conn) && holders.size() > 1)
         return;
@@ -751,8 +779,14 @@ package rxe_ref_pkg;
       holder_settled = NEVER;
     endfunction
 
-    // a signal armed in the table makes its connection eligible for a probe still to come
-    function void table_armed(int conn, int cycle);
+    // An arm of the table entry clears the connection's drop, and one that may have gone to the
+    // overflow queue instead leaves it uncertain. The new signal may make the connection
+    // eligible for a probe still to come only in that second case.
+    function void table_armed(int conn, bit table_definite, int cycle);
+      if (table_definite)
+        dropped[conn] = 0;
+      else if (dropped[conn] != 0)
+        dropped[conn] = 2;
       prune_probes(cycle);
       foreach (probes[i])
         if (probes[i].pair == conn / 2 && !holding(conn))
@@ -764,11 +798,19 @@ package rxe_ref_pkg;
         probes_may_reserve(cycle, cycle);
     endfunction
 
-    // Any OVERFLOW drop leads to probes of both connections of its pair, the even one first.
+    // Any OVERFLOW drop sets its connection's drop and leads to probes of both connections of
+    // its pair, the even one first. The drop is written before its mark is set, so a pick that
+    // surely follows the mark finds it. A probe picked earlier may read the drop or miss it.
     function void overflow_drop(int conn, logic [23:0] psn, int cycle);
       probe_t probe;
+      bit added;
       prune_probes(cycle);
-      if (!add_probe(conn / 2, cycle, probe))
+      dropped[conn] = 1;
+      added = add_probe(conn / 2, cycle, probe);
+      foreach (probes[i])
+        if (probes[i].pair == conn / 2 && (!added || i < probes.size() - 1))
+          probe_reserves(conn, probes[i], cycle, probes[i].pick_first > cycle + PROBE_MARK_CYCLES ? -NEVER : NEVER);
+      if (!added)
         return;
       probe_reserves(2 * probe.pair, probe, cycle, -NEVER);
       probe_reserves(2 * probe.pair + 1, probe, cycle, -NEVER);
@@ -885,9 +927,10 @@ package rxe_ref_pkg;
         head[conn] = head[conn] + 24'd1;
       end
       if (head[conn] != old_head) begin
+        head_before[conn] = old_head;
+        last_head_cycle[conn] = cycle;
         end_reservation(conn, cycle);
         record_head(conn);
-        last_head_cycle[conn] = cycle;
         release_signals(conn, old_head, head[conn], cycle);
       end
     endfunction
@@ -927,6 +970,7 @@ package rxe_ref_pkg;
           foreach (completed[key])
             if (key[31:24] == conn[7:0])
               completed.delete(key);
+          head_before[conn] = head[conn];
           head[conn] = header.psn;
           error[conn] = 0;
           error_scoreboard[conn] = 0;
@@ -1044,7 +1088,7 @@ package rxe_ref_pkg;
             last_arm_cycle[conn] = cycle;
             signals_armed++;
             if (!queue_definite)
-              table_armed(conn, cycle);
+              table_armed(conn, table_definite, cycle);
           end
         end
       end

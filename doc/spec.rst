@@ -798,7 +798,10 @@ gap between the two macro groups to the core centre, where one buffer for each h
 spine on M6 to the west and to the east. Eight ribs on M7 leave the spine, each as two nets, one
 to the north and one to the south, so that no driver carries more than a quarter of the core
 height. Every memory clock pin has a clock gate of its own beside the pin, on a rib (see
-'Memory clock gates' below). The tree builder
+'Memory clock gates' below). A register clock gate whose registers spread over more than 60 um
+(width plus height) takes a copy for each group of them, so that no gated branch spans more than
+two ribs. A group is cut across its longer side at the widest gap between neighbouring registers
+where that gap is 30 um or more, and otherwise at the median. The tree builder
 makes only the leaf nets below each clock gate, and delay cells ahead of the shorter branches
 balance them on the mean of the slow corner's late arrival and the fast corner's early one, since
 hold is checked at both. Clock nets above the leaf level use M6 and M7 only, and the router takes
@@ -806,9 +809,10 @@ them ahead of the signal nets.
 
 Once the tree stands, each scan chain is stitched again over the same registers and ends, taking
 the registers of one leaf net in a run, so that neighbours in a chain share their clock path down
-to the leaf buffer and OCV does not open a hold gap between them. Hold is repaired once, on the
-extracted routed layout, with the kit's delay cells. Every input port takes a delay cell as its
-port buffer at placement, because scan shift gives the inputs a least delay of 0 ps, and the
+to the leaf buffer and OCV does not open a hold gap between them. Hold is repaired on the
+extracted routed layout with the kit's delay cells, and again if the rounds that take clock nets
+off the lower layers move a clock arrival and leave an end below the hold margin. Every input port
+takes a delay cell as its port buffer at placement, because scan shift gives the inputs a least delay of 0 ps, and the
 repairs before the clock tree may resize it to a plain buffer where setup needs the time. While
 hold is repaired, each input's nets up to its first fanout are held, so that hold cells go only
 on the branches that miss hold and never on a long decode path that shares the input.
@@ -1267,7 +1271,10 @@ setup and design repair cells and 1,370 hold cells, and the same 1,160 spares (`
 cell-breakdown``). Release 1.8's repairs add 153 registers, most of them the 128 pair marks and the
 probe's scan, and bring synthesis to 63,786 cells. Its layout counts 73,746 placed cells of the
 function, 2,452 of them port buffers, 2,279 clock tree cells, 4,204 setup and design repair cells
-and 1,420 hold cells, and the same 1,160 spares.
+and 1,420 hold cells, and the same 1,160 spares. Release 1.9's repair adds two registers, the drop
+bit's way to S6, and synthesis gives 63,558 cells. Its layout counts 73,246 placed cells of the
+function, 2,452 of them port buffers, 2,227 clock tree cells (198 copies of clock gates among
+them), 4,273 setup and design repair cells and 1,112 hold cells, and the same 1,160 spares.
 
 **Spares.** The spares' cells cover 131.1 um2 and their footprints, free sites included,
 157.3 um2, which is 0.5% of the core. The rows removed from the five pin channels north of 16 um

@@ -8,7 +8,7 @@ review of the release 1.2 change, made with the requirements, the specification 
 alone, added nine, and a review of the release 1.3 memory clock gates added eleven. Reviews of
 release 1.4's speed grade and release 1.5's spare cells added twelve and eleven, and a review of
 release 1.6's metal-only ECO added sixteen. Release 1.7's repairs of three faults seen at the
-ports added six. Each row gives the failing case, its severity, the fix now in the specification
+ports added six, release 1.8's repairs added two and release 1.9's repair one. Each row gives the failing case, its severity, the fix now in the specification
 or the reason for none, and the bench run or layout run that covers it. Bench runs are named as in
 the verification plan, and layout runs as in runs/.
 
@@ -845,4 +845,4 @@ mended at its cause and has a bench case that fails on release 1.8's RTL
        table entry clears. A probe reserves the spare entry only for a connection whose drop bit
        is set and whose table signal lies beyond its head, so the put at the head was sent and
        must still come.
-     - ``signals`` (the spare partner case); the message model
+     - ``signals`` (``spare_partner``); the message model

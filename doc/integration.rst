@@ -2,19 +2,59 @@ Chandalar-RXE integration
 =========================
 
 ``chandalar_rxe`` is a hard block of 248.292 by 125.28 um on ASAP7, clocked by ``clk_core``
-at 1.1 GHz (909 ps). It holds ten SRAM macros, 73,746 placed cells without taps and fill and
+at 1.1 GHz (909 ps). It holds ten SRAM macros, 73,246 placed cells without taps and fill and
 1,160 spare cells (own check), routes its signals on M1 to M7 and takes its supply on M9. The
 packet pipeline abuts it on the west edge, the host bridge connects on the east edge, and clock,
 reset and scan enter on the north edge. The functions, formats and handshakes of the ports are
 given in the Chandalar-RXE interface, and the behaviour in the Chandalar-RXE specification.
 
-These notes describe release 1.8. Figures are taken from its release, recorded in runs/23 (commit
-39ad4bd), and each names the part of it that made it. ``make signoff`` builds the block to GDS,
+These notes describe release 1.9. Figures are taken from its release, recorded in runs/24 (commit
+abad1e0), and each names the part of it that made it. ``make signoff`` builds the block to GDS,
 runs the block's own checks on the routed layout and then the sign-off, which is run ``full``.
 Run ``handoff`` is ``make handoff``, which gathers the views from the same layout. The flow's
-final stage reports +33.8 ps of setup slack at SS and +3.2 ps of hold slack at FF, and sign-off
-in run ``full`` read +33.2 ps of setup slack (SS, at 909 ps) and +1.3 ps of hold slack (FF, in
+final stage reports +37.9 ps of setup slack at SS and +4.1 ps of hold slack at FF, and sign-off
+in run ``full`` read +37.3 ps of setup slack (SS, at 909 ps) and +2.0 ps of hold slack (FF, in
 both modes).
+
+Changes in release 1.9
+----------------------
+
+Release 1.9 mends one fault of release 1.8's RTL that legal traffic showed at the ports, and is
+laid out anew from its RTL. The ports, the handshakes, the port budgets and the period of 909 ps
+are unchanged. At the ports:
+
+- The spare overflow entry is reserved only for a connection that has dropped a put-with-signal
+  and whose head lies below its table signal's PSN. In release 1.8 a probe of a marked pair could
+  reserve it for the other connection of the pair, which had dropped nothing; when that
+  connection's table signal was due and it had sent all it had, the reservation held until it
+  sent again, and every resend of the put-with-signal that closes the dropping connection's gap
+  was dropped with ``OVERFLOW`` (interface, 'Requests that meet', and the specification's
+  'Signals').
+
+The bench runs of run ``full`` measured 8 cycles from the west pins to W and one release per 18
+cycles, as in release 1.8.
+
+For the chip:
+
+- The base layers and every mask are new. The pins, their layers, shapes and order and the die
+  area are release 1.8's, since runs/24 found the two floorplans identical.
+- The abstract LEF is written from this layout. In run ``handoff`` the abstract check passed it
+  against the routed DEF, and the hand-off's ``chandalar_rxe.lef`` is byte for byte release 1.8's
+  file. It carries no antenna figures, since the kit has no antenna rules.
+- The timing models of run ``handoff`` are new and must replace release 1.8's. The clock gates'
+  copies shorten the tree: at SS the clock insertion at the pin is 217.5 ps early and 288.6 ps
+  late (243.4 and 317.0 ps in release 1.8). Of the port groups' worst figures at SS, the setup of
+  the west inputs rises from 137.6 to 162.4 ps, that of the east inputs from 30.3 to 50.0 ps and
+  that of the north inputs from -3.9 to 8.0 ps, the hold of the east inputs falls from 241.2 to
+  217.2 ps, the latest east output moves from 581.7 to 557.0 ps and ``ing_ready`` from 513.7 to
+  478.8 ps. The models' ``minimum_period`` at SS is 867.2 ps (869.3 ps), and their area falls from
+  17,319.3 to 17,310.8 um2.
+- The repair adds two registers, so the 16 scan chains hold 16,845 flops, 1,052 or 1,053 each
+  (own check, see 'Scan').
+- The block holds 58 complete spare groups, none of them used, and every register lies within
+  25 um of one, the furthest at 22.71 um (own check).
+- Power at the ``workload`` bench run is 77.8 mW as in release 1.8, and the static IR drop on the
+  worst rail falls from 2.05% to 1.91% (run ``full``, estimates).
 
 Changes in release 1.8
 ----------------------
@@ -202,9 +242,9 @@ Views
 still lacks, runs the rules check, the spare check, the abstract check and the timing-model
 comparison with its planted-fault case, and stops at the first failure. The file ``files.tsv`` in
 the folder lists every view with its size, SHA-256, contents and the step that made it. In run
-``handoff`` the target took 13 min 50 s while the release run ran beside it, most of it in the
+``handoff`` the target took 10 min 57 s while the release run ran beside it, most of it in the
 comparison. The rules check, the spare check and the abstract check passed every rule, and the
-comparison found its planted fault (``axi_awid[3]``'s clock-to-output tables 5 ps early) 4.75 ps
+comparison found its planted fault (``axi_awid[3]``'s clock-to-output tables 5 ps early) 4.79 ps
 optimistic.
 
 .. list-table::
@@ -252,7 +292,7 @@ optimistic.
      - comparison
 
 The kit's extraction rules hold one model, so every corner is extracted with it, as in sign-off.
-The three SPEF files give every net the same total capacitance (152.44 pF in all, summed over
+The three SPEF files give every net the same total capacitance (149.54 pF in all, summed over
 the nets' totals, with no net apart in run ``handoff``) and differ only in the last digit of a
 few hundred resistances and capacitances. The GDS holds the memories as empty cells, because the
 kit gives them as abstracts only. The constraint files source the sign-off command's port-budget
@@ -306,7 +346,7 @@ after them are reserved. They lie at 0.272 um plus a multiple of 0.32 um, horizo
 tracks) and vertically on M7 (776 tracks), and run across the whole block. The block's own
 wires, vias and straps keep 0.048 um (half a wire width and one spacing) from the centre line of
 each. The abstract script checks this on every M6 and M7 shape before it writes the abstract
-(277,925 shapes in run ``handoff``). On an earlier layout it refused a copy with one wire
+(272,490 shapes in run ``handoff``). On an earlier layout it refused a copy with one wire
 0.040 um beside a reserved track.
 
 The abstract obstructs M1 to M8 over the whole block, except for an opening of 0.096 um around
@@ -374,33 +414,33 @@ its own drivers and loads. In the ``shift`` mode every port has 2,000 ps outside
      - port registers, furthest from the mean
      - model, earliest to latest clock pin
    * - SS
-     - 287.0 ps
-     - 274.4 to 303.8 ps
-     - 15.6 ps
-     - 243.4 to 317.0 ps
+     - 260.4 ps
+     - 246.4 to 275.6 ps
+     - 15.3 ps
+     - 217.5 to 288.6 ps
    * - TT
-     - 217.6 ps
-     - 208.6 to 227.9 ps
-     - 7.6 ps
-     - 187.7 to 240.1 ps
+     - 198.2 ps
+     - 188.0 to 208.3 ps
+     - 9.0 ps
+     - 168.3 to 219.4 ps
    * - FF
-     - 178.2 ps
-     - 166.3 to 189.9 ps
-     - 8.9 ps
-     - 150.1 to 200.4 ps
+     - 163.4 ps
+     - 150.6 to 174.2 ps
+     - 8.8 ps
+     - 135.5 to 183.8 ps
 
 The register figures are those of the clock check, which takes each register's arrival midway
 between its early and late arrival, as the port budgets do. The model figures are the models'
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on the rising edge at zero slew, with the 5%
 OCV applied. The registers include the 116 spare flops on their leaf nets. Each memory
 clock pin is driven by its own clock gate near the pin and is clocked at the registers' mean. Its
-late arrival at SS is 307.7 to 323.0 ps against the registers' 311.0 ps, and its early arrival at
-FF 156.4 to 169.4 ps against their 163.9 ps (own check, ``make memory-paths``, estimates). The
+late arrival at SS is 272.8 to 288.5 ps against the registers' 282.9 ps, and its early arrival at
+FF 143.2 to 152.8 ps against their 149.9 ps (own check, ``make memory-paths``, estimates). The
 gates of a memory with a read and a write clock share their delay cells, and the clock check
 holds the write clock to between 2 ps before and 10 ps after the read clock at every corner.
 
 The budgets are 300 ps of insertion at SS, and 50 ps of skew and 30 ps of port-register spread
-at every corner. At SS, sign-off in run ``full`` read 287.8 ps of insertion and 31.4 ps of
+at every corner. At SS, sign-off in run ``full`` read 262.0 ps of insertion and 26.7 ps of
 skew.
 
 Timing models
@@ -430,261 +470,261 @@ less design.
    * - SS
      - setup, west inputs
      - 1,027
-     - 137.6
-     - 136.3
-     - +8.5 (``ing_last``)
+     - 162.4
+     - 160.1
+     - +11.3 (``ing_data[97]``)
    * - SS
      - hold, west inputs
      - 1,027
-     - 224.1
-     - 224.2
-     - +0.8 (``ing_data[51]``)
+     - 202.9
+     - 202.9
+     - +6.2 (``ing_valid``)
    * - SS
      - setup, east inputs
      - 13
-     - 30.3
-     - 30.3
-     - +6.3 (``evt_ready``)
+     - 50.0
+     - 46.4
+     - +6.7 (``atom_ready``)
    * - SS
      - hold, east inputs
      - 13
-     - 241.2
-     - 241.2
-     - +6.3 (``axi_wready``)
+     - 217.2
+     - 217.0
+     - +7.9 (``axi_awready``)
    * - SS
      - setup, north inputs
      - 17
-     - -3.9
-     - -3.9
-     - -0.2 (``scan_in[12]``)
+     - 8.0
+     - 8.0
+     - +0.1 (``scan_in[0]``)
    * - SS
      - hold, north inputs
      - 17
-     - 217.1
-     - 217.1
-     - +0.1 (``scan_in[7]``)
+     - 203.8
+     - 203.7
+     - +0.1 (``rst_core_n``)
    * - SS
      - output late, west outputs
      - 1
-     - 513.7
-     - 513.0
-     - +0.7 (``ing_ready``)
+     - 478.8
+     - 478.3
+     - +0.5 (``ing_ready``)
    * - SS
      - output early, west outputs
      - 1
-     - 443.9
-     - 444.0
-     - -0.1 (``ing_ready``)
+     - 406.0
+     - 406.1
+     - 0.0 (``ing_ready``)
    * - SS
      - output late, east outputs
      - 1,378
-     - 581.7
-     - 581.1
-     - +0.9 (``evt_psn[21]``)
+     - 557.0
+     - 556.4
+     - +0.9 (``evt_psn[11]``)
    * - SS
      - output early, east outputs
      - 1,378
-     - 342.2
-     - 342.4
-     - -0.3 (``axi_wdata[757]``)
+     - 316.9
+     - 317.0
+     - -0.5 (``axi_awaddr[13]``)
    * - SS
      - output late, north outputs
      - 16
-     - 517.3
-     - 516.6
-     - +0.9 (``scan_out[14]``)
+     - 504.9
+     - 504.7
+     - +0.8 (``scan_out[8]``)
    * - SS
      - output early, north outputs
      - 16
-     - 369.4
-     - 369.5
-     - -0.2 (``scan_out[10]``)
+     - 324.1
+     - 324.3
+     - -0.4 (``scan_out[1]``)
    * - SS
      - insertion late, clock pin
      - 1
-     - 317.0
-     - 317.0
+     - 288.6
+     - 288.5
      - +0.1 (``clk_core``)
    * - SS
      - insertion early, clock pin
      - 1
-     - 243.4
-     - 243.4
+     - 217.5
+     - 217.4
      - 0.0 (``clk_core``)
    * - TT
      - setup, west inputs
      - 1,027
-     - 94.5
-     - 94.5
-     - +6.1 (``ing_data[99]``)
+     - 108.1
+     - 104.6
+     - +7.9 (``ing_data[96]``)
    * - TT
      - hold, west inputs
      - 1,027
-     - 173.9
-     - 173.9
-     - +1.1 (``ing_data[101]``)
+     - 158.0
+     - 158.1
+     - +3.3 (``ing_valid``)
    * - TT
      - setup, east inputs
      - 13
-     - 12.3
-     - 12.3
-     - +3.7 (``evt_ready``)
+     - 38.6
+     - 35.2
+     - +5.0 (``atom_ready``)
    * - TT
      - hold, east inputs
      - 13
-     - 177.5
-     - 177.4
-     - +4.1 (``axi_wready``)
+     - 162.8
+     - 162.7
+     - +6.5 (``axi_awready``)
    * - TT
      - setup, north inputs
      - 17
-     - -14.1
-     - -14.1
-     - +0.1 (``scan_in[0]``)
+     - -4.2
+     - -4.2
+     - +0.1 (``scan_in[1]``)
    * - TT
      - hold, north inputs
      - 17
-     - 166.9
-     - 166.9
-     - +0.1 (``scan_in[12]``)
+     - 160.7
+     - 160.7
+     - +0.1 (``scan_in[8]``)
    * - TT
      - output late, west outputs
      - 1
-     - 380.7
-     - 380.6
+     - 351.4
+     - 351.3
      - +0.1 (``ing_ready``)
    * - TT
      - output early, west outputs
      - 1
-     - 328.6
-     - 328.9
-     - -0.3 (``ing_ready``)
+     - 303.3
+     - 303.3
+     - 0.0 (``ing_ready``)
    * - TT
      - output late, east outputs
      - 1,378
-     - 424.0
-     - 423.8
-     - +0.5 (``evt_psn[0]``)
+     - 406.9
+     - 406.9
+     - +0.5 (``evt_conn[2]``)
    * - TT
      - output early, east outputs
      - 1,378
-     - 258.4
-     - 258.5
-     - -0.3 (``axi_awid[0]``)
+     - 237.7
+     - 237.8
+     - -0.4 (``axi_awlen[3]``)
    * - TT
      - output late, north outputs
      - 16
-     - 380.5
-     - 380.3
-     - +0.4 (``scan_out[9]``)
+     - 371.5
+     - 371.4
+     - +0.4 (``scan_out[14]``)
    * - TT
      - output early, north outputs
      - 16
-     - 269.7
-     - 269.8
-     - -0.2 (``scan_out[11]``)
+     - 238.1
+     - 238.0
+     - -0.2 (``scan_out[2]``)
    * - TT
      - insertion late, clock pin
      - 1
-     - 240.1
-     - 240.1
-     - +0.1 (``clk_core``)
+     - 219.4
+     - 219.4
+     - 0.0 (``clk_core``)
    * - TT
      - insertion early, clock pin
      - 1
-     - 187.7
-     - 187.6
+     - 168.3
+     - 168.3
      - +0.1 (``clk_core``)
    * - FF
      - setup, west inputs
      - 1,027
-     - 70.9
-     - 70.9
-     - +5.0 (``ing_data[99]``)
+     - 79.0
+     - 76.1
+     - +6.5 (``ing_data[96]``)
    * - FF
      - hold, west inputs
      - 1,027
-     - 145.9
-     - 145.9
-     - +0.3 (``ing_data[925]``)
+     - 136.0
+     - 136.0
+     - +1.0 (``ing_valid``)
    * - FF
      - setup, east inputs
      - 13
-     - 5.7
-     - 5.4
-     - +2.8 (``evt_ready``)
+     - 34.3
+     - 31.2
+     - +3.7 (``atom_ready``)
    * - FF
      - hold, east inputs
      - 13
-     - 145.1
-     - 145.0
-     - +3.1 (``axi_wready``)
+     - 134.9
+     - 134.9
+     - +3.2 (``axi_awready``)
    * - FF
      - setup, north inputs
      - 17
-     - -16.9
-     - -16.8
-     - +0.1 (``scan_in[15]``)
+     - -8.4
+     - -8.3
+     - -0.1 (``scan_in[6]``)
    * - FF
      - hold, north inputs
      - 17
-     - 141.9
-     - 141.9
+     - 136.7
+     - 136.7
      - +0.1 (``scan_in[6]``)
    * - FF
      - output late, west outputs
      - 1
-     - 303.9
-     - 303.5
-     - +0.4 (``ing_ready``)
+     - 281.6
+     - 281.3
+     - +0.3 (``ing_ready``)
    * - FF
      - output early, west outputs
      - 1
-     - 261.4
-     - 261.5
-     - -0.1 (``ing_ready``)
+     - 242.0
+     - 242.2
+     - -0.2 (``ing_ready``)
    * - FF
      - output late, east outputs
      - 1,378
-     - 333.0
-     - 332.7
-     - +0.5 (``evt_psn[16]``)
+     - 324.7
+     - 324.5
+     - +0.6 (``evt_code[0]``)
    * - FF
      - output early, east outputs
      - 1,378
-     - 208.8
-     - 208.9
-     - -0.2 (``axi_wdata[906]``)
+     - 192.4
+     - 192.5
+     - -0.3 (``axi_awlen[3]``)
    * - FF
      - output late, north outputs
      - 16
-     - 310.4
-     - 310.0
-     - +0.5 (``scan_out[6]``)
+     - 297.6
+     - 297.4
+     - +0.4 (``scan_out[5]``)
    * - FF
      - output early, north outputs
      - 16
-     - 213.2
-     - 213.3
-     - -0.2 (``scan_out[2]``)
+     - 188.3
+     - 188.3
+     - -0.2 (``scan_out[10]``)
    * - FF
      - insertion late, clock pin
      - 1
-     - 200.4
-     - 200.4
+     - 183.8
+     - 183.8
      - 0.0 (``clk_core``)
    * - FF
      - insertion early, clock pin
      - 1
-     - 150.1
-     - 150.1
+     - 135.5
+     - 135.5
      - 0.0 (``clk_core``)
 
 Every port that has an arc in a model has the same path in the design, and the other way round.
 The 42 constant outputs (the fixed AXI attributes, the upper address bits and the unused opcode
 bits) have neither. ``axi_bresp[0]`` has both since release 1.6. No arc of any model is
-optimistic by more than 0.17 ps (early output of ``evt_conn[5]``, SS), and the comparison fails
-above 1 ps. The setup and hold arcs are up to 8.5 ps pessimistic on single ports, and the late
+optimistic by more than 0.20 ps (late output of ``scan_out[2]``, TT), and the comparison fails
+above 1 ps. The setup and hold arcs are up to 11.3 ps pessimistic on single ports, and the late
 output arcs up to 0.9 ps. A timer that leaves an output pin's capacitance out of the net reads
 the outputs early by as much as that capacitance's delay, which release 1.1's notes gave as
 7.5 ps before the comparison was corrected.
@@ -699,7 +739,7 @@ join every strap. M8 is obstructed over the whole block, where it carries the bl
 
 At the ``workload`` bench run at 1.1 GHz the block draws 77.8 mW, 34.0 mW of it in the memories
 (run ``full``, an estimate). The static IR drop inside the block, with the supply held at its M9
-pins, is 2.05% (14.4 mV) on the worst rail (``VSS``) and 1.62% on ``VDD``, against the block's
+pins, is 1.91% (13.4 mV) on the worst rail (``VSS``) and 1.41% on ``VDD``, against the block's
 limit of 3% a rail (run ``full``, an estimate). The chip's own drop to the pins comes on top of
 it. Both figures count 3 mW in each memory. A memory's clock pin draws power only in the cycles that
 access it, so the block's power follows its traffic more closely than release 1.2's did.
@@ -733,10 +773,10 @@ its inversion.
    * - chains
      - flops each
      - ``scan_out`` against ``scan_in``
-   * - 0, 3, 6, 9, 12
+   * - 0, 5, 10
      - 1,052
      - true
-   * - 1, 2, 4, 5, 7, 8, 10, 11, 13, 14, 15
+   * - 1 to 4, 6 to 9, 11 to 15
      - 1,053
      - inverted
 

@@ -1272,7 +1272,7 @@ cell-breakdown``). Release 1.8's repairs add 153 registers, most of them the 128
 probe's scan, and bring synthesis to 63,786 cells. Its layout counts 73,746 placed cells of the
 function, 2,452 of them port buffers, 2,279 clock tree cells, 4,204 setup and design repair cells
 and 1,420 hold cells, and the same 1,160 spares. Release 1.9's repair adds two registers, the drop
-bit's way to S6, and synthesis gives 63,558 cells. Its layout counts 73,246 placed cells of the
+bit's way to S6, and synthesis gives 63,548 cells. Its layout counts 73,246 placed cells of the
 function, 2,452 of them port buffers, 2,227 clock tree cells (198 copies of clock gates among
 them), 4,273 setup and design repair cells and 1,112 hold cells, and the same 1,160 spares.
 

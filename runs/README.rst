@@ -232,3 +232,39 @@ SS in the functional mode; figures before the clock tree use ideal clocks.
      - 0 gcell edges
      - 0 router; DRC passed
      - 30,304 (core)
+   * - 24-release-1.9-repair (release 1.8's flow, ``flow-41a``)
+     - d4a1d09
+     - ECO stage stopped: two clock nets below M6, hold -2.3 ps after the detour rounds
+     - +7.0 (flow, slow)
+     - 0
+     - -2.3 (flow, fast)
+     - 0 gcell edges
+     - 0 router
+     - 30,304 (core)
+   * - 24-release-1.9-repair (median cut at 60 um, ``flow-41i``)
+     - 203fbb4
+     - full flow to GDS, own checks, sign-off trial of logic, layout, decks and timing
+     - +8.5 (func SS)
+     - 0
+     - +0.96 (FF)
+     - 0 gcell edges
+     - 0 router; DRC passed
+     - 30,304 (core)
+   * - 24-release-1.9-repair (widest-gap cut at 100 um, ``flow-41j``)
+     - working tree before 59c89d1 (not committed)
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 1 gcell edge
+     - n/a
+     - 30,304 (core)
+   * - 24-release-1.9-repair
+     - abad1e0 (release 1.9)
+     - one RTL repair laid out as a base-layer spin, signed off (``full``), hand-off views, release run
+     - +37.3 (func SS, at 909 ps)
+     - 0
+     - +2.02 (FF)
+     - 0 gcell edges
+     - 0 router; DRC passed
+     - 30,304 (core)

@@ -570,7 +570,8 @@ the ``signals`` run fails with the case. On release 1.8's RTL it fails with "spa
 unexpected event code 7 conn 151 psn 0: a resend of the head PSN dropped again, though the spare
 overflow entry was reserved for it", where the model, following the repaired rule, takes the
 reservation as 151's; the other eleven runs pass. Under the simulator alone, with the run carried
-on past that error:
+on past that error (the sign-off build of the bench at commit 0c3e520, with a raised error
+limit):
 
 .. list-table::
    :header-rows: 1
@@ -581,8 +582,11 @@ on past that error:
    * - ``atom_ready`` low: drops of 151's PSN 0, outcome
      - 7 drops until cycle 1,855 (the six resends), head 0, none of its ten atomics
      - 1 drop at cycle 7, armed in the spare entry and answered at cycle 341
+   * - 150 dropped, its table signal at or behind its head: drops of 151's PSN 0
+     - 3 of 3 copies in each round, never written
+     - 1, then armed in the spare entry and answered at cycle 341
    * - no backpressure: spacings in which 151's resend is written
-     - 8 of 16, within six resends
+     - 9 of 16, the last answered by cycle 1,832; every copy dropped in the other 7
      - 16 of 16, the last answered by cycle 941
 
 On release 1.9's RTL the bench passes all twelve runs. Coverage is 100% of lines (952 of 952) and

@@ -53,14 +53,16 @@ The case ``spare_partner`` (doc/verification.rst, 'Release 1.9 bench') ends the 
       the head PSN dropped again, though the spare overflow entry was reserved for it
   the repair's case fails on release 1.8's RTL, as it must
 
-Under the simulator alone, carried on past that error, release 1.8's RTL dropped 151's PSN 0 at
-the first send and all six resends (head 0, none of its ten atomics), and wrote the resend in 8
-of 16 spacings of the run without backpressure; the repaired RTL armed it in the spare entry
-after one drop (answered at cycle 341) and wrote it in 16 of 16. A working-tree sign-off run of
-lock, design, bench, coverage and mutants passed: 952 of 952 lines, 547 of 551 branches, 30 of 30
-mutants and 19 of 20 in control logic, the survivor the S7 clock-gate enable. That draw held a
-mutant of the new condition (the sign bit of the table signal's distance from the head stuck at
-1), and the ``signals`` run caught it.
+Under the simulator alone, carried on past that error with a raised error limit, release 1.8's RTL
+dropped 151's PSN 0 at the first send and all six resends (head 0, none of its ten atomics),
+dropped all three copies in each round where 150 had dropped too, and wrote the resend in 9 of 16
+spacings of the run without backpressure (every copy dropped in the other 7). The repaired RTL
+armed it in the spare entry after one drop (answered at cycle 341) in the first three rounds and
+wrote it in 16 of 16 spacings. A working-tree sign-off run of lock, design, bench, coverage and
+mutants passed: 952 of 952 lines, 547 of 551 branches, 30 of 30 mutants and 19 of 20 in control
+logic, the survivor the S7 clock-gate enable. That draw held a mutant of the new condition (the
+sign bit of the table signal's distance from the head stuck at 1), and the ``signals`` run caught
+it.
 
 Message model
 -------------
